@@ -1,0 +1,153 @@
+==========================================
+Sparse Weight Engine Design Review
+==========================================
+
+1. Findings
+===========
+
+The architecture was checked before design work by working concrete cases
+through it: areas and pin counts against the floorplan, budgets across the
+tile boundary and the corners, the clock and power plans, and the design's
+hazards. Both decoders recover all eight products of a block, 18 fraction bits
+hold every product exactly, and the tile area, the macro rows, the pin
+capacity of the tile edge and the spine ends, the west channel, the engine I/O
+budgets, the SRAM read path, the scan split and the tile's reset lag were
+found sound. Table 1 lists the cases that failed, R1 to R7 from the first
+pass and C1 to C5 from a second. All fixes are part of the Specification. Bench
+runs are named by their ``+test`` argument.
+
+.. list-table:: Table 1. Failing cases
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - ``u_tile_nw`` cascade-out register to ``u_tile_ne`` cascade-out
+       register with 55% outside for ``casc_out_`` and 40% for ``casc_in_``.
+       The driver may take 389 ps and the receiver 531 ps, 920 ps against
+       908 ps before the spine wire (about 7 ps) and the skew between two
+       clock trees (about 25 ps). The hop fails flat by about 45 ps while each
+       tile passes alone.
+     - serious
+     - ``casc_out_`` 70% and ``casc_in_`` 40% outside. The driver keeps
+       248 ps and the receiver 531 ps, and 129 ps remain for the crossing and
+       the skew (Specification, section 11.2).
+     - flat timing across the four instances, setup and hold at SS and FF,
+       with each hop's slack in the budget record
+   * - R2
+     - Back-to-back four-step row passes with one drain register per tile.
+       ``u_tile_sw`` fills its slot about eight cycles after its register is
+       loaded, but the next pass reloads it after four. The stream either
+       stalls (57 MACs per cycle) or rows of one pass are lost. Column passes
+       of one to four steps overwrite the register the same way.
+     - serious
+     - Three-entry drain queue per tile, groups launched in pass order once
+       all four tiles have pushed, last step held while three passes wait for
+       launch, minimum full-rate pass lengths derived (Specification,
+       section 4.2).
+     - ``+test=workload`` (both rates at 128), ``+test=backtoback`` (passes
+       at and below the minimum lengths, row by row against the model)
+   * - R3
+     - Row mode with ``res_ready`` low from cycle 0. A result FIFO that
+       stalls only when full has about 18 beats in flight on a chain without
+       ready, and they arrive at a full FIFO and are lost.
+     - serious
+     - A group is launched only when the FIFO has room reserved for all of
+       its beats. The drain queues absorb the wait.
+     - ``+test=stalls`` (long and random ``res_ready`` low periods in both
+       modes, nothing lost or reordered)
+   * - R4
+     - Engines A and B chained in column mode, B alone stalls (result port
+       held for 300 cycles, a later start, or weight writes). A keeps sending
+       a beat per pass, B's cascade input overflows, and each later result
+       is shifted by one pass without an error. A late beat also pushes the
+       cascade latency past eight cycles.
+     - serious
+     - Chain contract in the Specification. Four-beat cascade-in FIFO that
+       accepts only while a chained run is armed and is cleared at START.
+       A dropped beat sets CASCADE_DROP. Beats pass in seven cycles.
+     - ``+test=chain`` (second engine modelled on ``casc_in_``,
+       ``cascade_latency_cycles``, a run that breaks the contract and checks
+       CASCADE_DROP)
+   * - R5
+     - B is reset during pass 5 of a chained run while A runs on. A's later
+       beats enter B after reset, and B's next chained run adds A's pass 6
+       partial to its pass 0.
+     - moderate
+     - Beats accepted only while a chained run is armed, FIFO cleared at
+       START, and a chain is reset together.
+     - ``+test=reset`` (cascade beats during and after reset)
+   * - R6
+     - A step reads address a after the value words of slots 0 and 1 are
+       written as one beat and before the index words, and multiplies new
+       values with old coordinates. Each beat also stalls the step stream.
+     - moderate
+     - The top assembles three beats and writes the whole super-tile in one
+       cycle. Reset discards a partial super-tile.
+     - ``+test=weights`` (loads into the addresses being read, each result
+       checked against the old or the new matrix), ``+test=reset`` (reset
+       between beats)
+   * - R7
+     - The result FIFO (about 10 x 256 bits), the 8 x 128-bit weight-load
+       FIFO, the operand skid buffer and the cascade-in FIFO add several
+       thousand cells to the top's estimate of 15,000.
+     - moderate
+     - The first synthesis counts the top and the planned size is corrected
+       from that count. Nothing is padded or cut to meet the estimate.
+     - first synthesis of each level, counts recorded in the Specification,
+       section 12
+   * - C1
+     - Four engines chained in column mode and fed in the same cycle. Each
+       engine's cascade beat arrives seven cycles later per position in the
+       chain, so its passes wait longer in the drain queues. With eight-step
+       passes the third and fourth engines stall while the ones before them
+       do not, fall behind, and overflow their cascade-in FIFO.
+     - serious
+     - Delayed lockstep: engine e receives the inputs of engine 0 delayed by
+       7·e cycles, so each beat arrives as its engine is ready to launch
+       (Specification, section 5).
+     - ``+test=chain`` (four engines, eight-step column passes, upstream
+       engines emulated, full rate)
+   * - C2
+     - Two engines abutted north to south. With pins placed freely on each
+       edge, ``casc_out_data[i]`` of the upper engine does not meet
+       ``casc_in_data[i]`` of the lower one, and other pins can touch
+       unrelated neighbours. The 613 ps budgets on both sides leave no time
+       for routing between the engines.
+     - serious
+     - ``casc_in_data[i]`` on the north edge and ``casc_out_data[i]`` on the
+       south edge at the same x and layer, and every other north and south
+       pin on a separate position.
+     - ``signoff/checks/check_abutment.py`` (two abutted outlines)
+   * - C3
+     - A super-tile's third beat is accepted and a write to WEIGHT_TARGET or
+       START follows at once. If the register write is acknowledged while the
+       beats still wait in the weight-load FIFO, the super-tile goes to the
+       new target, or the run starts before its weights are written.
+     - moderate
+     - CONTROL and WEIGHT_TARGET writes are acknowledged only after every
+       super-tile completed before the request is written. A partial
+       super-tile goes to the target that stands when it completes.
+     - ``+test=weights``
+   * - C4
+     - The sender holds eight credits after reset and sends a weight beat in
+       the first cycle after ``rst_n`` rises, while the registered reset
+       still holds the weight path. The beat is lost and every later
+       super-tile is assembled from the wrong beats.
+     - moderate
+     - The sender holds no credit after reset. The engine returns eight
+       credits once its logic has left reset.
+     - ``+test=reset`` (access on every port in the first cycles after
+       reset)
+   * - C5
+     - Row passes of 9 steps. One operand beat serves four steps, but
+       nothing says where the next pass starts, so the RTL and the model
+       can disagree on the operands of every later pass.
+     - moderate
+     - Every row pass starts on a new operand beat, and the unused bytes of
+       its last beat are discarded.
+     - ``+test=backtoback`` (row passes of 9, 10 and 11 steps)

@@ -1,0 +1,758 @@
+==========================================
+Sparse Weight Engine Specification
+==========================================
+
+1. Design
+=========
+
+The sparse weight engine (``sparse_engine``) holds one copy of a 2:4 sparse
+FP8 weight matrix and multiplies it by a vector in either orientation. Row
+mode computes W·x for the forward pass and column mode computes Wᵀ·g for the
+backward pass, both from the same stored copy and both at 128 nonzero
+multiply-accumulates per cycle. The engine is four identical hardened tile
+partitions (``sparse_tile``) around a top-level spine, built on ASAP7 at
+1.06 GHz. A training accelerator carries 1,024 engines and chains them through
+the cascade ports.
+
+The names in Table 1 are fixed, because the constraints, the sign-off
+configuration and the flow scripts use them.
+
+.. table:: Table 1. Fixed names
+
+   ==========================================  ==============================================
+   Item                                        Name
+   ==========================================  ==============================================
+   Top level, module and sign-off name         ``sparse_engine``
+   Partition, module and sign-off name         ``sparse_tile``
+   Partition instances, in cascade order       ``u_tile_nw``, ``u_tile_ne``, ``u_tile_se``,
+                                               ``u_tile_sw`` (tile index t = 0 to 3)
+   Clock port and SDC clock                    ``clk``
+   Reset                                       ``rst_n``, active low, synchronous
+   Modes                                       ``func`` (943 ps), ``shift`` (10 ns)
+   Sizing parameter                            ``LANES`` in package ``engine_pkg``, 32
+   Value memory                                ``fakeram_256x64`` behind ``weight_value_ram``
+   Index memory                                ``fakeram7_256x32`` behind ``weight_index_ram``
+   Clock gate                                  ``ICGx1_ASAP7_75t_R`` behind ``clock_gate``
+   ==========================================  ==============================================
+
+The ports and registers are specified in the Interface Specification. The
+N:M pattern notation follows *Configurable Sparse DSP Chain*, section 3
+(Sparsity Patterns, Pruning, and Compression Support), and the coordinate
+metadata and multiplier gating follow *Systematic Modeling and Design of
+Sparse Tensor Accelerators*, in its treatment of zero-aware gating.
+
+1.1 Units
+---------
+
+The tile contains the units in Table 2.
+
+.. table:: Table 2. Tile units
+
+   ======================  ==============================================================
+   Unit                    Function
+   ======================  ==============================================================
+   ``tile_control``        reset register, port valids, stage valids, first and last
+   ``tile_weight_store``   four value and four index macros, whole-super-tile access
+   ``tile_decoder``        row-set and column-set decode into operand and value selects
+   ``tile_operand_mux``    operand and value muxes, zero and NaN detection
+   ``fp8_multiplier``      32 lanes, exact E4M3 product in fixed point, zero gating
+   ``tile_adder_tree``     32 products into eight sums
+   ``tile_accumulator``    eight 48-bit accumulators and the three-entry drain queue
+   ``tile_cascade``        column add, row slot fill and pass-through
+   ======================  ==============================================================
+
+The top contains the units in Table 3.
+
+.. table:: Table 3. Top units
+
+   ==========================  ==========================================================
+   Unit                        Function
+   ==========================  ==========================================================
+   ``reset_pipeline``          registered reset for the spine, the ports and each tile
+   ``engine_registers``        register port and register file
+   ``engine_sequencer``        run descriptor, step addresses, stalls, drain accounting
+   ``engine_operand_stage``    step registers, row broadcast and column split
+   ``engine_north_station``    operand skid buffer, cascade-in register and FIFO, launch
+   ``engine_spine_station``    cascade register between the tile pairs
+   ``engine_south_station``    cascade out, eight ``fxp_to_fp32``, result FIFO
+   ``engine_weight_load``      credits, beat FIFO, super-tile assembly, tile write
+   ==========================  ==========================================================
+
+
+2. Data Format and Arithmetic
+=============================
+
+2.1 E4M3 values
+---------------
+
+Weights and operands are FP8 E4M3: sign in bit 7, exponent in bits [6:3] with
+a bias of 7, mantissa in bits [2:0]. An exponent of 0 gives the subnormal
+0.mmm × 2^-6. There is no infinity. The codes 0x7F and 0xFF are NaN, and 0x00
+and 0x80 are zero. The largest magnitude is 448 and the smallest nonzero
+magnitude is 2^-9.
+
+2.2 Blocks
+----------
+
+The matrix is pruned in 4x4 blocks so that every row and every column of a
+block keeps two values, which may still be numeric zero. A block is stored as
+one 64-bit value word and one 32-bit index word, laid out as in Table 4. In the
+table, r is the row in the block, c the column, and j selects the lower (0) or
+higher (1) of the two coordinates.
+
+.. table:: Table 4. Block words
+
+   ============  ==================  ===============================================
+   Word          Bits                Content
+   ============  ==================  ===============================================
+   Value         [8k+7:8k]           value k, with k = 2r + j (row order, lower
+                                     column first)
+   Index, row    [2k+1:2k]           column coordinate (0 to 3) of value k,
+   set                               k = 0 to 7
+   Index,        [16+2m+1:16+2m]     row coordinate (0 to 3) of the j-th nonzero of
+   column set                        column c, with m = 2c + j (lower row first)
+   ============  ==================  ===============================================
+
+The two sets must describe the same pattern for the two modes to compute W
+and Wᵀ of one matrix. The lane rules of section 3.3 define the result for any
+index word.
+
+2.3 Super-tiles and weight beats
+--------------------------------
+
+A super-tile is 8x8, four blocks in a 2x2 arrangement. Slot s = 2·br + bc holds
+the block in block row br and block column bc. Super-tile row r8 = 4·br + r
+and column c8 = 4·bc + c. The top writes a whole super-tile to a tile in one
+cycle, and the weight-load port delivers it in three 128-bit beats. Table 5
+gives both layouts.
+
+.. table:: Table 5. Super-tile write data and weight-load beats
+
+   ======================  ======================  ==============================
+   Field                   Bits                    Content
+   ======================  ======================  ==============================
+   ``wr_data``             [64s+63:64s]            value word of slot s
+   ``wr_data``             [256+32s+31:256+32s]    index word of slot s
+   ``wl_data``, beat 0     [63:0], [127:64]        value words of slots 0 and 1
+   ``wl_data``, beat 1     [63:0], [127:64]        value words of slots 2 and 3
+   ``wl_data``, beat 2     [32s+31:32s]            index word of slot s
+   ======================  ======================  ==============================
+
+Beat b of a super-tile is therefore ``wr_data[128b+127:128b]``.
+
+2.4 Fixed point
+---------------
+
+Products, sums, accumulators, drain queues and the cascade use 48-bit two's
+complement fixed point with 18 fraction bits. An E4M3 magnitude is an integer
+multiple of 2^-9. A product of two is then an integer multiple of 2^-18 and is
+exact with 18 fraction bits. The largest product is 448² = 200,704, below 2^18,
+so a product needs 37 bits with its sign. The 48-bit format reaches 2^29 and
+leaves 11 bits of headroom.
+
+Sums wrap modulo 2^48. A signed overflow in the accumulation (the first step
+of a pass loads the accumulator and does not add) or in a cascade add sets the
+sticky OVERFLOW status bit. The column cascade adds in the order
+((((cascade input or 0) + ``u_tile_nw``) + ``u_tile_ne``) + ``u_tile_se``) +
+``u_tile_sw``. The adder tree cannot overflow. A tile's accumulation cannot
+overflow either, because a pass of 256 steps sums at most 1,024 products
+(about 2.06 × 10^8 < 2^29). Overflow can therefore only occur in the cascade,
+where four tiles (about 8.2 × 10^8) or a large cascade input exceed 2^29.
+
+2.5 NaN and zero
+----------------
+
+A NaN value or operand is treated as zero and sets the sticky NAN status bit.
+NAN is set when, in a valid step, any of a tile's 32 lanes has a NaN in the
+value or the operand it selects. With a valid pattern each operand byte of a
+step is used by some lane, and a NaN anywhere in the step's eight operand bytes
+sets NAN. The unused bytes of a row pass's last operand beat are not part of
+any step and do not set it.
+
+A lane whose selected value or operand is zero or NaN is gated. Its input
+registers hold their last contents and its product is forced to zero. Nothing
+is skipped, and gated lanes count toward the throughput of section 4.
+
+2.6 FP32 results
+----------------
+
+The south station converts each 48-bit result to FP32 with round to nearest,
+ties to even. Zero converts to +0. The smallest nonzero magnitude is 2^-18 and
+the largest is 2^29, both far inside the normal FP32 range. A nonzero result
+is therefore always a normal number, and no subnormal, infinity or NaN is
+produced. A result with more than 24 significant bits is rounded.
+
+
+3. Dataflow
+===========
+
+3.1 Storage and steps
+---------------------
+
+Each tile has four slots, and each slot is one value macro and one index
+macro. Word a of the slot's macros holds that slot's block of the super-tile at
+address a. A step reads one super-tile, all eight macros at one address. At one
+address the four tiles hold super-tiles that share a column block and cover 32
+consecutive rows, tile t holding rows 8t to 8t+7. The 256 addresses hold, for
+example, a 256x256 matrix as eight row stripes of 32 column blocks.
+
+3.2 Runs, passes and steps
+--------------------------
+
+A run is started by a write of START and is described by the registers MODE,
+BASE, STRIDE, STEPS, PASSES and BASE_STEP, copied at START together with
+CHAIN_IN and CHAIN_OUT. A run has PASSES+1 passes of STEPS+1 steps, all in one
+mode. Step j of pass p reads address (BASE + p·BASE_STEP + j·STRIDE) mod 256.
+The first step of a pass overwrites the accumulators and the last step pushes
+them into the drain queue. Passes follow each other without a bubble.
+
+The step stream stalls for a missing operand beat, for one cycle per weight
+write, and when the drain-queue accounting of section 3.6 holds a pass's last
+step. A chained column pass whose cascade beat is late stalls it through the
+same accounting.
+
+3.3 Lane mapping
+----------------
+
+Each tile computes 32 products per step in fixed lanes. In Table 6, colidx_s[k]
+is the row-set entry k and rowidx_s[m] the column-set entry m of slot s, x[i]
+and g[i] are operand byte i of the step, and value_s[k] is byte k of the value
+word.
+
+.. table:: Table 6. Lane mapping
+
+   ========  ============  =========================================  =========================  ===============
+   Mode      Lane          Value                                      Operand                    Sum
+   ========  ============  =========================================  =========================  ===============
+   row       (s, k)        value_s[k]                                 x[4·bc + colidx_s[k]]      row 4·br + k/2
+   column    (s, m),       value_s[2·rr + h], rr = rowidx_s[m],       g[4·br + rr]               column 4·bc + c
+             m = 2c + j    h = 0 if colidx_s[2·rr] = c, else 1
+   ========  ============  =========================================  =========================  ===============
+
+Each of the eight sums collects four products per step, and accumulator i
+collects sum i over the pass.
+
+3.4 Row mode
+------------
+
+All four tiles need the same eight x values in a step, and the operand is
+broadcast. A 256-bit operand beat carries 32 x values and serves four
+consecutive steps. Step j of a pass uses beat j/4 of the pass, bytes 8·(j mod 4)
+to 8·(j mod 4)+7, and byte 8·(j mod 4) + c8 is x for super-tile column c8.
+Each row pass starts on a new operand beat and takes ceil((STEPS+1)/4)
+beats, and the unused bytes of its last beat are discarded. A row run takes
+(PASSES+1)·ceil((STEPS+1)/4) operand beats.
+
+A row pass gives four result beats in tile order. Lane i of beat t
+(``res_data[32i+31:32i]``) is y of row 8t+i of the 32-row stripe. Row results
+always go to the result FIFO, and CHAIN_IN and CHAIN_OUT have no effect in row
+mode.
+
+3.5 Column mode
+---------------
+
+Each tile needs the eight g values of its rows, and a step takes one whole
+operand beat. Tile t takes bytes 8t to 8t+7, and byte 8t + r8 is g for row r8
+of that tile's super-tile. A column run takes (PASSES+1)·(STEPS+1) operand
+beats.
+
+At the end of a pass the four tiles' column partials are summed along the
+cascade in the order of section 2.4. One beat leaves per pass, and its lane i
+is column i of the super-tile column block. With CHAIN_OUT = 0 the beat is
+converted and written to the result FIFO. With CHAIN_OUT = 1 it leaves
+unconverted on ``casc_out_data``, lane i at bits [48i+47:48i].
+
+3.6 Drain queues and launch
+---------------------------
+
+Each tile pushes a pass's eight sums and its mode into a three-entry drain
+queue exactly ``TILE_PUSH_LATENCY`` (8) cycles after it samples the pass's
+last step at its port. All four tiles sample each step in the same cycle. The
+north station launches a pass's beat group into ``u_tile_nw`` once all four
+tiles have pushed the pass, in pass order, and the group then runs through
+``u_tile_nw``, ``u_tile_ne``, the spine station, ``u_tile_se``, ``u_tile_sw``
+and the south station.
+
+A group is launched only when the result FIFO has room reserved for all of its
+result beats: four for a row pass, one for a column pass with CHAIN_OUT = 0 and
+none with CHAIN_OUT = 1. A chained column pass also needs its cascade beat,
+which is taken from the cascade-in FIFO or, when that is empty, straight from
+the cascade-in register. The drain queues absorb the wait.
+
+The groups are formed as in Table 7.
+
+.. table:: Table 7. Beat groups
+
+   ========  =====================  ============================================
+   Mode      Launched beats         What each tile does
+   ========  =====================  ============================================
+   row       four consecutive       fills the first empty slot of the group with
+             beats, zero data,      its queue head, clears the slot bit and pops
+             ``casc_in_slot`` = 1
+   column    one beat, cascade      adds its queue head to the beat and pops
+             beat or zero,
+             ``casc_in_slot`` = 0
+   ========  =====================  ============================================
+
+Because each tile fills the first empty slot, rows leave in tile order
+whatever the skew between the tiles. A tile tells the beats apart with a
+two-bit beat counter. A beat that arrives with the counter at zero and a
+column entry at the queue head is a column beat, and any other beat belongs to
+a row group (Interface Specification, section 2).
+
+The sequencer holds a pass's last step while three passes have issued their
+last step and have not yet been launched. The count ends at the launch and not
+at the last pop. This is safe because ``u_tile_sw`` pops a launched group at
+most seven cycles after the launch, while the next pass that the count admits
+is pushed twelve cycles after the launch at the earliest.
+
+3.7 Result order
+----------------
+
+Results leave in pass order. A row pass gives beats t = 0 to 3, and a column
+pass gives one beat. A run ends (BUSY clears) when its last beat group has
+left the south station, written to the result FIFO or sent on ``casc_out``.
+Results may still wait in the result FIFO after BUSY has cleared.
+
+
+4. Throughput
+=============
+
+4.1 Peak rate
+-------------
+
+A step performs 32 products in each tile and 128 in the engine, counting gated
+lanes. At 2:4 sparsity this is 256 dense-equivalent multiply-accumulates per
+cycle, or 135.7 G nonzero (271.5 G dense-equivalent) per second at 943 ps.
+Column mode needs one operand beat per cycle to sustain it and row mode one
+beat per four steps. The testbench reports the rates as
+``row_macs_per_cycle`` and ``col_macs_per_cycle``.
+
+4.2 Minimum full-rate pass lengths
+----------------------------------
+
+At full rate a step issues in each cycle, and the last steps of consecutive
+passes of S steps issue S cycles apart. Three limits apply, with the latencies
+of Table 8.
+
+.. table:: Table 8. Latencies that set the minimum pass length
+
+   ======  =====  ==============================================================
+   Symbol  Value  Meaning
+   ======  =====  ==============================================================
+   Q       3      drain-queue entries
+   P       8      ``TILE_PUSH_LATENCY``, port sample of the last step to push
+   A       10     issue of a last step to its launch (step register, port
+                  register, P)
+   W       11     cycles a pass counts against the queues (A + 1, the count
+                  is updated from a registered launch)
+   F       10     result FIFO entries (nine plus the output register)
+   R       11     launch of a beat to the return of its FIFO room (6 to the
+                  south station, 2 conversion, 1 output register, 1 transfer,
+                  1 count)
+   ======  =====  ==============================================================
+
+Drain queues. When a last step issues, floor(W/S) earlier passes still count,
+and the step is held if that reaches Q. Full rate therefore needs
+
+.. math::
+
+   \lfloor W/S \rfloor \le Q - 1, \quad\text{that is}\quad S \ge \lfloor W/Q \rfloor + 1 = 4 .
+
+Chain. A row pass puts four beats on the chain, which carries one beat per
+cycle. A row pass therefore needs S ≥ 4.
+
+Result FIFO. Beat b of the group launched m passes earlier still holds its room
+when m·S < b + R. A row group launches at full rate when
+
+.. math::
+
+   4 + \sum_{m \ge 1} \#\{\, b \in 0..3 : mS < b + R \,\} \le F .
+
+S = 6 gives 4 + 4 + 2 = 10 and S = 5 gives 4 + 4 + 4 = 12. A column pass to the
+FIFO needs 1 + #{m ≥ 1 : m·S < R} ≤ F, which holds from S = 2.
+
+Table 9 gives the result, with ``res_ready`` held high.
+
+.. table:: Table 9. Minimum full-rate pass lengths
+
+   =================================  ========  ==========================
+   Pass                               Steps     Set by
+   =================================  ========  ==========================
+   row                                6         result FIFO
+   column, CHAIN_OUT = 0              4         drain queues
+   column, CHAIN_OUT = 1              4         drain queues
+   =================================  ========  ==========================
+
+Shorter passes run correctly at a lower rate. The figures change with any of
+the latencies in Table 8.
+
+
+5. Chaining Engines
+===================
+
+Cascade input has no ready, so a chain of engines runs in delayed lockstep
+(Design Review, C1). Engine e of a chain (e = 0 at the head) must receive
+exactly the inputs of engine 0 delayed by 7·e cycles: reset, register
+requests, operand beats, weight beats and ``res_ready``. Only the CHAIN_IN and
+CHAIN_OUT bits written with START differ. The head has CHAIN_IN = 0 and the
+others CHAIN_IN = 1. All engines but the last have CHAIN_OUT = 1. The
+last engine has CHAIN_OUT = 0 and must hold ``res_ready`` high from START
+until the run's last result.
+
+Under this contract the cascade beat of pass k reaches the ``casc_in`` pins of
+engine e one cycle before engine e is ready to launch pass k, because a beat
+takes seven cycles from ``casc_in`` to ``casc_out`` (Table 13). The beat is
+then taken straight from the cascade-in register, the cascade-in FIFO stays
+empty, and the chain runs at full rate. The FIFO (four beats) absorbs small
+departures from the contract. Beats outside an armed run, or beyond a full
+FIFO, are dropped and set CASCADE_DROP, as the Interface Specification
+describes.
+
+A chain is reset together. Resetting one engine alone breaks the lockstep.
+
+
+6. Weight Load
+==============
+
+The sender sends 128-bit beats on ``wl_`` against credits. It holds no credit
+after reset (Design Review, C4). After reset the engine returns eight credits,
+one per cycle, and after that one for each beat taken out of its eight-entry
+beat FIFO. A beat sent without a credit is a violation of the protocol, and
+the outcome is undefined.
+
+The top assembles three beats into a super-tile (Table 5) and writes it in one
+cycle to tile WEIGHT_TARGET.tile at WEIGHT_TARGET.address, driving
+``wr_valid`` of that tile only. WEIGHT_TARGET then advances by one super-tile.
+The whole step stream stalls for the write cycle so that the four tiles stay
+in step, and a step never meets a write at a tile port. A step therefore reads
+either the old or the new super-tile, never a mix. A reset discards a partly
+assembled super-tile.
+
+A write to CONTROL or WEIGHT_TARGET waits for its acknowledge until every
+super-tile completed before the request has been written (Design Review, C3).
+The Interface Specification gives the exact rule.
+
+
+7. Reset
+========
+
+The engine has one clock domain and one synchronous, active-low reset. The top
+registers ``rst_n`` once, in one register for the spine logic and one for each
+tile, and each tile registers its copy again at its port. The top's logic
+therefore follows ``rst_n`` by one cycle and each tile follows the top by one
+more. The tile's lag never loses a step or a write, because the top drives
+``step_valid`` and ``wr_valid`` from registers that leave reset a cycle before
+the tile does.
+
+Reset clears the control registers only. It ends the run, empties the drain
+queues, the operand skid buffer, the cascade-in FIFO, the weight-load FIFO and
+the result FIFO, discards a partly assembled super-tile and returns the
+registers to their reset values. Datapath registers are not reset and the macros
+keep their contents. The accumulators need no reset, because the first step of
+a pass overwrites them.
+
+While the logic behind a port is in reset the port accepts no transfer:
+``op_ready``, ``res_valid``, ``casc_out_valid``, ``reg_ack`` and ``wl_credit``
+are low, and ``casc_in`` is ignored without setting a status bit. These
+handshake outputs are reset from ``rst_n`` directly as well as from the
+registered reset. They are therefore already low in the first cycle in which the
+top's logic ignores its inputs. The Interface Specification gives the cycle
+of each port on entry to and exit from reset.
+
+
+8. Scan and Clock Gating
+========================
+
+Scan is full, with mux-D scan flops stitched by location at each level. A tile
+has four chains and the top four, giving the engine 20 chains split as in
+Table 10. The scan ports exist in the RTL of both levels with ``scan_out``
+tied low, and the flow stitches the chains.
+
+.. table:: Table 10. Scan chains
+
+   ===========================  =================
+   Chains                       Owner
+   ===========================  =================
+   ``scan_in/out[3:0]``         top
+   ``scan_in/out[7:4]``         ``u_tile_nw``
+   ``scan_in/out[11:8]``        ``u_tile_ne``
+   ``scan_in/out[15:12]``       ``u_tile_se``
+   ``scan_in/out[19:16]``       ``u_tile_sw``
+   ===========================  =================
+
+Each clock gate is a ``clock_gate`` (ICGx1 with ``SE`` on ``scan_en``),
+enabled by the valid of the stage it clocks and held open in shift. The wide
+port data registers of the tile are gated by their valid pins.
+``test_mode`` holds the macros' chip enables low. Note that the macro model
+drives unknown read data while its chip enable is low. The SRAM output
+registers therefore load only in the cycle after a read.
+
+
+9. Clocking
+===========
+
+There is one clock, ``clk``, entering on the north edge. Table 11 gives the
+timing environment of both modes.
+
+.. table:: Table 11. Clocks and corners
+
+   ================================  ================================================
+   Item                              Value
+   ================================  ================================================
+   ``func`` period                   943 ps (1.06 GHz)
+   ``shift`` period                  10 ns (100 MHz)
+   Setup uncertainty                 35 ps, both modes
+   Hold uncertainty                  8 ps, both modes
+   Derate                            ±5% on cells and nets (0.95 early, 1.05 late)
+   Macro derate                      ±10% on the typical-only macro view
+   Slow corner                       SS, 0.63 V, 100 °C, maximum RC
+   Fast corner                       FF, minimum RC
+   Checks                            setup and hold in both modes at both corners
+   ================================  ================================================
+
+The macros have one typical Liberty view (218 ps clock to output, 50 ps setup
+and hold), which is used at both corners with a ±10% derate. Any
+timing figure on a path through a macro rests on this abstract view and is an
+estimate. In ``func`` the SDC holds ``scan_en`` and ``test_mode`` at 0 by case
+analysis. In ``shift`` all ports have a 3 ns budget.
+
+
+10. Floorplan
+=============
+
+10.1 Engine
+-----------
+
+The engine is a rectangle with a vertical spine. ``u_tile_ne`` and
+``u_tile_se`` are placed R0 east of the spine, and ``u_tile_nw`` and
+``u_tile_sw`` MY west of it, which turns the port edge of each tile to the
+spine.
+The plain channel between the north and south tile on each side is at most
+12 um. The west channel carries the weight-load path from the ``wl_`` pins on
+the west edge to the spine. The top's logic lies in the spine in three
+stations: north, middle (spine station) and south.
+
+Table 12 places the engine pins.
+
+.. table:: Table 12. Engine pins by edge
+
+   ==========  ===========================================  ======  ==============
+   Edge        Ports                                        Pins    Layers
+   ==========  ===========================================  ======  ==============
+   north       ``clk``, ``rst_n``, ``op_``, ``casc_in_``    645     M5, M7
+   south       ``res_``, ``casc_out_``, ``reg_``, test      768     M5, M7
+   west        ``wl_``                                      130     M4, M6
+   ==========  ===========================================  ======  ==============
+
+North pins sit at the spine's north end and south pins at its south end.
+Engines abut north to south in a chain. ``casc_in_data[i]`` on the north
+edge and ``casc_out_data[i]`` on the south edge sit at the same x on the same
+layer, and likewise the two cascade valids (Design Review, C2). The other
+north and south pins take separate positions, to avoid touching an
+unrelated pin of the neighbouring engine.
+
+10.2 Tile
+---------
+
+In its own frame the tile has all of its ports on the west edge. Bit i of
+``casc_in_data`` and bit i of ``casc_out_data`` lie side by side, so the hop
+between mirrored partners runs straight across the spine. The eight macros sit
+in two rows on the east side with their pins facing west, each value macro
+beside the index macro of the same slot. The logic lies between the macros and
+the port edge in data-flow order: SRAM output registers, decoders and
+multipliers, adder trees and accumulators, and the cascade adders next to the
+pins. The outer macro column reaches the logic over the inner one on M5 and M6.
+
+10.3 Layers and power
+---------------------
+
+Tiles route signals on M1 to M6 and have their supply pins on M6. The top
+routes signals on M1 to M7 and carries power on M8 and M9, which reach the
+tiles' M6 pins through M7 and its vias. The connection from M6 to M7 needs an
+explicit cut pitch for the V6 array.
+
+
+11. Timing Budgets
+==================
+
+11.1 Cascade latency
+--------------------
+
+A beat passes from ``casc_in`` to ``casc_out`` through the registers in Table
+13, seven cycles against the limit of eight. The testbench reports the figure
+as ``cascade_latency_cycles``.
+
+.. table:: Table 13. Cascade path
+
+   =====  ======================================================
+   Cycle  Register
+   =====  ======================================================
+   1      north station, cascade-in register
+   2      ``u_tile_nw`` output register
+   3      ``u_tile_ne`` output register, after the cross-spine hop and add
+   4      spine station
+   5      ``u_tile_se`` output register
+   6      ``u_tile_sw`` output register, after the cross-spine hop and add
+   7      south station, ``casc_out`` register
+   =====  ======================================================
+
+11.2 Tile port budgets
+----------------------
+
+One tile constraint set holds in all four instances and both orientations. A
+port budget is the share of the 943 ps period that lies outside the tile, and
+it is applied as the port's input or output delay. Table 14 gives the budgets.
+
+.. table:: Table 14. Tile port budgets
+
+   ==========================================  =====  ==========  ===================
+   Ports                                       Share  Delay       Path inside tile
+   ==========================================  =====  ==========  ===================
+   ``casc_in_``                                40%    377 ps      pin to 48-bit add
+                                                                  to output register
+   ``casc_out_``                               70%    660 ps      register to pin
+   ``step_``, ``wr_``                          35%    330 ps      pin to port register
+   ``rst_n``, ``scan_en``, ``test_mode``,      35%    330 ps      register to register
+   ``scan_in``, ``status_``, ``scan_out``
+   ==========================================  =====  ==========  ===================
+
+The cross-spine hop (``u_tile_nw`` to ``u_tile_ne``, and ``u_tile_se`` to
+``u_tile_sw``) is timed by two tile budgets at once, and the two shares outside
+must add to more than 100%. With 35 ps of setup uncertainty the path has 908 ps.
+The driving tile keeps 943 − 660 − 35 = 248 ps from its clock to its pin, and
+the receiving tile 943 − 377 − 35 = 531 ps for its input wire, its add and
+setup. The remaining 908 − 248 − 531 = 129 ps cover the spine crossing (about
+7 ps) and the skew between the two tiles' clock trees (about 25 ps with
+derate). A 55% share for ``casc_out_`` would give the driver 389 ps, and
+389 + 531 = 920 ps exceeds 908 ps before the wire and skew, which fails flat by
+about 45 ps while each tile passes alone (Design Review, R1).
+
+11.3 Engine port budgets
+------------------------
+
+The engine budgets are listed with the ports in the Interface Specification.
+The cascade ports have 613 ps (65%) outside on each side, because abutted
+engines have no station between them. Two abutted engines therefore leave
+0.30 × 943 + 35 = 318 ps between the south station's ``casc_out`` register and
+the next engine's cascade-in register.
+
+11.4 Budget record
+------------------
+
+The tile budgets are rebudgeted once, after the first flat timing with
+extracted parasitics across both levels. Table 15 records them. The rebudget
+has not been done yet, and the After column is empty.
+
+.. table:: Table 15. Budget record
+
+   ==========================  ===============  ===============  ===========
+   Ports                       Before           After            Reason
+   ==========================  ===============  ===============  ===========
+   ``casc_in_``                40% (377 ps)
+   ``casc_out_``               70% (660 ps)
+   ``step_``                   35% (330 ps)
+   ``wr_``                     35% (330 ps)
+   ``rst_n``, test, status     35% (330 ps)
+   ==========================  ===============  ===============  ===========
+
+The slack of the two cross-spine hops in each flat run is recorded with it.
+
+
+12. Sizes and Margins
+=====================
+
+12.1 Estimates
+--------------
+
+Table 16 gives the first estimates. They are estimates and will be replaced by
+the counts of the first synthesis.
+
+.. table:: Table 16. Size estimates
+
+   ================================  ===============================================
+   Item                              Estimate
+   ================================  ===============================================
+   Tile standard cells               26,000 cells, about 3,400 um2 after the clock
+                                     tree and repair
+   Top standard cells                15,000 cells, to be recounted with the FIFOs
+   Tile macros                       4,213 um2
+   Tile core at 54% utilization      about 14,100 um2, about 140 x 101 um
+   Engine outline                    about 330 x 215 um
+   ================================  ===============================================
+
+12.2 Derivations
+----------------
+
+Macros. A tile holds four 16.72 x 42.0 um value macros (702.2 um2 each) and
+four 8.36 x 42.0 um index macros (351.1 um2 each), 4,213 um2 in all. Two rows
+of four macros take 2 x (16.72 + 8.36) = 50.2 um of width and 84 um of height.
+
+Tile. Utilization counts macros and standard cells, and the tile needs
+(4,213 + 3,400) / 0.54 ≈ 14,100 um2. A port edge of 101 um (374 rows of
+0.27 um) with a depth of 140 um gives 14,140 um2.
+
+Tile port edge. The tile has 1,255 ports. On alternate tracks of M4 (0.048 um
+pitch) and M6 (0.064 um pitch) a 101 um edge offers 1,052 + 789 = 1,841 pin
+positions, of which the ports take 68%. The 130 ``wl_`` pins sit on the west
+edge in front of the west channel, where alternate M4 and M6 tracks offer
+about 200 positions in 11 um.
+
+Spine. The cascade pairs share 385 positions, and the other 260 north and 383
+south pins need 643 more, 1,028 in all. Alternate tracks of M5 (0.048 um) and
+M7 (0.064 um) give 18.2 positions per um. The pins alone need about 56 um
+plus margins, wider than the 45 um first planned. The spine width is not
+capped, and the floorplan sets it from the pin count and the top's cell area.
+
+Outline. Two tiles and the spine give 2 x 140 + 45 = 325 um of width and two
+tiles and a channel 2 x 101 + 12 = 214 um of height, hence about 330 x 215 um
+with edge margins. A spine sized for the cascade pin rule makes the outline
+about 340 um wide. The top's FIFOs hold about 5,600 bits (result 10 x 256,
+weight load 8 x 128, cascade in 4 x 384, operand skid 2 x 256), which is the
+main uncertainty in the top's cell count.
+
+IR drop. The static drop limit of 3% per rail is shared between the levels,
+1.5% in the tile and 1.5% in the top, because the drops add. A tile dissipates
+at least 22 mW in its macros (4 x 3.5 mW and 4 x 2.0 mW, assumed), the engine
+88 mW. These powers rest on the abstract macro model and are estimates.
+
+Threshold voltage. SLVT cells are at most 25% of the cells at each level.
+
+
+13. Sign-off
+============
+
+Each level has a sign-off configuration, which includes the locked
+limits and defines the ``func`` and ``shift`` modes. The sign-off command
+measures the items in the first part of Table 17, and the project's scripts
+in ``signoff/checks/`` and the flow measure the rest.
+
+.. table:: Table 17. Sign-off measurements
+
+   ================================  ===============================================
+   Measured by                       Items
+   ================================  ===============================================
+   sign-off command                  testbench on RTL and netlists, coverage,
+                                     mutants, equivalence, structure, clock-domain
+                                     crossings, setup and hold in both modes at the
+                                     slow and fast corners with extracted parasitics
+                                     and 5% OCV, engine port budgets, clocks,
+                                     slew, capacitance and fanout, placement,
+                                     routing, antennas, power grid, static IR drop
+                                     per level, DRC, LVS, and the throughput and
+                                     cascade-latency goals from the testbench
+   project scripts                   tile port budgets, utilization, the 12 um
+                                     channels, the SLVT share, IR drop summed over
+                                     the levels, flat timing across the four tile
+                                     instances at both corners, the budget record,
+                                     scan shift through every chain, the four-state
+                                     reset simulation, the floorplan and scan
+                                     targets (pin edges, macro orientation, keep-
+                                     outs, chains, routing layers) and the
+                                     alignment of the cascade pins of two abutted
+                                     engines
+   ================================  ===============================================
+
+The sign-off command times the top with the tile's Liberty model, which leaves
+out paths inside the tile. The cross-spine hops are judged only by the
+project's flat timing run.
