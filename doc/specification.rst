@@ -346,9 +346,9 @@ of Table 8.
                   register, P)
    W       11     cycles a pass counts against the queues (A + 1, the count
                   is updated from a registered launch)
-   F       10     result FIFO entries (nine plus the output register)
-   R       11     launch of a beat to the return of its FIFO room (6 to the
-                  south station, 2 conversion, 1 output register, 1 transfer,
+   F       11     result FIFO entries (ten plus the output register)
+   R       12     launch of a beat to the return of its FIFO room (6 to the
+                  south station, 3 conversion, 1 output register, 1 transfer,
                   1 count)
    ======  =====  ==============================================================
 
@@ -369,7 +369,7 @@ when m·S < b + R. A row group launches at full rate when
 
    4 + \sum_{m \ge 1} \#\{\, b \in 0..3 : mS < b + R \,\} \le F .
 
-S = 6 gives 4 + 4 + 2 = 10 and S = 5 gives 4 + 4 + 4 = 12. A column pass to the
+S = 6 gives 4 + 4 + 3 = 11 and S = 5 gives 4 + 4 + 4 = 12. A column pass to the
 FIFO needs 1 + #{m ≥ 1 : m·S < R} ≤ F, which holds from S = 2.
 
 Table 9 gives the result, with ``res_ready`` held high.
