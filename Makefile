@@ -1,0 +1,302 @@
+# ---------------------------------------------------------------------------
+# Makefile   Builds of the sparse engine and its tile
+# ---------------------------------------------------------------------------
+
+SHELL       := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.PHONY: FORCE
+
+include tools/tools.mk
+
+# ---------------------------------------------------------------------------
+# Kit
+# ---------------------------------------------------------------------------
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR      := $(PLATFORM_DIR)/lef
+
+# Threshold voltages the tile may use. SLVT is added only where timing
+# needs it, and then held to a quarter of the cells.
+TILE_VT      ?= RVT LVT
+
+vt_tag        = $(patsubst %VT,%,$(1))
+cell_libs     = $(foreach vt,$(TILE_VT), \
+                  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+# The macros have one typical view, used at every corner.
+MACRO_LIBS   := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_256x32.lib
+MACRO_LEFS   := $(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeram7_256x32.lef
+LIBS_SS       = $(call cell_libs,SS) $(MACRO_LIBS)
+LIBS_FF       = $(call cell_libs,FF) $(MACRO_LIBS)
+LIBS_TT       = $(call cell_libs,TT) $(MACRO_LIBS)
+
+TECH_LEF     := $(LEF_DIR)/asap7_tech_1x_201209.lef
+SC_LEF        = $(foreach vt,$(TILE_VT),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+
+# Pin-access bars of the platform, and every flop without a scan twin of the
+# same drive.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ*_* DFFASRHQN*_* SDF*_* DHL*_* DLL*_*
+
+NUM_CORES    ?= 8
+
+export FLOW_HOME PLATFORM_DIR TECH_LEF DONT_USE_CELLS NUM_CORES
+
+# ---------------------------------------------------------------------------
+# Tile sources and build folder
+# ---------------------------------------------------------------------------
+TILE_RTL_DIR ?= rtl
+TILE_RTL      = $(TILE_RTL_DIR)/engine_pkg.sv \
+                $(sort $(filter-out %/engine_pkg.sv,$(wildcard $(TILE_RTL_DIR)/*.sv)))
+TILE_SDC      := constraints/sparse_tile_func.sdc
+TILE_SDC_SHIFT := constraints/sparse_tile_shift.sdc
+TILE_FLOW     := flow/sparse_tile
+TILE_BUILD    := build/sparse_tile
+TILE_REPORTS  := $(TILE_BUILD)/reports
+TILE_LOGS     := $(TILE_BUILD)/logs
+TILE_VIEWS    := $(TILE_BUILD)/views
+
+# Core utilization of standard cells and macros together, in percent.
+TILE_UTILIZATION ?= 54
+
+# Settings that a stage's result depends on besides its files.
+TILE_SETTINGS = $(TILE_VT) | $(DONT_USE_CELLS) | $(TILE_UTILIZATION)
+
+# Routed layout.
+TILE_GDS     := $(TILE_BUILD)/final.gds
+
+# Abstract views for the top level.
+TILE_LEF     := $(TILE_VIEWS)/sparse_tile.lef
+TILE_LIB_SS  := $(TILE_VIEWS)/sparse_tile_ss.lib
+TILE_LIB_FF  := $(TILE_VIEWS)/sparse_tile_ff.lib
+TILE_LIB_TT  := $(TILE_VIEWS)/sparse_tile_tt.lib
+
+# ---------------------------------------------------------------------------
+# Targets
+# ---------------------------------------------------------------------------
+.PHONY: synth-tile floorplan-tile global-place-tile place-tile route-tile gds-tile views-tile \
+        signoff-tile equiv-tile clean-tile
+
+synth-tile: $(TILE_BUILD)/synth.v
+floorplan-tile: $(TILE_BUILD)/floorplan.odb
+global-place-tile: $(TILE_BUILD)/global_place.odb
+place-tile: $(TILE_BUILD)/detail_place.odb \
+            $(foreach stage,global_place detail_place,$(foreach mode,func shift,$(TILE_REPORTS)/timing_$(stage)_$(mode).rpt))
+route-tile: $(TILE_BUILD)/final.odb $(TILE_REPORTS)/congestion.png
+gds-tile: $(TILE_GDS)
+views-tile: $(TILE_LEF) $(TILE_LIB_SS) $(TILE_LIB_FF) $(TILE_LIB_TT)
+equiv-tile: $(TILE_BUILD)/equiv/passed
+
+clean-tile:
+	rm -rf $(TILE_BUILD)
+
+$(TILE_BUILD) $(TILE_REPORTS) $(TILE_LOGS) $(TILE_VIEWS):
+	mkdir -p $@
+
+# ---------------------------------------------------------------------------
+# Content sums
+# ---------------------------------------------------------------------------
+# A stage runs again when the content of its inputs or its settings change,
+# not their dates: the sum beside each result is rewritten only when it
+# differs, and the result depends on the sum.
+define refresh_sum
+	@{ sha256sum $(filter-out FORCE,$^) | cut -d' ' -f1; echo '$(TILE_SETTINGS) $(1)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Environment of every layout stage.
+tile_stage_env = DESIGN_NAME=sparse_tile \
+                 SC_LEF="$(SC_LEF)" MACRO_LEFS="$(MACRO_LEFS)" LIB_FILES="$(LIBS_SS)" \
+                 SDC_FILE=$(TILE_SDC) REPORTS_DIR=$(TILE_REPORTS) \
+                 CORE_UTILIZATION=$(TILE_UTILIZATION) FLOW_COMMON=flow/common
+
+# ---------------------------------------------------------------------------
+# 1 Synthesis
+# ---------------------------------------------------------------------------
+$(TILE_BUILD)/synth.sum: $(TILE_RTL) $(TILE_SDC) $(SYNTH_SCRIPT) FORCE | $(TILE_BUILD)
+	$(call refresh_sum,$(LIBS_SS))
+
+$(TILE_BUILD)/synth.v: $(TILE_BUILD)/synth.sum | $(TILE_REPORTS) $(TILE_LOGS)
+	rm -rf $(TILE_BUILD)/stages
+	SYNTH_TOP=sparse_tile SYNTH_RTL="$(TILE_RTL)" SYNTH_SDC=$(TILE_SDC) \
+	SYNTH_LIBS="$(LIBS_SS)" SYNTH_CELL_LEFS="$(SC_LEF) $(MACRO_LEFS)" \
+	SYNTH_OUT=$(TILE_BUILD) SYNTH_THREADS=$(NUM_CORES) \
+	$(call run_synthesis,$(TILE_LOGS)/synth.log)
+	grep -h -E '^ +[0-9]+ +[0-9.]+ +cells' $(TILE_REPORTS)/synth_cells.rpt | head -1
+	test -s $@
+
+# ---------------------------------------------------------------------------
+# 2 to 8 Layout stages
+# ---------------------------------------------------------------------------
+# Each stage reads the database of the one before, runs its own script and
+# writes its own database.
+FLOW_COMMON_FILES := flow/common/checks.tcl flow/common/load.tcl
+
+# $(call tile_stage,RESULT,SCRIPT,INPUT,EXTRA_INPUTS,EXTRA_OUTPUTS)
+define tile_stage
+$(TILE_BUILD)/$(1).sum: $(3) $(TILE_FLOW)/$(2).tcl $(FLOW_COMMON_FILES) $(TILE_SDC) $(4) FORCE | $(TILE_BUILD)
+	$$(call refresh_sum,$(LIBS_SS))
+
+$(TILE_BUILD)/$(1).odb: $(TILE_BUILD)/$(1).sum | $(TILE_REPORTS) $(TILE_LOGS)
+	rm -f $$@ $(5)
+	$(tile_stage_env) STAGE_IN=$(3) STAGE_OUT=$$@ RESULTS_DIR=$(TILE_BUILD) \
+	$$(call run_layout,$(TILE_FLOW)/$(2).tcl,$(TILE_LOGS)/$(1).log)
+	test -s $$@
+endef
+
+$(eval $(call tile_stage,floorplan,floorplan,$(TILE_BUILD)/synth.v,$(TILE_FLOW)/grid.tcl,))
+$(eval $(call tile_stage,tapcell,tapcell,$(TILE_BUILD)/floorplan.odb,,))
+$(eval $(call tile_stage,pdn,pdn,$(TILE_BUILD)/tapcell.odb,$(TILE_FLOW)/grid.tcl,))
+$(eval $(call tile_stage,scan,scan_swap,$(TILE_BUILD)/pdn.odb,,))
+$(eval $(call tile_stage,global_place,global_place,$(TILE_BUILD)/scan.odb,,$(TILE_BUILD)/global_place.def $(TILE_BUILD)/global_place.v))
+$(eval $(call tile_stage,stitched,scan_stitch,$(TILE_BUILD)/global_place.odb,,$(TILE_BUILD)/stitched.def $(TILE_BUILD)/stitched.v))
+$(eval $(call tile_stage,detail_place,detail_place,$(TILE_BUILD)/stitched.odb,,$(TILE_BUILD)/detail_place.def))
+
+# ---------------------------------------------------------------------------
+# 9 Timing at SS in both modes
+# ---------------------------------------------------------------------------
+tile_mode_sdc = $(if $(filter shift,$(1)),$(TILE_SDC_SHIFT),$(TILE_SDC))
+
+define tile_timing
+$(TILE_REPORTS)/timing_$(1)_$(2).sum: $(TILE_BUILD)/$(1).odb $(TILE_FLOW)/report_timing.tcl $(FLOW_COMMON_FILES) $(call tile_mode_sdc,$(2)) FORCE | $(TILE_REPORTS)
+	$$(call refresh_sum,$(LIBS_SS))
+
+$(TILE_REPORTS)/timing_$(1)_$(2).rpt: $(TILE_REPORTS)/timing_$(1)_$(2).sum | $(TILE_LOGS)
+	$(tile_stage_env) SDC_FILE=$(call tile_mode_sdc,$(2)) STAGE_IN=$(TILE_BUILD)/$(1).odb \
+	TIMING_MODE=$(2) TIMING_REPORT=$$@ \
+	$$(call run_layout,$(TILE_FLOW)/report_timing.tcl,$(TILE_LOGS)/timing_$(1)_$(2).log)
+	grep -E '^(worst slack|wns|tns)' $$@
+endef
+
+$(foreach stage,global_place detail_place,$(foreach mode,func shift,$(eval $(call tile_timing,$(stage),$(mode)))))
+
+# ---------------------------------------------------------------------------
+# 10 to 15 Clock tree and routing
+# ---------------------------------------------------------------------------
+# From the clock tree on, a stage is timed at SS for setup and FF for hold in
+# one session, and every stage after the tree reads the SDC with the tree in
+# place.
+TILE_CORNER_FILES := $(TILE_FLOW)/load_corners.tcl
+
+# $(call tile_route_stage,RESULT,SCRIPT,INPUT,EXTRA_INPUTS,EXTRA_ENV,EXTRA_OUTPUTS)
+define tile_route_stage
+$(TILE_BUILD)/$(1).sum: $(3) $(TILE_FLOW)/$(2).tcl $(TILE_CORNER_FILES) $(FLOW_COMMON_FILES) $(TILE_SDC) $(4) FORCE | $(TILE_BUILD)
+	$$(call refresh_sum,$(LIBS_SS) $(LIBS_FF) $(5))
+
+$(TILE_BUILD)/$(1).odb: $(TILE_BUILD)/$(1).sum | $(TILE_REPORTS) $(TILE_LOGS)
+	rm -f $$@ $(6)
+	$(tile_stage_env) LIB_FILES_FF="$(LIBS_FF)" $(5) STAGE_IN=$(3) STAGE_OUT=$$@ RESULTS_DIR=$(TILE_BUILD) \
+	$$(call run_layout,$(TILE_FLOW)/$(2).tcl,$(TILE_LOGS)/$(1).log)
+	test -s $$@
+endef
+
+TILE_LAYERS := $(TILE_FLOW)/routing_layers.tcl
+tree_built  := CLOCK_TREE_BUILT=1
+
+$(eval $(call tile_route_stage,cts,cts,$(TILE_BUILD)/detail_place.odb,,,))
+$(eval $(call tile_route_stage,repair,repair,$(TILE_BUILD)/cts.odb,,$(tree_built),$(TILE_BUILD)/repair.def))
+$(eval $(call tile_route_stage,global_route,global_route,$(TILE_BUILD)/repair.odb,$(TILE_LAYERS),$(tree_built),$(TILE_BUILD)/global_route.guide))
+$(eval $(call tile_route_stage,detail_route,detail_route,$(TILE_BUILD)/global_route.odb,$(TILE_LAYERS),$(tree_built),))
+$(eval $(call tile_route_stage,fill,fill,$(TILE_BUILD)/detail_route.odb,,$(tree_built),))
+$(eval $(call tile_route_stage,final,final,$(TILE_BUILD)/fill.odb,,$(tree_built),$(addprefix $(TILE_BUILD)/final.,def v spef)))
+
+$(TILE_BUILD)/final.def $(TILE_BUILD)/final.v $(TILE_BUILD)/final.spef: $(TILE_BUILD)/final.odb
+	test -s $@
+
+# The congestion map is drawn by the open router from the repaired placement,
+# with the layers and track reserve of the global route stage.
+TILE_IMAGE_EXE ?= openroad
+PYTHON_EXE     ?= python3
+
+$(TILE_REPORTS)/congestion.png: $(TILE_BUILD)/repair.def $(TILE_FLOW)/congestion.tcl $(TILE_LAYERS) flow/common/heatmap_png.py | $(TILE_LOGS)
+	$(tile_stage_env) MAP_DEF=$< MAP_CSV=$(TILE_REPORTS)/congestion.csv QT_QPA_PLATFORM=offscreen \
+	$(TILE_IMAGE_EXE) -no_splash -gui -exit $(TILE_FLOW)/congestion.tcl > $(TILE_LOGS)/congestion.log 2>&1 \
+	    || { tail -20 $(TILE_LOGS)/congestion.log; exit 1; }
+	$(PYTHON_EXE) flow/common/heatmap_png.py --csv $(TILE_REPORTS)/congestion.csv --png $@
+
+$(TILE_BUILD)/repair.def: $(TILE_BUILD)/repair.odb
+	test -s $@
+
+# ---------------------------------------------------------------------------
+# 16 GDS
+# ---------------------------------------------------------------------------
+# The cells' layouts are merged into the routed DEF with the platform's layer
+# map. The platform ships no layout of the weight macros, so they stay black
+# boxes, drawn by their LEF pins in sign-off.
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+SC_GDS        = $(foreach vt,$(TILE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+MERGE_GDS    := flow/common/merge_gds.py
+
+$(TILE_GDS): $(TILE_BUILD)/final.def $(MERGE_GDS) | $(TILE_LOGS)
+	rm -f $@
+	$(PYTHON_EXE) $(MERGE_GDS) --def $< --top sparse_tile --tech $(KLAYOUT_TECH) \
+	    --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --gds $(SC_GDS) \
+	    --black-box 'fakeram.*' --out $@ > $(TILE_LOGS)/gds.log 2>&1 \
+	    || { tail -20 $(TILE_LOGS)/gds.log; exit 1; }
+	tail -2 $(TILE_LOGS)/gds.log
+	test -s $@
+
+# ---------------------------------------------------------------------------
+# Abstract views
+# ---------------------------------------------------------------------------
+# The views are written from the functional SDC without its driving cells,
+# which would otherwise be counted into every arc of the model.
+$(TILE_VIEWS)/abstract.sdc: $(TILE_SDC) | $(TILE_VIEWS)
+	grep -v '^set_driving_cell' $< > $@
+
+# One session a corner, so that no corner's delays leak into another's view.
+# The views are taken from the routed database and its extracted parasitics.
+define tile_view
+$(TILE_VIEWS)/sparse_tile_$(1).sum: $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.spef $(TILE_VIEWS)/abstract.sdc $(TILE_FLOW)/abstract.tcl $(FLOW_COMMON_FILES) FORCE | $(TILE_VIEWS)
+	$$(call refresh_sum,$(LIBS_$(2)))
+
+$(TILE_VIEWS)/sparse_tile_$(1).lib: $(TILE_VIEWS)/sparse_tile_$(1).sum | $(TILE_LOGS)
+	$(tile_stage_env) LIB_FILES="$(LIBS_$(2))" SDC_FILE=$(TILE_VIEWS)/abstract.sdc \
+	STAGE_IN=$(TILE_BUILD)/final.odb VIEW_SPEF=$(TILE_BUILD)/final.spef VIEW_CORNER=$(1) VIEW_LIB=$$@ \
+	$(if $(filter ss,$(1)),VIEW_LEF=$(TILE_LEF)) \
+	$$(call run_layout,$(TILE_FLOW)/abstract.tcl,$(TILE_LOGS)/abstract_$(1).log)
+	test -s $$@
+endef
+
+$(eval $(call tile_view,ss,SS))
+$(eval $(call tile_view,ff,FF))
+$(eval $(call tile_view,tt,TT))
+
+$(TILE_LEF): $(TILE_LIB_SS)
+	test -s $@
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+# A whole run takes twenty minutes or more and empties its own folder,
+# build/signoff/sparse_tile, first. Run one at a time on a machine. The
+# verdict is the last line of the run; SIGNOFF_ARGS can narrow it, for
+# example to --only slack,electrical,clocks.
+signoff-tile: signoff/sparse_tile.toml $(TILE_BUILD)/synth.v $(TILE_BUILD)/final.def $(TILE_GDS)
+	signoff run signoff/sparse_tile.toml $(SIGNOFF_ARGS)
+
+# ---------------------------------------------------------------------------
+# Equivalence of the placed netlist
+# ---------------------------------------------------------------------------
+# The last netlist of the CI flow, with the scan chains stitched and the scan
+# outputs taken off, against the RTL with scan_en held low.
+$(TILE_BUILD)/equiv.v: $(TILE_BUILD)/stitched.odb $(TILE_FLOW)/equiv_netlist.tcl | $(TILE_LOGS)
+	$(tile_stage_env) STAGE_IN=$< EQUIV_NETLIST=$@ \
+	$(call run_layout,$(TILE_FLOW)/equiv_netlist.tcl,$(TILE_LOGS)/equiv_netlist.log)
+
+$(TILE_BUILD)/equiv/passed: $(TILE_BUILD)/equiv.v $(TILE_BUILD)/synth.v $(TILE_RTL) $(EQUIV_JOB)
+	rm -f $@
+	$(call run_equivalence,$(realpath $(TILE_BUILD))/equiv,$(TILE_BUILD)/equiv.v,sparse_tile,$(TILE_RTL),$(LIBS_SS),$(TILE_BUILD)/stages)
+	touch $@
+
+# ---------------------------------------------------------------------------
+# Top level
+# ---------------------------------------------------------------------------
+# Read last, so that its rules see the tile's views above.
+-include flow/sparse_engine/engine.mk
