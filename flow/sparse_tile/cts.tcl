@@ -1,0 +1,136 @@
+# ---------------------------------------------------------------------------
+# cts.tcl   Register clock tree with the macros on its leaves
+# ---------------------------------------------------------------------------
+source [file dirname [info script]]/load_corners.tcl
+
+set_thread_count $::env(NUM_CORES)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set clock_net [[$block findBTerm clk] getNet]
+
+# ---------------------------------------------------------------------------
+# Macro clock pins
+# ---------------------------------------------------------------------------
+# Left on the net, the eight macro clock pins (25 fF each) would get a tree
+# of their own, balanced apart from the registers. They come off the net
+# here and are hung on the register tree once it stands.
+set macro_pins {}
+foreach iterm [$clock_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend macro_pins $iterm
+        $iterm disconnect
+    }
+}
+if {[llength $macro_pins] != 8} {
+    error "expected 8 macro clock pins on clk, found [llength $macro_pins]"
+}
+
+# ---------------------------------------------------------------------------
+# Register tree
+# ---------------------------------------------------------------------------
+# LVT buffers of x8 and up, a BUFx24 at the root. The skew bound keeps the
+# tree builder from spending skew on data paths, so that the port registers
+# stay near the mean arrival.
+set tree_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+clock_tree_synthesis \
+    -root_buf BUFx24_ASAP7_75t_L \
+    -buf_list $tree_buffers \
+    -max_skew 25
+
+# ---------------------------------------------------------------------------
+# Macro clock buffers
+# ---------------------------------------------------------------------------
+# The leaf buffers of the ungated tree are found by walking it from the
+# port. Each macro gets a BUFx12f next to its clock pin, fed from the input
+# of the parent of the nearest leaf buffer. Its own buffer and wire then
+# bring the macro close to the registers' mean arrival, and never far after
+# it, where hold at its inputs (50 ps in its view) would grow.
+proc pin_center {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set leaf_buffers {}
+set frontier [list $clock_net]
+while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                lappend next [[$inst findITerm Y] getNet]
+            } elseif {[string match SDFH* $master]} {
+                set leaf 1
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$leaf && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            lappend leaf_buffers [$driver getInst]
+        }
+    }
+    set frontier $next
+}
+if {![llength $leaf_buffers]} {
+    error "no leaf buffer found on the ungated tree"
+}
+
+set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set index 0
+foreach iterm $macro_pins {
+    lassign [pin_center $iterm] pin_x pin_y
+    set nearest {}
+    set best    -1
+    foreach leaf $leaf_buffers {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best < 0 || $distance < $best} {
+            set best    $distance
+            set nearest $leaf
+        }
+    }
+    set feed   [[$nearest findITerm A] getNet]
+    set parent [$feed getFirstOutput]
+    if {$parent ne "NULL" && [string match BUF* [[[$parent getInst] getMaster] getName]]} {
+        set feed [[[$parent getInst] findITerm A] getNet]
+    }
+    set buffer [odb::dbInst_create $block $macro_buffer macro_clkbuf_$index]
+    set net    [odb::dbNet_create $block macro_clk_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation [expr {$pin_x - round(3.0 * $dbu)}] $pin_y
+    $buffer setPlacementStatus PLACED
+    incr index
+}
+global_connect
+detailed_placement
+global_connect
+
+# ---------------------------------------------------------------------------
+# Port delays against the tree
+# ---------------------------------------------------------------------------
+set ::clock_tree_built 1
+read_sdc_strict $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Record
+# ---------------------------------------------------------------------------
+# The mean arrival at the registers is the tile's insertion delay, which the
+# top balances its own tree against.
+report_clock_arrivals $::env(REPORTS_DIR)/clock_tree.rpt
+report_clock_skew -digits 1 >> $::env(REPORTS_DIR)/clock_tree.rpt
+report_clock_skew -hold -digits 1 >> $::env(REPORTS_DIR)/clock_tree.rpt
+report_cts -out_file $::env(REPORTS_DIR)/clock_tree_cells.rpt
+
+check_placement -verbose -report_file_name $::env(REPORTS_DIR)/cts_placement.rpt
+check_constrained $::env(REPORTS_DIR)/cts_constrained.rpt
+report_wns
+report_tns
+
+write_db $::env(STAGE_OUT)

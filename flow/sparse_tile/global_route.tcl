@@ -1,0 +1,55 @@
+# ---------------------------------------------------------------------------
+# global_route.tcl   Global routing and repair on its parasitics
+# ---------------------------------------------------------------------------
+source [file dirname [info script]]/load_corners.tcl
+
+set_thread_count $::env(NUM_CORES)
+
+source [file dirname [info script]]/routing_layers.tcl
+
+# ---------------------------------------------------------------------------
+# Route
+# ---------------------------------------------------------------------------
+# Without -allow_congestion a route that ends in overflow stops the stage,
+# so that detailed routing starts only from a clean global route.
+# The router writes its congestion report only where it finds congestion,
+# so an old report is removed first.
+set reports $::env(REPORTS_DIR)
+file delete -force $reports/congestion.rpt $reports/congestion_repair.rpt
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_corner_slacks $reports/global_route_timing_before.rpt
+
+# ---------------------------------------------------------------------------
+# Repair on routed parasitics
+# ---------------------------------------------------------------------------
+# Smaller margins (ps) than behind the tree, since the wires are now known.
+set setup_margin   5
+set hold_margin    10
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold  -hold_margin  $hold_margin
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+# The kit's LEF has no antenna rules, so this count stays 0, and the router
+# cures what it finds.
+set antennas [check_antennas -report_file $reports/antenna_global_route.rpt]
+puts "antenna violations after global route: $antennas"
+
+check_placement -verbose -report_file_name $reports/global_route_placement.rpt
+check_constrained $reports/global_route_constrained.rpt
+check_supplies $reports/global_route_supplies
+
+estimate_parasitics -global_routing
+report_corner_slacks $reports/global_route_timing.rpt
+
+write_db  $::env(STAGE_OUT)
+write_guides [file rootname $::env(STAGE_OUT)].guide

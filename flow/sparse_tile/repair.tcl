@@ -1,0 +1,55 @@
+# ---------------------------------------------------------------------------
+# repair.tcl   Setup and hold repair behind the clock tree
+# ---------------------------------------------------------------------------
+source [file dirname [info script]]/load_corners.tcl
+
+set_thread_count $::env(NUM_CORES)
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Margins (ps)
+# ---------------------------------------------------------------------------
+# Routing and extraction usually give setup back, so its margin is small.
+# Hold keeps more in hand, because the macros' 50 ps of hold stands at every
+# corner and hold inside the tile reads a few ps worse in flat timing.
+set setup_margin   10
+set hold_margin    15
+
+# ---------------------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------------------
+# Every port that switches meets a buffer. buffer_ports passes by inputs
+# under case analysis, and test_mode, held low here, switches in the shift
+# mode, so it gets its buffer by hand.
+buffer_ports -inputs -outputs
+set test_mode_net [get_nets -of_objects [get_ports test_mode]]
+insert_buffer -net [get_name $test_mode_net] -buffer_cell BUFx2_ASAP7_75t_R \
+    -buffer_name test_mode_buffer -net_name test_mode_buffered
+
+# Repair would take a lone buffer out again.
+set_dont_touch [get_cells test_mode_buffer*]
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold  -hold_margin  $hold_margin -max_buffer_percent 30
+global_connect
+
+detailed_placement
+improve_placement
+global_connect
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+check_placement -verbose -report_file_name $::env(REPORTS_DIR)/repair_placement.rpt
+check_constrained $::env(REPORTS_DIR)/repair_constrained.rpt
+check_supplies $::env(REPORTS_DIR)/repair_supplies
+
+estimate_parasitics -placement
+report_corner_slacks $::env(REPORTS_DIR)/repair_timing.rpt
+
+write_db  $::env(STAGE_OUT)
+write_def [file rootname $::env(STAGE_OUT)].def
