@@ -25,11 +25,16 @@ set dbu   [$block getDbUnitsPerMicron]
 # The core holds the synthesized cells and the macros at the target
 # utilization, in the proportions of the first estimate (140 x 101 um). It is
 # never lower than two macro rows with their halos and a 14 um band of rows
-# between them, which is the shortest band that still gets taps.
+# between them, which is the shortest band that still gets taps. A flop is
+# counted at the size of its scan twin, which replaces it after the
+# floorplan, so that the placed tile meets the utilization with scan in.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^DFFHQNx(\d+)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+        set master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    }
     set area   [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]

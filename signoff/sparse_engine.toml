@@ -1,0 +1,68 @@
+# ---------------------------------------------------------------------------
+# sparse_engine.toml   Sign-off configuration of the engine top level
+# ---------------------------------------------------------------------------
+
+include = "signoff/sparse_engine.limits.toml"
+design  = "designs/sparse_engine.json"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/sparse_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/sparse_engine_shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+# The tile is hardened and placed four times. The weight macros inside it
+# need their entries at this level too.
+
+[[macro]]
+name = "sparse_tile"
+lef  = "build/sparse_tile/views/sparse_tile.lef"
+gds  = "build/sparse_tile/final.gds"
+lib  = { slow = "build/sparse_tile/views/sparse_tile_ss.lib", typical = "build/sparse_tile/views/sparse_tile_tt.lib", fast = "build/sparse_tile/views/sparse_tile_ff.lib" }
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow stitches the top's four chains after global placement and joins the tiles' chains at their ports; scan_out is tied low in RTL"
+
+# ---------------------------------------------------------------------------
+# Layout
+# ---------------------------------------------------------------------------
+
+[files]
+synth = "build/sparse_engine/synth.v"
+def   = "build/sparse_engine/final.def"
+gds   = "build/sparse_engine/final.gds"
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+# Activity comes from the sustained workload alone, between the figures that
+# the testbench prints at its start and end.
+
+[power]
+workload = "test=workload"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"

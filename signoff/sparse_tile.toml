@@ -1,0 +1,95 @@
+# ---------------------------------------------------------------------------
+# sparse_tile.toml   Sign-off configuration of the tile partition
+# ---------------------------------------------------------------------------
+
+include = "signoff/sparse_tile.limits.toml"
+design  = "designs/sparse_tile.json"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/sparse_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/sparse_tile_shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Port budgets
+# ---------------------------------------------------------------------------
+# The tile's own budgets, as the share of the period spent outside the tile:
+# 40% for casc_in_, 70% for casc_out_ and 35% for the other ports. They are
+# rounded down to the picosecond and move with the rebudget.
+
+[[timing.port]]
+name      = "casc_in_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.377]
+
+[[timing.port]]
+name      = "casc_out_*"
+modes     = ["func"]
+output_ns = [0.0, 0.660]
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+# The kit's models cannot serve: the value macro's ORs a write into the old
+# word, and the index macro's is an empty stub.
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow swaps in scan flip-flops and stitches the four chains after global placement; scan_out is tied low in RTL"
+
+# ---------------------------------------------------------------------------
+# Layout
+# ---------------------------------------------------------------------------
+
+[files]
+synth = "build/sparse_tile/synth.v"
+def   = "build/sparse_tile/final.def"
+gds   = "build/sparse_tile/final.gds"
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+# Activity comes from the sustained workload alone, between the figures that
+# the testbench prints at its start and end.
+
+[power]
+workload = "test=workload"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"
