@@ -24,9 +24,12 @@ report_corner_slacks $reports/global_route_timing_before.rpt
 # ---------------------------------------------------------------------------
 # Repair on routed parasitics
 # ---------------------------------------------------------------------------
-# Smaller margins (ps) than behind the tree, since the wires are now known.
+# The setup margin is smaller than behind the tree, since the wires are now
+# known. Hold keeps 20 ps, because with 10 ps an input path (wr_data to the
+# write-port register) still missed by 2 ps at FF once sign-off had
+# extracted the routed tile.
 set setup_margin   5
-set hold_margin    10
+set hold_margin    20
 
 global_route -start_incremental
 repair_design
