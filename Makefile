@@ -300,3 +300,198 @@ $(TILE_BUILD)/equiv/passed: $(TILE_BUILD)/equiv.v $(TILE_BUILD)/synth.v $(TILE_R
 # ---------------------------------------------------------------------------
 # Read last, so that its rules see the tile's views above.
 -include flow/sparse_engine/engine.mk
+
+# ---------------------------------------------------------------------------
+# Scan shift and reset checks
+# ---------------------------------------------------------------------------
+include tools/sim.mk
+
+.PHONY: scan-shift-tile scan-shift-engine reset-xcheck scan-shift-cases reset-xcheck-cases
+
+CHECK_BUILD   := build/checks
+CHECK_CASES   := build/check_cases
+MACRO_MODELS  := $(addprefix --model ,tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv)
+SCAN_SHIFT    := signoff/checks/scan_shift/scan_shift.py
+RESET_XCHECK  := signoff/checks/reset_xcheck/reset_xcheck.py
+WRITE_NETLIST := signoff/checks/scan_shift/write_netlist.tcl
+
+# The routed stage is shifted once it exists. An empty SCAN_SIMULATOR
+# builds the scan harness with Verilator instead.
+SCAN_TILE_STAGE   ?= $(if $(wildcard $(TILE_BUILD)/final.odb),final,detail_place)
+SCAN_ENGINE_STAGE ?= $(if $(wildcard $(ENGINE_BUILD)/final.odb),final,detail_place)
+SCAN_SIMULATOR    ?= $(scan_shift_sim)
+
+SCAN_TILE_NETLIST   = $(CHECK_BUILD)/sparse_tile_$(SCAN_TILE_STAGE).v
+SCAN_ENGINE_NETLIST = $(CHECK_BUILD)/sparse_engine_$(SCAN_ENGINE_STAGE).v
+
+$(CHECK_BUILD):
+	mkdir -p $@
+
+$(CHECK_BUILD)/sparse_tile_%.v: $(TILE_BUILD)/%.odb $(WRITE_NETLIST) | $(CHECK_BUILD)
+	STAGE_IN=$< NETLIST_OUT=$@ \
+	$(call run_layout,$(WRITE_NETLIST),$(CHECK_BUILD)/sparse_tile_$*_netlist.log)
+
+$(CHECK_BUILD)/sparse_engine_%.v: $(ENGINE_BUILD)/%.odb $(WRITE_NETLIST) | $(CHECK_BUILD)
+	STAGE_IN=$< NETLIST_OUT=$@ \
+	$(call run_layout,$(WRITE_NETLIST),$(CHECK_BUILD)/sparse_engine_$*_netlist.log)
+
+scan-shift-tile: $(SCAN_TILE_NETLIST)
+	python3 $(SCAN_SHIFT) --top sparse_tile --netlist $(SCAN_TILE_NETLIST) $(MACRO_MODELS) \
+	    --simulator "$(SCAN_SIMULATOR)" --work $(CHECK_BUILD)/scan_shift_tile
+
+# The top instantiates the tile as a black box, so the tile's netlist of the
+# same stage goes into each of its four instances.
+scan-shift-engine: $(SCAN_ENGINE_NETLIST) $(SCAN_TILE_NETLIST)
+	python3 $(SCAN_SHIFT) --top sparse_engine --netlist $(SCAN_ENGINE_NETLIST) \
+	    --netlist $(SCAN_TILE_NETLIST) $(MACRO_MODELS) \
+	    --simulator "$(SCAN_SIMULATOR)" --work $(CHECK_BUILD)/scan_shift_engine
+
+# RTL and synthesized netlists of both levels. Every run is made, and the
+# target fails when any of them fails.
+reset-xcheck: $(TILE_BUILD)/synth.v $(ENGINE_BUILD)/synth.v
+	status=0; \
+	python3 $(RESET_XCHECK) --top sparse_tile --rtl $(TILE_RTL) $(MACRO_MODELS) \
+	    --simulator "$(reset_xcheck_sim)" --work $(CHECK_BUILD)/reset_tile_rtl || status=1; \
+	python3 $(RESET_XCHECK) --top sparse_engine --rtl $(TILE_RTL) $(MACRO_MODELS) \
+	    --simulator "$(reset_xcheck_sim)" --work $(CHECK_BUILD)/reset_engine_rtl || status=1; \
+	python3 $(RESET_XCHECK) --top sparse_tile --netlist $(TILE_BUILD)/synth.v $(MACRO_MODELS) \
+	    --simulator "$(reset_xcheck_sim)" --work $(CHECK_BUILD)/reset_tile_synth || status=1; \
+	python3 $(RESET_XCHECK) --top sparse_engine --netlist $(ENGINE_BUILD)/synth.v \
+	    --netlist $(TILE_BUILD)/synth.v $(MACRO_MODELS) \
+	    --simulator "$(reset_xcheck_sim)" --work $(CHECK_BUILD)/reset_engine_synth || status=1; \
+	exit $$status
+
+# ---------------------------------------------------------------------------
+# Bad inputs of the scan and reset checks
+# ---------------------------------------------------------------------------
+# $(call expect_failure,NAME,COMMAND): the check must fail on its bad input.
+define expect_failure
+	if $(2) > $(CHECK_CASES)/$(1).log 2>&1; then \
+	    echo "WRONG  $(1): the check passed"; cat $(CHECK_CASES)/$(1).log; exit 1; \
+	else \
+	    echo "ok     $(1): failed as expected  ($$(tail -n 1 $(CHECK_CASES)/$(1).log | cut -c1-140))"; \
+	fi
+endef
+
+SCAN_DEFECTS := cut swap enable
+
+scan-shift-cases: $(SCAN_TILE_NETLIST)
+	mkdir -p $(CHECK_CASES)
+	for defect in $(SCAN_DEFECTS); do \
+	    python3 tests/cases/checks/break_scan.py --netlist $(SCAN_TILE_NETLIST) --top sparse_tile \
+	        --defect $$defect --out $(CHECK_CASES)/scan_$$defect/sparse_tile.v || exit 1; \
+	    $(call expect_failure,scan_$$defect,python3 $(SCAN_SHIFT) --top sparse_tile \
+	        --netlist $(CHECK_CASES)/scan_$$defect/sparse_tile.v $(MACRO_MODELS) \
+	        --simulator "$(SCAN_SIMULATOR)" --work $(CHECK_CASES)/scan_$$defect/work); \
+	done
+
+reset-xcheck-cases:
+	mkdir -p $(CHECK_CASES)
+	python3 tests/cases/checks/drop_reset.py --rtl $(TILE_RTL_DIR) --out $(CHECK_CASES)/reset_lost/rtl
+	$(call expect_failure,reset_lost,python3 $(RESET_XCHECK) --top sparse_engine \
+	    --rtl $(CHECK_CASES)/reset_lost/rtl/engine_pkg.sv \
+	    $$(ls $(CHECK_CASES)/reset_lost/rtl/*.sv | grep -v /engine_pkg.sv) $(MACRO_MODELS) \
+	    --simulator "$(reset_xcheck_sim)" --work $(CHECK_CASES)/reset_lost/work)
+
+# ---------------------------------------------------------------------------
+# Flat timing
+# ---------------------------------------------------------------------------
+# Every session runs on the layouts as they stand. No rule of either level
+# is called from here, so that a flat run never starts a layout stage.
+.PHONY: flat-timing flat-top flat-timing-cases
+
+FLAT_BUILD        := build/flat_timing
+FLAT_TIMING       := signoff/checks/flat_timing.tcl
+FLAT_ESTIMATE     := signoff/checks/flat_top_estimate.tcl
+FLAT_SUMMARY      := signoff/checks/flat_timing_report.py
+FLAT_SESSIONS     := func_SS func_FF shift_SS shift_FF
+SIGNOFF_TILE_SPEF := build/signoff/sparse_tile/parasitics
+
+# Drivers with loads that may lack parasitics, for the few buffers that an
+# unrouted top holds off its placement.
+FLAT_UNANNOTATED_LIMIT ?= 20
+
+# The tile's parasitics come from the sign-off extraction of the corner while
+# it is newer than the routed tile, and from the flow's own otherwise.
+flat_tile_spef = $(or $(shell test $(SIGNOFF_TILE_SPEF)/$(1).spef -nt $(TILE_BUILD)/final.def 2>/dev/null \
+                   && echo $(SIGNOFF_TILE_SPEF)/$(1).spef),$(TILE_BUILD)/final.spef)
+
+# The routed top once it exists. Until then the placed top is given its
+# clock tree and repair by the top's own stage scripts, run in this folder,
+# and its parasitics are estimated from placement.
+FLAT_TOP_STAGE ?= $(if $(wildcard $(ENGINE_BUILD)/final.spef),routed,placed)
+FLAT_TOP       := $(FLAT_BUILD)/top
+
+ifeq ($(FLAT_TOP_STAGE),routed)
+FLAT_TOP_NETLIST = $(ENGINE_BUILD)/final.v
+FLAT_TOP_SPEF    = $(ENGINE_BUILD)/final.spef
+else
+FLAT_TOP_NETLIST = $(FLAT_TOP)/sparse_engine.v
+FLAT_TOP_SPEF    = $(FLAT_TOP)/sparse_engine.spef
+endif
+
+flat_top_env = $(engine_route_env) REPORTS_DIR=$(FLAT_TOP)/reports RESULTS_DIR=$(FLAT_TOP)
+
+flat-top:
+ifeq ($(FLAT_TOP_STAGE),placed)
+	rm -rf $(FLAT_TOP)
+	mkdir -p $(FLAT_TOP)/reports
+	$(flat_top_env) STAGE_IN=$(ENGINE_BUILD)/detail_place.odb STAGE_OUT=$(FLAT_TOP)/cts.odb \
+	$(call run_layout,$(ENGINE_FLOW)/cts.tcl,$(FLAT_TOP)/cts.log)
+	$(flat_top_env) $(tree_built) STAGE_IN=$(FLAT_TOP)/cts.odb STAGE_OUT=$(FLAT_TOP)/repair.odb \
+	$(call run_layout,$(ENGINE_FLOW)/repair.tcl,$(FLAT_TOP)/repair.log)
+	LIB_FILES="$(ENGINE_LIBS_SS)" PLATFORM_DIR=$(PLATFORM_DIR) ROUTING_LAYERS=$(ENGINE_LAYERS) \
+	STAGE_IN=$(FLAT_TOP)/repair.odb TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
+	$(call run_layout,$(FLAT_ESTIMATE),$(FLAT_TOP)/estimate.log)
+endif
+	test -s $(FLAT_TOP_NETLIST)
+	test -s $(FLAT_TOP_SPEF)
+
+# $(call flat_session,MODE,CORNER,SDC): one corner a session.
+define flat_session
+$(FLAT_BUILD)/$(1)_$(2).rpt: flat-top
+	mkdir -p $(FLAT_BUILD)
+	rm -f $$@ $(FLAT_BUILD)/$(1)_$(2).tsv
+	FLOW_COMMON=flow/common LIB_FILES="$(LIBS_$(2))" FLAT_MODE=$(1) FLAT_CORNER=$(2) \
+	TILE_NETLIST=$(TILE_BUILD)/final.v TILE_SPEF=$(call flat_tile_spef,$(2)) \
+	TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) SDC_FILE=$(3) \
+	FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) \
+	FLAT_REPORT=$$@.new FLAT_TABLE=$(FLAT_BUILD)/$(1)_$(2).tsv \
+	$$(call run_layout,$(FLAT_TIMING),$(FLAT_BUILD)/$(1)_$(2).log)
+	mv $$@.new $$@
+	grep -h -E '^(unannotated|flat timing)' $(FLAT_BUILD)/$(1)_$(2).log
+endef
+
+$(eval $(call flat_session,func,SS,$(ENGINE_SDC)))
+$(eval $(call flat_session,func,FF,$(ENGINE_SDC)))
+$(eval $(call flat_session,shift,SS,constraints/sparse_engine_shift.sdc))
+$(eval $(call flat_session,shift,FF,constraints/sparse_engine_shift.sdc))
+
+flat-timing: $(foreach session,$(FLAT_SESSIONS),$(FLAT_BUILD)/$(session).rpt)
+	@echo "top $(FLAT_TOP_STAGE): $(FLAT_TOP_NETLIST), $(FLAT_TOP_SPEF)"
+	@echo "tile: $(TILE_BUILD)/final.v, $(call flat_tile_spef,SS) (SS), $(call flat_tile_spef,FF) (FF)"
+	$(PYTHON_EXE) $(FLAT_SUMMARY) $(FLAT_BUILD) | tee $(FLAT_BUILD)/summary.rpt
+
+# ---------------------------------------------------------------------------
+# Bad inputs of the flat timing
+# ---------------------------------------------------------------------------
+# A tile read with the top's parasitics, and a tile netlist that lost one
+# cell of its logic. Each session must stop.
+FLAT_CASES := $(CHECK_CASES)/flat_timing
+
+flat_case_env = FLOW_COMMON=flow/common LIB_FILES="$(LIBS_SS)" FLAT_MODE=func FLAT_CORNER=SS \
+                TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) SDC_FILE=$(ENGINE_SDC) \
+                FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) \
+                FLAT_REPORT=$(FLAT_CASES)/report.rpt FLAT_TABLE=$(FLAT_CASES)/table.tsv
+
+flat-timing-cases:
+	test -s $(FLAT_TOP_NETLIST)
+	mkdir -p $(FLAT_CASES)
+	awk '/^ +(AO|OA)[0-9]+x[0-9]+_ASAP7_75t_[RL] / && ++found == 100 { skip = 1 } \
+	     skip { if (/\);$$/) skip = 0; next } { print }' $(TILE_BUILD)/final.v > $(FLAT_CASES)/sparse_tile_cut.v
+	$(call expect_failure,flat_wrong_spef,( $(flat_case_env) \
+	    TILE_NETLIST=$(TILE_BUILD)/final.v TILE_SPEF=$(FLAT_TOP_SPEF) \
+	    $(call run_layout,$(FLAT_TIMING),$(FLAT_CASES)/wrong_spef.log) ))
+	$(call expect_failure,flat_cut_cell,( $(flat_case_env) \
+	    TILE_NETLIST=$(FLAT_CASES)/sparse_tile_cut.v TILE_SPEF=$(TILE_BUILD)/final.spef \
+	    $(call run_layout,$(FLAT_TIMING),$(FLAT_CASES)/cut_cell.log) ))

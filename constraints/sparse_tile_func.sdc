@@ -7,11 +7,11 @@
 # ---------------------------------------------------------------------------
 # Share of the period spent outside the tile. The same numbers hold for all
 # four instances in both orientations; a rebudget changes only these lines.
-set casc_in_share    0.40
+set casc_in_share    0.44
 set casc_out_share   0.70
-set step_share       0.35
-set wr_share         0.35
-set control_share    0.35
+set step_share       0.52
+set wr_share         0.60
+set control_share    0.73
 
 # ---------------------------------------------------------------------------
 # Clock clk

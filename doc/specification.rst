@@ -640,23 +640,31 @@ the next engine's cascade-in register.
 11.4 Budget record
 ------------------
 
-The tile budgets are rebudgeted once, after the first flat timing with
-extracted parasitics across both levels. Table 15 records them. The rebudget
-has not been done yet, and the After column is empty.
+The tile budgets were rebudgeted once, after the first flat timing with
+extracted parasitics across both levels (run B of the Tile Port Budget
+Record). Table 15 records them. Table 14 gives the budgets before the move,
+and the After column the budgets in force. Each reason is the edge time of
+the worst path in the worst instance at SS, counted from that tile's mean
+clock arrival.
 
 .. table:: Table 15. Budget record
 
-   ==========================  ===============  ===============  ===========
-   Ports                       Before           After            Reason
-   ==========================  ===============  ===============  ===========
-   ``casc_in_``                40% (377 ps)
-   ``casc_out_``               70% (660 ps)
-   ``step_``                   35% (330 ps)
-   ``wr_``                     35% (330 ps)
-   ``rst_n``, test, status     35% (330 ps)
-   ==========================  ===============  ===============  ===========
+   ==========================  ===============  ===============  ===============================
+   Ports                       Before           After            Reason (flat, run B)
+   ==========================  ===============  ===============  ===============================
+   ``casc_in_``                40% (377 ps)     44% (414 ps)     ``u_tile_nw`` arrival 403 ps
+   ``casc_out_``               70% (660 ps)     70% (660 ps)     589 ps used outside, no move
+   ``step_``                   35% (330 ps)     52% (490 ps)     ``u_tile_se`` arrival 472 ps
+   ``wr_``                     35% (330 ps)     60% (565 ps)     ``u_tile_ne`` arrival 542 ps
+   ``rst_n``, test, status     35% (330 ps)     73% (688 ps)     ``scan_in`` arrival 676 ps,
+                                                                 ``scan_out`` 620 ps outside
+   ==========================  ===============  ===============  ===============================
 
-The slack of the two cross-spine hops in each flat run is recorded with it.
+With 70% and 44% the two shares of a cross-spine hop add to 114%, which
+leaves 167 ps of the 908 ps for the spine crossing and the skew between the
+two tiles. The hops kept 129.6 ps (``u_tile_nw`` to ``u_tile_ne``) and
+161.5 ps (``u_tile_se`` to ``u_tile_sw``) of setup slack at SS before the
+move, and 198.6 ps and 196.3 ps after it.
 
 
 12. Sizes and Margins

@@ -21,13 +21,14 @@ sdc  = ["constraints/sparse_tile_shift.sdc"]
 # Port budgets
 # ---------------------------------------------------------------------------
 # The tile's own budgets, as the share of the period spent outside the tile:
-# 40% for casc_in_, 70% for casc_out_ and 35% for the other ports. They are
-# rounded down to the picosecond and move with the rebudget.
+# 44% for casc_in_, 70% for casc_out_, 52% for step_, 60% for wr_ and 73%
+# for the reset, test and status ports. They are rounded down to the
+# picosecond and move with the rebudget.
 
 [[timing.port]]
 name      = "casc_in_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.377]
+input_ns  = [0.0, 0.414]
 
 [[timing.port]]
 name      = "casc_out_*"
@@ -35,10 +36,36 @@ modes     = ["func"]
 output_ns = [0.0, 0.660]
 
 [[timing.port]]
+name      = "wr_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.565]
+
+[[timing.port]]
+name      = "rst_n"
+modes     = ["func"]
+input_ns  = [0.0, 0.688]
+
+[[timing.port]]
+name      = "test_mode"
+modes     = ["func"]
+input_ns  = [0.0, 0.688]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.688]
+output_ns = [0.0, 0.688]
+
+[[timing.port]]
+name      = "status_*"
+modes     = ["func"]
+output_ns = [0.0, 0.688]
+
+[[timing.port]]
 name      = "*"
 modes     = ["func"]
-input_ns  = [0.0, 0.330]
-output_ns = [0.0, 0.330]
+input_ns  = [0.0, 0.490]
+output_ns = [0.0, 0.490]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5.0
 

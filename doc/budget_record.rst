@@ -1,0 +1,298 @@
+Tile Port Budget Record
+=======================
+
+The engine holds four hardened ``sparse_tile`` partitions around its spine:
+``u_tile_nw`` and ``u_tile_sw`` west of it in orientation MY, ``u_tile_ne``
+and ``u_tile_se`` east of it in R0. One functional constraint set serves all
+four instances and both orientations. Its port budgets are named shares of
+the 943 ps period that lie outside the tile, applied as the ports' input and
+output delays from the tile's mean register clock arrival. The sign-off
+configuration of the tile repeats them, rounded down to the picosecond.
+
+The budgets were set from the plan, timed flat across both levels with
+extracted parasitics, moved once, and the tile and the top were closed again
+on the new budgets. This record gives the budgets before and after the move,
+the flat figures that drove it, and the flat timing of the re-closed engine.
+
+
+1. Flat Timing
+==============
+
+1.1 Sessions
+------------
+
+``make flat-timing`` runs four sessions of ``signoff/checks/flat_timing.tcl``,
+one for each mode and corner, and then ``signoff/checks/flat_timing_report.py``
+over their tables. Each session reads the kit's Liberty of one corner, the
+routed tile netlist and the top netlist, links ``sparse_engine`` with its
+hierarchy, reads the tile's parasitics once for each instance and the top's
+own, and reads the engine's SDC of the mode with the clock tree counted as
+built and every clock propagated. The derates are those of the SDC, including
+10% on the weight macros.
+
+.. table:: Table 1. Flat timing sessions
+
+   ========  ======  =====================  ===========================
+   Session   Corner  SDC                    Judged
+   ========  ======  =====================  ===========================
+   func SS   SS      engine, functional     setup and hold
+   func FF   FF      engine, functional     setup and hold
+   shift SS  SS      engine, scan shift     setup and hold
+   shift FF  FF      engine, scan shift     setup and hold
+   ========  ======  =====================  ===========================
+
+The tile's parasitics come from the sign-off extraction of the corner while
+that is newer than the routed tile, and from the flow's own extraction
+otherwise. The top's come from its routed database. Before the top is routed,
+the placed top is given its clock tree and repair by the top's own stage
+scripts in the flat timing's folder, and its parasitics are estimated from
+placement.
+
+A session stops with an error, and the target fails, when an input is missing
+or empty, a tile instance does not link to the tile netlist, a leaf cell other
+than a tap or filler has no timing model, a net is read but not driven, a SPEF
+does not fit the instance it is read into, or more than 20 drivers with loads
+have no parasitics. ``make flat-timing-cases`` shows two of these on bad
+inputs. Table 2 gives the messages.
+
+.. table:: Table 2. Bad inputs
+
+   ========================================  ===============================================
+   Input                                     Session ends with
+   ========================================  ===============================================
+   the top's SPEF read into every tile       ``STA-1644`` from the SPEF reader: net
+                                             ``op_data[0]`` leaves ``u_tile_nw`` by a port
+   tile netlist without its hundredth        4 nets are read but not driven, one in each
+   AO or OA cell                             instance
+   ========================================  ===============================================
+
+1.2 Port groups and edge times
+------------------------------
+
+For every instance the sessions report the worst setup and hold slack of the
+paths that cross each port group of Table 3, the two cross-spine hops, and the
+hop from ``u_tile_ne`` through the spine station to ``u_tile_se``.
+
+.. table:: Table 3. Port groups
+
+   ===========  ==============================================  ============
+   Group        Ports                                           Share
+   ===========  ==============================================  ============
+   casc_in\_    ``casc_in_valid``, ``casc_in_slot``,            casc_in
+                ``casc_in_data``
+   casc_out\_   ``casc_out_valid``, ``casc_out_slot``,          casc_out
+                ``casc_out_data``
+   step\_       ``step_*``                                      step
+   wr\_         ``wr_*``                                        wr
+   status\_     ``status_overflow``, ``status_nan``             control
+   control      ``rst_n``, ``scan_en``, ``test_mode``,          control
+                ``scan_in``
+   scan_out     ``scan_out``                                    control
+   ===========  ==============================================  ============
+
+The edge time of a path is taken at the tile's edge and counted from the
+instance's mean register clock arrival, the reference of the tile's own port
+delays. For a path into the tile it is the arrival, which the input share
+must cover. For a path out of the tile it is the required time, so the output
+share must cover the period less 35 ps of setup uncertainty less the edge
+time. The sessions give the edge time of each group's worst path, and at SS
+also the latest arrival and earliest required time over every port of the
+group, which a share must cover whichever path is worst. Run B reported only
+the first of these, and the rebudget rests on it (section 4).
+
+1.3 Runs
+--------
+
+Table 4 lists the runs. Run B is the first flat timing with extracted
+parasitics on both levels, and the rebudget rests on it.
+
+.. table:: Table 4. Flat timing runs
+
+   ===  ==========================  ======================  =============================
+   Run  Tile                        Top                     Parasitics
+   ===  ==========================  ======================  =============================
+   A    routed, old budgets         placed, with the tree   tile from the sign-off
+                                    and repair of its own   extraction, top estimated
+                                    stage scripts           from placement
+   B    routed again, old budgets   routed on the views     both from the flow's
+                                    of that tile            extraction
+   C    re-closed, new budgets      re-closed on the new    both from the flow's
+                                    views                   extraction
+   ===  ==========================  ======================  =============================
+
+Between runs A and B the tile was routed again from its global route on the
+same budgets, so the sign-off extraction no longer matched it and the flow's
+own extraction was read. Runs B and C read the routed top's own extraction.
+
+
+2. Budgets
+==========
+
+Table 5 gives each share before and after the rebudget, with the flat figure
+of run B that set it. Each share was set to cover the edge time of the worst
+path in the worst instance at SS, with 11 to 23 ps of margin on the inputs.
+The FF corner needed no move, since its smallest setup slack across a tile
+edge was 208 ps and its hold budgets (0 ps outside) held at every edge.
+
+.. table:: Table 5. Budget record
+
+   ==========  ==============  ==============  ==========================================
+   Share       Before          After           Run B figure that set it (SS)
+   ==========  ==============  ==============  ==========================================
+   casc_in     40% (377 ps)    44% (414 ps)    ``u_tile_nw`` data from the north station
+                                               arrives at 403 ps, slack +21.9 ps
+   casc_out    70% (660 ps)    70% (660 ps)    ``u_tile_nw`` to ``u_tile_ne`` needs the
+                                               data by 319 ps, so 589 ps lie outside,
+                                               slack +129.6 ps (no move)
+   step        35% (330 ps)    52% (490 ps)    ``u_tile_se`` steps arrive at 472 ps,
+                                               slack +283.1 ps
+   wr          35% (330 ps)    60% (565 ps)    ``u_tile_ne`` writes arrive at 542 ps,
+                                               slack +210.4 ps
+   control     35% (330 ps)    73% (688 ps)    ``u_tile_ne`` ``scan_in`` arrives at
+                                               676 ps, slack +73.8 ps, and
+                                               ``u_tile_nw`` ``scan_out`` is needed by
+                                               288 ps, so 620 ps lie outside, slack
+                                               +20.1 ps
+   ==========  ==============  ==============  ==========================================
+
+The cross-spine hops are timed by casc_out on the driving tile and casc_in on
+the receiving one. The two shares add to 114% after the move (110% before),
+so on a tile-to-tile path the two tiles together keep
+2 × (943 − 35) − 0.70 × 943 − 0.44 × 943 = 741 ps and leave 167 ps of the
+908 ps for the spine crossing and the skew between the two tiles' trees.
+
+The control share serves the reset and test inputs, the status outputs and
+``scan_out`` alike. The inputs ask for the largest share (the engine's 470 ps
+on ``scan_in`` and the spine's wire). The status flags would need only 32%,
+so the move asks the tile to bring them to its edge within 220 ps of its
+clock.
+
+
+3. Flat Results
+===============
+
+3.1 Sessions
+------------
+
+Table 6 gives the worst slack of each session over the whole engine, before
+and after the rebudget. Every session must meet zero.
+
+.. table:: Table 6. Worst slack of each session (ps)
+
+   ========  ==========  ==========  ==========  ==========  ==========  ==========
+   Session   A setup     A hold      B setup     B hold      C setup     C hold
+   ========  ==========  ==========  ==========  ==========  ==========  ==========
+   func SS   −15.2       25.7        7.6         35.8        30.7        33.4
+   func FF   148.1       1.1         163.6       6.6         161.5       10.4
+   shift SS  6185.6      25.7        6106.3      35.8        6026.8      33.4
+   shift FF  6488.5      1.1         6516.5      6.6         6480.4      10.4
+   ========  ==========  ==========  ==========  ==========  ==========  ==========
+
+Run A failed at func SS on ``u_tile_nw``'s ``scan_out``, by 15.2 ps: the
+placed top took 182 ps from the tile's edge to the engine's ``scan_out[4]``,
+whose budget is 470 ps outside the engine. The routed top of run B met it
+with 20.1 ps. The worst path of run B at SS lies inside ``u_tile_ne`` (adder
+tree to ``status_overflow``), and its worst hold at FF in the south station.
+In run C the worst setup path at SS is the south station's ``casc_out``
+register to the engine's port (30.7 ps), and the worst hold at FF runs from
+the operand stage to the south station (10.4 ps). Every session of run C
+meets setup and hold, at both corners and in both modes.
+
+3.2 Setup at SS
+---------------
+
+Table 7 gives the worst setup slack at SS of the paths across each port group
+of each instance, before (run B) and after (run C) the rebudget.
+
+.. table:: Table 7. Setup slack at SS across each tile edge (ps), run B / run C
+
+   ==========  ================  ================  ================  ================
+   Group       u_tile_nw         u_tile_ne         u_tile_se         u_tile_sw
+   ==========  ================  ================  ================  ================
+   casc_in\_   21.9 / 34.1       129.6 / 198.6     88.4 / 99.3       161.5 / 196.3
+   casc_out\_  129.6 / 198.6     504.8 / 581.1     161.5 / 196.3     324.0 / 311.8
+   step\_      308.0 / 369.4     358.8 / 369.7     283.1 / 231.0     284.8 / 267.0
+   wr\_        225.9 / 252.3     210.4 / 195.7     241.5 / 187.1     240.1 / 257.6
+   status\_    313.3 / 487.5     375.9 / 529.5     463.3 / 585.3     407.6 / 548.3
+   control     77.8 / 92.5       73.8 / 87.5       128.0 / 121.0     106.5 / 119.7
+   scan_out    20.1 / 39.0       39.3 / 39.8       49.4 / 120.2      42.6 / 110.4
+   ==========  ================  ================  ================  ================
+
+3.3 Hold at FF
+--------------
+
+Table 8 gives the worst hold slack at FF in the same way.
+
+.. table:: Table 8. Hold slack at FF across each tile edge (ps), run B / run C
+
+   ==========  ================  ================  ================  ================
+   Group       u_tile_nw         u_tile_ne         u_tile_se         u_tile_sw
+   ==========  ================  ================  ================  ================
+   casc_in\_   74.8 / 85.5       82.6 / 91.0       84.2 / 115.2      86.2 / 90.4
+   casc_out\_  82.6 / 91.0       27.7 / 26.5       86.2 / 90.4       29.8 / 30.9
+   step\_      81.3 / 91.7       82.0 / 93.9       67.6 / 87.6       58.3 / 82.0
+   wr\_        78.8 / 89.8       86.9 / 100.8      85.3 / 108.9      77.3 / 100.8
+   status\_    140.8 / 105.4     133.1 / 87.3      91.2 / 62.3       125.7 / 69.8
+   control     81.0 / 78.8       86.1 / 77.1       46.4 / 51.1       56.5 / 59.0
+   scan_out    136.6 / 125.6     118.9 / 130.0     99.0 / 65.8       100.7 / 96.8
+   ==========  ================  ================  ================  ================
+
+3.4 Cascade hops
+----------------
+
+Table 9 gives the cascade hops between tiles, setup at SS and hold at FF.
+
+.. table:: Table 9. Cascade hops (ps)
+
+   ==============================  ==========  ==========  ==========  ==========
+   Hop                             B setup     B hold      C setup     C hold
+   ==============================  ==========  ==========  ==========  ==========
+   ``u_tile_nw`` to ``u_tile_ne``  129.6       82.6        198.6       91.0
+   ``u_tile_se`` to ``u_tile_sw``  161.5       86.2        196.3       90.4
+   ``u_tile_ne`` to spine station  504.8       27.7        581.1       26.5
+   spine station to ``u_tile_se``  88.4        84.2        99.3        115.2
+   ==============================  ==========  ==========  ==========  ==========
+
+
+4. Open Points
+==============
+
+The shares were set from the edge times of run B's worst paths. Run C also
+read the latest arrival and the earliest required time over every port of a
+group. Table 10 lists the groups where these fall outside the new share,
+although every path across them has slack.
+
+.. table:: Table 10. Edge times of run C beyond the share (SS)
+
+   ==========  ==============  ===================================  ==========
+   Share       Covers          Run C edge time                      Slack
+   ==========  ==============  ===================================  ==========
+   casc_in     414 ps          ``u_tile_nw`` latest arrival 515 ps  +34.1 ps
+                               ``u_tile_se`` latest arrival 423 ps  +99.3 ps
+   step        490 ps          ``u_tile_se`` latest arrival 500 ps  +231.0 ps
+   control     688 ps          ``u_tile_ne`` ``scan_out`` needed    +39.8 ps
+                               by 206 ps, 702 ps outside
+   ==========  ==============  ===================================  ==========
+
+The tile is closed against its shares, but the top is closed against the
+tile's Liberty views, so the top spends whatever margin a view leaves, and
+its edge times move with each route of the top. The shares therefore bind
+the tile only. The casc_in share cannot cover the north station's latest
+arrival at ``u_tile_nw`` and still leave the tile the 490 ps that its input
+wire, 48-bit add and setup take, so that launch has to be kept early in the
+top.
+
+The re-closed tile was first timed flat against the top of run B, before the
+top was closed again. ``u_tile_nw``'s casc_in then failed by 20.4 ps: the
+tile's hold repair against the 0 ps minimum input delay had put 75 ps of
+buffers behind the port, and the old top did not yet allow for them. The top
+closed on the new views met the path with 34.1 ps.
+
+After the rebudget the tile's own timing at the end of its flow met setup by
+1.7 ps (casc_in) and hold by 13.0 ps. The tile's sign-off has not been run on
+the re-closed layout. On the layout of run A it failed hold by 2.0 ps at FF,
+from ``wr_data[7]`` against the 0 ps minimum input delay, which flat timing
+did not show (the write ports keep 77 ps of hold slack or more flat).
+
+The TT corner was not timed flat. The sign-off extraction of the tile was
+read only in run A.
