@@ -49,7 +49,7 @@ runs are named by their ``+test`` argument.
        all four tiles have pushed, last step held while three passes wait for
        launch, minimum full-rate pass lengths derived (Specification,
        section 4.2).
-     - ``+test=workload`` (both rates at 128), ``+test=backtoback`` (passes
+     - ``+test=workload`` (both rates at 128), ``+test=back_to_back`` (passes
        at and below the minimum lengths, row by row against the model)
    * - R3
      - Row mode with ``res_ready`` low from cycle 0. A result FIFO that
@@ -150,4 +150,4 @@ runs are named by their ``+test`` argument.
      - moderate
      - Every row pass starts on a new operand beat, and the unused bytes of
        its last beat are discarded.
-     - ``+test=backtoback`` (row passes of 9, 10 and 11 steps)
+     - ``+test=back_to_back`` (row passes of 9, 10 and 11 steps)
