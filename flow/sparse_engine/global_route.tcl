@@ -1,28 +1,48 @@
 # ---------------------------------------------------------------------------
-# global_route.tcl   Congestion outlook of the placed top
+# global_route.tcl   Global routing of the top and repair on its wires
 # ---------------------------------------------------------------------------
-source [file join [file dirname [info script]] load.tcl]
-
-# ---------------------------------------------------------------------------
-# Routing layers
-# ---------------------------------------------------------------------------
-# M8 and M9 carry only the supply mesh. M1 is left to the cells' own pins.
-set_routing_layers -signal M2-M7 -clock M2-M7
-set_global_routing_layer_adjustment M2-M3 0.50
-set_global_routing_layer_adjustment M4-M7 0.30
+source [file dirname [info script]]/load_corners.tcl
+source [file dirname [info script]]/routing_layers.tcl
 
 # ---------------------------------------------------------------------------
 # Route
 # ---------------------------------------------------------------------------
-global_route \
-    -congestion_iterations    30 \
-    -congestion_report_file   $reports_dir/global_route_congestion.rpt \
-    -allow_congestion \
-    -verbose
+# Without -allow_congestion a route that ends in overflow stops the stage,
+# so that detailed routing starts only from a clean global route.
+global_route -congestion_report_file $reports_dir/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
-report_wns > $reports_dir/global_route_timing.rpt
-report_tns >> $reports_dir/global_route_timing.rpt
+report_corner_slacks $reports_dir/global_route_timing_before.rpt
 
-write_guides [file rootname $::env(STAGE_OUT)].guide
-write_stage
+# ---------------------------------------------------------------------------
+# Repair on routed parasitics
+# ---------------------------------------------------------------------------
+# Margins in ps, smaller than behind the tree, since the wires are now known.
+set setup_margin 5
+set hold_margin  10
+
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold  -hold_margin  $hold_margin
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $reports_dir/congestion_repair.rpt
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+set antennas [check_antennas -report_file $reports_dir/antenna_global_route.rpt]
+puts "antenna violations after global route: $antennas"
+
+check_placement -verbose -report_file_name $reports_dir/global_route_placement.rpt
+check_constrained $reports_dir/global_route_constrained.rpt
+check_supplies $reports_dir/global_route_supplies
+
+estimate_parasitics -global_routing
+report_corner_slacks $reports_dir/global_route_timing.rpt
+
+write_db $::env(STAGE_OUT)
+write_guides $stage_stem.guide

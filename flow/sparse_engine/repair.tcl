@@ -1,0 +1,99 @@
+# ---------------------------------------------------------------------------
+# repair.tcl   Port buffers, setup and hold repair behind the tree
+# ---------------------------------------------------------------------------
+source [file dirname [info script]]/load_corners.tcl
+source [file dirname [info script]]/routing_layers.tcl
+
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Margins (ps)
+# ---------------------------------------------------------------------------
+# Hold keeps more in hand than setup, because the tiles' views hide a few ps
+# of hold that flat timing finds, and the macros inside them keep 50 ps of
+# hold at every corner.
+set setup_margin 10
+set hold_margin  15
+
+# ---------------------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------------------
+# Every port that switches meets a buffer. buffer_ports passes by inputs
+# under case analysis, so scan_en and test_mode get theirs by hand. The
+# scan_en buffer becomes the root of the enable's tree.
+buffer_ports -inputs -outputs
+
+set test_mode_net [get_nets -of_objects [get_ports test_mode]]
+insert_buffer -net [get_name $test_mode_net] -buffer_cell BUFx2_ASAP7_75t_R \
+    -buffer_name test_mode_buffer -net_name test_mode_buffered
+set scan_enable_net [get_nets -of_objects [get_ports scan_en]]
+insert_buffer -net [get_name $scan_enable_net] -buffer_cell BUFx4_ASAP7_75t_R \
+    -buffer_name scan_enable_buffer -net_name scan_enable_buffered
+
+# Repair would take a lone buffer out again.
+set_dont_touch [get_cells {test_mode_buffer* scan_enable_buffer*}]
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+# The SDC holds scan_en low, which leaves its tree out of repair, yet its
+# slew is held to the limit in every mode. The case is lifted for the length
+# of the design repair.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold  -hold_margin  $hold_margin -max_buffer_percent 30
+global_connect
+
+detailed_placement
+improve_placement
+global_connect
+
+# ---------------------------------------------------------------------------
+# Scan enable tree
+# ---------------------------------------------------------------------------
+# Levels, buffers, sinks and widest fanout of the tree from scan_en.
+set levels  0
+set buffers 0
+set sinks   0
+set widest  0
+set frontier [list [[$block findBTerm scan_en] getNet]]
+while {[llength $frontier]} {
+    incr levels
+    set next {}
+    foreach net $frontier {
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            incr loads
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                incr buffers
+                lappend next [[$inst findITerm Y] getNet]
+            } else {
+                incr sinks
+            }
+        }
+        set widest [expr {max($widest, $loads)}]
+    }
+    set frontier $next
+}
+set channel [open $reports_dir/scan_enable_tree.rpt w]
+puts $channel [format "%-10s %8s %8s %8s %8s" port levels buffers sinks fanout]
+puts $channel [format "%-10s %8d %8d %8d %8d" scan_en $levels $buffers $sinks $widest]
+close $channel
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+check_placement -verbose -report_file_name $reports_dir/repair_placement.rpt
+check_constrained $reports_dir/repair_constrained.rpt
+check_supplies $reports_dir/repair_supplies
+
+estimate_parasitics -placement
+report_corner_slacks $reports_dir/repair_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports_dir/repair_timing.rpt
+
+write_db  $::env(STAGE_OUT)
+write_def $stage_stem.def
