@@ -495,3 +495,46 @@ flat-timing-cases:
 	$(call expect_failure,flat_cut_cell,( $(flat_case_env) \
 	    TILE_NETLIST=$(FLAT_CASES)/sparse_tile_cut.v TILE_SPEF=$(TILE_BUILD)/final.spef \
 	    $(call run_layout,$(FLAT_TIMING),$(FLAT_CASES)/cut_cell.log) ))
+
+# ---------------------------------------------------------------------------
+# Sign-off of every level
+# ---------------------------------------------------------------------------
+# The tile is judged first, because the engine's level check reads the
+# tile's own verdict on the same GDS and RTL. Every step runs even where an
+# earlier one fails, and the target fails if any of them failed. --only
+# runs get folders of their own, so that they never empty a whole run's.
+.PHONY: signoff signoff-top own-checks bench handoff
+
+ENGINE_SIGNOFF_INPUTS = signoff/sparse_engine.toml $(ENGINE_BUILD)/synth.v $(ENGINE_BUILD)/final.def $(ENGINE_GDS)
+
+signoff-top: $(ENGINE_SIGNOFF_INPUTS)
+	signoff run signoff/sparse_engine.toml $(SIGNOFF_ARGS)
+
+bench:
+	signoff run signoff/sparse_engine.toml --only lock,design,bench --out build/signoff/bench
+
+own-checks: $(TILE_BUILD)/detail_place.def $(ENGINE_BUILD)/final.def
+	status=0; \
+	python3 signoff/checks/check_floorplan.py --level tile --def $(TILE_BUILD)/stitched.def --require-chains || status=1; \
+	python3 signoff/checks/check_floorplan.py --level top --def $(ENGINE_BUILD)/final.def || status=1; \
+	python3 signoff/checks/check_abutment.py $(ENGINE_BUILD)/final.def --lef $(TECH_LEF) || status=1; \
+	python3 signoff/checks/check_utilization_channels_slvt.py || status=1; \
+	python3 signoff/checks/check_ir_drop.py || status=1; \
+	$(MAKE) --no-print-directory scan-shift-tile scan-shift-engine || status=1; \
+	$(MAKE) --no-print-directory reset-xcheck || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	exit $$status
+
+signoff: $(TILE_BUILD)/synth.v $(TILE_BUILD)/final.def $(TILE_GDS) $(ENGINE_SIGNOFF_INPUTS) views-top
+	status=0; \
+	signoff run signoff/sparse_tile.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/sparse_engine.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# Hand-off views of both levels: GDS, LEF, Liberty per corner, netlist,
+# SPEF and the constraints they were closed with.
+handoff: $(TILE_GDS) views-tile $(ENGINE_GDS) views-top
+	ls -l $(TILE_GDS) $(TILE_BUILD)/final.v $(TILE_BUILD)/final.spef $(TILE_VIEWS)/*.lef $(TILE_VIEWS)/*.lib \
+	      $(ENGINE_GDS) $(ENGINE_BUILD)/final.v $(ENGINE_BUILD)/final.spef $(ENGINE_BUILD)/views/*.lef \
+	      $(ENGINE_BUILD)/views/*.lib constraints/*.sdc
