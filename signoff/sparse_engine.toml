@@ -48,6 +48,23 @@ stage  = "layout"
 reason = "the flow stitches the top's four chains after global placement and joins the tiles' chains at their ports; scan_out is tied low in RTL"
 
 # ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+# No register is wider than 16 bits (PASSES), so the upper half of the
+# register port's data carries nothing: it reads as zero and is ignored on
+# writes, as the register map states.
+
+[[allow]]
+what   = "constant_output"
+names  = ["reg_rdata[16]", "reg_rdata[17]", "reg_rdata[18]", "reg_rdata[19]", "reg_rdata[20]", "reg_rdata[21]", "reg_rdata[22]", "reg_rdata[23]", "reg_rdata[24]", "reg_rdata[25]", "reg_rdata[26]", "reg_rdata[27]", "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[30]", "reg_rdata[31]"]
+reason = "upper half of register read data, zero by the register map"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "upper half of register write data, ignored by the register map"
+
+# ---------------------------------------------------------------------------
 # Layout
 # ---------------------------------------------------------------------------
 

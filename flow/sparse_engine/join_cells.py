@@ -48,8 +48,13 @@ def main():
         if not same_layout(layout, original, cell):
             different.append(cell.name)
             continue
+        # child_inst() is the live instance in the parent. inst() is only a
+        # copy, and setting its cell left the parent pointing at the copy,
+        # which delete_cell then took out with all its instances.
         for parent in list(cell.each_parent_inst()):
-            parent.inst().cell_index = original.cell_index()
+            parent.child_inst().cell_index = original.cell_index()
+        if not cell.is_top() or cell.parent_cells() > 0:
+            sys.exit(f"join_cells: {cell.name} is still placed after folding")
         layout.delete_cell(cell.cell_index())
         joined += 1
 
