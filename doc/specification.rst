@@ -696,7 +696,9 @@ Macros. A tile holds four 16.72 x 42.0 um value macros (702.2 um2 each) and
 four 8.36 x 42.0 um index macros (351.1 um2 each), 4,213 um2 in all. Two rows
 of four macros take 2 x (16.72 + 8.36) = 50.2 um of width and 84 um of height.
 
-Tile. Utilization counts macros and standard cells, and the tile needs
+Tile. Utilization counts macros and standard cells over the core, and is
+measured on the placed tile with its scan flops and before the clock tree,
+because that is what the floorplan sizes. The tile needs
 (4,213 + 3,400) / 0.54 ≈ 14,100 um2. A port edge of 101 um (374 rows of
 0.27 um) with a depth of 140 um gives 14,140 um2.
 
@@ -715,7 +717,7 @@ capped, and the floorplan sets it from the pin count and the top's cell area.
 Outline. Two tiles and the spine give 2 x 140 + 45 = 325 um of width and two
 tiles and a channel 2 x 101 + 12 = 214 um of height, hence about 330 x 215 um
 with edge margins. A spine sized for the cascade pin rule makes the outline
-about 340 um wide. The top's FIFOs hold about 5,600 bits (result 10 x 256,
+about 340 um wide. The top's FIFOs hold about 5,900 bits (result 11 x 256,
 weight load 8 x 128, cascade in 4 x 384, operand skid 2 x 256), which is the
 main uncertainty in the top's cell count.
 
@@ -726,16 +728,44 @@ at least 22 mW in its macros (4 x 3.5 mW and 4 x 2.0 mW, assumed), the engine
 
 Threshold voltage. SLVT cells are at most 25% of the cells at each level.
 
+12.3 First synthesis
+--------------------
+
+Table 17 gives the counts of the first synthesis at full size (32 lanes, four
+tiles, 32 macros), which replace the estimates of Table 16. The planned sizes
+are corrected to them. Both levels lie under the planned ceilings of 52,000
+and 30,000 cells.
+
+.. table:: Table 17. First synthesis at SS
+
+   ======================  ==============  ==============
+   Item                    Tile            Top (spine)
+   ======================  ==============  ==============
+   Cells                   25,536          22,429
+   Flip-flops              6,073           9,595
+   Clock gates             116             60
+   Standard-cell area      3,796 um2       4,022 um2
+   Macros                  8, 4,213 um2    4 tiles
+   ======================  ==============  ==============
+
+The top exceeds its estimate of 15,000 cells by half, mostly in storage: the
+11-beat result FIFO, the cascade-in register and FIFO, the cascade-out and
+converter registers, the weight-load FIFO and assembly registers, the operand
+skid buffer and one set of step registers per tile. The placed tile core is
+147.2 x 106.4 um (die 149.5 x 108.5 um) at 54.9% utilization with scan in,
+and the engine outline is 360.5 x 228.4 um, with a spine 60.4 um wide and
+channels of 10.1 um between the north and south tiles.
+
 
 13. Sign-off
 ============
 
 Each level has a sign-off configuration, which includes the locked
 limits and defines the ``func`` and ``shift`` modes. The sign-off command
-measures the items in the first part of Table 17, and the project's scripts
+measures the items in the first part of Table 18, and the project's scripts
 in ``signoff/checks/`` and the flow measure the rest.
 
-.. table:: Table 17. Sign-off measurements
+.. table:: Table 18. Sign-off measurements
 
    ================================  ===============================================
    Measured by                       Items
