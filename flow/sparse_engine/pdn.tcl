@@ -17,7 +17,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ---------------------------------------------------------------------------
 # Rails and the M5-M6 straps feed the spine's cells. M7 runs over the whole
 # engine to reach the tile supply pins, and M8-M9 form the mesh that carries
-# the engine's supply, with M9 as the pin layer.
+# the engine's supply, with M9 as the pin layer. M9 lies every 10.8 um, so
+# that the chip's grid can join the engine at every strap and no tile current
+# runs more than 5.4 um along M8 to reach it.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
@@ -26,7 +28,7 @@ add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch  5.400 -o
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch  5.400 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 10.800 -offset 2.000
 add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 -pitch 21.600 -offset 4.000
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch 21.600 -offset 4.000
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch 10.800 -offset 4.000
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -40,11 +42,19 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ---------------------------------------------------------------------------
 # Tile grid
 # ---------------------------------------------------------------------------
-# The tiles bring their supply out as M6 straps. The core grid's M7 straps
-# cross them, and this grid only adds the V6 cuts at each crossing.
+# The tiles bring their supply out as M6 straps and draw most of the
+# engine's current. With only the core grid's M7 every 10.8 um and M8 every
+# 21.6 um over them, sign-off read 3.7% of drop at the tiles' pins, most of
+# it along the thin M7 straps between M8 crossings. Over each tile the grid
+# is therefore twice as dense on M7 and M8, with wider straps. M7 carries no
+# signal over the tiles, whose ports all face the spine.
 define_pdn_grid -name tile -voltage_domains CORE -macro -cells sparse_tile \
     -orient {R0 MY} -halo {1.080 0.540 1.080 0.540} -grid_over_boundary
+add_pdn_stripe  -grid tile -layer M7 -width 1.000 -spacing 0.400 -pitch  5.400 -offset 1.000
+add_pdn_stripe  -grid tile -layer M8 -width 2.000 -spacing 1.000 -pitch 10.800 -offset 1.500
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.340 0.080}
+add_pdn_connect -grid tile -layers {M7 M8}
+add_pdn_connect -grid tile -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
 

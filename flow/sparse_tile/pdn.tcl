@@ -31,6 +31,58 @@ define_pdn_grid -macro -name macros -cells {fakeram_256x64 fakeram7_256x32} \
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
+
+# ---------------------------------------------------------------------------
+# Vias beside the macro pins
+# ---------------------------------------------------------------------------
+# Where an M5 strap crosses a macro's supply strap close to its west edge,
+# the V4 array's M4 pad lands 32 nm from the signal pins there (M4.S.2, 40 nm,
+# in the engine's DRC). Such vias are taken out. Each macro keeps its other
+# crossings, one every 2.16 um.
+set block      [ord::get_db_block]
+set dbu        [$block getDbUnitsPerMicron]
+set keep_clear [expr {int(0.300 * $dbu)}]
+set removed    0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set zones {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set box [$iterm getBBox]
+        lappend zones [list [expr {[$box xMin] - $keep_clear}] [expr {[$box yMin] - $keep_clear}] \
+                            [expr {[$box xMax] + $keep_clear}] [expr {[$box yMax] + $keep_clear}]]
+    }
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach wire [$swire getWires] {
+                if {![$wire isVia]} {
+                    continue
+                }
+                set via [$wire getBlockVia]
+                if {$via eq "NULL"} {
+                    set via [$wire getTechVia]
+                }
+                if {[[$via getBottomLayer] getName] ne "M4"} {
+                    continue
+                }
+                foreach zone $zones {
+                    lassign $zone x0 y0 x1 y1
+                    if {[$wire xMax] > $x0 && [$wire xMin] < $x1 && [$wire yMax] > $y0 && [$wire yMin] < $y1} {
+                        odb::dbSBox_destroy $wire
+                        incr removed
+                        break
+                    }
+                }
+            }
+        }
+    }
+}
+puts "pdn: $removed V4 arrays removed beside macro signal pins"
+
 check_supplies $::env(REPORTS_DIR)/pdn_supplies
 
 write_db $::env(STAGE_OUT)
