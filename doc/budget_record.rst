@@ -254,45 +254,49 @@ Table 9 gives the cascade hops between tiles, setup at SS and hold at FF.
    ==============================  ==========  ==========  ==========  ==========
 
 
-4. Open Points
-==============
+4. Run D: Launch Register and Denser Grids
+==========================================
 
-The shares were set from the edge times of run B's worst paths. Run C also
-read the latest arrival and the earliest required time over every port of a
-group. Table 10 lists the groups where these fall outside the new share,
-although every path across them has slack.
+Run C left three groups whose latest arrival or earliest required time lay
+outside the new share in one instance, although every path had slack (Table
+10). The shares were not moved again. The top was changed instead: the north
+station now drives ``u_tile_nw``'s cascade inputs from a launch register
+(Specification, section 3.6), and the engine's grid was made denser over the
+tiles for its IR drop, which moved the top's routing. The tile's grid lost
+the V4 arrays beside its macro pins. Both levels were closed again and run D
+timed them flat.
 
-.. table:: Table 10. Edge times of run C beyond the share (SS)
+.. table:: Table 10. Edge times of run C beyond the share, and run D (SS)
 
-   ==========  ==============  ===================================  ==========
-   Share       Covers          Run C edge time                      Slack
-   ==========  ==============  ===================================  ==========
-   casc_in     414 ps          ``u_tile_nw`` latest arrival 515 ps  +34.1 ps
-                               ``u_tile_se`` latest arrival 423 ps  +99.3 ps
-   step        490 ps          ``u_tile_se`` latest arrival 500 ps  +231.0 ps
-   control     688 ps          ``u_tile_ne`` ``scan_out`` needed    +39.8 ps
-                               by 206 ps, 702 ps outside
-   ==========  ==============  ===================================  ==========
+   ==========  ==============  ===================================  ===============================
+   Share       Covers          Run C edge time                      Run D edge time
+   ==========  ==============  ===================================  ===============================
+   casc_in     414 ps          ``u_tile_nw`` latest arrival 515 ps  ``u_tile_nw`` 241.9 ps
+                               ``u_tile_se`` latest arrival 423 ps  ``u_tile_se`` 389.1 ps
+   step        490 ps          ``u_tile_se`` latest arrival 500 ps  ``u_tile_se`` 441.2 ps
+   control     688 ps          ``u_tile_ne`` ``scan_out`` needed    ``u_tile_ne`` needed by
+                               by 206 ps, 702 ps outside            256.5 ps, 651.5 ps outside
+   ==========  ==============  ===================================  ===============================
 
-The tile is closed against its shares, but the top is closed against the
-tile's Liberty views, so the top spends whatever margin a view leaves, and
-its edge times move with each route of the top. The shares therefore bind
-the tile only. The casc_in share cannot cover the north station's latest
-arrival at ``u_tile_nw`` and still leave the tile the 490 ps that its input
-wire, 48-bit add and setup take, so that launch has to be kept early in the
-top.
+In run D every group of every instance lies within its share at SS, by the
+latest arrival and the earliest required time over all its ports, so the
+tile's single constraint set holds in all four contexts. Table 11 gives the
+worst slack of each session.
 
-The re-closed tile was first timed flat against the top of run B, before the
-top was closed again. ``u_tile_nw``'s casc_in then failed by 20.4 ps: the
-tile's hold repair against the 0 ps minimum input delay had put 75 ps of
-buffers behind the port, and the old top did not yet allow for them. The top
-closed on the new views met the path with 34.1 ps.
+.. table:: Table 11. Flat worst slack of run D (ps)
 
-After the rebudget the tile's own timing at the end of its flow met setup by
-1.7 ps (casc_in) and hold by 13.0 ps. The tile's sign-off has not been run on
-the re-closed layout. On the layout of run A it failed hold by 2.0 ps at FF,
-from ``wr_data[7]`` against the 0 ps minimum input delay, which flat timing
-did not show (the write ports keep 77 ps of hold slack or more flat).
+   ========  ======  =======  =======  ===========
+   Session   Setup   Hold     Edges    Verdict
+   ========  ======  =======  =======  ===========
+   func SS   20.5    22.9     53.4     PASS
+   func FF   154.9   8.0      19.7     PASS
+   shift SS  6101.5  22.9     53.4     PASS
+   shift FF  6502.6  8.0      19.7     PASS
+   ========  ======  =======  =======  ===========
 
-The TT corner was not timed flat. The sign-off extraction of the tile was
-read only in run A.
+The shares still bind only the tile. The top is closed against the tile's
+Liberty views, and its edge times move with each route of the top, so a later
+route of the top must be timed flat again against these shares.
+
+The TT corner was not timed flat. Runs B to D read the flow's own extraction
+of both levels, not the sign-off's.

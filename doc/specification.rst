@@ -72,7 +72,7 @@ The top contains the units in Table 3.
    ``engine_registers``        register port and register file
    ``engine_sequencer``        run descriptor, step addresses, stalls, drain accounting
    ``engine_operand_stage``    step registers, row broadcast and column split
-   ``engine_north_station``    operand skid buffer, cascade-in register and FIFO, launch
+   ``engine_north_station``    operand skid buffer, cascade-in FIFO, launch register
    ``engine_spine_station``    cascade register between the tile pairs
    ``engine_south_station``    cascade out, eight ``fxp_to_fp32``, result FIFO
    ``engine_weight_load``      credits, beat FIFO, super-tile assembly, tile write
@@ -277,7 +277,11 @@ A group is launched only when the result FIFO has room reserved for all of its
 result beats: four for a row pass, one for a column pass with CHAIN_OUT = 0 and
 none with CHAIN_OUT = 1. A chained column pass also needs its cascade beat,
 which is taken from the cascade-in FIFO or, when that is empty, straight from
-the cascade-in register. The drain queues absorb the wait.
+the ``casc_in`` pins into the launch register. The launch register drives
+``u_tile_nw``'s cascade inputs with no logic between them, so the tile's
+``casc_in_`` budget holds in that instance too. The decision to launch is made
+from registered state and ``casc_in_valid`` in the cycle before. The drain
+queues absorb the wait.
 
 The groups are formed as in Table 7.
 
@@ -403,7 +407,7 @@ until the run's last result.
 Under this contract the cascade beat of pass k reaches the ``casc_in`` pins of
 engine e one cycle before engine e is ready to launch pass k, because a beat
 takes seven cycles from ``casc_in`` to ``casc_out`` (Table 13). The beat is
-then taken straight from the cascade-in register, the cascade-in FIFO stays
+then loaded straight from the pins into the launch register, the cascade-in FIFO stays
 empty, and the chain runs at full rate. The FIFO (four beats) absorbs small
 departures from the contract. Beats outside an armed run, or beyond a full
 FIFO, are dropped and set CASCADE_DROP, as the Interface Specification
@@ -588,7 +592,7 @@ as ``cascade_latency_cycles``.
    =====  ======================================================
    Cycle  Register
    =====  ======================================================
-   1      north station, cascade-in register
+   1      north station, launch register
    2      ``u_tile_nw`` output register
    3      ``u_tile_ne`` output register, after the cross-spine hop and add
    4      spine station
@@ -635,7 +639,7 @@ The engine budgets are listed with the ports in the Interface Specification.
 The cascade ports have 613 ps (65%) outside on each side, because abutted
 engines have no station between them. Two abutted engines therefore leave
 0.30 × 943 + 35 = 318 ps between the south station's ``casc_out`` register and
-the next engine's cascade-in register.
+the next engine's launch register.
 
 11.4 Budget record
 ------------------
