@@ -80,7 +80,7 @@ TILE_LIB_TT  := $(TILE_VIEWS)/sparse_tile_tt.lib
 # ---------------------------------------------------------------------------
 # Targets
 # ---------------------------------------------------------------------------
-.PHONY: synth-tile floorplan-tile global-place-tile place-tile route-tile gds-tile views-tile \
+.PHONY: image-routed-tile synth-tile floorplan-tile global-place-tile place-tile route-tile gds-tile views-tile \
         signoff-tile equiv-tile clean-tile
 
 synth-tile: $(TILE_BUILD)/synth.v
@@ -213,6 +213,14 @@ $(TILE_BUILD)/final.def $(TILE_BUILD)/final.v $(TILE_BUILD)/final.spef: $(TILE_B
 # with the layers and track reserve of the global route stage.
 TILE_IMAGE_EXE ?= openroad
 PYTHON_EXE     ?= python3
+
+# Picture of the routed tile, without grid and fillers.
+image-routed-tile: $(TILE_REPORTS)/final.png
+$(TILE_REPORTS)/final.png: $(TILE_BUILD)/final.def $(TILE_FLOW)/image_routed.tcl | $(TILE_LOGS)
+	TECH_LEF=$(TECH_LEF) SC_LEF="$(SC_LEF)" MACRO_LEFS="$(MACRO_LEFS)" IMAGE_DEF=$< IMAGE_FILE=$@ \
+	QT_QPA_PLATFORM=offscreen $(TILE_IMAGE_EXE) -no_splash -exit $(TILE_FLOW)/image_routed.tcl \
+	    > $(TILE_LOGS)/image_routed.log 2>&1 || { tail -20 $(TILE_LOGS)/image_routed.log; exit 1; }
+	test -s $@
 
 $(TILE_REPORTS)/congestion.png: $(TILE_BUILD)/repair.def $(TILE_FLOW)/congestion.tcl $(TILE_LAYERS) flow/common/heatmap_png.py | $(TILE_LOGS)
 	$(tile_stage_env) MAP_DEF=$< MAP_CSV=$(TILE_REPORTS)/congestion.csv QT_QPA_PLATFORM=offscreen \
