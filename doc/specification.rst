@@ -764,6 +764,9 @@ channels of 10.1 um between the north and south tiles.
 13. Sign-off
 ============
 
+The RTL is frozen at commit 67d822b. Every later RTL change needs a reason
+from a report, a review or a failing test, written in its commit message.
+
 Each level has a sign-off configuration, which includes the locked
 limits and defines the ``func`` and ``shift`` modes. The sign-off command
 measures the items in the first part of Table 18, and the project's scripts

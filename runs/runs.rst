@@ -10,22 +10,33 @@ the last column.
 
 .. table:: Table 1. Runs
 
-   ====  ======  =====================  ==========  ========  =========  ========  ======  ============  =====================================
-   Run   Level   Stage reached          WNS (ps)    TNS (ps)  Hold (ps)  Overflow  DRC     Area (um2)    Record
-   ====  ======  =====================  ==========  ========  =========  ========  ======  ============  =====================================
-   T1    tile    detailed placement     +18.8       0         ideal      n/a       n/a     3,796 cells   tile_utilization.rst
-   T2    tile    detailed routing       n/a         n/a       n/a        1         stopped n/a           tile_macro_pin_access.rst
-   T3    tile    final, extracted       +13.9       0         +7.7       1 (M6)    0       n/a           tile_global_route_reserve.rst
-   T4    tile    final, sign-off        +18.4       0         +9.6       0         0       4,841 cells   tile_global_route_reserve.rst
-   T5    tile    whole sign-off         +25.1       0         -2.0       0         0       4,820 cells   tile_signoff_first.rst
-   F1    flat    placed top, estimated  -15.2       n/a       +1.1       n/a       n/a     n/a           flat_timing_rebudget.rst
-   F2    flat    both routed            +7.6        0         +6.6       0         0       n/a           flat_timing_rebudget.rst
-   T6    tile    whole sign-off, PASS   +3.8        0         +15.3      0         0       4,966 cells   tile_signoff_pass.rst
-   E1    engine  global route           -81.3       -395      +11.6      2,042     n/a     n/a           engine_channel_mouth.rst
-   E2    engine  final, sign-off slack  +20.1       0         +6.6       0         0       n/a           engine_scan_enable_slew.rst
-   E3    engine  final, sign-off slack  +17.1       0         +10.4      0         0       71,457 die    engine_scan_enable_slew.rst
-   F3    flat    both re-closed         +30.7       0         +10.4      0         0       n/a           flat_timing_rebudget.rst
-   ====  ======  =====================  ==========  ========  =========  ========  ======  ============  =====================================
+   ====  ======  ======================  ========  ========  =========  ==========  ======  ==========  =================================
+   Run   Level   Stage reached           WNS (ps)  TNS (ps)  Hold (ps)  Overflow    DRC     Cell area   Record
+                                                                                            (um2)
+   ====  ======  ======================  ========  ========  =========  ==========  ======  ==========  =================================
+   T1    tile    detailed placement      +18.8     0         ideal      n/a         n/a     3,796 (1)   tile_utilization.rst
+   T2    tile    detailed routing        n/a       n/a       n/a        1           stopped n/a         tile_macro_pin_access.rst
+   T3    tile    final, extracted        +13.9     0         +7.7       1 (M6)      0       n/a         tile_global_route_reserve.rst
+   T4    tile    whole sign-off          +18.4     0         +9.6       0           0       4,841       tile_global_route_reserve.rst
+   T5    tile    whole sign-off          +25.1     0         -2.0       0           0       4,820       tile_signoff_first.rst
+   F1    flat    placed top, estimated   -15.2     n/a       +1.1       n/a         n/a     n/a         flat_timing_rebudget.rst
+   F2    flat    both routed             +7.6      0         +6.6       0           0       n/a         flat_timing_rebudget.rst
+   T6    tile    whole sign-off, PASS    +3.8      0         +15.3      0           0       4,966       tile_signoff_pass.rst
+   E1    engine  global route            -81.3     -395      +11.6      2,042       n/a     n/a         engine_channel_mouth.rst
+   E2    engine  sign-off slack only     +20.1     0         +6.6       0           0       n/a         engine_scan_enable_slew.rst
+   E3    engine  sign-off slack only     +17.1     0         +10.4      0           0       n/a         engine_scan_enable_slew.rst
+   F3    flat    both re-closed          +30.7     0         +10.4      0           0       n/a         flat_timing_rebudget.rst
+   E4    engine  whole sign-off          n/a       n/a       n/a        0           n/a     n/a         engine_signoff.rst
+   E5    engine  whole sign-off          +17.1     0         +10.4      0           8       6,482       engine_signoff.rst
+   T7    tile    whole sign-off, PASS    +3.9      0         +3.3       0           0       4,851       engine_signoff.rst
+   F4    flat    launch register, grids  +20.5     0         +8.0       0           0       n/a         doc/budget_record.rst, run D
+   E6    engine  whole sign-off          @E6@
+   ====  ======  ======================  ========  ========  =========  ==========  ======  ==========  =================================
+
+(1) Standard-cell area of the synthesized tile. The other areas are the
+sign-off command's cell area of the routed level; the engine's counts only
+its own cells. E4 was stopped at LVS and structure, and its other checks
+were run again in E5.
 
 The testbench runs are not layout runs and are recorded in
 ``result_fifo_depth.rst``. The engine's whole sign-off runs are recorded in

@@ -46,12 +46,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # engine's current. With only the core grid's M7 every 10.8 um and M8 every
 # 21.6 um over them, sign-off read 3.7% of drop at the tiles' pins, most of
 # it along the thin M7 straps between M8 crossings. Over each tile the grid
-# is therefore twice as dense on M7 and M8, with wider straps. M7 carries no
-# signal over the tiles, whose ports all face the spine.
+# is therefore four times as dense on M7 and twice as dense on M8, with wider
+# M8 straps. M7 stays at 0.544 um, since the deck allows it no more than
+# 0.64 um (M7.W.2). M7 carries no signal over the tiles, whose ports all face
+# the spine.
 define_pdn_grid -name tile -voltage_domains CORE -macro -cells sparse_tile \
     -orient {R0 MY} -halo {1.080 0.540 1.080 0.540} -grid_over_boundary
-add_pdn_stripe  -grid tile -layer M7 -width 1.000 -spacing 0.400 -pitch  5.400 -offset 1.000
-add_pdn_stripe  -grid tile -layer M8 -width 2.000 -spacing 1.000 -pitch 10.800 -offset 1.500
+add_pdn_stripe  -grid tile -layer M7 -width 0.544 -spacing 0.352 -pitch  2.700 -offset 1.000
+add_pdn_stripe  -grid tile -layer M8 -width 1.800 -spacing 1.000 -pitch 10.800 -offset 1.500
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.340 0.080}
 add_pdn_connect -grid tile -layers {M7 M8}
 add_pdn_connect -grid tile -layers {M8 M9} -cut_pitch 0.114
