@@ -298,5 +298,16 @@ The shares still bind only the tile. The top is closed against the tile's
 Liberty views, and its edge times move with each route of the top, so a later
 route of the top must be timed flat again against these shares.
 
+Run E timed the engine again after its M7 straps over the tiles were
+narrowed to the deck's width limit and the top was routed once more. Its
+worst slacks were 25.0 ps setup and 24.0 ps hold at SS and 5.2 ps hold at FF,
+all sessions passing. One group fell outside its share:
+``u_tile_se``'s ``casc_in_``, driven by the spine station, whose latest
+arrival is 418.2 ps (414.8 ps on its worst path) against 414 ps. The path
+meets flat by 57.4 ps, but the tile's constraint set does not bound those
+ports in that instance by 4 ps. The spine station's registers are clocked
+about 25 ps after the tiles' mean at SS, and centring the top's tree on the
+tiles would return that time. This stays open.
+
 The TT corner was not timed flat. Runs B to D read the flow's own extraction
 of both levels, not the sign-off's.

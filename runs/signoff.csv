@@ -1,4 +1,21 @@
 name,figure,value
+sparse_engine,bench_cascade_latency_cycles,7
+sparse_engine,bench_col_macs_per_cycle,128
+sparse_engine,bench_row_macs_per_cycle,128
+sparse_engine,bench_workload_end_ns,3987
+sparse_engine,bench_workload_start_ns,2908
+sparse_engine,cell_area_um2,6655.51
+sparse_engine,core_area_um2,81699.2
+sparse_engine,die_area_um2,82334
+sparse_engine,excepted_endpoints,0
+sparse_engine,exceptions,3
+sparse_engine,hold_slack_ns,0.006078
+sparse_engine,period_ns,0.943
+sparse_engine,power_mw,258.917
+sparse_engine,setup_slack_ns,0.014143
+sparse_engine,synth_cells,23547
+sparse_engine,timed_endpoints,48298
+sparse_engine,wire_length_um,456459
 sparse_tile,bench_cascade_latency_cycles,7
 sparse_tile,bench_col_macs_per_cycle,128
 sparse_tile,bench_row_macs_per_cycle,128
