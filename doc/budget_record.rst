@@ -305,9 +305,10 @@ all sessions passing. One group fell outside its share:
 ``u_tile_se``'s ``casc_in_``, driven by the spine station, whose latest
 arrival is 418.2 ps (414.8 ps on its worst path) against 414 ps. The path
 meets flat by 57.4 ps, but the tile's constraint set does not bound those
-ports in that instance by 4 ps. The spine station's registers are clocked
-about 25 ps after the tiles' mean at SS, and centring the top's tree on the
-tiles would return that time. This stays open.
+ports in that instance by 4 ps. The engine's clock report puts
+``u_tile_se``'s registers 22.4 ps before the top's mean arrival at SS, and
+centring the top's tree on the tiles would return that time. This stays
+open.
 
 The TT corner was not timed flat. Runs B to D read the flow's own extraction
 of both levels, not the sign-off's.

@@ -53,4 +53,42 @@ tile passed sign-off again.
    =====================  ==============  ==============
 
 The figures after the fixes come from a run of the power and IR checks alone
-on the rebuilt engine. The whole run on that layout is E6.
+on the rebuilt engine.
+
+Third run (E6). The wider M7 straps broke the deck's width limit::
+
+   FAIL  drc    rule/M7.W.2: 114 of 'Max. horizontal width of M7 : 640nm'
+                at (211.44, 54.36) ...
+
+M7 may be no wider than 0.64 um. The straps over the tiles went back to
+0.544 um and were laid every 2.7 um instead of 5.4 um, which keeps their
+conductance, and M8 went from 2.0 to 1.8 um, below its 2.0 um limit. A scan
+of the routed DEF found no two supply straps on M7, M8 or M9 that overlap or
+lie closer than the deck's spacing.
+
+Fourth run (E7), on the layout of commit db193f8::
+
+   PASS  slack        setup +14.1 ps (SS), hold +6.1 ps (FF)
+   PASS  ir           drop/VDD 0.890 %, drop/VSS 1.142 % (at most 1.5)
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  goals        row and column 128 MACs per cycle, cascade latency 7
+   SIGNOFF PASS sparse_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. table:: The engine's whole sign-off runs
+
+   =====================  ==========  ==========  ==========  ==========
+   Figure                 E4          E5          E6          E7
+   =====================  ==========  ==========  ==========  ==========
+   Setup slack (SS)       not read    +17.1 ps    +15.1 ps    +14.1 ps
+   Hold slack (FF)        not read    +10.4 ps    +8.2 ps     +6.1 ps
+   IR drop, worst rail    not read    3.67%       passed      1.14%
+   DRC markers            not read    8           114         0
+   Verdict                stopped     FAIL        FAIL        PASS
+   =====================  ==========  ==========  ==========  ==========
+
+The drop summed with the tile's own (0.23% on VSS) is 1.37%, against 3% per
+rail (``signoff/checks/check_ir_drop.py``). The sign-off DRC of the engine
+ran on a sample of its windows, as the command draws them, and the macros'
+power and timing rest on their abstract model and are estimates.

@@ -30,7 +30,9 @@ the last column.
    E5    engine  whole sign-off          +17.1     0         +10.4      0           8       6,482       engine_signoff.rst
    T7    tile    whole sign-off, PASS    +3.9      0         +3.3       0           0       4,851       engine_signoff.rst
    F4    flat    launch register, grids  +20.5     0         +8.0       0           0       n/a         doc/budget_record.rst, run D
-   E6    engine  whole sign-off          @E6@
+   E6    engine  whole sign-off          +15.1     0         +8.2       0           114     6,637       engine_signoff.rst
+   F5    flat    M7 at its width limit   +25.0     0         +5.2       0           0       n/a         doc/budget_record.rst, run E
+   E7    engine  whole sign-off, PASS    +14.1     0         +6.1       0           0       6,656       engine_signoff.rst
    ====  ======  ======================  ========  ========  =========  ==========  ======  ==========  =================================
 
 (1) Standard-cell area of the synthesized tile. The other areas are the
