@@ -33,6 +33,7 @@ the last column.
    E6    engine  whole sign-off          +15.1     0         +8.2       0           114     6,637       engine_signoff.rst
    F5    flat    M7 at its width limit   +25.0     0         +5.2       0           0       n/a         doc/budget_record.rst, run E
    E7    engine  whole sign-off, PASS    +14.1     0         +6.1       0           0       6,656       engine_signoff.rst
+   S1    both    clean make signoff      PASS      0         PASS       0           0       n/a         signoff_clean.rst
    ====  ======  ======================  ========  ========  =========  ==========  ======  ==========  =================================
 
 (1) Standard-cell area of the synthesized tile. The other areas are the
