@@ -260,8 +260,10 @@ target at that time.
 A beat sampled before the edge that stores the START of a chained column run,
 during a row run, during a column run with CHAIN_IN = 0, while idle, or after
 the run's last pass has taken its beat, is dropped and sets CASCADE_DROP. So is
-a beat that arrives while the FIFO holds four beats and none leaves in that
-cycle. A dropped beat changes nothing else. The run then waits for the
+a beat that arrives while the FIFO holds four beats, even in a cycle in which
+its head leaves, because a leaving beat still counts for one more cycle. A
+beat that is launched straight from the pins never enters the FIFO and is
+never dropped for room. A dropped beat changes nothing else. The run then waits for the
 beats it still needs, and later results of the run may take later beats in
 place of the lost one. Beats left in the FIFO when a run ends are discarded at
 the next START. Beats sampled while the engine is in reset are ignored without
