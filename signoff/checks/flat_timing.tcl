@@ -179,7 +179,8 @@ proc worst_crossing {tile side arguments} {
             break
         }
         if {$outward && $inside && !$here} {
-            set edge [expr {[get_property $point arrival] + $slack}]
+            set required [expr {$side eq "max" ? $slack : -$slack}]
+            set edge [expr {[get_property $point arrival] + $required}]
             break
         }
         set inside $here
@@ -191,37 +192,52 @@ proc worst_crossing {tile side arguments} {
 }
 
 # ---------------------------------------------------------------------------
-# Latest arrival and earliest required time at a tile's edge
+# Edge times of a port group
 # ---------------------------------------------------------------------------
-# Taken over every port of a group, at the first cells inside the tile: the
-# latest arrival at the loads of its inputs and the earliest required time
-# at the drivers of its outputs, counted from the tile's mean clock. These
-# are the figures that a share must cover, whichever path is worst.
+# Taken over every port of a group, at the first cells inside the tile, and
+# counted from the tile's mean clock: for inputs the latest and the earliest
+# arrival at their loads, for outputs the earliest setup and the latest hold
+# required time at their drivers. These are the figures that the group's
+# share and minimum delays must cover, whichever path is worst. The tile
+# buffers every port next to its pin, so the wire inside the tile adds at
+# most a picosecond or two.
 proc edge_times {tile ports} {
-    set latest   ""
-    set earliest ""
+    set setup ""
+    set hold  ""
+    set direction_of_group ""
     foreach port $ports {
         set net [get_nets -quiet [get_full_name $port]]
         if {![llength $net]} continue
         set output [expr {[get_property $port direction] eq "output"}]
+        set direction_of_group [expr {$output ? "out" : "in"}]
         foreach pin [get_pins -quiet -of_objects $net] {
             set direction [get_property $pin direction]
             if {!$output && $direction eq "input"} {
-                set time [get_property $pin arrival_max]
-                if {$time ne "" && ($latest eq "" || $time > $latest)} {
-                    set latest $time
+                set late  [get_property $pin arrival_max]
+                set early [get_property $pin arrival_min]
+                if {$late ne "" && ($setup eq "" || $late > $setup)} {
+                    set setup $late
+                }
+                if {$early ne "" && ($hold eq "" || $early < $hold)} {
+                    set hold $early
                 }
             }
             if {$output && $direction eq "output"} {
-                set time [get_property $pin required_max]
-                if {$time ne "" && ($earliest eq "" || $time < $earliest)} {
-                    set earliest $time
+                set required_setup [get_property $pin required_max]
+                set required_hold  [get_property $pin required_min]
+                if {$required_setup ne "" && ($setup eq "" || $required_setup < $setup)} {
+                    set setup $required_setup
+                }
+                if {$required_hold ne "" && ($hold eq "" || $required_hold > $hold)} {
+                    set hold $required_hold
                 }
             }
         }
     }
     set mean [dict get $::mean $tile]
-    list [expr {$latest eq "" ? "" : $latest - $mean}] [expr {$earliest eq "" ? "" : $earliest - $mean}]
+    list $direction_of_group \
+        [expr {$setup eq "" ? "" : $setup - $mean}] \
+        [expr {$hold eq "" ? "" : $hold - $mean}]
 }
 
 # ---------------------------------------------------------------------------
@@ -311,25 +327,26 @@ foreach tile $tiles {
 }
 puts $report ""
 puts $report "Edge: arrival (in) or required time (out) at the tile's edge on the worst path, after"
-puts $report "the tile's mean clock. Latest and earliest: the same over every port of the group, for"
-puts $report "setup, which the group's share must cover."
-puts $report [format "%-28s %-10s %8s %4s %8s %8s %4s %8s %8s %8s" \
-    instance group setup way edge hold way edge latest earliest]
+puts $report "the tile's mean clock. Group setup and hold: over every port of the group, the latest"
+puts $report "and earliest arrival at the loads (in), or the earliest setup and latest hold required"
+puts $report "time at the drivers (out), which the shares and minimum delays are judged against."
+puts $report [format "%-28s %-10s %8s %4s %8s %8s %4s %8s %4s %8s %8s" \
+    instance group setup way edge hold way edge side "g setup" "g hold"]
 foreach row [concat $rows $hop_rows] {
     lassign $row tile group setup hold
-    set extremes {"" ""}
+    set extremes {"" "" ""}
     if {[dict exists $edges $tile $group]} {
         set extremes [dict get $edges $tile $group]
     }
-    puts $report [format "%-28s %-10s %s %4s %s %s %4s %s %s %s" $tile $group \
+    puts $report [format "%-28s %-10s %s %4s %s %s %4s %s %4s %s %s" $tile $group \
         [column $setup 0 %8.1f] [lindex $setup 1] [column $setup 2 %8.1f] \
         [column $hold 0 %8.1f] [lindex $hold 1] [column $hold 2 %8.1f] \
-        [column $extremes 0 %8.1f] [column $extremes 1 %8.1f]]
+        [lindex $extremes 0] [column $extremes 1 %8.1f] [column $extremes 2 %8.1f]]
     puts $table [join [list $mode $corner $tile $group \
         [lindex $setup 0] [lindex $setup 1] [lindex $setup 2] \
         [lindex $hold 0] [lindex $hold 1] [lindex $hold 2] {*}$extremes] \t]
 }
-puts $table [join [list $mode $corner all overall $setup_wns - - $hold_wns - - - -] \t]
+puts $table [join [list $mode $corner all overall $setup_wns - - $hold_wns - - - - -] \t]
 close $table
 
 puts $report ""

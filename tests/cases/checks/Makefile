@@ -11,6 +11,9 @@ FLOORPLAN := $(PYTHON) $(CHECKS)/check_floorplan.py --flow $(CASES)/flow_good
 AREA      := $(PYTHON) $(CHECKS)/check_utilization_channels_slvt.py --tile-lef $(CASES)/sparse_tile.lef
 AREA_OK   := --tile-def $(CASES)/tile_good.def --engine-def $(CASES)/engine_good.def --netlist tile=$(CASES)/slvt_low.v
 IR        := $(PYTHON) $(CHECKS)/check_ir_drop.py
+FLAT      := $(PYTHON) $(CHECKS)/flat_timing_report.py \
+             --tile-sdc func=constraints/sparse_tile_func.sdc --tile-sdc shift=constraints/sparse_tile_shift.sdc
+FLAT_E    := tests/cases/flat_timing/run_e
 
 # Each case: name, expected outcome, command. The log of each lies in $(CASES).
 define case
@@ -54,6 +57,14 @@ check: cases
 	$(call case,ir_no_report,fail,$(IR) --report $(CASES)/ir_tile.json --report $(CASES)/no_such.json)
 	$(call case,ir_errored,fail,$(IR) --report $(CASES)/ir_tile.json --report $(CASES)/ir_engine_error.json)
 	$(call case,ir_one_rail,fail,$(IR) --report $(CASES)/ir_tile.json --report $(CASES)/ir_engine_one_rail.json)
+	$(call case,flat_run_e,fail,$(FLAT) $(FLAT_E))
+	@grep -q '^share exceeded: func SS u_tile_se casc_in_ setup' $(CASES)/flat_run_e.log \
+	    || { echo "WRONG  flat_run_e: u_tile_se casc_in_ is not named"; exit 1; }
+	@mkdir -p $(CASES)/flat_cut && cp $(ROOT)/$(FLAT_E)/*.tsv $(CASES)/flat_cut/ && rm $(CASES)/flat_cut/shift_FF.tsv
+	$(call case,flat_missing_session,fail,$(FLAT) $(CASES)/flat_cut)
+	@mkdir -p $(CASES)/flat_short && cp $(ROOT)/$(FLAT_E)/*.tsv $(CASES)/flat_short/ \
+	    && sed -i '5s/\t[^\t]*$$//' $(CASES)/flat_short/func_FF.tsv
+	$(call case,flat_short_line,fail,$(FLAT) $(CASES)/flat_short)
 
 clean:
 	rm -rf $(CASES)
