@@ -413,6 +413,7 @@ FLAT_TIMING       := signoff/checks/flat_timing.tcl
 FLAT_ESTIMATE     := signoff/checks/flat_top_estimate.tcl
 FLAT_SUMMARY      := signoff/checks/flat_timing_report.py
 FLAT_SESSIONS     := func_SS func_FF shift_SS shift_FF
+FLAT_SHARES       := --tile-sdc func=$(TILE_SDC) --tile-sdc shift=$(TILE_SDC_SHIFT)
 SIGNOFF_TILE_SPEF := build/signoff/sparse_tile/parasitics
 
 # Drivers with loads that may lack parasitics, for the few buffers that an
@@ -478,7 +479,7 @@ $(eval $(call flat_session,shift,FF,constraints/sparse_engine_shift.sdc))
 flat-timing: $(foreach session,$(FLAT_SESSIONS),$(FLAT_BUILD)/$(session).rpt)
 	@echo "top $(FLAT_TOP_STAGE): $(FLAT_TOP_NETLIST), $(FLAT_TOP_SPEF)"
 	@echo "tile: $(TILE_BUILD)/final.v, $(call flat_tile_spef,SS) (SS), $(call flat_tile_spef,FF) (FF)"
-	$(PYTHON_EXE) $(FLAT_SUMMARY) $(FLAT_BUILD) | tee $(FLAT_BUILD)/summary.rpt
+	$(PYTHON_EXE) $(FLAT_SUMMARY) $(FLAT_BUILD) $(FLAT_SHARES) | tee $(FLAT_BUILD)/summary.rpt
 
 # ---------------------------------------------------------------------------
 # Bad inputs of the flat timing
@@ -541,8 +542,6 @@ signoff: $(TILE_BUILD)/synth.v $(TILE_BUILD)/final.def $(TILE_GDS) $(ENGINE_SIGN
 	exit $$status
 
 # Hand-off views of both levels: GDS, LEF, Liberty per corner, netlist,
-# SPEF and the constraints they were closed with.
-handoff: $(TILE_GDS) views-tile $(ENGINE_GDS) views-top
-	ls -l $(TILE_GDS) $(TILE_BUILD)/final.v $(TILE_BUILD)/final.spef $(TILE_VIEWS)/*.lef $(TILE_VIEWS)/*.lib \
-	      $(ENGINE_GDS) $(ENGINE_BUILD)/final.v $(ENGINE_BUILD)/final.spef $(ENGINE_BUILD)/views/*.lef \
-	      $(ENGINE_BUILD)/views/*.lib constraints/*.sdc
+# SPEF per corner and the constraints they were closed with.
+HANDOFF_INPUTS = $(TILE_GDS) views-tile $(ENGINE_GDS) views-top
+include flow/handoff.mk
