@@ -13,8 +13,11 @@ hold every product exactly, and the tile area, the macro rows, the pin
 capacity of the tile edge and the spine ends, the west channel, the engine I/O
 budgets, the SRAM read path, the scan split and the tile's reset lag were
 found sound. Table 1 lists the cases that failed, R1 to R7 from the first
-pass and C1 to C5 from a second. All fixes are part of the Specification. Bench
-runs are named by their ``+test`` argument.
+pass, C1 to C5 from a second, and D1 to D5 from a review of the changes that
+closed the tile's shares at the top (the spine station's placement, the delay
+in front of the tiles' clock pins, the engine's test port budgets and the
+flow's share targets). All fixes are part of the Specification. Bench runs are
+named by their ``+test`` argument.
 
 .. list-table:: Table 1. Failing cases
    :header-rows: 1
@@ -151,3 +154,50 @@ runs are named by their ``+test`` argument.
      - Every row pass starts on a new operand beat, and the unused bytes of
        its last beat are discarded.
      - ``+test=back_to_back`` (row passes of 9, 10 and 11 steps)
+   * - D1
+     - ``u_tile_sw`` clocked 30 ps after the top's mean at SS (20 ps at FF)
+       to give the south station's registers the hold they need from its
+       ``casc_out_`` pins. The hop from ``u_tile_se`` and the scan inputs
+       then reach ``u_tile_sw`` sooner than its zero minimum input delay
+       allows, by about 16 ps at SS where the wire is short, so the shortfall
+       moves onto the tile's inputs.
+     - serious
+     - No tile runs off the mean. The south station's hold is met on the
+       top's side by hold buffers, which the flow's share targets now ask
+       for at each ``casc_out_`` pin (Specification, section 10.1).
+     - ``make flat-timing``: every input's earliest arrival against its
+       instance's mean at SS and FF, in both modes
+   * - D2
+     - The engine's test ports at 2 ns in ``shift`` depart from the plan's
+       3 ns, so the integrator's budget changes on 42 ports.
+     - moderate
+     - Kept. A larger tile share in ``shift`` would have been a second
+       rebudget of the tile, which the requirements allow once. The budget
+       is written into the Specification, section 9, the Interface
+       Specification, Table 1, and the Integration Guide.
+     - ``make flat-timing``, ``shift`` sessions at SS and FF
+   * - D3
+     - ``scan_in`` and ``scan_out`` at 350 ps in ``func`` ask the chip's
+       scan network to meet 1.06 GHz in a mode where it carries no data.
+     - moderate
+     - Kept, and stated as carrying no data in ``func``. False paths on them
+       would leave the tile's ``control`` and ``scan_out`` groups untimed in
+       ``func``, where the tile's own constraints time them.
+     - ``make flat-timing``, ``func`` sessions
+   * - D4
+     - A path delay exception holds one value at every corner, so a hold
+       floor set for FF over- or under-asks at SS, and no sign-off check
+       sees the flow's exceptions.
+     - moderate
+     - Each exception is sized per pin, setup from SS and hold from FF, and
+       they serve repair alone. Flat timing judges every pin group against
+       its own instance's mean at SS and at FF.
+     - ``make flat-timing``; run E's tables fail it in CI
+   * - D5
+     - In flat timing the engine's port reference counts the tiles'
+       registers too, so a tile clocked off the mean moves it.
+     - minor
+     - Every tile is balanced to the top's mean, which leaves the reference
+       within a few ps. The clock relation between chained engines is
+       stated in the Integration Guide.
+     - clock report of the routed engine (tile registers against the mean)

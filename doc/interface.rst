@@ -10,8 +10,13 @@ edge is a rising edge of ``clk``, and a register loaded at edge n shows its new
 value in cycle n, the period after that edge. A transfer completes at an edge
 that samples both of its handshake signals high. The budget is the input or
 output delay outside the engine in the ``func`` mode, with a minimum of 0, a
-``BUFx4_ASAP7_75t_R`` driver and a 5 fF load. In the ``shift`` mode all ports
-have a 3 ns budget.
+``BUFx4_ASAP7_75t_R`` driver and a 5 fF load. In the ``shift`` mode the test
+ports (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``) have a 2 ns
+budget and all other ports 3 ns. The test ports run through buffers only to
+the tiles' pins, whose own budget in ``shift`` is 3 ns outside the tile, so
+the engine keeps 1 ns of it for its wiring (Specification, section 11.4).
+The same holds for ``scan_in`` and ``scan_out`` in ``func``, which carry no
+data in that mode and have 350 ps.
 
 .. table:: Table 1. Engine ports
 
@@ -41,8 +46,8 @@ have a 3 ns budget.
    ``wl_credit``         1      out    west   470 ps
    ``scan_en``           1      in     south  470 ps  test, held low in ``func``
    ``test_mode``         1      in     south  470 ps  test, held low in ``func``
-   ``scan_in``           20     in     south  470 ps  scan chains
-   ``scan_out``          20     out    south  470 ps  scan chains
+   ``scan_in``           20     in     south  350 ps  scan chains
+   ``scan_out``          20     out    south  350 ps  scan chains
    ====================  =====  =====  =====  ======  ===========================
 
 The data formats of ``op_data``, ``res_data``, ``casc_in_data``,
