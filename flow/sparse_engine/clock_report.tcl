@@ -68,6 +68,16 @@ proc rising_arrival {pin corner} {
     list $early $late
 }
 
+# Middle of a tile's register clock arrival at a corner: the clk pin's early
+# and late arrival plus the view's clock tree delay at the pin's slew.
+proc tile_register_middle {tile corner lib_file} {
+    set pin [get_pins $tile/clk]
+    lassign [rising_arrival $pin $corner] early late
+    set slew [get_property $pin slew_max_rise]
+    lassign [tile_tree_delays $lib_file $slew] tree_min tree_max
+    expr {($early + $tree_min + $late + $tree_max) / 2.0}
+}
+
 # Clock pins of the top's registers that start or end a port path.
 proc port_register_clock_pins {} {
     set block [ord::get_db_block]

@@ -35,6 +35,89 @@ clock_tree_synthesis \
     -buf_list $tree_buffers \
     -max_skew 25
 
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Tiles' registers on the top's mean
+# ---------------------------------------------------------------------------
+# The tree balances each tile's clk pin against the late end of the view's
+# clock tree delay, so the registers inside a tile, which sit midway in that
+# range, were clocked 14 to 24 ps before the top's registers at SS. The tile's
+# port shares count from its mean register arrival, so that offset came off
+# every input share, and the hold margin of the stations behind the tiles'
+# cascade outputs lost it too. Buffers in front of each tile's clk pin now
+# place the middle of its registers' arrival at the top's mean plus the
+# tile's offset in TILE_CLOCK_OFFSETS at SS. The buffer next to the pin is
+# sized last to trim.
+set ::clock_tree_built 1
+set tile_clock_offsets {}
+foreach item $::env(TILE_CLOCK_OFFSETS) {
+    lassign [split $item =] tile offset
+    dict set tile_clock_offsets $tile $offset
+}
+set delay_cells {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set chain_cell  BUFx12f_ASAP7_75t_L
+set chain_limit 4
+
+proc tile_clock_shortfall {tile} {
+    estimate_parasitics -placement
+    set offset [dict get $::tile_clock_offsets $tile]
+    expr {[mean_clock_arrival clk ss] + $offset - [tile_register_middle $tile ss $::env(TILE_LIB_SS)]}
+}
+
+set clock_record [open $reports_dir/tile_clock_delay.rpt w]
+puts $clock_record [format "%-10s %10s %8s %-22s %10s" tile "before" buffers "sized buffer" "after"]
+foreach tile {u_tile_nw u_tile_ne u_tile_se u_tile_sw} {
+    set before [tile_clock_shortfall $tile]
+    set pin    [$block findITerm $tile/clk]
+    set box    [$pin getBBox]
+    set inside [[$block findInst $tile] getBBox]
+    set step   [expr {[$box xMin] <= [$inside xMin] + $dbu ? -3.0 : 3.0}]
+    set x      [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+
+    # Whole buffers while more than half of the last one is missing.
+    set chain {}
+    set shortfall $before
+    while {[llength $chain] < $chain_limit && $shortfall >= 5.0} {
+        set buffer [insert_buffer -buffer_cell $chain_cell -load_pins [get_pins $tile/clk] \
+            -location [list [expr {$x + $step}] $y] \
+            -buffer_name ${tile}_clock_delay -net_name ${tile}_clock_delay]
+        lappend chain [get_full_name $buffer]
+        set now [tile_clock_shortfall $tile]
+        set added [expr {$shortfall - $now}]
+        set shortfall $now
+        if {$added <= 0.0} {
+            error "cts: a buffer before $tile/clk added no delay"
+        }
+        if {$shortfall < $added / 2.0} break
+    }
+
+    # The buffer next to the pin is sized to trim the rest.
+    set first "-"
+    if {[llength $chain]} {
+        set first [lindex $chain end]
+        set best ""
+        foreach cell $delay_cells {
+            replace_cell [get_cells $first] $cell
+            set left [expr {abs([tile_clock_shortfall $tile])}]
+            if {$best eq "" || $left < $best} {
+                set best $left
+                set chosen $cell
+            }
+        }
+        replace_cell [get_cells $first] $chosen
+        set first "$chosen"
+    }
+    set after [tile_clock_shortfall $tile]
+    puts $clock_record [format "%-10s %+10.1f %8d %-22s %+10.1f" $tile $before [llength $chain] $first $after]
+}
+puts $clock_record ""
+puts $clock_record "Shortfall: the top's mean register arrival plus the tile's offset ($tile_clock_offsets),"
+puts $clock_record "less the middle of the tile's register arrival (clk pin plus the view's clock tree"
+puts $clock_record "delay), SS, in ps."
+close $clock_record
+
 global_connect
 detailed_placement
 global_connect
