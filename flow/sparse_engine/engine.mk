@@ -37,7 +37,10 @@ ENGINE_SCAN_CHAINS := 4
 # Peak density of global placement in the spine.
 ENGINE_PLACE_DENSITY ?= 0.60
 
-ENGINE_SETTINGS  = $(ENGINE_PLACE_DENSITY) | $(ENGINE_SCAN_SWAP) | $(ENGINE_SCAN_STITCH) | $(ENGINE_SCAN_CHAINS)
+# Each tile's register clock against the top's mean at SS, in ps.
+TILE_CLOCK_OFFSETS ?= u_tile_nw=0 u_tile_ne=0 u_tile_se=0 u_tile_sw=0
+
+ENGINE_SETTINGS  = $(ENGINE_PLACE_DENSITY) | $(ENGINE_SCAN_SWAP) | $(ENGINE_SCAN_STITCH) | $(ENGINE_SCAN_CHAINS) | $(TILE_CLOCK_OFFSETS)
 ENGINE_LIBS_SS   = $(LIBS_SS) $(TILE_LIB_SS)
 ENGINE_LIBS_FF   = $(LIBS_FF) $(TILE_LIB_FF)
 ENGINE_LIBS_TT   = $(LIBS_TT) $(TILE_LIB_TT)
@@ -75,7 +78,7 @@ engine_stage_env = DESIGN_NAME=sparse_engine \
                    PLACE_SITE=asap7sc7p5t TAP_CELL_NAME=TAPCELL_ASAP7_75t_R \
                    PLACE_DENSITY=$(ENGINE_PLACE_DENSITY) \
                    SCAN_SWAP_SCRIPT=$(ENGINE_SCAN_SWAP) SCAN_STITCH_SCRIPT=$(ENGINE_SCAN_STITCH) \
-                   SCAN_CHAINS=$(ENGINE_SCAN_CHAINS)
+                   SCAN_CHAINS=$(ENGINE_SCAN_CHAINS) TILE_CLOCK_OFFSETS="$(TILE_CLOCK_OFFSETS)"
 
 # ---------------------------------------------------------------------------
 # 1 Synthesis
@@ -158,10 +161,12 @@ $(ENGINE_REPORTS)/detail_place.png: $(ENGINE_BUILD)/detail_place.odb $(ENGINE_FL
 # the tree reads the SDC with the tree in place. The tile's loader of the
 # two corners serves the top too.
 ENGINE_CORNER_LOADER ?= flow/sparse_tile/load_corners.tcl
-ENGINE_ROUTE_FILES    = $(FLOW_COMMON_FILES) $(ENGINE_CORNER_LOADER) $(ENGINE_FLOW)/load_corners.tcl
+ENGINE_ROUTE_FILES    = $(FLOW_COMMON_FILES) $(ENGINE_CORNER_LOADER) $(ENGINE_FLOW)/load_corners.tcl \
+                        $(ENGINE_FLOW)/clock_report.tcl $(ENGINE_FLOW)/tile_budgets.tcl $(TILE_SDC)
 
 engine_route_env = $(engine_stage_env) LIB_FILES_FF="$(ENGINE_LIBS_FF)" \
-                   CORNER_SCRIPT=$(ENGINE_CORNER_LOADER) TILE_LIB_SS=$(TILE_LIB_SS) TILE_LIB_FF=$(TILE_LIB_FF)
+                   CORNER_SCRIPT=$(ENGINE_CORNER_LOADER) TILE_LIB_SS=$(TILE_LIB_SS) TILE_LIB_FF=$(TILE_LIB_FF) \
+                   TILE_SDC=$(TILE_SDC)
 
 # $(call engine_route_stage,RESULT,SCRIPT,INPUT,EXTRA_INPUTS,EXTRA_ENV,EXTRA_OUTPUTS)
 define engine_route_stage
@@ -183,7 +188,8 @@ $(eval $(call engine_route_stage,cts,cts,$(ENGINE_BUILD)/detail_place.odb,$(ENGI
 $(eval $(call engine_route_stage,repair,repair,$(ENGINE_BUILD)/cts.odb,$(ENGINE_LAYERS),$(tree_built),$(ENGINE_BUILD)/repair.def))
 $(eval $(call engine_route_stage,global_route,global_route,$(ENGINE_BUILD)/repair.odb,$(ENGINE_LAYERS),$(tree_built),$(ENGINE_BUILD)/global_route.guide))
 $(eval $(call engine_route_stage,detail_route,detail_route,$(ENGINE_BUILD)/global_route.odb,$(ENGINE_LAYERS),$(tree_built),))
-$(eval $(call engine_route_stage,fill,fill,$(ENGINE_BUILD)/detail_route.odb,,$(tree_built),))
+$(eval $(call engine_route_stage,eco,eco,$(ENGINE_BUILD)/detail_route.odb,$(ENGINE_LAYERS),$(tree_built),))
+$(eval $(call engine_route_stage,fill,fill,$(ENGINE_BUILD)/eco.odb,,$(tree_built),))
 $(eval $(call engine_route_stage,final,final,$(ENGINE_BUILD)/fill.odb,$(ENGINE_CLOCKS),$(tree_built),$(addprefix $(ENGINE_BUILD)/final.,def v spef)))
 
 $(ENGINE_BUILD)/final.def $(ENGINE_BUILD)/final.v $(ENGINE_BUILD)/final.spef: $(ENGINE_BUILD)/final.odb

@@ -3,6 +3,8 @@
 # ---------------------------------------------------------------------------
 source [file dirname [info script]]/load_corners.tcl
 source [file dirname [info script]]/routing_layers.tcl
+source [file dirname [info script]]/clock_report.tcl
+source [file dirname [info script]]/tile_budgets.tcl
 
 # ---------------------------------------------------------------------------
 # Route
@@ -17,16 +19,20 @@ report_corner_slacks $reports_dir/global_route_timing_before.rpt
 # ---------------------------------------------------------------------------
 # Repair on routed parasitics
 # ---------------------------------------------------------------------------
-# Margins in ps, smaller than behind the tree, since the wires are now known.
-set setup_margin 5
-set hold_margin  10
+# Margins in ps. Detailed routing and extraction took up to 15 ps more from
+# the engine's cascade input paths, which the setup margin keeps in hand.
+set setup_margin 15
+set hold_margin  5
+set share_margin 5
 
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+apply_tile_budgets $::env(TILE_SDC) $reports_dir/tile_budgets_global_route.rpt $share_margin $share_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold  -hold_margin  $hold_margin
+remove_tile_budgets
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $reports_dir/congestion_repair.rpt

@@ -3,17 +3,23 @@
 # ---------------------------------------------------------------------------
 source [file dirname [info script]]/load_corners.tcl
 source [file dirname [info script]]/routing_layers.tcl
+source [file dirname [info script]]/clock_report.tcl
+source [file dirname [info script]]/tile_budgets.tcl
 
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
 # Margins (ps)
 # ---------------------------------------------------------------------------
-# Hold keeps more in hand than setup, because the tiles' views hide a few ps
-# of hold that flat timing finds, and the macros inside them keep 50 ps of
-# hold at every corner.
-set setup_margin 10
-set hold_margin  15
+# Setup keeps 20 ps in hand, because the engine's cascade input paths lost
+# 15 ps from here to flat timing of the routed top. Hold keeps 8 ps on the
+# top's own paths: each hold buffer on a cascade input path costs it 30 ps of
+# setup. The tiles' pins keep 5 ps more against their zero minimum delays,
+# and the setup margin 5 ps more against their shares (tile_budgets.tcl),
+# so that the routed top keeps at least 10 ps on every share.
+set setup_margin 20
+set hold_margin  8
+set share_margin 5
 
 # ---------------------------------------------------------------------------
 # Port buffers
@@ -42,8 +48,13 @@ set_dont_touch [get_cells {test_mode_buffer* scan_enable_buffer*}]
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+
+# The tiles' shares join the targets once the ports are buffered.
+estimate_parasitics -placement
+apply_tile_budgets $::env(TILE_SDC) $reports_dir/tile_budgets_repair.rpt $share_margin $share_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold  -hold_margin  $hold_margin -max_buffer_percent 30
+remove_tile_budgets
 global_connect
 
 detailed_placement

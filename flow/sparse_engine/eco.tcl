@@ -1,0 +1,219 @@
+# ---------------------------------------------------------------------------
+# eco.tcl   Setup recovery on the routed top, hold kept
+# ---------------------------------------------------------------------------
+source [file dirname [info script]]/load_corners.tcl
+source [file dirname [info script]]/routing_layers.tcl
+
+# ---------------------------------------------------------------------------
+# Margins (ps)
+# ---------------------------------------------------------------------------
+# Hold is repaired on estimated wires. On the engine's cascade input paths,
+# whose window between the 613 ps input budget and the zero minimum delay is
+# narrow, the routed top read hold 25 to 40 ps better than the estimate did,
+# and those paths carried two to four hold buffers and RVT logic while they
+# missed setup by a few ps. Each pass works on the paths under setup_target
+# at SS. First the RVT cells on them take the LVT cell of the same size and
+# footprint, which leaves the wires as they are. Then a path loses at most
+# one hold buffer, and its two nets are routed again as one. Either change is
+# made only where the hold slack through the cell, at each corner, stays
+# above hold_keep once its part of the delay and a guard are taken away.
+set setup_target 20
+set hold_keep    15
+set wire_guard   5
+set lvt_gain     0.35
+set passes       2
+
+# ---------------------------------------------------------------------------
+# Timing
+# ---------------------------------------------------------------------------
+proc extract_corners {spef} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+    foreach corner {ss ff} {
+        read_spef -corner $corner $spef
+    }
+}
+
+proc worst_slacks {} {
+    set setup [get_property [lindex [find_timing_paths -path_delay max -scenes ss -group_path_count 1] 0] slack]
+    set hold  [get_property [lindex [find_timing_paths -path_delay min -group_path_count 1] 0] slack]
+    list $setup $hold
+}
+
+# {slack delay} of the worst path through a cell's output at one corner, the
+# delay taken from the cell's input on that path to its output; empty where
+# none is timed.
+proc cell_path {cell corner side} {
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    if {[llength $output] != 1} {
+        return ""
+    }
+    set ends [find_timing_paths -through $output -path_delay $side -scenes $corner -group_path_count 1]
+    if {![llength $ends]} {
+        return ""
+    }
+    set cell_name [get_full_name $cell]
+    set before ""
+    foreach point [get_property [lindex $ends 0] points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} {
+            set before ""
+            continue
+        }
+        if {[get_full_name $pin] eq [get_full_name $output]} {
+            if {$before eq ""} {
+                return ""
+            }
+            return [list [get_property [lindex $ends 0] slack] [expr {[get_property $point arrival] - $before}]]
+        }
+        set before ""
+        if {[get_full_name [get_cells -of_objects $pin]] eq $cell_name} {
+            set before [get_property $point arrival]
+        }
+    }
+    return ""
+}
+
+# True where the hold slack through the cell stays above hold_keep at both
+# corners once SHARE of its delay and the guard are taken away.
+proc hold_allows {cell share} {
+    foreach corner {ss ff} {
+        set result [cell_path $cell $corner min]
+        if {![llength $result]} {
+            return 0
+        }
+        lassign $result slack delay
+        if {$slack - $share * $delay - $::wire_guard < $::hold_keep} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Cells on the worst path of each endpoint under setup_target at SS.
+proc critical_cells {} {
+    set ends [find_timing_paths -path_delay max -scenes ss -group_path_count 5000 \
+        -endpoint_path_count 1 -slack_max $::setup_target]
+    set paths {}
+    foreach end $ends {
+        set cells {}
+        foreach point [get_property $end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+            set cell [get_cells -of_objects $pin]
+            if {[get_property $cell is_hierarchical] || [get_property $cell is_macro]} continue
+            lappend cells $cell
+        }
+        lappend paths $cells
+    }
+    return $paths
+}
+
+set spef       $::env(RESULTS_DIR)/eco.spef
+set record     [open $reports_dir/eco.rpt w]
+set swapped    0
+set removed    0
+extract_corners $spef
+lassign [worst_slacks] setup hold
+puts $record [format "%-8s %10s %10s %8s %8s" pass "setup ss" "hold" "to LVT" removed]
+puts $record [format "%-8s %10.1f %10.1f %8d %8d" before $setup $hold 0 0]
+
+for {set pass 1} {$pass <= $passes} {incr pass} {
+    # -----------------------------------------------------------------------
+    # RVT logic on critical paths to LVT
+    # -----------------------------------------------------------------------
+    set to_lvt {}
+    foreach cells [critical_cells] {
+        foreach cell $cells {
+            set name [get_full_name $cell]
+            set master [get_property $cell ref_name]
+            if {[string match hold* $name] || [dict exists $to_lvt $name]} continue
+            if {![regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} faster]} continue
+            if {![llength [get_lib_cells -quiet */$faster]]} continue
+            if {![hold_allows $cell $lvt_gain]} continue
+            dict set to_lvt $name $faster
+        }
+    }
+    dict for {name faster} $to_lvt {
+        replace_cell [get_cells $name] $faster
+    }
+    incr swapped [dict size $to_lvt]
+
+    # -----------------------------------------------------------------------
+    # One hold buffer off each critical path
+    # -----------------------------------------------------------------------
+    set chosen {}
+    foreach cells [critical_cells] {
+        set best ""
+        set best_delay 0.0
+        foreach cell $cells {
+            set name [get_full_name $cell]
+            if {![string match hold* $name] || [dict exists $chosen $name]} continue
+            if {![string match BUF* [get_property $cell ref_name]]} continue
+            if {![hold_allows $cell 1.0]} continue
+            set setup_path [cell_path $cell ss max]
+            if {![llength $setup_path]} continue
+            if {[lindex $setup_path 1] > $best_delay} {
+                set best $name
+                set best_delay [lindex $setup_path 1]
+            }
+        }
+        if {$best ne ""} {
+            dict set chosen $best $best_delay
+        }
+    }
+    set names [dict keys $chosen]
+    if {[llength $names]} {
+        global_route -start_incremental
+        set touched {}
+        foreach name $names {
+            set input [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+            lappend touched [get_full_name [get_nets -of_objects $input]]
+        }
+
+        # Given no instance it would take off every buffer, clock tree included.
+        set count_before [llength [[ord::get_db_block] getInsts]]
+        remove_buffers {*}$names
+        set count_after [llength [[ord::get_db_block] getInsts]]
+        if {$count_before - $count_after != [llength $names]} {
+            error "eco: [expr {$count_before - $count_after}] cells went where [llength $names] were to go"
+        }
+        foreach net_name $touched {
+            set net [[ord::get_db_block] findNet $net_name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental -congestion_report_file $reports_dir/congestion_eco.rpt
+        detailed_route \
+            -output_drc               $reports_dir/eco_drc.rpt \
+            -bottom_routing_layer     M2 \
+            -top_routing_layer        M7 \
+            -via_in_pin_bottom_layer  M1 \
+            -via_in_pin_top_layer     M1 \
+            -verbose                  1
+        incr removed [llength $names]
+    }
+    if {![dict size $to_lvt] && ![llength $names]} break
+
+    extract_corners $spef
+    lassign [worst_slacks] setup hold
+    puts $record [format "%-8s %10.1f %10.1f %8d %8d" $pass $setup $hold [dict size $to_lvt] [llength $names]]
+}
+puts $record ""
+puts $record "Worst setup slack at SS and hold slack over both corners after each pass, in ps,"
+puts $record "cells taken to LVT ($swapped in all) and hold buffers taken off ($removed in all)."
+close $record
+file delete $spef
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+set antennas [check_antennas -report_file $reports_dir/antenna_eco.rpt]
+if {$antennas > 0} {
+    error "$antennas antenna violations left after the ECO route"
+}
+check_placement -verbose -report_file_name $reports_dir/eco_placement.rpt
+check_supplies $reports_dir/eco_supplies
+
+write_db $::env(STAGE_OUT)
