@@ -13,7 +13,6 @@ set register_delay   470
 set casc_in_delay    613
 set casc_out_delay   613
 set other_delay      470
-set scan_delay       350
 
 # ---------------------------------------------------------------------------
 # Clock clk
@@ -93,17 +92,9 @@ set_output_delay {*}$outside -max $casc_out_delay [get_ports {casc_out_data[*] c
 set_output_delay {*}$outside -min 0               [get_ports {casc_out_data[*] casc_out_valid}]
 
 # Reset and test ports.
-set other_in  [get_ports {rst_n scan_en test_mode}]
+set other_in  [get_ports {rst_n scan_en test_mode scan_in[*]}]
+set other_out [get_ports {scan_out[*]}]
 set_input_delay  {*}$outside -max $other_delay $other_in
 set_input_delay  {*}$outside -min 0            $other_in
-
-# Scan data runs straight between these ports and the tiles' pins, whose
-# share outside the tile is 688 ps. The engine keeps 338 ps of it for its
-# wiring to the tiles, whose longest run took 283 ps flat, so the ports get
-# 350 ps.
-set scan_in  [get_ports {scan_in[*]}]
-set scan_out [get_ports {scan_out[*]}]
-set_input_delay  {*}$outside -max $scan_delay $scan_in
-set_input_delay  {*}$outside -min 0           $scan_in
-set_output_delay {*}$outside -max $scan_delay $scan_out
-set_output_delay {*}$outside -min 0           $scan_out
+set_output_delay {*}$outside -max $other_delay $other_out
+set_output_delay {*}$outside -min 0            $other_out

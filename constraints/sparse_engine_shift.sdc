@@ -6,7 +6,6 @@
 # Port budgets (ps)
 # ---------------------------------------------------------------------------
 set shift_delay      3000
-set test_delay       2000
 
 # ---------------------------------------------------------------------------
 # Clock clk
@@ -52,30 +51,10 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Test ports run straight to the tiles' pins, whose own shift share is
-# 3 ns outside the tile. The engine keeps 1 ns of that for its wiring between
-# the ports and the tiles (552 ps measured flat), so these ports get 2 ns.
-set test_in  [get_ports {scan_en test_mode scan_in[*]}]
-set test_out [get_ports {scan_out[*]}]
-set_input_delay  {*}$outside -max $test_delay $test_in
-set_input_delay  {*}$outside -min 0           $test_in
-set_output_delay {*}$outside -max $test_delay $test_out
-set_output_delay {*}$outside -min 0           $test_out
-
-set test_names [lmap port [concat $test_in $test_out] {get_full_name $port}]
-set inputs  {}
-set outputs {}
-foreach port [all_inputs -no_clocks] {
-    if {[get_full_name $port] ni $test_names} {
-        lappend inputs $port
-    }
-}
-foreach port [all_outputs] {
-    if {[get_full_name $port] ni $test_names} {
-        lappend outputs $port
-    }
-}
+set inputs [all_inputs -no_clocks]
 set_input_delay  {*}$outside -max $shift_delay $inputs
 set_input_delay  {*}$outside -min 0            $inputs
+
+set outputs [all_outputs]
 set_output_delay {*}$outside -max $shift_delay $outputs
 set_output_delay {*}$outside -min 0            $outputs
