@@ -10,13 +10,8 @@ edge is a rising edge of ``clk``, and a register loaded at edge n shows its new
 value in cycle n, the period after that edge. A transfer completes at an edge
 that samples both of its handshake signals high. The budget is the input or
 output delay outside the engine in the ``func`` mode, with a minimum of 0, a
-``BUFx4_ASAP7_75t_R`` driver and a 5 fF load. In the ``shift`` mode the test
-ports (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``) have a 2 ns
-budget and all other ports 3 ns. The test ports run through buffers only to
-the tiles' pins, whose own budget in ``shift`` is 3 ns outside the tile, so
-the engine keeps 1 ns of it for its wiring (Specification, section 11.4).
-The same holds for ``scan_in`` and ``scan_out`` in ``func``, which carry no
-data in that mode and have 350 ps.
+``BUFx4_ASAP7_75t_R`` driver and a 5 fF load. In the ``shift`` mode all ports
+have a 3 ns budget.
 
 .. table:: Table 1. Engine ports
 
@@ -46,8 +41,8 @@ data in that mode and have 350 ps.
    ``wl_credit``         1      out    west   470 ps
    ``scan_en``           1      in     south  470 ps  test, held low in ``func``
    ``test_mode``         1      in     south  470 ps  test, held low in ``func``
-   ``scan_in``           20     in     south  350 ps  scan chains
-   ``scan_out``          20     out    south  350 ps  scan chains
+   ``scan_in``           20     in     south  470 ps  scan chains
+   ``scan_out``          20     out    south  470 ps  scan chains
    ====================  =====  =====  =====  ======  ===========================
 
 The data formats of ``op_data``, ``res_data``, ``casc_in_data``,
@@ -323,6 +318,15 @@ cycle A through cycle E. The top's logic ignores its inputs at edges A+1
 through E and works normally from edge E+1. The tiles follow one cycle later,
 in reset at edges A+2 through E+1. No transfer completes at edges A+1 through
 E+1. Table 4 gives each port on entry to and exit from reset.
+
+A reset sampled low at edge A alone (E = A+1) puts the tiles in reset at
+edge A+2 only, while their outputs of cycle A+1 still hold a beat from before
+the reset. The top's logic therefore stays in reset one edge longer, at edges
+A+1 and A+2, and works normally from edge A+3. For such a reset every edge and
+cycle E+n of this section and of Table 4 reads E+n+1: the handshake outputs
+are low from cycle A through cycle E+1, ``op_ready`` rises in cycle E+2,
+``wl_credit`` is high in cycles E+2 to E+9, and no transfer completes at
+edges A+1 through E+2. A reset of two edges or more is unchanged.
 
 .. table:: Table 4. Ports at reset
 

@@ -12,9 +12,21 @@ module reset_pipeline #(
   output logic [TILES-1:0] tile_rst_n
 );
 
-  // Spine and tile copies
+  logic rst_n_q;
+  logic rst_n_qq;
+
+  // Reset history
   always_ff @(posedge clk) begin
-    core_rst_n <= rst_n;
+    rst_n_q  <= rst_n;
+    rst_n_qq <= rst_n_q;
+  end
+
+  // Spine and tile copies. The tiles enter reset one edge after the spine,
+  // so a reset sampled at one edge alone would let the spine resume while
+  // the tiles still show their last beat. The spine then stays in reset one
+  // edge longer, until the tiles' outputs are clear.
+  always_ff @(posedge clk) begin
+    core_rst_n <= rst_n & (rst_n_q | ~rst_n_qq);
     tile_rst_n <= {TILES{rst_n}};
   end
 
