@@ -95,10 +95,27 @@ instance's mean register clock arrival, the reference of the tile's own port
 delays. For a path into the tile it is the arrival, which the input share
 must cover. For a path out of the tile it is the required time, so the output
 share must cover the period less 35 ps of setup uncertainty less the edge
-time. The sessions give the edge time of each group's worst path, and at SS
-also the latest arrival and earliest required time over every port of the
-group, which a share must cover whichever path is worst. Run B reported only
-the first of these, and the rebudget rests on it (section 4).
+time. The sessions give the edge time of each group's worst path and, over every
+port of the group, the latest and earliest arrival at the loads of an input
+group or the earliest setup and latest hold required time at the drivers of
+an output group. Run B reported only the first of these, and the rebudget
+rests on it (section 4). From run F on, the report judges the second against
+the tile's constraints of the mode, read from the tile's SDC, in every
+instance, both modes and both corners (Table 3a), and fails on any group
+outside its limit or on a missing session, group or figure.
+
+.. table:: Table 3a. Limits judged for each group
+
+   ======  ======  =========================================  ======================
+   Group   Side    Edge time                                  Limit
+   ======  ======  =========================================  ======================
+   input   setup   latest arrival                             share × period
+   input   hold    earliest arrival                           minimum delay (0 ps)
+   output  setup   period − setup uncertainty − earliest      share × period
+                   required time (the time outside)
+   output  hold    hold uncertainty − latest hold required    minimum delay (0 ps)
+                   time (the minimum delay outside)
+   ======  ======  =========================================  ======================
 
 1.3 Runs
 --------
@@ -312,3 +329,72 @@ open.
 
 The TT corner was not timed flat. Runs B to D read the flow's own extraction
 of both levels, not the sign-off's.
+
+
+5. Run F: Every Share Judged, and Closed at the Top
+===================================================
+
+5.1 Run E judged
+----------------
+
+Run E's tables, timed again by the judging check on the same routed layouts,
+fail in 26 places. Table 12 gives the least margin of each group over the
+four instances, both modes and both corners, before and after the changes of
+section 5.2 (run F is run F7 of the runs table, on the routed engine E16).
+The tables of run E are kept as a failing case of the check.
+
+.. table:: Table 12. Least margin to the limit of each group (ps)
+
+   ==========  ======  ================================  ================================
+   Group       Side    Run E                             Run F
+   ==========  ======  ================================  ================================
+   casc_in\_   setup   −3.3, ``u_tile_se``, func SS      +132.8, ``u_tile_ne``, func SS
+   casc_in\_   hold    +42.7, ``u_tile_se``, func FF     +25.8, ``u_tile_se``, func FF
+   casc_out\_  setup   +88.9, ``u_tile_nw``, func SS     +127.9, ``u_tile_se``, func SS
+   casc_out\_  hold    −40.6, ``u_tile_ne``, func SS     +31.9, ``u_tile_sw``, func FF
+   step\_      setup   +40.2, ``u_tile_se``, func SS     +42.4, ``u_tile_se``, func SS
+   step\_      hold    +38.6, ``u_tile_nw``, func FF     +23.3, ``u_tile_sw``, func FF
+   wr\_        setup   +56.5, ``u_tile_ne``, func SS     +57.7, ``u_tile_se``, func SS
+   wr\_        hold    +46.9, ``u_tile_nw``, func FF     +33.0, ``u_tile_nw``, func FF
+   status\_    setup   +407.4, ``u_tile_nw``, func SS    +408.1, ``u_tile_nw``, func SS
+   status\_    hold    +23.6, ``u_tile_se``, func FF     +37.0, ``u_tile_se``, func FF
+   control     setup   −552.4, ``u_tile_nw``, shift SS   −546.1, ``u_tile_nw``, shift SS
+                       (+17.5 in func)                   (+31.5 in func)
+   control     hold    +31.1, ``u_tile_se``, func FF     +19.9, ``u_tile_se``, func FF
+   scan_out    setup   −231.0, ``u_tile_sw``, shift SS   −198.9, ``u_tile_nw``, shift SS
+                       (−12.6 in func)                   (+19.5 in func)
+   scan_out    hold    +33.8, ``u_tile_se``, func FF     +41.0, ``u_tile_se``, func FF
+   ==========  ======  ================================  ================================
+
+5.2 Changes at the top
+----------------------
+
+The shares were not moved, since the one rebudget is spent. The top was
+changed in three ways, each run in turn (runs E8 to E16 of the runs table).
+The spine station's registers stand beside the ``u_tile_se`` pins they drive,
+so its long wire lies on its input side. Buffers in front of each tile's clk
+pin put the middle of the tile's register arrival on the top's mean at SS.
+Repair works to the shares through flow-only exceptions on the tile
+pins, and a routed ECO stage gives back the setup that the engine's own
+cascade input paths lost to hold buffers.
+
+5.3 Margin kept
+---------------
+
+In the functional mode every group of every instance lies at least 19.5 ps
+inside its limit. From global routing to the routed top these margins moved
+by up to 15 ps, so the flow aims 5 ps beyond its repair margins and the
+routed top keeps more than that. A later route of the top must still be
+timed flat again with ``make flat-timing``, which now fails on any share.
+
+In the shift mode the test groups (``control`` and ``scan_out``) lie beyond
+the tile's 3 ns share in every instance, by up to 546.1 ps. Those ports run
+through buffers only from the engine's test ports, whose own budget is 3 ns
+outside the engine by the specification's limits, so any wiring at all lies
+beyond the tile's share. The engine's test ports at 2 ns were tried and
+refused by the sign-off's check of the limits. The remaining cure, a larger
+tile share in the shift mode, would be a second rebudget, so the item stays
+open. Every such path meets timing by more than 6 ns.
+
+The TT corner was not timed flat. Runs E to F read the sign-off extraction of
+the tile and the flow's own extraction of the top.

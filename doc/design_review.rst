@@ -171,18 +171,21 @@ named by their ``+test`` argument.
      - The engine's test ports at 2 ns in ``shift`` depart from the plan's
        3 ns, so the integrator's budget changes on 42 ports.
      - moderate
-     - Kept. A larger tile share in ``shift`` would have been a second
-       rebudget of the tile, which the requirements allow once. The budget
-       is written into the Specification, section 9, the Interface
-       Specification, Table 1, and the Integration Guide.
+     - Withdrawn: the specification's limits fix 3 ns at the engine's ports,
+       and the sign-off ``sdc`` check refused 2 ns. In ``shift`` the engine's
+       3 ns and its wiring to a tile then exceed the tile's 3 ns share on
+       every test port, which stays open (Specification, section 14). A
+       larger tile share would be a second rebudget of the tile.
      - ``make flat-timing``, ``shift`` sessions at SS and FF
    * - D3
      - ``scan_in`` and ``scan_out`` at 350 ps in ``func`` ask the chip's
        scan network to meet 1.06 GHz in a mode where it carries no data.
      - moderate
-     - Kept, and stated as carrying no data in ``func``. False paths on them
-       would leave the tile's ``control`` and ``scan_out`` groups untimed in
-       ``func``, where the tile's own constraints time them.
+     - Withdrawn: the specification's limits fix 470 ps. The top's repair
+       now keeps the wiring from those ports to the tiles within the tile's
+       share instead. False paths would leave the tile's ``control`` and
+       ``scan_out`` groups untimed in ``func``, where the tile's own
+       constraints time them.
      - ``make flat-timing``, ``func`` sessions
    * - D4
      - A path delay exception holds one value at every corner, so a hold

@@ -437,6 +437,24 @@ A write to CONTROL or WEIGHT_TARGET waits for its acknowledge until every
 super-tile completed before the request has been written (Design Review, C3).
 The Interface Specification gives the exact rule.
 
+Such a write waits for a completed super-tile for one cycle, never more, so
+the register port's branch that counts down the super-tiles still to be
+written while a write waits is never taken, and coverage lists it as not
+reached. Let the third beat of a super-tile be sampled on ``wl_`` at edge n.
+It is in the port register in cycle n, and at edge n+1 it is pushed into the
+weight FIFO and counted as pending. The beat before it left the FIFO at edge
+n+1 at the latest, so in cycle n+1 the third beat is the FIFO's only entry
+and its head. The FIFO pops its head in every cycle in which it holds a beat,
+so the super-tile is taken for its write in cycle n+1 and the pending count
+is zero again at edge n+2. At most one beat arrives per edge, with or without
+credits, so the FIFO never holds more than one beat and the pending count is
+never more than one, and in the only cycle in which it is one the super-tile
+is also being taken for its write. A write that starts to wait in cycle n+1
+therefore finds no super-tile remaining. It is served in cycle n+2 and stored
+and acknowledged at edge n+3. The hold that keeps a third beat in the FIFO
+while a WEIGHT_TARGET write is stored is raised in cycle n+2, when the
+assembly is back at the first beat of a super-tile, so it holds nothing back.
+
 
 7. Reset
 ========
@@ -447,7 +465,10 @@ tile, and each tile registers its copy again at its port. The top's logic
 therefore follows ``rst_n`` by one cycle and each tile follows the top by one
 more. The tile's lag never loses a step or a write, because the top drives
 ``step_valid`` and ``wr_valid`` from registers that leave reset a cycle before
-the tile does.
+the tile does. After a reset sampled low at one edge only, the tiles' outputs
+of the cycle before still hold a beat when the top would leave reset, so the
+top's reset is held one edge longer for such a reset. The top keeps the two
+previous samples of ``rst_n`` for this.
 
 Reset clears the control registers only. It ends the run, empties the drain
 queues, the operand skid buffer, the cascade-in FIFO, the weight-load FIFO and
@@ -519,7 +540,10 @@ The macros have one typical Liberty view (218 ps clock to output, 50 ps setup
 and hold), which is used at both corners with a ±10% derate. Any
 timing figure on a path through a macro rests on this abstract view and is an
 estimate. In ``func`` the SDC holds ``scan_en`` and ``test_mode`` at 0 by case
-analysis. In ``shift`` all ports have a 3 ns budget.
+analysis. In ``shift`` all ports have a 3 ns budget. The engine's test ports
+run through buffers only to the tiles' pins, so in ``shift`` the engine's
+3 ns and its wiring to a tile add up to more than the tile's own 3 ns. That
+is listed as open (section 14).
 
 
 10. Floorplan
@@ -555,6 +579,23 @@ edge and ``casc_out_data[i]`` on the south edge sit at the same x on the same
 layer, and likewise the two cascade valids (Design Review, C2). The other
 north and south pins take separate positions, to avoid touching an
 unrelated pin of the neighbouring engine.
+
+The spine station's registers stand in a column in the east channel, each
+beside the ``u_tile_se`` pin that it drives, because that tile's
+``casc_in_`` share is the tightest of the tile and the station's inputs
+from ``u_tile_ne`` have most of the period to spare. The registers are
+locked there through global placement. Buffers in front of each tile's
+``clk`` pin put the middle of the tile's register clock arrival on the
+top's mean at SS, since the tile's port shares count from that arrival.
+
+The top is closed against the tiles' Liberty views, which see only the
+tiles' own paths. Its repair therefore also works to the tiles' shares:
+each tile pin whose share leaves less slack than its view gets a path delay
+exception in the flow alone, sized so that the pin keeps 5 ps inside its
+share or zero minimum delay beyond the repair margins. After detailed
+routing an ECO stage takes the RVT logic of setup-critical paths to LVT and
+removes hold buffers that the routed top does not need, wherever 15 ps of
+hold stay (Tile Port Budget Record, section 5).
 
 10.2 Tile
 ---------
@@ -670,17 +711,140 @@ two tiles. The hops kept 129.6 ps (``u_tile_nw`` to ``u_tile_ne``) and
 161.5 ps (``u_tile_se`` to ``u_tile_sw``) of setup slack at SS before the
 move, and 198.6 ps and 196.3 ps after it.
 
+Flat timing judges every group of every instance against these budgets and
+the zero minimum delays, in both modes at SS and FF, and fails on any group
+outside them. In the routed engine every group lies at least 19.5 ps inside
+its limit in the functional mode. The shift mode's test ports are open
+(section 14, and Tile Port Budget Record, section 5).
 
-12. Sizes and Margins
+
+12. Measured Performance
+========================
+
+The figures of this section come from the testbench on the RTL and from the
+sign-off power analysis. The testbench figures were printed by a run of the
+testbench on commit b69a344 (``signoff run signoff/sparse_engine.toml --only
+lock,design,bench``), and the sign-off runs E7 and S1 gave the same. The power
+figures come from runs T7 (commit 617c1d1) and E7 (commit db193f8), which the
+clean sign-off S1 of commit 77da84d repeated within 2%. Table 16 gives the
+figures.
+
+.. table:: Table 16. Measured figures
+
+   ===================  ==================================  ====================  =========================
+   Figure               Case                                Measured              Run
+   ===================  ==================================  ====================  =========================
+   Cascade latency      ``chain``, eight beats              7 cycles              testbench, commit b69a344
+   Row throughput       ``workload``, row passes of 32      128 nonzero MACs per  testbench, commit b69a344
+                        steps                               cycle
+   Column throughput    ``workload``, column passes of 8    128 nonzero MACs per  testbench, commit b69a344
+                        steps                               cycle
+   Tile power, TT       ``workload`` activity               62.3 mW, estimate     T7
+   Engine power, TT     ``workload`` activity               258.9 mW, estimate    E7
+   ===================  ==================================  ====================  =========================
+
+12.1 Cascade latency
+--------------------
+
+The cascade latency is the number of edges from the edge that samples a beat
+on ``casc_in`` to the edge that samples its sum on ``casc_out``. The
+testbench records both edges of every beat it sends, reports the largest
+difference as ``cascade_latency_cycles`` and fails the run on any beat that
+takes other than seven cycles. The ``chain`` run measures eight beats. Four
+arrive late at a middle engine and are launched straight from the pins, and
+four (passes 0, 5, 11 and 23) come from a run in delayed lockstep as engine 1
+of a chain of four. Every beat took 7 cycles, one for each register of Table
+13, against the limit of 8.
+
+12.2 Throughput
+---------------
+
+The ``workload`` run loads a 256x256 matrix as 1,024 super-tiles, holds
+``res_ready`` high, and runs 16 row passes of 32 steps and then 64 column
+passes of 8 steps. The rate is the number of steps issued between two
+result beats, times 128, divided by the cycles between those beats. The row
+window runs from the first beat of pass 4 to that of pass 12 and the column
+window from the beat of pass 16 to that of pass 48, 256 steps each. Each
+window took 256 cycles, so both modes ran at 128 nonzero (256
+dense-equivalent) MACs per cycle.
+
+12.3 Pass lengths
+-----------------
+
+Section 4.2 derives the pass lengths below which the rate falls. The
+``back_to_back`` run measures the rate in the same way over six passes, from
+pass 3 to pass 9, at the lengths of Table 17, and fails below 128. Every one
+of them gave 128 nonzero MACs per cycle.
+
+.. table:: Table 17. Pass lengths
+
+   ======================  ========  ============================  ===========================
+   Pass                    Derived   Measured at full rate         Run for results only
+                           minimum
+   ======================  ========  ============================  ===========================
+   row                     6         6, 7 and 8 steps, and 32 in   1 to 5 and 9 to 11 steps
+                                     ``workload``
+   column, CHAIN_OUT = 0   4         4 to 8 steps                  1 to 3 steps
+   column, CHAIN_OUT = 1   4         4 steps, and 8 in ``chain``   3 and 9 steps
+   ======================  ========  ============================  ===========================
+
+The rate below the minimum lengths was not measured. The testbench runs those
+passes and checks their results with no rate window, so the fall in rate
+below each minimum is derived and not observed. Rates were measured only at
+the lengths of Table 17 with ``res_ready`` held high and no weight writes
+during the run.
+
+12.4 Chained engines
+--------------------
+
+The testbench simulates one engine. In the ``chain`` run it drives
+``casc_in`` with the beats of the upstream engines at the times the contract
+of section 5 gives, as engine 1 and as engine 3 of a chain of four, with
+column passes of 8 steps. Both ran at 128 nonzero MACs per cycle over 16
+passes. No two engines were simulated together.
+
+Two-engine chain run: figures to be filled in.
+
+12.5 Power
+----------
+
+The sign-off command analysed power at TT with the activity of the
+``workload`` run between 2,908 ns and 3,987 ns, which covers its row and
+column passes. The activity comes from a simulation without cell delays, so
+glitch power is left out. The tile's figure takes the activity of
+``u_tile_nw``, and the engine counts each of its four tiles with that
+figure. Table 18 splits both figures. The macro power rests on the abstract
+macro model, so every figure in the table is an estimate.
+
+.. table:: Table 18. Power at TT with the workload's activity, estimates
+
+   ====================================  ===========  ===========
+   Part                                  Tile, T7     Engine, E7
+   ====================================  ===========  ===========
+   Weight macros, assumed 3.5 mW per     22.0 mW
+   value and 2.0 mW per index macro
+   Weight macros, from their abstract    24.0 mW
+   Liberty view
+   Four tiles                                         249.0 mW
+   Sequential cells                      8.0 mW       3.8 mW
+   Combinational cells                   5.2 mW       3.8 mW
+   Clock tree                            3.1 mW       2.3 mW
+   Total                                 62.3 mW      258.9 mW
+   ====================================  ===========  ===========
+
+Over the 1,079 ns window the engine used 279 nJ, which is an estimate too.
+
+
+13. Sizes and Margins
 =====================
 
-12.1 Estimates
+13.1 Estimates
 --------------
 
-Table 16 gives the first estimates. They are estimates and will be replaced by
+Table 19 gives the first estimates. They are estimates and will be replaced by
 the counts of the first synthesis.
 
-.. table:: Table 16. Size estimates
+.. table:: Table 19. Size estimates
 
    ================================  ===============================================
    Item                              Estimate
@@ -693,7 +857,7 @@ the counts of the first synthesis.
    Engine outline                    about 330 x 215 um
    ================================  ===============================================
 
-12.2 Derivations
+13.2 Derivations
 ----------------
 
 Macros. A tile holds four 16.72 x 42.0 um value macros (702.2 um2 each) and
@@ -732,15 +896,15 @@ at least 22 mW in its macros (4 x 3.5 mW and 4 x 2.0 mW, assumed), the engine
 
 Threshold voltage. SLVT cells are at most 25% of the cells at each level.
 
-12.3 First synthesis
+13.3 First synthesis
 --------------------
 
-Table 17 gives the counts of the first synthesis at full size (32 lanes, four
-tiles, 32 macros), which replace the estimates of Table 16. The planned sizes
+Table 20 gives the counts of the first synthesis at full size (32 lanes, four
+tiles, 32 macros), which replace the estimates of Table 19. The planned sizes
 are corrected to them. Both levels lie under the planned ceilings of 52,000
 and 30,000 cells.
 
-.. table:: Table 17. First synthesis at SS
+.. table:: Table 20. First synthesis at SS
 
    ======================  ==============  ==============
    Item                    Tile            Top (spine)
@@ -761,18 +925,23 @@ and the engine outline is 360.5 x 228.4 um, with a spine 60.4 um wide and
 channels of 10.1 um between the north and south tiles.
 
 
-13. Sign-off
+14. Sign-off
 ============
 
-The RTL is frozen at commit 67d822b. Every later RTL change needs a reason
+The RTL was frozen at commit 67d822b. Every later RTL change needs a reason
 from a report, a review or a failing test, written in its commit message.
+One change followed. A reset sampled low at a single edge let a beat that a
+tile showed before the reset pass the spine station into tiles that had just
+been reset, which the two-engine run ``chain_pair_pulse`` found (run record
+*Two engines on the cascade*). The spine now stays in reset one edge longer
+after such a reset (Interface Specification, section 6).
 
 Each level has a sign-off configuration, which includes the locked
 limits and defines the ``func`` and ``shift`` modes. The sign-off command
-measures the items in the first part of Table 18, and the project's scripts
+measures the items in the first part of Table 21, and the project's scripts
 in ``signoff/checks/`` and the flow measure the rest.
 
-.. table:: Table 18. Sign-off measurements
+.. table:: Table 21. Sign-off measurements
 
    ================================  ===============================================
    Measured by                       Items
@@ -801,3 +970,13 @@ in ``signoff/checks/`` and the flow measure the rest.
 The sign-off command times the top with the tile's Liberty model, which leaves
 out paths inside the tile. The cross-spine hops are judged only by the
 project's flat timing run.
+
+One item is open. In ``shift`` the engine's test ports (``scan_en``,
+``test_mode``, ``scan_in``, ``scan_out``) have 3 ns outside the engine, which
+the specification's limits fix, and they run through buffers only to the
+tiles' pins, whose share in ``shift`` is 3 ns outside the tile as well. The
+engine's wiring between them therefore lies beyond the tile's share however
+short it is, by up to 552 ps in run F6. Every such path meets timing by more
+than 6.4 ns. Closing it needs a larger tile share in ``shift``, which would be
+a second rebudget of the tile, or a smaller engine budget, which the limits
+do not allow.

@@ -34,6 +34,17 @@ the last column.
    F5    flat    M7 at its width limit   +25.0     0         +5.2       0           0       n/a         doc/budget_record.rst, run E
    E7    engine  whole sign-off, PASS    +14.1     0         +6.1       0           0       6,656       engine_signoff.rst
    S1    both    clean make signoff      PASS      0         PASS       0           0       n/a         signoff_clean.rst
+   F6    flat    run E, shares judged    +25.0     0         +5.2       0           0       n/a         engine_share_closure.rst
+   E8    engine  routed, flat timing     +22.5     0         +9.7       0           n/a     n/a         engine_share_closure.rst
+   E9    engine  routed, flat timing     -11.0     n/a       +7.0       0           n/a     n/a         engine_share_closure.rst
+   E10   engine  routed, flat timing     -14.8     n/a       +6.9       0           n/a     n/a         engine_share_closure.rst
+   E11   engine  routed, flat timing     -7.0      n/a       +4.3       0           n/a     n/a         engine_share_closure.rst
+   E12   engine  routed, flat timing     -2.6      n/a       +7.9       0           n/a     n/a         engine_share_closure.rst
+   E13   engine  routed ECO, flat        +6.6      0         +2.4       0           n/a     n/a         engine_share_closure.rst
+   E14   engine  routed ECO, flat        +5.1      0         +7.9       0           n/a     n/a         engine_share_closure.rst
+   E15   engine  whole sign-off, FAIL    +15.5     0         +7.3       0           0       6,636       engine_share_closure.rst
+   E16   engine  routed ECO, flat        +11.1     0         +8.5       0           n/a     n/a         engine_share_closure.rst
+   F7    flat    E16, func shares met    +11.1     0         +8.5       0           0       n/a         engine_share_closure.rst
    ====  ======  ======================  ========  ========  =========  ==========  ======  ==========  =================================
 
 (1) Standard-cell area of the synthesized tile. The other areas are the
@@ -42,5 +53,7 @@ its own cells. E4 was stopped at LVS and structure, and its other checks
 were run again in E5.
 
 The testbench runs are not layout runs and are recorded in
-``result_fifo_depth.rst``. The engine's whole sign-off runs are recorded in
-``engine_signoff.rst``.
+``result_fifo_depth.rst`` and ``bench_chain_pair.rst``. The engine's whole
+sign-off runs are recorded in ``engine_signoff.rst``. Runs E8 to E14 give the
+flat timing of the routed engine in the WNS and hold columns, since that is
+what each of them was judged by (F6 and F7 are those of run E and E16).

@@ -1,0 +1,497 @@
+==========================================
+Sparse Weight Engine Integration Guide
+==========================================
+
+1. Design
+=========
+
+The sparse weight engine (``sparse_engine``) is a hardened block that holds
+four placements of one hardened partition, the tile (``sparse_tile``), around
+a vertical spine. Two integrators use it. The engine's top level places the
+tile four times and closes the spine against the tile's views. The
+accelerator places engines and chains them by abutment. The port functions
+are given in the Interface Specification, and the budgets are derived in the
+Specification, section 11.
+
+Each figure names the run that produced it (Runs, Table 1). Run T7 is the
+tile of commit 617c1d1, which later clean sign-offs rebuilt to the same
+figures. Run E14 is the engine closed against the tile's shares and F7 its
+flat timing, which the release run S2 rebuilt from a clean checkout. Runs E7
+and F5 are the engine before that closure; the figures of its outline, pins
+and grid, which the closure did not change, still name them. Figures that
+rest on the abstract model of the weight macros are estimates. These are the
+timing through a macro, the macro power and the IR drop.
+
+
+2. Tile Placement
+=================
+
+2.1 Instances
+-------------
+
+The engine places the tile as in Table 1, taken from the routed DEF of run
+E7. The origin is the lower left corner of the placed outline, and t is the
+tile index in cascade order.
+
+.. table:: Table 1. Tile instances
+
+   =============  ===  ===========  ====================  =====================
+   Instance       t    Orientation  Origin (um)           Side of the spine
+   =============  ===  ===========  ====================  =====================
+   ``u_tile_nw``  0    MY           (0.540, 119.232)      west
+   ``u_tile_ne``  1    R0           (210.438, 119.232)    east
+   ``u_tile_se``  2    R0           (210.438, 0.576)      east
+   ``u_tile_sw``  3    MY           (0.540, 0.576)        west
+   =============  ===  ===========  ====================  =====================
+
+MY mirrors the tile about its vertical axis, so the port edge, which is the
+west edge in the tile's own frame, faces the spine in all four placements.
+The spine lies between x = 150.012 um and x = 210.438 um. On each side the
+channel between the north and the south tile is 10.116 um high.
+
+2.2 Outline and pins
+--------------------
+
+Table 2 describes the tile's abstract, the LEF of run T7.
+
+.. table:: Table 2. Tile abstract
+
+   ====================  ========================================================
+   Item                  Value
+   ====================  ========================================================
+   Outline               149.472 x 108.540 um (16,224 um2), class BLOCK
+   Port edge             west in the tile's own frame, every signal pin at least
+                         1.0 um from the corners
+   Cascade pins          772 on M4, ``casc_in_valid``, ``casc_in_slot``,
+                         ``casc_in_data`` and their ``casc_out_`` partners
+   Other signal pins     483 on M6, ``clk`` among them at y = 61.824 um
+   Supply pins           ``VDD`` and ``VSS``, 25 straps each on M6
+   Obstructions          M1 to M6 over the whole outline
+   Layers used inside    M1 rails, signals on M2 to M6, clock on M4 to M6
+   ====================  ========================================================
+
+Bit i of ``casc_in_data`` lies beside bit i of ``casc_out_data``, and likewise
+the valid and slot pins. The hops from ``u_tile_nw`` to ``u_tile_ne`` and from
+``u_tile_se`` to ``u_tile_sw`` therefore run straight across the spine. The
+M6 pins keep 0.1 um clear of the M6 supply straps.
+
+2.3 Keep-outs and routing layers
+--------------------------------
+
+The top keeps its standard cells, taps and end caps 1.08 um in x and 0.54 um
+in y clear of every tile. The top's supply grid over the tiles uses the same
+halo. The abstract obstructs M1 to M6 over the whole tile, so the top routes
+nothing across a tile below M7 and reaches the tile pins from the spine and
+the channels. Over the tiles M7 carries the tile grid of section 2.4, which
+takes 1.44 um of every 2.7 um. M8 and M9 carry the top's supply mesh. A query
+of the routed DEF of run E7 found no top signal wire over a tile apart from
+the stubs that end at its pins.
+
+2.4 Supply pins and the top's grid
+----------------------------------
+
+The tile brings its supply out as horizontal M6 straps, 0.288 um wide and
+4.32 um apart for each net, from x = 1.08 um to x = 148.392 um in its own
+frame. Each VSS strap has its VDD strap 0.096 um above it, and the lowest VSS
+strap starts at y = 3.096 um. Inside the tile the straps feed M5 straps every
+2.16 um and the M1 and M2 rails.
+
+The top's grid must land on every strap of both nets. Over each tile it lays
+the straps in Table 3, with a V6 array at each crossing of an M7 strap and an
+M6 strap of the same net.
+
+.. table:: Table 3. Top grid over a tile
+
+   =====  ========  ==================================  ==============================
+   Layer  Width     Pitch                               Connection
+   =====  ========  ==================================  ==============================
+   M7     0.544 um  one VDD and VSS pair every 2.7 um,  V6 arrays onto the tile's M6
+                    0.352 um apart                      straps
+   M8     1.8 um    one pair every 10.8 um              V7 onto M7
+   M9     1.6 um    one pair every 10.8 um, over the    V8 onto M8, the engine's
+                    whole engine                        supply pins
+   =====  ========  ==================================  ==============================
+
+The kit's deck sets three of these values. M7 may be no wider than 0.64 um
+(M7.W.2), so the M7 straps are narrow and dense. M8 stays under its 2.0 um
+limit. The stock V6 arrays place cuts 34 nm apart against the deck's 45 nm,
+so the V6 arrays are laid with a cut pitch of 0.340 um by 0.080 um. Run E7
+placed 1,375 V6 arrays on each net over each tile.
+
+
+3. Tile Timing
+==============
+
+3.1 Reference
+-------------
+
+One functional constraint set serves all four instances in both
+orientations. Each port group has a share of the 943 ps period that lies
+outside the tile, applied as the input or output delay of its ports. The
+delays are referenced to the tile's mean register clock arrival. That is the
+mean, over the tile's rising-edge registers, of the clock latency midway
+between early and late, with macros and clock gates left out. The
+constraints name as reference the register clock pin that lies nearest that
+mean at every corner, so the budgets move with the tile's own clock tree and
+not with the top's. Every edge time in this section is counted from that
+arrival.
+
+3.2 Port budgets
+----------------
+
+For an input group the latest arrival at the tile pin must not exceed the
+group's delay at SS. For an output group the top may require the data no
+earlier than the period less 35 ps of setup uncertainty less the delay. The
+minimum delay of every group is 0 ps. At FF an input must therefore not
+change before the tile's mean register clock arrival, and an output may
+change from that time on, so the top's capturing paths must meet hold from
+it.
+
+Table 4 gives the requirement of each group. The two measured columns come
+from the flat timing of run F7 and give the worst of the four instances in
+the functional mode. At SS this is the latest arrival over every port of the
+group, or for an output group the earliest required time. At FF it is the
+least margin to the zero minimum delay.
+
+.. table:: Table 4. Tile port budgets and flat figures
+
+   ==========  ==================================  ====  =====  ======  ====================  =======================  ===========
+   Group       Ports                               Dir.  Share  Delay   Top delivers at SS    F7 at SS                 F7 hold, FF
+   ==========  ==================================  ====  =====  ======  ====================  =======================  ===========
+   casc_in\_   ``casc_in_valid``,                  in    44%    414 ps  arrival by 414 ps     282.1 ps, ``u_tile_ne``  25.8 ps
+               ``casc_in_slot``, ``casc_in_data``
+   casc_out\_  ``casc_out_valid``,                 out   70%    660 ps  required from 248 ps  375.8 ps, ``u_tile_se``  31.9 ps
+               ``casc_out_slot``,
+               ``casc_out_data``
+   step\_      ``step_*``                          in    52%    490 ps  arrival by 490 ps     448.0 ps, ``u_tile_se``  23.3 ps
+   wr\_        ``wr_*``                            in    60%    565 ps  arrival by 565 ps     508.1 ps, ``u_tile_se``  33.0 ps
+   control     ``rst_n``, ``scan_en``,             in    73%    688 ps  arrival by 688 ps     656.9 ps, ``u_tile_nw``  19.9 ps
+               ``test_mode``, ``scan_in``
+   status\_    ``status_overflow``,                out   73%    688 ps  required from 220 ps  627.8 ps, ``u_tile_nw``  37.0 ps
+               ``status_nan``
+   scan_out    ``scan_out``                        out   73%    688 ps  required from 220 ps  239.1 ps, ``u_tile_nw``  41.0 ps
+   ==========  ==================================  ====  =====  ======  ====================  =======================  ===========
+
+In run F7 every group of every instance lies within its share and minimum
+delay in the functional mode at SS and FF, the nearest by 19.5 ps
+(``u_tile_nw``'s ``scan_out`` at SS). ``make flat-timing`` fails on any group
+outside them (Tile Port Budget Record, section 5). The top keeps these
+margins by repairing to the shares as well as to the views (Specification,
+section 10.1). In the shift mode the tile's share is 3 ns on every port, and
+the engine's test ports have 3 ns outside the engine too, so the engine's
+wiring from those ports to the tiles' ``scan_in``, ``scan_out`` and
+``test_mode`` pins lies beyond the tile's share however short it is (up to
+546 ps in run F7). Every such path meets by more than 6 ns. This stays open
+(Specification, section 14).
+
+No path across a tile edge starts or ends at a weight macro, because the tile
+registers its inputs at the port and drives its outputs from registers. Paths
+through the macros inside the tile rest on their typical-only view with a
+10% derate and are estimates.
+
+3.3 Clock insertion delay
+-------------------------
+
+The top's clock tree takes each tile's ``clk`` pin as a sink whose delay is
+the clock tree path of the tile's Liberty view, so that it reaches the tile
+pin that much ahead of the top's own registers. Table 5 gives that path at
+each corner from the views of run T7, for a rising clock with a 20 ps
+transition at the pin. The last column is the tile's mean register arrival
+with an ideal clock at its pin.
+
+.. table:: Table 5. Tile clock insertion delay (ps)
+
+   ======  ===============  ===============  ======================
+   Corner  Min tree path    Max tree path    Mean register arrival
+   ======  ===============  ===============  ======================
+   SS      136.9            183.7            153.9
+   TT      105.1            138.2            116.5
+   FF      86.7             112.5            95.6
+   ======  ===============  ===============  ======================
+
+The tree builder balances a tile's pin against the late end of that path,
+which left the tiles' registers 14 to 24 ps before the top's at SS in run
+E7. The engine therefore puts buffers in front of each tile's ``clk`` pin,
+sized so that the middle of the tile's register arrival meets the top's mean
+register arrival at SS. An integrator who builds another top must do the
+same, because every share counts from that arrival. Table 6 gives, from the
+clock report of run E14, the arrival of the top's tree at each tile's ``clk``
+pin, early to late, and the midpoint of the tile's registers against the
+top's mean register arrival. That mean is 295.6 ps at SS and 185.4 ps at FF.
+The report covers SS and FF only.
+
+.. table:: Table 6. Tile clocks in the engine (ps), run E14
+
+   =============  ==============  ==========  ==============  ==========
+   Instance       Pin at SS       Registers   Pin at FF       Registers
+                                  vs mean                     vs mean
+   =============  ==============  ==========  ==============  ==========
+   ``u_tile_nw``  124.8 to 144.0  −2.5        78.9 to 90.6    −2.0
+   ``u_tile_ne``  136.6 to 157.5  +10.1       85.5 to 98.0    +5.0
+   ``u_tile_se``  125.9 to 145.5  −1.1        80.3 to 92.4    −0.3
+   ``u_tile_sw``  128.1 to 147.9  +1.0        81.9 to 94.3    +1.3
+   =============  ==============  ==========  ==============  ==========
+
+The buffers are sized on placement estimates, and routing moved the tiles by
+up to 10 ps (``u_tile_ne``). Flat timing of the routed engine judges the
+shares with the tiles where routing left them.
+
+3.4 Timing after a re-route
+---------------------------
+
+The shares bind the tile only. The top is closed against the tile's Liberty
+views, and its own edge times move with every route of the top. Every
+re-route of the top, including a change of its grid that moves its wires,
+must therefore be timed flat again against the shares with
+``make flat-timing`` before the top is handed over. The target reads the
+routed tile netlist with its parasitics into each of the four instances and
+the routed top with its own, and times both modes at SS and FF. It never
+starts a layout stage. The TT corner is not timed flat.
+
+
+4. IR Drop and Power
+====================
+
+The static drop limit of 3% of the supply per rail is shared between the
+levels, 1.5% in the tile and 1.5% in the top, because the drops add. Each
+level is analysed alone with ideal supplies at its own pins, and
+``make own-checks`` sums the two figures of each rail against 3%. Table 7
+gives the figures at TT (0.7 V) with the power of the testbench's workload.
+Every figure in it rests on assumed macro power and is an estimate.
+
+.. table:: Table 7. Static IR drop at TT, estimates
+
+   ======  ======  ==================  ==================  ========================  =======
+   Level   Share   VDD                 VSS                 Ideal supply at           Run
+   ======  ======  ==================  ==================  ========================  =======
+   tile    1.5%    0.174% (1.22 mV)    0.225% (1.58 mV)    25 M6 straps per net      T7
+   engine  1.5%    0.890% (6.23 mV)    1.142% (8.00 mV)    33 M9 straps per net      E7
+   summed  3%      1.064%              1.367%                                        T7, E7
+   ======  ======  ==================  ==================  ========================  =======
+
+The tile's analysis loads each weight macro with the power of its abstract
+Liberty view plus an assumed 3.5 mW for a value macro and 2.0 mW for an index
+macro, as the tile's sign-off limits set them. That is 22 mW a tile and
+88 mW an engine on top of the view's own figure. The engine's analysis loads
+each tile as one instance of 62.3 mW, the tile's own workload power (run T7).
+Its worst point lies over ``u_tile_nw``. The chip's grid must feed the
+engine at every M9 strap. Any drop in the chip's grid up to those straps
+comes on top of these figures.
+
+
+5. Engine Integration
+=====================
+
+5.1 Outline and pins
+--------------------
+
+The engine's abstract, the LEF of run E7, is 360.450 x 228.420 um, with M1
+to M9 obstructed over the whole outline. Its supply pins are 33 VDD and 33
+VSS straps on M9, vertical, 1.6 um wide and 10.8 um apart for each net. Its
+signal pins are 0.4 um deep and sit on three edges as in Table 8.
+
+.. table:: Table 8. Engine pins, run E7
+
+   ======  ================================================  =====  ======  ========================
+   Edge    Ports                                             Pins   Layers  Span (um)
+   ======  ================================================  =====  ======  ========================
+   north   ``casc_in_data``, ``casc_in_valid``               385    M5, M7  x = 152.000 to 173.064
+   north   ``clk`` (M7), ``rst_n``, ``op_``                  260    M5, M7  x = 173.120 to 187.360
+   south   ``casc_out_data``, ``casc_out_valid``             385    M5, M7  x = 152.000 to 173.064
+   south   ``res_``, ``reg_``, ``scan_en``, ``scan_in``,     383    M5, M7  x = 187.344 to 208.352
+           ``scan_out``, ``test_mode``
+   west    ``wl_``                                           130    M4, M6  y = 110.592 to 117.672
+   ======  ================================================  =====  ======  ========================
+
+5.2 Abutment
+------------
+
+Engines of a chain abut north to south with no space between them, the head
+of the chain at the north. Each ``casc_out_`` pin on the south edge of an
+engine touches the ``casc_in_`` pin of the same bit on the north edge of the
+engine below, at the same x and on the same layer, so the cascade needs no
+routing between engines. Every other north and south pin takes an x of its
+own, so that it neither touches nor comes within the layer's spacing of a pin
+of the neighbouring engine. ``make own-checks`` checks this on two copies of
+the routed engine stacked north to south. On run E7 it found 1,543 pin
+shapes, 385 cascade pins joined and no fault.
+
+The cascade ports have 613 ps outside the engine on each side. At SS this
+leaves 318 ps of the hop between two abutted engines for the downstream
+engine's clock to run early against the upstream engine's (the
+Specification, section 11.3). Both sides have a minimum delay of 0 ps, so for
+hold the downstream engine's mean register clock arrival must not fall later
+than the upstream engine's.
+
+5.3 Chain contract
+------------------
+
+Cascade input has no ready, so a chain runs in delayed lockstep (the
+Specification, section 5). Engine e of a chain, counted from e = 0 at the
+head, must receive exactly the inputs of engine 0 delayed by 7·e cycles. That
+holds for reset, register requests, operand beats, weight beats and
+``res_ready``. Only the CHAIN_IN and CHAIN_OUT bits written with START
+differ, as Table 9 gives. The last engine must hold ``res_ready`` high from
+START until the run's last result.
+
+.. table:: Table 9. Chain bits
+
+   ==================  ========  =========
+   Engine              CHAIN_IN  CHAIN_OUT
+   ==================  ========  =========
+   head (e = 0)        0         1
+   middle              1         1
+   last                1         0
+   ==================  ========  =========
+
+A beat takes seven cycles from ``casc_in`` to ``casc_out`` (the Specification,
+section 11.1), so under the contract each beat reaches an engine one cycle
+before that engine is ready to launch its pass. The engine loads it straight
+from the pins, and the chain runs at full rate. The four-beat cascade-in FIFO
+absorbs small departures from the contract. A beat outside an armed run, or
+beyond a full FIFO, is dropped and sets CASCADE_DROP. A chain is reset
+together, engine e taking the reset of engine 0 delayed by 7·e cycles.
+
+5.4 Weight load after reset
+---------------------------
+
+The sender holds no weight-load credit after reset. Let E be the first edge
+that samples ``rst_n`` high. The engine holds ``wl_credit`` high in cycles
+E+1 to E+8, which returns its eight credits, and the sender counts the first
+at edge E+2. A beat sampled before edge E+3 is a violation. After that the
+engine returns one credit for each beat that leaves its eight-entry beat
+FIFO. Three beats make a super-tile, and the sender must not leave a
+super-tile partly sent unless a reset follows. After a reset the sender sends
+again each super-tile whose write it has not seen, since reset discards a
+partial super-tile and clears WEIGHT_TARGET (the Interface Specification,
+sections 4.3 and 6).
+
+5.5 Register writes and weight beats
+------------------------------------
+
+Let Y be the edge that first samples a register request. A write to CONTROL
+or WEIGHT_TARGET is acknowledged only after every super-tile whose third beat
+was sampled before edge Y has been written to the macros. A super-tile whose
+third beat is sampled at edge Y or later is written after the register write
+is stored. A super-tile meant for the current target, or for a run about to
+start, must therefore have its third beat sampled before the edge that first
+samples ``reg_req``. Writes to the other registers and reads are not held
+(the Interface Specification, section 5.4). A super-tile written during a run
+stalls the step stream for one cycle.
+
+5.6 Port budgets
+----------------
+
+The engine's functional constraints reference its port delays to the
+engine's mean register clock arrival in the same way as the tile's. Each
+budget of Table 10 lies outside the engine. An input may arrive up to its
+budget after that arrival. An output is valid at the pin by the period less
+35 ps of setup uncertainty less its budget. Every port has a minimum delay of
+0 ps, a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load. In the shift mode every
+port has 3 ns.
+
+.. table:: Table 10. Engine port budgets, functional mode
+
+   ===========  ===============================================  ======  =======================
+   Group        Ports                                            Budget  Output at the pin by
+   ===========  ===============================================  ======  =======================
+   operand      ``op_data``, ``op_valid`` in, ``op_ready`` out   500 ps  408 ps
+   result       ``res_data``, ``res_valid`` out, ``res_ready``   380 ps  528 ps
+                in
+   weight load  ``wl_data``, ``wl_valid`` in, ``wl_credit`` out  470 ps  438 ps
+   register     ``reg_req``, ``reg_we``, ``reg_addr``,           470 ps  438 ps
+                ``reg_wdata`` in, ``reg_ack``, ``reg_rdata``
+                out
+   cascade in   ``casc_in_data``, ``casc_in_valid``              613 ps  input only
+   cascade out  ``casc_out_data``, ``casc_out_valid``            613 ps  295 ps
+   other        ``rst_n``, ``scan_en``, ``test_mode``,           470 ps  438 ps
+                ``scan_in`` in, ``scan_out`` out
+   ===========  ===============================================  ======  =======================
+
+5.7 Clock
+---------
+
+The engine has one clock tree from ``clk`` on the north edge down the spine.
+Table 11 gives its insertion delay from the views of run E14, for a rising
+clock with a 20 ps transition at the pin, and the engine's mean register
+arrival with an ideal clock at its pin.
+
+.. table:: Table 11. Engine clock insertion delay (ps)
+
+   ======  ===============  ===============  ======================
+   Corner  Min tree path    Max tree path    Mean register arrival
+   ======  ===============  ===============  ======================
+   SS      262.0            325.8            284.3
+   TT      201.8            247.3            217.4
+   FF      167.4            202.9            180.3
+   ======  ===============  ===============  ======================
+
+
+6. Scan
+=======
+
+Scan is full, with mux-D scan flops stitched by location at each level. The
+chains shift at 100 MHz in the shift mode with ``scan_en`` high, and
+``test_mode`` holds the macro chip enables low. The tile stitches four chains
+of its own. The top stitches four chains of its own after global placement
+and passes each tile's chains to engine ports through buffers only, with no
+flop between. Table 12 gives the chains from the scan reports of runs T7 and
+E7, and the scan shift check of run S1 shifted every one of them.
+
+.. table:: Table 12. Scan chains
+
+   =================================  =============  ======================  ==========================
+   Engine ports ``scan_in``,          Owner          Tile ports              Flops
+   ``scan_out``
+   =================================  =============  ======================  ==========================
+   [3:0]                              top            none                    2,496 each
+   [7:4]                              ``u_tile_nw``  [3:0]                   1,518, 1,518, 1,518, 1,519
+   [11:8]                             ``u_tile_ne``  [3:0]                   as ``u_tile_nw``
+   [15:12]                            ``u_tile_se``  [3:0]                   as ``u_tile_nw``
+   [19:16]                            ``u_tile_sw``  [3:0]                   as ``u_tile_nw``
+   =================================  =============  ======================  ==========================
+
+Bit k of a tile's chain ports is engine bit 4 + 4t + k. The tile's chain 3
+inverts, so the data on engine ports 7, 11, 15 and 19 leave inverted against
+what entered, and patterns must allow for it. A shift of 2,496 cycles passes
+through the longest chain.
+
+
+7. Hand-off Files
+=================
+
+``make handoff`` assembles the hand-off of each level into
+``build/handoff/sparse_tile/`` and ``build/handoff/sparse_engine/`` and
+builds any view that is out of date. Each folder holds the files in Table
+13 and a manifest that names the commit and the run they come from.
+
+.. table:: Table 13. Hand-off files of a level
+
+   ==========  ===================================================  ==========================
+   File        Content                                              Source target
+   ==========  ===================================================  ==========================
+   GDS         the merged layout                                    ``make gds-tile``,
+                                                                    ``make gds-top``
+   LEF         the abstract                                         ``make views-tile``,
+                                                                    ``make views-top``
+   Liberty     the timing model at SS, TT and FF                    ``make views-tile``,
+                                                                    ``make views-top``
+   Netlist     the routed netlist                                   ``make route-tile``,
+                                                                    ``make route-top``
+   SPEF        the parasitics of each corner                        ``make handoff``
+   SDC         one file per mode and corner (``func``, ``shift``;  ``make handoff``
+               SS, TT, FF)
+   Manifest    the commit and the run                               ``make handoff``
+   ==========  ===================================================  ==========================
+
+The hand-off SDC is generated and is not edited by hand. It is
+self-contained, with every port delay resolved to its reference register's
+clock pin, so it stands without the sign-off command's procedures. The
+register nearest the mean arrival differs from corner to corner, so there is
+one file for each corner, each to be read in a timing session of that corner
+alone. ``make handoff-sdc-check`` times the routed tile with the source SDC
+and with the hand-off SDC, one corner a session, and fails on any port group
+whose worst setup or hold slack differs by more than 0.1 ps. On the tile of
+run T7 the two agreed to 0.001 ps in every group at SS, TT and FF, in both
+modes. ``make handoff-sdc-cases`` shows the comparison failing on altered
+inputs.
