@@ -797,13 +797,24 @@ during the run.
 12.4 Chained engines
 --------------------
 
-The testbench simulates one engine. In the ``chain`` run it drives
-``casc_in`` with the beats of the upstream engines at the times the contract
-of section 5 gives, as engine 1 and as engine 3 of a chain of four, with
-column passes of 8 steps. Both ran at 128 nonzero MACs per cycle over 16
-passes. No two engines were simulated together.
+In the ``chain`` run the testbench drives one engine's ``casc_in`` with the
+beats of the upstream engines at the times the contract of section 5 gives,
+as engine 1 and as engine 3 of a chain of four, with column passes of 8
+steps. Both ran at 128 nonzero MACs per cycle over 16 passes.
 
-Two-engine chain run: figures to be filled in.
+The ``chain_pair`` run simulates two engines, the second driven by the
+first's ``casc_out`` pins and given the first's inputs seven edges later
+with weights and operands of its own. It loads 48 addresses into every tile
+of both engines and runs 12 column passes of 8 steps with the second engine
+in the middle of a chain and 32 with it last. The second engine ran 128 steps
+in 128 cycles over passes 8 to 24, 128 nonzero MACs per cycle, every cascade
+beat took 7 cycles from its ``casc_in`` to its ``casc_out``, and no result,
+beat, register read or lockstep handshake differed from the model (1,643
+cycles). ``chain_pair_pulse`` resets the first engine alone for one edge in
+mid-run. The second engine's run waits for the beats it still needs and
+takes the first engine's next chained run in their place, as section 5
+states. Both runs are built with two engines, which the sign-off's bench
+cannot hold, and run from ``make -C tb`` (figures of commit 634b56a).
 
 12.5 Power
 ----------

@@ -152,8 +152,9 @@ with ``--only lock,design,bench,coverage,mutants -j 2``, 605 s and 158 s).
 Both ended SIGNOFF PARTIAL with nothing failed, and drew the same survivors
 as before. The proofs are run by ``make -C tests/proofs``. The bounded check
 took 760 s for 48 cycles, and its one-edge variant failed in 28 s on the RTL
-before the reset change; after it, the one-edge variant is run to the same
-bound of 48 cycles.
+before the reset change. After the change the one-edge variant passed to the
+same bound of 48 cycles (``make -C tests/proofs drain-count-pulse``, 23 min
+24 s, commit 634b56a).
 
 .. table:: Survivors and their outcome
 
