@@ -36,6 +36,9 @@ set_timing_derate -late  1.10 -cell_delay $typical_only
 # Shift mode: every scan multiplexer selects SI and every clock gate is held
 # open, so the chains shift on each clock.
 set_case_analysis 1 [get_ports scan_en]
+# test_mode is static. It rises before a test begins and stays high through
+# every shift and capture, so it is held high here as func holds it low.
+set_case_analysis 1 [get_ports test_mode]
 
 # ---------------------------------------------------------------------------
 # Port electrical environment

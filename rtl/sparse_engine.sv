@@ -45,6 +45,12 @@ module sparse_engine
   localparam int TILES        = 4;
   localparam int RESULT_DEPTH = 11;
 
+  // Scan stages between the engine's scan ports and the tiles' (see below)
+  logic [19:4] tile_scan_in;
+  logic [19:4] tile_scan_out;
+  logic [15:0] scan_in_stage;
+  logic [15:0] scan_out_stage;
+
   // -------------------------------------------------------------------------
   // Reset
   // -------------------------------------------------------------------------
@@ -319,8 +325,8 @@ module sparse_engine
     .status_nan      (tile_nan[0]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
-    .scan_in         (scan_in[7:4]),
-    .scan_out        (scan_out[7:4])
+    .scan_in         (tile_scan_in[7:4]),
+    .scan_out        (tile_scan_out[7:4])
   );
 
   sparse_tile u_tile_ne (
@@ -345,8 +351,8 @@ module sparse_engine
     .status_nan      (tile_nan[1]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
-    .scan_in         (scan_in[11:8]),
-    .scan_out        (scan_out[11:8])
+    .scan_in         (tile_scan_in[11:8]),
+    .scan_out        (tile_scan_out[11:8])
   );
 
   sparse_tile u_tile_se (
@@ -371,8 +377,8 @@ module sparse_engine
     .status_nan      (tile_nan[2]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
-    .scan_in         (scan_in[15:12]),
-    .scan_out        (scan_out[15:12])
+    .scan_in         (tile_scan_in[15:12]),
+    .scan_out        (tile_scan_out[15:12])
   );
 
   sparse_tile u_tile_sw (
@@ -397,8 +403,8 @@ module sparse_engine
     .status_nan      (tile_nan[3]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
-    .scan_in         (scan_in[19:16]),
-    .scan_out        (scan_out[19:16])
+    .scan_in         (tile_scan_in[19:16]),
+    .scan_out        (tile_scan_out[19:16])
   );
 
   assign overflow_event = |tile_overflow;
@@ -427,7 +433,22 @@ module sparse_engine
     .group_done     (group_done)
   );
 
+  // -------------------------------------------------------------------------
+  // Scan stages of the tiles' chains
+  // -------------------------------------------------------------------------
+  // Chains 4 to 19 pass one register of the top on the way into a tile and
+  // one on the way out. Without them the engine's shift budget and the
+  // tile's shift share would fall on the same wire. The stages shift with
+  // the tile's chain and join none of the top's own chains.
+  always_ff @(posedge clk) begin
+    scan_in_stage  <= scan_in[19:4];
+    scan_out_stage <= tile_scan_out;
+  end
+
+  assign tile_scan_in = scan_in_stage;
+
   // The top's own scan chains are stitched after synthesis
-  assign scan_out[3:0] = 4'd0;
+  assign scan_out[3:0]  = 4'd0;
+  assign scan_out[19:4] = scan_out_stage;
 
 endmodule

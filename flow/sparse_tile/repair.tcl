@@ -19,8 +19,8 @@ set hold_margin    15
 # Port buffers
 # ---------------------------------------------------------------------------
 # Every port that switches meets a buffer. buffer_ports passes by inputs
-# under case analysis, and test_mode, held low here, switches in the shift
-# mode, so it gets its buffer by hand.
+# under case analysis, and test_mode, held in each mode, switches between
+# them, so it gets its buffer by hand.
 buffer_ports -inputs -outputs
 set test_mode_net [get_nets -of_objects [get_ports test_mode]]
 insert_buffer -net [get_name $test_mode_net] -buffer_cell BUFx2_ASAP7_75t_R \

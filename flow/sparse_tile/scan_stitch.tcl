@@ -13,10 +13,17 @@ set dbu   [$block getDbUnitsPerMicron]
 # the walk is cut into as many equal pieces as there are scan_in ports. SDFH
 # has QN only, so the chain inverts from cell to cell; the shift patterns
 # allow for that, and one clock needs no lockup latch.
+# A level may name scan flops that stand in chains of their own outside the
+# walk (::scan_stage_pattern); they keep SI on their D net.
 set band [expr {round(5.4 * $dbu)}]
 set flops {}
+set ::scan_staged 0
 foreach inst [$block getInsts] {
     if {![string match SDFHx* [[$inst getMaster] getName]]} continue
+    if {[info exists ::scan_stage_pattern] && [string match $::scan_stage_pattern [$inst getName]]} {
+        incr ::scan_staged
+        continue
+    }
     lassign [$inst getLocation] x y
     set row [expr {$y / $band}]
     set key [expr {$row % 2 ? -$x : $x}]

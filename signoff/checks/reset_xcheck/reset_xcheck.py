@@ -18,8 +18,9 @@ from scan_shift import CELL_DIR, CELL_FILES, cell_wrappers, renamed_netlist  # n
 # ---------------------------------------------------------------------------
 # Control outputs by level
 # ---------------------------------------------------------------------------
-# scan_out is read with scan_en low. The RTL and the synthesized netlist tie
-# it low. After stitching it follows the last flop of each chain, which is
+# scan_out is read with scan_en low. The RTL and the synthesized netlist hold
+# it low from the first edge (the engine's scan stages load the tiles' tied
+# outputs). After stitching it follows the last flop of each chain, which is
 # often a datapath register without reset, so stitched netlists fail here.
 CONTROL_OUTPUTS = {
     "sparse_engine": ["op_ready", "res_valid", "casc_out_valid", "reg_ack", "wl_credit", "scan_out"],
