@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# eco.tcl   Setup recovery on the routed top, hold kept
+# eco.tcl   Setup recovery and hold mending on the routed top
 # ---------------------------------------------------------------------------
 source [file dirname [info script]]/load_corners.tcl
 source [file dirname [info script]]/routing_layers.tcl
@@ -115,8 +115,8 @@ set swapped    0
 set removed    0
 extract_corners $spef
 lassign [worst_slacks] setup hold
-puts $record [format "%-8s %10s %10s %8s %8s" pass "setup ss" "hold" "to LVT" removed]
-puts $record [format "%-8s %10.1f %10.1f %8d %8d" before $setup $hold 0 0]
+puts $record [format "%-8s %10s %10s %8s %8s %8s" pass "setup ss" "hold" "to LVT" removed added]
+puts $record [format "%-8s %10.1f %10.1f %8d %8d %8d" before $setup $hold 0 0 0]
 
 for {set pass 1} {$pass <= $passes} {incr pass} {
     # -----------------------------------------------------------------------
@@ -198,11 +198,79 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
 
     extract_corners $spef
     lassign [worst_slacks] setup hold
-    puts $record [format "%-8s %10.1f %10.1f %8d %8d" $pass $setup $hold [dict size $to_lvt] [llength $names]]
+    puts $record [format "%-8s %10.1f %10.1f %8d %8d %8d" $pass $setup $hold [dict size $to_lvt] [llength $names] 0]
 }
+
+# ---------------------------------------------------------------------------
+# Hold buffers where routing left hold short
+# ---------------------------------------------------------------------------
+# Hold is repaired to an 8 ps margin on estimated wires, and a few routed
+# scan paths (QN straight into the next SI) come out below it. A register
+# input under hold_target whose setup slack at SS exceeds setup_floor gets a
+# buffer in front of it, placed beside it while every other cell stays where
+# it is.
+set hold_target  8
+set setup_floor  100
+set hold_buffer  BUFx2_ASAP7_75t_R
+set short_pins   {}
+foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_target] {
+    set pin [get_property $end endpoint]
+    if {[get_property $pin is_port]} continue
+    if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+    set setup_paths [find_timing_paths -to $pin -path_delay max -scenes ss]
+    if {![llength $setup_paths] || [get_property [lindex $setup_paths 0] slack] < $setup_floor} continue
+    lappend short_pins [get_full_name $pin]
+}
+if {[llength $short_pins]} {
+    global_route -start_incremental
+    set touched {}
+    set added {}
+    foreach name $short_pins {
+        set pin [get_pins $name]
+        lappend touched [get_full_name [get_nets -of_objects $pin]]
+        set buffer [insert_buffer -buffer_cell $hold_buffer -load_pins $pin \
+            -buffer_name eco_hold -net_name eco_hold_net]
+        lappend added [get_full_name $buffer]
+    }
+
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added [$inst getName]] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    foreach net_name $touched {
+        set net [$block findNet $net_name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental -congestion_report_file $reports_dir/congestion_eco_hold.rpt
+    detailed_route \
+        -output_drc               $reports_dir/eco_hold_drc.rpt \
+        -bottom_routing_layer     M2 \
+        -top_routing_layer        M7 \
+        -via_in_pin_bottom_layer  M1 \
+        -via_in_pin_top_layer     M1 \
+        -verbose                  1
+    extract_corners $spef
+    lassign [worst_slacks] setup hold
+}
+puts $record [format "%-8s %10.1f %10.1f %8d %8d %8d" hold $setup $hold 0 0 [llength $short_pins]]
+
 puts $record ""
 puts $record "Worst setup slack at SS and hold slack over both corners after each pass, in ps,"
-puts $record "cells taken to LVT ($swapped in all) and hold buffers taken off ($removed in all)."
+puts $record "cells taken to LVT ($swapped in all), hold buffers taken off ($removed in all)"
+puts $record "and hold buffers added where routing left hold under $hold_target ps ([llength $short_pins]):"
+foreach name $short_pins {
+    puts $record "  $name"
+}
 close $record
 file delete $spef
 

@@ -11,12 +11,6 @@
 # the flow alone and are taken off again before the stage's checks; sign-off
 # and flat timing read the SDC as written.
 #
-# A path delay exception on a path that ends at an output port drops the
-# port's reference clock latency, so the value for scan_out, which runs
-# straight to the engine's ports, is found by trial: an exception at the
-# period is read back and moved by the slack still to be taken. Its hold is
-# left to flat timing, far from its limit.
-#
 # Needs clock_report.tcl, the SDC read with the tree in place, and parasitics.
 
 # ---------------------------------------------------------------------------
@@ -134,17 +128,12 @@ proc apply_tile_budgets {sdc_file report setup_margin hold_margin} {
                 set short [expr {$slack - ($share_slack - $setup_margin)}]
                 if {$short > 0 && $share_slack < $::tile_budget_reach} {
                     set limit [expr {$period - $short}]
-                    if {$group eq "scan_out"} {
-                        set_max_delay $period $where $pin
-                        set limit [expr {$period - ([lindex [pin_path $pin ss max] 0] - ($slack - $short))}]
-                        unset_path_exceptions -setup $where $pin
-                    }
                     set_max_delay $limit $where $pin
                     lappend tile_budget_exceptions [list -setup $where $pin]
                     incr setup_fixed
                 }
                 set long [expr {$slack_hold - ($minimum_slack - $hold_margin)}]
-                if {$long > 0 && $minimum_slack < $::tile_budget_reach && $group ne "scan_out"} {
+                if {$long > 0 && $minimum_slack < $::tile_budget_reach} {
                     set_min_delay $long $where $pin
                     lappend tile_budget_exceptions [list -hold $where $pin]
                     incr hold_fixed
