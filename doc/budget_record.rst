@@ -331,8 +331,8 @@ The TT corner was not timed flat. Runs B to D read the flow's own extraction
 of both levels, not the sign-off's.
 
 
-5. Run F: Every Share Judged, and Closed at the Top
-===================================================
+5. Runs F and G: Every Share Judged, and Closed at the Top
+==========================================================
 
 5.1 Run E judged
 ----------------
@@ -340,61 +340,73 @@ of both levels, not the sign-off's.
 Run E's tables, timed again by the judging check on the same routed layouts,
 fail in 26 places. Table 12 gives the least margin of each group over the
 four instances, both modes and both corners, before and after the changes of
-section 5.2 (run F is run F7 of the runs table, on the routed engine E16).
-The tables of run E are kept as a failing case of the check.
+sections 5.2 and 5.3. Run F is run F7 of the runs table, on the routed engine
+E16, and run G the flat timing of the clean run S3. The tables of run E are
+kept as a failing case of the check.
 
 .. table:: Table 12. Least margin to the limit of each group (ps)
 
-   ==========  ======  ================================  ================================
-   Group       Side    Run E                             Run F
-   ==========  ======  ================================  ================================
-   casc_in\_   setup   −3.3, ``u_tile_se``, func SS      +132.8, ``u_tile_ne``, func SS
-   casc_in\_   hold    +42.7, ``u_tile_se``, func FF     +25.8, ``u_tile_se``, func FF
-   casc_out\_  setup   +88.9, ``u_tile_nw``, func SS     +127.9, ``u_tile_se``, func SS
-   casc_out\_  hold    −40.6, ``u_tile_ne``, func SS     +31.9, ``u_tile_sw``, func FF
-   step\_      setup   +40.2, ``u_tile_se``, func SS     +42.4, ``u_tile_se``, func SS
-   step\_      hold    +38.6, ``u_tile_nw``, func FF     +23.3, ``u_tile_sw``, func FF
-   wr\_        setup   +56.5, ``u_tile_ne``, func SS     +57.7, ``u_tile_se``, func SS
-   wr\_        hold    +46.9, ``u_tile_nw``, func FF     +33.0, ``u_tile_nw``, func FF
-   status\_    setup   +407.4, ``u_tile_nw``, func SS    +408.1, ``u_tile_nw``, func SS
-   status\_    hold    +23.6, ``u_tile_se``, func FF     +37.0, ``u_tile_se``, func FF
-   control     setup   −552.4, ``u_tile_nw``, shift SS   −546.1, ``u_tile_nw``, shift SS
-                       (+17.5 in func)                   (+31.5 in func)
-   control     hold    +31.1, ``u_tile_se``, func FF     +19.9, ``u_tile_se``, func FF
-   scan_out    setup   −231.0, ``u_tile_sw``, shift SS   −198.9, ``u_tile_nw``, shift SS
-                       (−12.6 in func)                   (+19.5 in func)
-   scan_out    hold    +33.8, ``u_tile_se``, func FF     +41.0, ``u_tile_se``, func FF
-   ==========  ======  ================================  ================================
+   ==========  ======  ================================  ================================  ================================
+   Group       Side    Run E                             Run F                             Run G
+   ==========  ======  ================================  ================================  ================================
+   casc_in\_   setup   −3.3, ``u_tile_se``, func SS      +132.8, ``u_tile_ne``, func SS    +138.6, ``u_tile_ne``, func SS
+   casc_in\_   hold    +42.7, ``u_tile_se``, func FF     +25.8, ``u_tile_se``, func FF     +27.7, ``u_tile_se``, func FF
+   casc_out\_  setup   +88.9, ``u_tile_nw``, func SS     +127.9, ``u_tile_se``, func SS    +90.1, ``u_tile_sw``, func SS
+   casc_out\_  hold    −40.6, ``u_tile_ne``, func SS     +31.9, ``u_tile_sw``, func FF     +38.3, ``u_tile_sw``, func FF
+   step\_      setup   +40.2, ``u_tile_se``, func SS     +42.4, ``u_tile_se``, func SS     +36.2, ``u_tile_se``, func SS
+   step\_      hold    +38.6, ``u_tile_nw``, func FF     +23.3, ``u_tile_sw``, func FF     +17.5, ``u_tile_sw``, func FF
+   wr\_        setup   +56.5, ``u_tile_ne``, func SS     +57.7, ``u_tile_se``, func SS     +75.8, ``u_tile_se``, func SS
+   wr\_        hold    +46.9, ``u_tile_nw``, func FF     +33.0, ``u_tile_nw``, func FF     +36.4, ``u_tile_nw``, func FF
+   status\_    setup   +407.4, ``u_tile_nw``, func SS    +408.1, ``u_tile_nw``, func SS    +355.8, ``u_tile_nw``, func SS
+   status\_    hold    +23.6, ``u_tile_se``, func FF     +37.0, ``u_tile_se``, func FF     +49.6, ``u_tile_se``, func FF
+   control     setup   −552.4, ``u_tile_nw``, shift SS   −546.1, ``u_tile_nw``, shift SS   +377.4, ``u_tile_nw``, func SS
+                       (+17.5 in func)                   (+31.5 in func)                   (+2,689.0 in shift)
+   control     hold    +31.1, ``u_tile_se``, func FF     +19.9, ``u_tile_se``, func FF     +28.4, ``u_tile_se``, func FF
+   scan_out    setup   −231.0, ``u_tile_sw``, shift SS   −198.9, ``u_tile_nw``, shift SS   +458.0, ``u_tile_ne``, func SS
+                       (−12.6 in func)                   (+19.5 in func)                   (+2,769.6 in shift)
+   scan_out    hold    +33.8, ``u_tile_se``, func FF     +41.0, ``u_tile_se``, func FF     +36.8, ``u_tile_ne``, func FF
+   ==========  ======  ================================  ================================  ================================
 
 5.2 Changes at the top
 ----------------------
 
-The shares were not moved, since the one rebudget is spent. The top was
-changed in three ways, each run in turn (runs E8 to E16 of the runs table).
-The spine station's registers stand beside the ``u_tile_se`` pins they drive,
-so its long wire lies on its input side. Buffers in front of each tile's clk
-pin put the middle of the tile's register arrival on the top's mean at SS.
-Repair works to the shares through flow-only exceptions on the tile
-pins, and a routed ECO stage gives back the setup that the engine's own
+The shares were not moved, since the one rebudget is spent. For run F the top
+was changed in three ways, each run in turn (runs E8 to E16 of the runs
+table). The spine station's registers stand beside the ``u_tile_se`` pins
+they drive, so its long wire lies on its input side. Buffers in front of each
+tile's clk pin put the middle of the tile's register arrival on the top's
+mean at SS. Repair works to the shares through flow-only exceptions on the
+tile pins, and a routed ECO stage gives back the setup that the engine's own
 cascade input paths lost to hold buffers.
 
-5.3 Margin kept
+Run F still left the test groups (``control`` and ``scan_out``) beyond the
+tile's 3 ns share in the shift mode, by up to 546.1 ps, because those pins
+faced the engine's test ports, whose own budget is 3 ns outside the engine
+by the specification's limits. Neither a smaller engine budget (refused by
+the sign-off's check of the limits) nor repair can take that time off the
+wire.
+
+5.3 Scan stages
 ---------------
 
-In the functional mode every group of every instance lies at least 19.5 ps
-inside its limit. From global routing to the routed top these margins moved
-by up to 15 ps, so the flow aims 5 ps beyond its repair margins and the
-routed top keeps more than that. A later route of the top must still be
-timed flat again with ``make flat-timing``, which now fails on any share.
+For run G each tile chain passes one register of the top on the way into the
+tile and one on the way out (Specification, section 8), and the shift SDC of
+both levels holds the static ``test_mode`` high. The tile's ``scan_in`` and
+``scan_out`` pins now face registers of the top, and ``test_mode`` is timed
+in neither mode. The repair takes the zero minimum delay of ``scan_out`` as
+a target, since those pins now end at registers, and the routed ECO stage
+adds a hold buffer where routing left a register input under 8 ps (runs E17
+to E19).
 
-In the shift mode the test groups (``control`` and ``scan_out``) lie beyond
-the tile's 3 ns share in every instance, by up to 546.1 ps. Those ports run
-through buffers only from the engine's test ports, whose own budget is 3 ns
-outside the engine by the specification's limits, so any wiring at all lies
-beyond the tile's share. The engine's test ports at 2 ns were tried and
-refused by the sign-off's check of the limits. The remaining cure, a larger
-tile share in the shift mode, would be a second rebudget, so the item stays
-open. Every such path meets timing by more than 6 ns.
+5.4 Margin kept
+---------------
 
-The TT corner was not timed flat. Runs E to F read the sign-off extraction of
+In run G every group of every instance lies at least 17.5 ps inside its
+limit, in both modes at SS and FF. From global routing to the routed top the
+margins moved by up to 15 ps, so the flow aims 5 ps beyond its repair
+margins and the routed top keeps more than that. A later route of the top
+must still be timed flat again with ``make flat-timing``, which fails on any
+share.
+
+The TT corner was not timed flat. Runs E to G read the sign-off extraction of
 the tile and the flow's own extraction of the top.

@@ -16,7 +16,9 @@ found sound. Table 1 lists the cases that failed, R1 to R7 from the first
 pass, C1 to C5 from a second, and D1 to D5 from a review of the changes that
 closed the tile's shares at the top (the spine station's placement, the delay
 in front of the tiles' clock pins, the engine's test port budgets and the
-flow's share targets). All fixes are part of the Specification. Bench runs are
+flow's share targets). D6 to D10 come from a review of the scan stages at
+the ends of the tiles' chains and of ``test_mode`` held high in ``shift``.
+All fixes are part of the Specification. Bench runs are
 named by their ``+test`` argument.
 
 .. list-table:: Table 1. Failing cases
@@ -173,9 +175,10 @@ named by their ``+test`` argument.
      - moderate
      - Withdrawn: the specification's limits fix 3 ns at the engine's ports,
        and the sign-off ``sdc`` check refused 2 ns. In ``shift`` the engine's
-       3 ns and its wiring to a tile then exceed the tile's 3 ns share on
-       every test port, which stays open (Specification, section 14). A
-       larger tile share would be a second rebudget of the tile.
+       3 ns and its wiring to a tile then exceeded the tile's 3 ns share on
+       every test port. Closed later by the top's scan stages and
+       ``test_mode`` held high in ``shift`` (D6 to D10), with no second
+       rebudget of the tile.
      - ``make flat-timing``, ``shift`` sessions at SS and FF
    * - D3
      - ``scan_in`` and ``scan_out`` at 350 ps in ``func`` ask the chip's
@@ -204,3 +207,46 @@ named by their ``+test`` argument.
        within a few ps. The clock relation between chained engines is
        stated in the Integration Guide.
      - clock report of the routed engine (tile registers against the mean)
+   * - D6
+     - The ``scan_out`` stage stands a short wire from ``u_tile_se``'s
+       ``scan_out`` pins and captures them with its leaf clock, so the top
+       asks 28.2 ps of hold beyond the tile's zero minimum delay at SS
+       (14.8 ps at FF), in both modes, while the path itself meets.
+     - serious
+     - The top's repair holds the tiles' ``scan_out`` pins to the zero
+       minimum delay like every other output that ends at a register.
+     - ``make flat-timing``, both modes at SS and FF
+   * - D7
+     - An integrator who sets up the tester from the tile chain lengths
+       (1,518 and 1,519) compares every bit of chains 4 to 19 two shifts
+       early.
+     - serious
+     - The chain tables give the lengths at the engine's ports, two flops
+       longer than the tile's own.
+     - scan shift check of the routed engine (chain lengths printed)
+   * - D8
+     - ``test_mode`` falls after the last capture while the tile's write
+       valid register holds a one shifted in. The chip enable rises at an
+       untimed moment, and the next edge writes scan data into the weight
+       macros.
+     - moderate
+     - ``test_mode`` may fall only after ``rst_n`` has been low for three
+       edges, which clears the write and read valid registers, and must stay
+       high until then (Interface Specification, section 7).
+     - none in the testbench, which holds ``test_mode`` low; the rule stands
+       in the interface specification
+   * - D9
+     - A mutant that holds a bit of ``scan_out_stage`` at 1 changes only
+       ``scan_out``, which the testbench cannot check against zero, since
+       the same runs read the stitched chains on the final netlist.
+     - minor
+     - None. The stages' function is shown by the scan shift check on the
+       routed netlist, which fails on a cut or swapped chain.
+     - scan shift check; listed as a mutant that the testbench cannot catch
+   * - D10
+     - ``scan_en`` is held in both modes, so the edge from shift to capture
+       and back is not timed, although it switches in every pattern.
+     - minor
+     - None within the two sign-off modes. ``scan_en`` runs on a buffer tree
+       from one port, and the shift clock leaves 10 ns for its change.
+     - not checked; listed

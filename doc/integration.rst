@@ -14,11 +14,11 @@ are given in the Interface Specification, and the budgets are derived in the
 Specification, section 11.
 
 Each figure names the run that produced it (Runs, Table 1). Run T7 is the
-tile of commit 617c1d1, which later clean sign-offs rebuilt to the same
-figures. Run E14 is the engine closed against the tile's shares and F7 its
-flat timing, which the release run S2 rebuilt from a clean checkout. Runs E7
-and F5 are the engine before that closure; the figures of its outline, pins
-and grid, which the closure did not change, still name them. Figures that
+tile of commit 617c1d1, which the clean sign-offs S2 and S3 rebuilt to the
+same figures. Run S3 is the clean sign-off of commit 2a91426, the engine
+closed against the tile's shares in both modes, with its flat timing. Runs
+E7 and F5 are the engine before that closure; the figures of its outline,
+pins and grid, which the closure did not change, still name them. Figures that
 rest on the abstract model of the weight macros are estimates. These are the
 timing through a macro, the macro power and the IR drop.
 
@@ -148,7 +148,7 @@ change from that time on, so the top's capturing paths must meet hold from
 it.
 
 Table 4 gives the requirement of each group. The two measured columns come
-from the flat timing of run F7 and give the worst of the four instances in
+from the flat timing of run S3 and give the worst of the four instances in
 the functional mode. At SS this is the latest arrival over every port of the
 group, or for an output group the earliest required time. At FF it is the
 least margin to the zero minimum delay.
@@ -156,33 +156,33 @@ least margin to the zero minimum delay.
 .. table:: Table 4. Tile port budgets and flat figures
 
    ==========  ==================================  ====  =====  ======  ====================  =======================  ===========
-   Group       Ports                               Dir.  Share  Delay   Top delivers at SS    F7 at SS                 F7 hold, FF
+   Group       Ports                               Dir.  Share  Delay   Top delivers at SS    S3 at SS                 S3 hold, FF
    ==========  ==================================  ====  =====  ======  ====================  =======================  ===========
-   casc_in\_   ``casc_in_valid``,                  in    44%    414 ps  arrival by 414 ps     282.1 ps, ``u_tile_ne``  25.8 ps
+   casc_in\_   ``casc_in_valid``,                  in    44%    414 ps  arrival by 414 ps     276.3 ps, ``u_tile_ne``  27.7 ps
                ``casc_in_slot``, ``casc_in_data``
-   casc_out\_  ``casc_out_valid``,                 out   70%    660 ps  required from 248 ps  375.8 ps, ``u_tile_se``  31.9 ps
+   casc_out\_  ``casc_out_valid``,                 out   70%    660 ps  required from 248 ps  338.1 ps, ``u_tile_sw``  38.3 ps
                ``casc_out_slot``,
                ``casc_out_data``
-   step\_      ``step_*``                          in    52%    490 ps  arrival by 490 ps     448.0 ps, ``u_tile_se``  23.3 ps
-   wr\_        ``wr_*``                            in    60%    565 ps  arrival by 565 ps     508.1 ps, ``u_tile_se``  33.0 ps
-   control     ``rst_n``, ``scan_en``,             in    73%    688 ps  arrival by 688 ps     656.9 ps, ``u_tile_nw``  19.9 ps
+   step\_      ``step_*``                          in    52%    490 ps  arrival by 490 ps     454.2 ps, ``u_tile_se``  17.5 ps
+   wr\_        ``wr_*``                            in    60%    565 ps  arrival by 565 ps     490.0 ps, ``u_tile_se``  36.4 ps
+   control     ``rst_n``, ``scan_en``,             in    73%    688 ps  arrival by 688 ps     311.0 ps, ``u_tile_nw``  28.4 ps
                ``test_mode``, ``scan_in``
-   status\_    ``status_overflow``,                out   73%    688 ps  required from 220 ps  627.8 ps, ``u_tile_nw``  37.0 ps
+   status\_    ``status_overflow``,                out   73%    688 ps  required from 220 ps  575.8 ps, ``u_tile_nw``  49.6 ps
                ``status_nan``
-   scan_out    ``scan_out``                        out   73%    688 ps  required from 220 ps  239.1 ps, ``u_tile_nw``  41.0 ps
+   scan_out    ``scan_out``                        out   73%    688 ps  required from 220 ps  678.0 ps, ``u_tile_ne``  36.8 ps
    ==========  ==================================  ====  =====  ======  ====================  =======================  ===========
 
-In run F7 every group of every instance lies within its share and minimum
-delay in the functional mode at SS and FF, the nearest by 19.5 ps
-(``u_tile_nw``'s ``scan_out`` at SS). ``make flat-timing`` fails on any group
-outside them (Tile Port Budget Record, section 5). The top keeps these
-margins by repairing to the shares as well as to the views (Specification,
-section 10.1). In the shift mode the tile's share is 3 ns on every port, and
-the engine's test ports have 3 ns outside the engine too, so the engine's
-wiring from those ports to the tiles' ``scan_in``, ``scan_out`` and
-``test_mode`` pins lies beyond the tile's share however short it is (up to
-546 ps in run F7). Every such path meets by more than 6 ns. This stays open
-(Specification, section 14).
+In run S3 every group of every instance lies within its share and minimum
+delay in both modes at SS and FF, the nearest by 17.5 ps (``u_tile_sw``'s
+``step_`` hold at FF). ``make flat-timing`` fails on any group outside them
+(Tile Port Budget Record, section 5). The top keeps these margins by
+repairing to the shares as well as to the views (Specification, section
+10.1). In the shift mode the tile's share is 3 ns on every port, as is the
+engine's own budget at its ports, so no tile pin may face an engine port
+there. The tile's ``scan_in`` and ``scan_out`` pins therefore face the top's
+scan stage registers (section 6), and ``test_mode`` is held high in
+``shift``, as ``func`` holds it low. The test groups then lie at least
+2,689 ps inside the tile's share in ``shift``.
 
 No path across a tile edge starts or ends at a weight macro, because the tile
 registers its inputs at the port and drives its outputs from registers. Paths
@@ -215,26 +215,27 @@ E7. The engine therefore puts buffers in front of each tile's ``clk`` pin,
 sized so that the middle of the tile's register arrival meets the top's mean
 register arrival at SS. An integrator who builds another top must do the
 same, because every share counts from that arrival. Table 6 gives, from the
-clock report of run E14, the arrival of the top's tree at each tile's ``clk``
+clock report of run S3, the arrival of the top's tree at each tile's ``clk``
 pin, early to late, and the midpoint of the tile's registers against the
-top's mean register arrival. That mean is 295.6 ps at SS and 185.4 ps at FF.
+top's mean register arrival. That mean is 290.9 ps at SS and 178.3 ps at FF.
 The report covers SS and FF only.
 
-.. table:: Table 6. Tile clocks in the engine (ps), run E14
+.. table:: Table 6. Tile clocks in the engine (ps), run S3
 
    =============  ==============  ==========  ==============  ==========
    Instance       Pin at SS       Registers   Pin at FF       Registers
                                   vs mean                     vs mean
    =============  ==============  ==========  ==============  ==========
-   ``u_tile_nw``  124.8 to 144.0  −2.5        78.9 to 90.6    −2.0
-   ``u_tile_ne``  136.6 to 157.5  +10.1       85.5 to 98.0    +5.0
-   ``u_tile_se``  125.9 to 145.5  −1.1        80.3 to 92.4    −0.3
-   ``u_tile_sw``  128.1 to 147.9  +1.0        81.9 to 94.3    +1.3
+   ``u_tile_nw``  130.3 to 150.2  +8.3        80.2 to 91.8    +6.4
+   ``u_tile_ne``  130.5 to 150.5  +8.2        80.5 to 92.1    +6.6
+   ``u_tile_se``  123.9 to 143.1  +1.2        78.7 to 90.4    +4.8
+   ``u_tile_sw``  136.4 to 157.5  +14.9       85.8 to 98.5    +12.6
    =============  ==============  ==========  ==============  ==========
 
-The buffers are sized on placement estimates, and routing moved the tiles by
-up to 10 ps (``u_tile_ne``). Flat timing of the routed engine judges the
-shares with the tiles where routing left them.
+The buffers are sized on placement estimates, and on the routed top the
+tiles' registers lie up to 14.9 ps after the mean (``u_tile_sw``). Flat
+timing of the routed engine judges the shares with the tiles where routing
+left them.
 
 3.4 Timing after a re-route
 ---------------------------
@@ -412,7 +413,7 @@ port has 3 ns.
 ---------
 
 The engine has one clock tree from ``clk`` on the north edge down the spine.
-Table 11 gives its insertion delay from the views of run E14, for a rising
+Table 11 gives its insertion delay from the views of run S3, for a rising
 clock with a 20 ps transition at the pin, and the engine's mean register
 arrival with an ideal clock at its pin.
 
@@ -421,9 +422,9 @@ arrival with an ideal clock at its pin.
    ======  ===============  ===============  ======================
    Corner  Min tree path    Max tree path    Mean register arrival
    ======  ===============  ===============  ======================
-   SS      262.0            325.8            284.3
-   TT      201.8            247.3            217.4
-   FF      167.4            202.9            180.3
+   SS      267.2            331.8            290.3
+   TT      206.3            252.5            221.0
+   FF      170.5            207.9            182.2
    ======  ===============  ===============  ======================
 
 
@@ -433,10 +434,13 @@ arrival with an ideal clock at its pin.
 Scan is full, with mux-D scan flops stitched by location at each level. The
 chains shift at 100 MHz in the shift mode with ``scan_en`` high, and
 ``test_mode`` holds the macro chip enables low. The tile stitches four chains
-of its own. The top stitches four chains of its own after global placement
-and passes each tile's chains to engine ports through buffers only, with no
-flop between. Table 12 gives the chains from the scan reports of runs T7 and
-E7, and the scan shift check of run S1 shifted every one of them.
+of its own. The top stitches four chains of its own after global placement,
+and each tile chain reaches the engine's ports through one scan stage
+register of the top at each end, so that it is two flops longer at the
+engine's ports than in the tile. Table 12 gives the chains as the scan shift
+check of run S3 traced and shifted them. ``test_mode`` must stay high
+through a test and fall only while ``rst_n`` is held low (Interface
+Specification, section 7).
 
 .. table:: Table 12. Scan chains
 
@@ -445,7 +449,7 @@ E7, and the scan shift check of run S1 shifted every one of them.
    ``scan_out``
    =================================  =============  ======================  ==========================
    [3:0]                              top            none                    2,496 each
-   [7:4]                              ``u_tile_nw``  [3:0]                   1,518, 1,518, 1,518, 1,519
+   [7:4]                              ``u_tile_nw``  [3:0]                   1,520, 1,520, 1,520, 1,521
    [11:8]                             ``u_tile_ne``  [3:0]                   as ``u_tile_nw``
    [15:12]                            ``u_tile_se``  [3:0]                   as ``u_tile_nw``
    [19:16]                            ``u_tile_sw``  [3:0]                   as ``u_tile_nw``
@@ -479,8 +483,8 @@ builds any view that is out of date. Each folder holds the files in Table
    Netlist     the routed netlist                                   ``make route-tile``,
                                                                     ``make route-top``
    SPEF        the parasitics of each corner                        ``make handoff``
-   SDC         one file per mode and corner (``func``, ``shift``;  ``make handoff``
-               SS, TT, FF)
+   SDC         one file per mode and corner (``func`` and           ``make handoff``
+               ``shift``, SS, TT and FF)
    Manifest    the commit and the run                               ``make handoff``
    ==========  ===================================================  ==========================
 
@@ -492,6 +496,6 @@ one file for each corner, each to be read in a timing session of that corner
 alone. ``make handoff-sdc-check`` times the routed tile with the source SDC
 and with the hand-off SDC, one corner a session, and fails on any port group
 whose worst setup or hold slack differs by more than 0.1 ps. On the tile of
-run T7 the two agreed to 0.001 ps in every group at SS, TT and FF, in both
-modes. ``make handoff-sdc-cases`` shows the comparison failing on altered
-inputs.
+run S3 the two agreed to 0.000 ps in all 48 figures of each mode (every
+group, setup and hold, at SS, TT and FF). ``make handoff-sdc-cases`` shows
+the comparison failing on altered inputs.

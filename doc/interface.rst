@@ -360,3 +360,23 @@ super-tile is written). The macros keep their contents. Beats sampled on
 
 A chain is reset together, with engine e receiving the reset of engine 0
 delayed by 7·e cycles like its other inputs (Specification, section 5).
+
+
+7. Test Ports
+=============
+
+``test_mode`` is static. It must rise while ``scan_en`` is low, at least one
+cycle before the first shift, and stay high through every shift and capture
+of a test. It may fall only after ``rst_n`` has been sampled low at three
+edges, which clears the tiles' read and write valid registers, and ``rst_n``
+must stay low until it has fallen. While ``test_mode`` is high the macros'
+chip enables are held low, so the macros neither read nor write. Neither
+mode times a change of ``test_mode``, since ``func`` holds it low and
+``shift`` holds it high.
+
+``scan_en`` selects shift when high. Each of the engine's chains 4 to 19
+passes one register of the top between ``scan_in`` and the tile's chain and
+one between the tile's chain and ``scan_out``, so the chain seen at the
+engine's ports is two flops longer than the tile's own. These two registers
+shift and capture like every other scan flop. In a capture cycle the first
+loads ``scan_in`` and the second the tile's ``scan_out``.

@@ -491,8 +491,11 @@ of each port on entry to and exit from reset.
 
 Scan is full, with mux-D scan flops stitched by location at each level. A tile
 has four chains and the top four, giving the engine 20 chains split as in
-Table 10. The scan ports exist in the RTL of both levels with ``scan_out``
-tied low, and the flow stitches the chains.
+Table 10. The scan ports exist in the RTL of both levels, and the flow
+stitches the chains. The tile ties ``scan_out`` low in its RTL. A tile's chain
+enters and leaves through one scan stage register of the top at each end, so
+that every tile scan pin faces a register of the top and the engine's shift
+budget never adds to the tile's.
 
 .. table:: Table 10. Scan chains
 
@@ -540,10 +543,8 @@ The macros have one typical Liberty view (218 ps clock to output, 50 ps setup
 and hold), which is used at both corners with a ±10% derate. Any
 timing figure on a path through a macro rests on this abstract view and is an
 estimate. In ``func`` the SDC holds ``scan_en`` and ``test_mode`` at 0 by case
-analysis. In ``shift`` all ports have a 3 ns budget. The engine's test ports
-run through buffers only to the tiles' pins, so in ``shift`` the engine's
-3 ns and its wiring to a tile add up to more than the tile's own 3 ns. That
-is listed as open (section 14).
+analysis. In ``shift`` it holds both at 1, since ``test_mode`` is static
+through a test, and all other ports have a 3 ns budget.
 
 
 10. Floorplan
@@ -713,9 +714,8 @@ move, and 198.6 ps and 196.3 ps after it.
 
 Flat timing judges every group of every instance against these budgets and
 the zero minimum delays, in both modes at SS and FF, and fails on any group
-outside them. In the routed engine every group lies at least 19.5 ps inside
-its limit in the functional mode. The shift mode's test ports are open
-(section 14, and Tile Port Budget Record, section 5).
+outside them. In the routed engine of run S3 every group lies at least
+17.5 ps inside its limit in both modes (Tile Port Budget Record, section 5).
 
 
 12. Measured Performance
@@ -724,9 +724,9 @@ its limit in the functional mode. The shift mode's test ports are open
 The figures of this section come from the testbench on the RTL and from the
 sign-off power analysis. The testbench figures were printed by a run of the
 testbench on commit b69a344 (``signoff run signoff/sparse_engine.toml --only
-lock,design,bench``), and the sign-off runs E7 and S1 gave the same. The power
-figures come from runs T7 (commit 617c1d1) and E7 (commit db193f8), which the
-clean sign-off S1 of commit 77da84d repeated within 2%. Table 16 gives the
+lock,design,bench``), and the sign-off runs E7, S1 and S3 gave the same. The
+power figures come from run T7 (commit 617c1d1) for the tile, which the clean
+sign-off S3 of commit 2a91426 repeated exactly, and from S3 for the engine. Table 16 gives the
 figures.
 
 .. table:: Table 16. Measured figures
@@ -740,7 +740,7 @@ figures.
    Column throughput    ``workload``, column passes of 8    128 nonzero MACs per  testbench, commit b69a344
                         steps                               cycle
    Tile power, TT       ``workload`` activity               62.3 mW, estimate     T7
-   Engine power, TT     ``workload`` activity               258.9 mW, estimate    E7
+   Engine power, TT     ``workload`` activity               258.7 mW, estimate    S3
    ===================  ==================================  ====================  =========================
 
 12.1 Cascade latency
@@ -830,7 +830,7 @@ macro model, so every figure in the table is an estimate.
 .. table:: Table 18. Power at TT with the workload's activity, estimates
 
    ====================================  ===========  ===========
-   Part                                  Tile, T7     Engine, E7
+   Part                                  Tile, T7     Engine, S3
    ====================================  ===========  ===========
    Weight macros, assumed 3.5 mW per     22.0 mW
    value and 2.0 mW per index macro
@@ -838,9 +838,9 @@ macro model, so every figure in the table is an estimate.
    Liberty view
    Four tiles                                         249.0 mW
    Sequential cells                      8.0 mW       3.8 mW
-   Combinational cells                   5.2 mW       3.8 mW
-   Clock tree                            3.1 mW       2.3 mW
-   Total                                 62.3 mW      258.9 mW
+   Combinational cells                   5.2 mW       3.7 mW
+   Clock tree                            3.1 mW       2.2 mW
+   Total                                 62.3 mW      258.7 mW
    ====================================  ===========  ===========
 
 Over the 1,079 ns window the engine used 279 nJ, which is an estimate too.
@@ -945,7 +945,11 @@ One change followed. A reset sampled low at a single edge let a beat that a
 tile showed before the reset pass the spine station into tiles that had just
 been reset, which the two-engine run ``chain_pair_pulse`` found (run record
 *Two engines on the cascade*). The spine now stays in reset one edge longer
-after such a reset (Interface Specification, section 6).
+after such a reset (Interface Specification, section 6). A second change
+added the top's scan stage registers at both ends of each tile chain
+(section 8), because flat timing found the tiles' scan pins beyond the tile's
+share in ``shift`` with the engine's scan ports wired straight to them (run
+record *Closing the tile's shares at the top*).
 
 Each level has a sign-off configuration, which includes the locked
 limits and defines the ``func`` and ``shift`` modes. The sign-off command
@@ -982,12 +986,8 @@ The sign-off command times the top with the tile's Liberty model, which leaves
 out paths inside the tile. The cross-spine hops are judged only by the
 project's flat timing run.
 
-One item is open. In ``shift`` the engine's test ports (``scan_en``,
-``test_mode``, ``scan_in``, ``scan_out``) have 3 ns outside the engine, which
-the specification's limits fix, and they run through buffers only to the
-tiles' pins, whose share in ``shift`` is 3 ns outside the tile as well. The
-engine's wiring between them therefore lies beyond the tile's share however
-short it is, by up to 552 ps in run F6. Every such path meets timing by more
-than 6.4 ns. Closing it needs a larger tile share in ``shift``, which would be
-a second rebudget of the tile, or a smaller engine budget, which the limits
-do not allow.
+No item is open. The clean sign-off S3 of commit 2a91426 passed the sign-off
+command at both levels and every project check above, and flat timing found
+every port group of every tile instance within its share and minimum delay
+in both modes at SS and FF, the nearest by 17.5 ps (run record *Release
+sign-off*).

@@ -122,3 +122,67 @@ the item left open.
 
 The setup and hold of E15 are the sign-off command's, those of E16 flat.
 The TT corner was not timed flat.
+
+
+Shift mode: scan stages at the tiles' chains
+============================================
+
+The clean run S2 of commit 09822ee rebuilt both levels and passed the sign-off
+command at each. Its flat timing failed in the shift mode alone, in the same
+16 items as E16, up to 579.6 ps over the tile's 3 ns share::
+
+   shift  SS     u_tile_nw  control    setup   3000.0   3579.6   -579.6  FAIL
+   shift  SS     u_tile_sw  scan_out   setup   3000.0   3186.2   -186.2  FAIL
+   shift  FF     u_tile_se  scan_out   setup   3000.0   3056.3    -56.3  FAIL
+
+Both earlier attempts worked on budgets (the engine's test ports at 2 ns, and
+repair to the shares), and neither can take the engine's own 3 ns off a wire
+that runs from an engine port to a tile pin. The third changes the structure
+so that no tile scan pin faces an engine port.
+
+* ``test_mode`` is static through a test, so the shift SDC of both levels
+  now holds it at 1, as ``func`` holds it at 0. On the layouts of S2 this
+  alone took ``control`` from −579.6 to −197.4 ps, where ``scan_in`` was
+  left.
+* E17. Each tile chain passes one register of the top on the way in and one
+  on the way out (``scan_in_stage`` and ``scan_out_stage``, 32 flops in the
+  RTL, left out of the top's stitch so that they shift with the tile's
+  chain). Every shift group then met its share by 2.68 ns or more. The
+  ``scan_out`` stage, however, captured ``u_tile_se``'s pins over a short
+  wire, and the repair still left the hold of ``scan_out`` to flat timing,
+  as it had when those pins ran to the engine's ports::
+
+     func   SS     u_tile_se  scan_out   hold       0.0    -28.2    -28.2  FAIL
+     func   FF     u_tile_sw  scan_out   hold       0.0     -3.1     -3.1  FAIL
+
+* E18. The repair's share targets take ``scan_out`` like every other output
+  that ends at a register, hold included. Every share then kept 17.9 ps, but
+  the new order of the top's chains left one scan path at 4.5 ps of hold at
+  FF (``u_south_station.casc_out_data[296]`` QN into the next flop's SI).
+* E19. The routed ECO stage gives a register input under 8 ps of hold and
+  over 100 ps of setup a buffer in front of it, placed with every other cell
+  held. One buffer was added, and hold rose to 8.2 ps.
+
+.. table:: Table 3. Flat timing of the third attempt (ps); shares as in Table 1
+
+   ========  =================================  ==========  =========  ===========  ===========
+   Run       Change                             Setup, SS   Hold, FF   Func shares  Shift shares
+   ========  =================================  ==========  =========  ===========  ===========
+   S2        clean run of 09822ee               +17.5       +8.0       +19.9        −579.6
+   S2        the same, ``test_mode`` held       +18.1       +8.0       +21.0        −197.4
+   E17       scan stages                        +30.2       +6.7       −28.2        −28.2
+   E18       ``scan_out`` hold as a target      +26.7       +4.5       +17.9        +17.9
+   E19       ECO hold buffers                   +26.7       +8.2       +17.9        +17.9
+   S3        clean run of 2a91426               +25.5       +8.2       +17.5        +17.5
+   ========  =================================  ==========  =========  ===========  ===========
+
+The second S2 row times S2's layouts with the new shift SDC. S3 rebuilt the
+layouts of E19 exactly (the same DEF at both levels) from a clean checkout.
+E17 to E19 read the flow's own extraction of the tile, S2 and S3 the
+sign-off's, which moves the flat figures by up to 1.2 ps. The nearest share is now the hold of
+``u_tile_sw``'s ``step_`` at FF, 17.5 ps in S3, in both modes, since hold
+does not depend on the period. In the shift mode every setup margin is 2.43 ns or
+more, and that of the test groups (``control``, ``scan_out``) 2.69 ns. From
+global routing to the routed top the margins moved by up to 15 ps, which
+17.5 ps still covers. The engine's own sign-off in S3 gave setup +28.2 ps and
+hold +6.9 ps, against +14.1 ps and +6.1 ps in E7.

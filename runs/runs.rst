@@ -10,42 +10,47 @@ the last column.
 
 .. table:: Table 1. Runs
 
-   ====  ======  ======================  ========  ========  =========  ==========  ======  ==========  =================================
-   Run   Level   Stage reached           WNS (ps)  TNS (ps)  Hold (ps)  Overflow    DRC     Cell area   Record
-                                                                                            (um2)
-   ====  ======  ======================  ========  ========  =========  ==========  ======  ==========  =================================
-   T1    tile    detailed placement      +18.8     0         ideal      n/a         n/a     3,796 (1)   tile_utilization.rst
-   T2    tile    detailed routing        n/a       n/a       n/a        1           stopped n/a         tile_macro_pin_access.rst
-   T3    tile    final, extracted        +13.9     0         +7.7       1 (M6)      0       n/a         tile_global_route_reserve.rst
-   T4    tile    whole sign-off          +18.4     0         +9.6       0           0       4,841       tile_global_route_reserve.rst
-   T5    tile    whole sign-off          +25.1     0         -2.0       0           0       4,820       tile_signoff_first.rst
-   F1    flat    placed top, estimated   -15.2     n/a       +1.1       n/a         n/a     n/a         flat_timing_rebudget.rst
-   F2    flat    both routed             +7.6      0         +6.6       0           0       n/a         flat_timing_rebudget.rst
-   T6    tile    whole sign-off, PASS    +3.8      0         +15.3      0           0       4,966       tile_signoff_pass.rst
-   E1    engine  global route            -81.3     -395      +11.6      2,042       n/a     n/a         engine_channel_mouth.rst
-   E2    engine  sign-off slack only     +20.1     0         +6.6       0           0       n/a         engine_scan_enable_slew.rst
-   E3    engine  sign-off slack only     +17.1     0         +10.4      0           0       n/a         engine_scan_enable_slew.rst
-   F3    flat    both re-closed          +30.7     0         +10.4      0           0       n/a         flat_timing_rebudget.rst
-   E4    engine  whole sign-off          n/a       n/a       n/a        0           n/a     n/a         engine_signoff.rst
-   E5    engine  whole sign-off          +17.1     0         +10.4      0           8       6,482       engine_signoff.rst
-   T7    tile    whole sign-off, PASS    +3.9      0         +3.3       0           0       4,851       engine_signoff.rst
-   F4    flat    launch register, grids  +20.5     0         +8.0       0           0       n/a         doc/budget_record.rst, run D
-   E6    engine  whole sign-off          +15.1     0         +8.2       0           114     6,637       engine_signoff.rst
-   F5    flat    M7 at its width limit   +25.0     0         +5.2       0           0       n/a         doc/budget_record.rst, run E
-   E7    engine  whole sign-off, PASS    +14.1     0         +6.1       0           0       6,656       engine_signoff.rst
-   S1    both    clean make signoff      PASS      0         PASS       0           0       n/a         signoff_clean.rst
-   F6    flat    run E, shares judged    +25.0     0         +5.2       0           0       n/a         engine_share_closure.rst
-   E8    engine  routed, flat timing     +22.5     0         +9.7       0           n/a     n/a         engine_share_closure.rst
-   E9    engine  routed, flat timing     -11.0     n/a       +7.0       0           n/a     n/a         engine_share_closure.rst
-   E10   engine  routed, flat timing     -14.8     n/a       +6.9       0           n/a     n/a         engine_share_closure.rst
-   E11   engine  routed, flat timing     -7.0      n/a       +4.3       0           n/a     n/a         engine_share_closure.rst
-   E12   engine  routed, flat timing     -2.6      n/a       +7.9       0           n/a     n/a         engine_share_closure.rst
-   E13   engine  routed ECO, flat        +6.6      0         +2.4       0           n/a     n/a         engine_share_closure.rst
-   E14   engine  routed ECO, flat        +5.1      0         +7.9       0           n/a     n/a         engine_share_closure.rst
-   E15   engine  whole sign-off, FAIL    +15.5     0         +7.3       0           0       6,636       engine_share_closure.rst
-   E16   engine  routed ECO, flat        +11.1     0         +8.5       0           n/a     n/a         engine_share_closure.rst
-   F7    flat    E16, func shares met    +11.1     0         +8.5       0           0       n/a         engine_share_closure.rst
-   ====  ======  ======================  ========  ========  =========  ==========  ======  ==========  =================================
+   ====  ======  ======================  ========  ========  =========  ==========  =======  ==========  =================================
+   Run   Level   Stage reached           WNS (ps)  TNS (ps)  Hold (ps)  Overflow    DRC      Cell area   Record
+                                                                                             (um2)
+   ====  ======  ======================  ========  ========  =========  ==========  =======  ==========  =================================
+   T1    tile    detailed placement      +18.8     0         ideal      n/a         n/a      3,796 (1)   tile_utilization.rst
+   T2    tile    detailed routing        n/a       n/a       n/a        1           stopped  n/a         tile_macro_pin_access.rst
+   T3    tile    final, extracted        +13.9     0         +7.7       1 (M6)      0        n/a         tile_global_route_reserve.rst
+   T4    tile    whole sign-off          +18.4     0         +9.6       0           0        4,841       tile_global_route_reserve.rst
+   T5    tile    whole sign-off          +25.1     0         -2.0       0           0        4,820       tile_signoff_first.rst
+   F1    flat    placed top, estimated   -15.2     n/a       +1.1       n/a         n/a      n/a         flat_timing_rebudget.rst
+   F2    flat    both routed             +7.6      0         +6.6       0           0        n/a         flat_timing_rebudget.rst
+   T6    tile    whole sign-off, PASS    +3.8      0         +15.3      0           0        4,966       tile_signoff_pass.rst
+   E1    engine  global route            -81.3     -395      +11.6      2,042       n/a      n/a         engine_channel_mouth.rst
+   E2    engine  sign-off slack only     +20.1     0         +6.6       0           0        n/a         engine_scan_enable_slew.rst
+   E3    engine  sign-off slack only     +17.1     0         +10.4      0           0        n/a         engine_scan_enable_slew.rst
+   F3    flat    both re-closed          +30.7     0         +10.4      0           0        n/a         flat_timing_rebudget.rst
+   E4    engine  whole sign-off          n/a       n/a       n/a        0           n/a      n/a         engine_signoff.rst
+   E5    engine  whole sign-off          +17.1     0         +10.4      0           8        6,482       engine_signoff.rst
+   T7    tile    whole sign-off, PASS    +3.9      0         +3.3       0           0        4,851       engine_signoff.rst
+   F4    flat    launch register, grids  +20.5     0         +8.0       0           0        n/a         doc/budget_record.rst, run D
+   E6    engine  whole sign-off          +15.1     0         +8.2       0           114      6,637       engine_signoff.rst
+   F5    flat    M7 at its width limit   +25.0     0         +5.2       0           0        n/a         doc/budget_record.rst, run E
+   E7    engine  whole sign-off, PASS    +14.1     0         +6.1       0           0        6,656       engine_signoff.rst
+   S1    both    clean make signoff      PASS      0         PASS       0           0        n/a         signoff_clean.rst
+   F6    flat    run E, shares judged    +25.0     0         +5.2       0           0        n/a         engine_share_closure.rst
+   E8    engine  routed, flat timing     +22.5     0         +9.7       0           n/a      n/a         engine_share_closure.rst
+   E9    engine  routed, flat timing     -11.0     n/a       +7.0       0           n/a      n/a         engine_share_closure.rst
+   E10   engine  routed, flat timing     -14.8     n/a       +6.9       0           n/a      n/a         engine_share_closure.rst
+   E11   engine  routed, flat timing     -7.0      n/a       +4.3       0           n/a      n/a         engine_share_closure.rst
+   E12   engine  routed, flat timing     -2.6      n/a       +7.9       0           n/a      n/a         engine_share_closure.rst
+   E13   engine  routed ECO, flat        +6.6      0         +2.4       0           n/a      n/a         engine_share_closure.rst
+   E14   engine  routed ECO, flat        +5.1      0         +7.9       0           n/a      n/a         engine_share_closure.rst
+   E15   engine  whole sign-off, FAIL    +15.5     0         +7.3       0           0        6,636       engine_share_closure.rst
+   E16   engine  routed ECO, flat        +11.1     0         +8.5       0           n/a      n/a         engine_share_closure.rst
+   F7    flat    E16, func shares met    +11.1     0         +8.5       0           0        n/a         engine_share_closure.rst
+   S2    both    clean make signoff      +20.8     0         +6.9       0           0        6,675       engine_share_closure.rst
+   E17   engine  routed, flat timing     +30.2     0         +6.7       0           n/a      n/a         engine_share_closure.rst
+   E18   engine  routed, flat timing     +26.7     0         +4.5       0           n/a      n/a         engine_share_closure.rst
+   E19   engine  routed ECO, flat        +26.7     0         +8.2       0           n/a      n/a         engine_share_closure.rst
+   S3    both    clean make signoff      +28.2     0         +6.9       0           0        6,566       signoff_release.rst
+   ====  ======  ======================  ========  ========  =========  ==========  =======  ==========  =================================
 
 (1) Standard-cell area of the synthesized tile. The other areas are the
 sign-off command's cell area of the routed level; the engine's counts only
@@ -54,6 +59,11 @@ were run again in E5.
 
 The testbench runs are not layout runs and are recorded in
 ``result_fifo_depth.rst`` and ``bench_chain_pair.rst``. The engine's whole
-sign-off runs are recorded in ``engine_signoff.rst``. Runs E8 to E14 give the
-flat timing of the routed engine in the WNS and hold columns, since that is
-what each of them was judged by (F6 and F7 are those of run E and E16).
+sign-off runs are recorded in ``engine_signoff.rst``. Runs E8 to E14 and E17
+to E19 give the flat timing of the routed engine in the WNS and hold columns,
+since that is what each of them was judged by (F6 and F7 are those of run E
+and E16). S2 and S3 give the engine's sign-off figures; the tile's were
++3.9 ps and +3.3 ps in both, as in T7. S2 passed the sign-off command at both
+levels and failed flat timing in the shift mode (16 shares); S3 passed every
+check.
+
