@@ -50,6 +50,7 @@ the last column.
    E18   engine  routed, flat timing     +26.7     0         +4.5       0           n/a      n/a         engine_share_closure.rst
    E19   engine  routed ECO, flat        +26.7     0         +8.2       0           n/a      n/a         engine_share_closure.rst
    S3    both    clean make signoff      +28.2     0         +6.9       0           0        6,566       signoff_release.rst
+   R1    both    release sign-off        +28.2     0         +6.9       0           0        6,566       signoff_release.rst
    ====  ======  ======================  ========  ========  =========  ==========  =======  ==========  =================================
 
 (1) Standard-cell area of the synthesized tile. The other areas are the
@@ -65,5 +66,6 @@ since that is what each of them was judged by (F6 and F7 are those of run E
 and E16). S2 and S3 give the engine's sign-off figures; the tile's were
 +3.9 ps and +3.3 ps in both, as in T7. S2 passed the sign-off command at both
 levels and failed flat timing in the shift mode (16 shares); S3 passed every
-check.
+check, and R1, the release run of commit 233e86d with ``--release``, repeated
+it.
 

@@ -51,3 +51,24 @@ IR drop and power rest on the abstract macro model and are estimates. The
 engine's DEF is the same file as that of development run E19, and the tile's
 the same as in S2, whose figures equal those of T7, so the flow repeats from
 committed files.
+
+
+Release run
+-----------
+
+Run R1 is ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--release`` on a fresh
+clone of the release commit 233e86d (tag ``v1.0``), which changes only
+documents and run records after 2a91426. It took 36 min 19 s and ended with
+exit status 0::
+
+   SIGNOFF PASS sparse_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sparse_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  record       19 of 19 items passed, 0 s
+   SCAN SHIFT sparse_engine PASS  20 chains, 1520 to 2496 flops, 2560 shift cycles
+   flat timing PASS
+
+With ``--release`` the record check compared each level's figures with
+``runs/signoff.csv`` of run S3 and found them within its 2%, and both
+reports carry ``release: true``. Every figure of Table 1 came out the same,
+every own check passed with the figures given above for S3, and the routed
+DEF of both levels is the same file as in S3.

@@ -19,8 +19,8 @@ timing that judges them, are in `doc/budget_record.rst`.
 
 ## Status
 
-Release 1.0 is the commit tagged `v1.0`, which changes only documents and run
-records after commit 2a91426. A `make signoff` from a clean checkout of 2a91426
+Release 1.0 is commit 233e86d, tagged `v1.0`, which changes only documents
+and run records after commit 2a91426. A `make signoff` from a clean checkout of 2a91426
 (run S3, 36 min 45 s on 8 threads) rebuilt both levels to GDS and gave
 SIGNOFF PASS for `sparse_tile` and for `sparse_engine`, and every one of the
 project's own checks passed on those layouts: floorplan and scan targets,
@@ -28,8 +28,10 @@ abutment of two engines, utilization, channels, SLVT share, summed IR drop,
 scan shift through all 20 chains, the four-state reset check and flat timing
 of the four tile instances in both modes at SS and FF, judged against the
 tile's shares. `signoff/pending` is empty, so by the project's bar the
-design is signed off. The release run of the tagged commit with
-`signoff run --release` is recorded in `runs/signoff_release.rst`.
+design is signed off. The release run R1, `make signoff` with
+`signoff run --release` on a clean checkout of 233e86d (36 min 19 s), gave
+SIGNOFF PASS at both levels with every figure as in S3, and every own check
+passed (`runs/signoff_release.rst`).
 
 The single tile constraint set now holds in all four instances in both
 modes. Every port group of every instance lies at least 17.5 ps inside its
