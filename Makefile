@@ -348,10 +348,11 @@ scan-shift-tile: $(SCAN_TILE_NETLIST)
 	    --simulator "$(SCAN_SIMULATOR)" --work $(CHECK_BUILD)/scan_shift_tile
 
 # The top instantiates the tile as a black box, so the tile's netlist of the
-# same stage goes into each of its four instances.
+# same stage goes into each of its four instances. The top's scan enable
+# register stays off the chains by design.
 scan-shift-engine: $(SCAN_ENGINE_NETLIST) $(SCAN_TILE_NETLIST)
 	python3 $(SCAN_SHIFT) --top sparse_engine --netlist $(SCAN_ENGINE_NETLIST) \
-	    --netlist $(SCAN_TILE_NETLIST) $(MACRO_MODELS) \
+	    --netlist $(SCAN_TILE_NETLIST) $(MACRO_MODELS) --off-chain 'scan_enable_q*' \
 	    --simulator "$(SCAN_SIMULATOR)" --work $(CHECK_BUILD)/scan_shift_engine
 
 # RTL and synthesized netlists of both levels. Every run is made, and the

@@ -43,7 +43,10 @@ if {[llength $typical_only]} {
 # Mode
 # ---------------------------------------------------------------------------
 # Functional mode: scan multiplexers select data and the macros are enabled.
-set_case_analysis 0 [get_ports scan_en]
+# scan_en reaches the scan pins through one register, which passes no case
+# analysis, so the register's QN is held at 1 (scan enable 0) and scan_en
+# itself is timed into the register like any input.
+set_case_analysis 1 [get_pins {scan_enable_q*/QN}]
 # Functional mode: test_mode low leaves the macro chip enables to the logic.
 set_case_analysis 0 [get_ports test_mode]
 

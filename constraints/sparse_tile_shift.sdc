@@ -33,9 +33,8 @@ set_timing_derate -late  1.10 -cell_delay $typical_only
 # ---------------------------------------------------------------------------
 # Mode
 # ---------------------------------------------------------------------------
-# Shift mode: every scan multiplexer selects SI and every clock gate is held
-# open, so the chains shift on each clock.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free and timed as a data input, so that every scan
+# multiplexer select and every clock gate's test enable is checked here.
 # test_mode is static. It rises before a test begins and stays high through
 # every shift and capture, so it is held high here as func holds it low.
 set_case_analysis 1 [get_ports test_mode]

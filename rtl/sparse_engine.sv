@@ -45,6 +45,9 @@ module sparse_engine
   localparam int TILES        = 4;
   localparam int RESULT_DEPTH = 11;
 
+  // Registered scan enable (see below)
+  logic scan_enable_q;
+
   // Scan stages between the engine's scan ports and the tiles' (see below)
   logic [19:4] tile_scan_in;
   logic [19:4] tile_scan_out;
@@ -133,7 +136,7 @@ module sparse_engine
     .clk              (clk),
     .rst_n            (core_rst_n),
     .port_rst_n       (port_rst_n),
-    .scan_en          (scan_en),
+    .scan_en          (scan_enable_q),
     .wl_data          (wl_data),
     .wl_valid         (wl_valid),
     .wl_credit        (wl_credit),
@@ -209,7 +212,7 @@ module sparse_engine
   ) u_operand_stage (
     .clk           (clk),
     .rst_n         (core_rst_n),
-    .scan_en       (scan_en),
+    .scan_en       (scan_enable_q),
     .issue         (issue),
     .issue_mode    (run_mode),
     .issue_first   (issue_first),
@@ -239,7 +242,7 @@ module sparse_engine
     .clk           (clk),
     .rst_n         (core_rst_n),
     .port_rst_n    (port_rst_n),
-    .scan_en       (scan_en),
+    .scan_en       (scan_enable_q),
     .op_data       (op_data),
     .op_valid      (op_valid),
     .op_ready      (op_ready),
@@ -290,7 +293,7 @@ module sparse_engine
   engine_spine_station u_spine_station (
     .clk         (clk),
     .rst_n       (core_rst_n),
-    .scan_en     (scan_en),
+    .scan_en     (scan_enable_q),
     .north_valid (tile_out_valid[1]),
     .north_slot  (tile_out_slot[1]),
     .north_data  (tile_out_data[CASC_DATA_WIDTH +: CASC_DATA_WIDTH]),
@@ -323,7 +326,7 @@ module sparse_engine
     .casc_out_data   (tile_out_data[0 +: CASC_DATA_WIDTH]),
     .status_overflow (tile_overflow[0]),
     .status_nan      (tile_nan[0]),
-    .scan_en         (scan_en),
+    .scan_en         (scan_enable_q),
     .test_mode       (test_mode),
     .scan_in         (tile_scan_in[7:4]),
     .scan_out        (tile_scan_out[7:4])
@@ -349,7 +352,7 @@ module sparse_engine
     .casc_out_data   (tile_out_data[CASC_DATA_WIDTH +: CASC_DATA_WIDTH]),
     .status_overflow (tile_overflow[1]),
     .status_nan      (tile_nan[1]),
-    .scan_en         (scan_en),
+    .scan_en         (scan_enable_q),
     .test_mode       (test_mode),
     .scan_in         (tile_scan_in[11:8]),
     .scan_out        (tile_scan_out[11:8])
@@ -375,7 +378,7 @@ module sparse_engine
     .casc_out_data   (tile_out_data[2*CASC_DATA_WIDTH +: CASC_DATA_WIDTH]),
     .status_overflow (tile_overflow[2]),
     .status_nan      (tile_nan[2]),
-    .scan_en         (scan_en),
+    .scan_en         (scan_enable_q),
     .test_mode       (test_mode),
     .scan_in         (tile_scan_in[15:12]),
     .scan_out        (tile_scan_out[15:12])
@@ -401,7 +404,7 @@ module sparse_engine
     .casc_out_data   (tile_out_data[3*CASC_DATA_WIDTH +: CASC_DATA_WIDTH]),
     .status_overflow (tile_overflow[3]),
     .status_nan      (tile_nan[3]),
-    .scan_en         (scan_en),
+    .scan_en         (scan_enable_q),
     .test_mode       (test_mode),
     .scan_in         (tile_scan_in[19:16]),
     .scan_out        (tile_scan_out[19:16])
@@ -419,7 +422,7 @@ module sparse_engine
     .clk            (clk),
     .rst_n          (core_rst_n),
     .port_rst_n     (port_rst_n),
-    .scan_en        (scan_en),
+    .scan_en        (scan_enable_q),
     .chain_valid    (tile_out_valid[3]),
     .chain_data     (tile_out_data[3*CASC_DATA_WIDTH +: CASC_DATA_WIDTH]),
     .run_mode       (run_mode),
@@ -432,6 +435,16 @@ module sparse_engine
     .result_popped  (result_popped),
     .group_done     (group_done)
   );
+
+  // -------------------------------------------------------------------------
+  // Scan enable
+  // -------------------------------------------------------------------------
+  // scan_en is registered once before its tree, so that the enable reaches
+  // the tiles within their shift share and takes effect one edge after the
+  // port changes. The register stays off the chains.
+  always_ff @(posedge clk) begin
+    scan_enable_q <= scan_en;
+  end
 
   // -------------------------------------------------------------------------
   // Scan stages of the tiles' chains

@@ -26,9 +26,10 @@ set hold_margin  5
 set share_margin 5
 
 global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
+set scan_enable_pin [get_pins {scan_enable_q*/QN}]
+unset_case_analysis $scan_enable_pin
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 1 $scan_enable_pin
 apply_tile_budgets $::env(TILE_SDC) $reports_dir/tile_budgets_global_route.rpt $share_margin $share_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold  -hold_margin  $hold_margin

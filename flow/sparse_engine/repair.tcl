@@ -25,29 +25,26 @@ set share_margin 5
 # Port buffers
 # ---------------------------------------------------------------------------
 # Every port that switches meets a buffer. buffer_ports passes by inputs
-# under case analysis, so scan_en and test_mode get theirs by hand. The
-# scan_en buffer becomes the root of the enable's tree.
+# under case analysis, so test_mode gets its own by hand.
 buffer_ports -inputs -outputs
 
 set test_mode_net [get_nets -of_objects [get_ports test_mode]]
 insert_buffer -net [get_name $test_mode_net] -buffer_cell BUFx2_ASAP7_75t_R \
     -buffer_name test_mode_buffer -net_name test_mode_buffered
-set scan_enable_net [get_nets -of_objects [get_ports scan_en]]
-insert_buffer -net [get_name $scan_enable_net] -buffer_cell BUFx4_ASAP7_75t_R \
-    -buffer_name scan_enable_buffer -net_name scan_enable_buffered
 
 # Repair would take a lone buffer out again.
-set_dont_touch [get_cells {test_mode_buffer* scan_enable_buffer*}]
+set_dont_touch [get_cells {test_mode_buffer*}]
 
 # ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
-# The SDC holds scan_en low, which leaves its tree out of repair, yet its
-# slew is held to the limit in every mode. The case is lifted for the length
-# of the design repair.
-unset_case_analysis [get_ports scan_en]
+# The SDC holds the scan enable register's output, which leaves the enable's
+# tree out of repair, yet its slew is held to the limit in every mode. The
+# case is lifted for the length of the design repair.
+set scan_enable_pin [get_pins {scan_enable_q*/QN}]
+unset_case_analysis $scan_enable_pin
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 1 $scan_enable_pin
 
 # The tiles' shares join the targets once the ports are buffered.
 estimate_parasitics -placement
@@ -64,12 +61,13 @@ global_connect
 # ---------------------------------------------------------------------------
 # Scan enable tree
 # ---------------------------------------------------------------------------
-# Levels, buffers, sinks and widest fanout of the tree from scan_en.
+# Levels, buffers, sinks and widest fanout of the tree from the scan enable
+# register.
 set levels  0
 set buffers 0
 set sinks   0
 set widest  0
-set frontier [list [[$block findBTerm scan_en] getNet]]
+set frontier [list [[[$block findInst [get_full_name [get_cells {scan_enable_q*}]]] findITerm QN] getNet]]
 while {[llength $frontier]} {
     incr levels
     set next {}
@@ -79,7 +77,7 @@ while {[llength $frontier]} {
             if {![$iterm isInputSignal]} continue
             incr loads
             set inst [$iterm getInst]
-            if {[string match BUF* [[$inst getMaster] getName]]} {
+            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
                 incr buffers
                 lappend next [[$inst findITerm Y] getNet]
             } else {
@@ -91,8 +89,8 @@ while {[llength $frontier]} {
     set frontier $next
 }
 set channel [open $reports_dir/scan_enable_tree.rpt w]
-puts $channel [format "%-10s %8s %8s %8s %8s" port levels buffers sinks fanout]
-puts $channel [format "%-10s %8d %8d %8d %8d" scan_en $levels $buffers $sinks $widest]
+puts $channel [format "%-14s %8s %8s %8s %8s" source levels buffers sinks fanout]
+puts $channel [format "%-14s %8d %8d %8d %8d" scan_enable_q $levels $buffers $sinks $widest]
 close $channel
 
 # ---------------------------------------------------------------------------

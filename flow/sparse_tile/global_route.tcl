@@ -35,6 +35,11 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold  -hold_margin  $hold_margin
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+unset_path_exceptions -setup -from [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt

@@ -19,15 +19,18 @@ set hold_margin    15
 # Port buffers
 # ---------------------------------------------------------------------------
 # Every port that switches meets a buffer. buffer_ports passes by inputs
-# under case analysis, and test_mode, held in each mode, switches between
-# them, so it gets its buffer by hand.
+# under case analysis. test_mode, held in each mode, switches between them,
+# and scan_en switches in shift, so both get their buffers by hand.
 buffer_ports -inputs -outputs
 set test_mode_net [get_nets -of_objects [get_ports test_mode]]
 insert_buffer -net [get_name $test_mode_net] -buffer_cell BUFx2_ASAP7_75t_R \
     -buffer_name test_mode_buffer -net_name test_mode_buffered
+set scan_enable_net [get_nets -of_objects [get_ports scan_en]]
+insert_buffer -net [get_name $scan_enable_net] -buffer_cell BUFx4_ASAP7_75t_R \
+    -buffer_name scan_enable_buffer -net_name scan_enable_buffered
 
 # Repair would take a lone buffer out again.
-set_dont_touch [get_cells test_mode_buffer*]
+set_dont_touch [get_cells {test_mode_buffer* scan_enable_buffer*}]
 
 # ---------------------------------------------------------------------------
 # Repair
@@ -35,6 +38,17 @@ set_dont_touch [get_cells test_mode_buffer*]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold  -hold_margin  $hold_margin -max_buffer_percent 30
+
+# The func constraints hold scan_en low, so its paths to the SE pins and the
+# clock gates' test enables are repaired for hold in a pass of their own,
+# with the case lifted. Their setup is a shift-mode figure, which the func
+# budget on scan_en would misstate, so setup from scan_en is set aside for
+# the length of the pass.
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+unset_path_exceptions -setup -from [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_en]
 global_connect
 
 detailed_placement

@@ -4,6 +4,7 @@
 # ---------------------------------------------------------------------------
 
 import argparse
+import fnmatch
 import os
 import re
 import shlex
@@ -38,6 +39,8 @@ def arguments():
     parser.add_argument("--work", required=True)
     parser.add_argument("--margin", type=int, default=64)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--off-chain", action="append", default=[], metavar="PATTERN",
+                        help="register that stays off the chains by design, such as a scan enable register")
     parser.add_argument("--simulator", default="",
                         help="four-state simulator command that builds and runs at once; the sources are "
                              "appended. Without it the harness is built with Verilator.")
@@ -48,7 +51,7 @@ def arguments():
 # Chains from the netlist
 # ---------------------------------------------------------------------------
 
-def chains_of(modules, top):
+def chains_of(modules, top, off_chain=()):
     """Traced chains of the top and of every block it instantiates, and the
     problems found on the way."""
     problems = []
@@ -58,19 +61,20 @@ def chains_of(modules, top):
         if name == top or name not in top_cells:
             continue
         blocks[name] = netlist.trace(module, netlist.scan_ports(module))
-        problems += coverage(module, blocks[name])
+        problems += coverage(module, blocks[name], off_chain)
     chains = netlist.trace(modules[top], netlist.scan_ports(modules[top]), blocks)
-    problems += coverage(modules[top], chains)
+    problems += coverage(modules[top], chains, off_chain)
     return chains, blocks, problems
 
 
-def coverage(module, chains):
+def coverage(module, chains, off_chain=()):
     problems = [f"{module.name} chain {chain.index}: {chain.error}" for chain in chains if chain.error]
     on_chain = set()
     for chain in chains:
         on_chain.update(chain.flops)
     flops = {name for cell, name, _ in module.instances if netlist.is_scan_flop(cell)}
-    plain = [name for cell, name, _ in module.instances if netlist.is_plain_register(cell)]
+    plain = [name for cell, name, _ in module.instances if netlist.is_plain_register(cell)
+             and not any(fnmatch.fnmatchcase(name.lstrip("\\"), pattern) for pattern in off_chain)]
     missing = sorted(flops - on_chain)
     if missing:
         problems.append(f"{module.name}: {len(missing)} of {len(flops)} scan flops lie on no chain "
@@ -222,6 +226,10 @@ module scan_shift_harness;
       first_bad[chain]  = -1;
     end
 
+    // The engine registers scan_en before its tree, so the enable reaches
+    // the scan pins one edge after the port.
+    repeat (2) @(posedge clk);
+
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       @(negedge clk);
       received[cycle] = scan_out;
@@ -336,7 +344,7 @@ def main():
         if args.top not in modules:
             raise CannotRun(f"no module {args.top} in {', '.join(args.netlist)}")
 
-        chains, blocks, problems = chains_of(modules, args.top)
+        chains, blocks, problems = chains_of(modules, args.top, args.off_chain)
         if not chains:
             raise CannotRun(f"{args.top} has no scan_in port")
         for name, block_chains in blocks.items():
