@@ -318,7 +318,7 @@ include tools/sim.mk
 
 CHECK_BUILD   := build/checks
 CHECK_CASES   := build/check_cases
-MACRO_MODELS  := $(addprefix --model ,tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv)
+MACRO_MODELS  := $(addprefix --model ,tb/models/macro_access_pkg.sv tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv)
 SCAN_SHIFT    := signoff/checks/scan_shift/scan_shift.py
 RESET_XCHECK  := signoff/checks/reset_xcheck/reset_xcheck.py
 WRITE_NETLIST := signoff/checks/scan_shift/write_netlist.tcl

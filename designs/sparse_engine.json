@@ -60,7 +60,8 @@
       "+test=edges",
       "+test=reset",
       "+test=random_a",
-      "+test=random_b"
+      "+test=random_b",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

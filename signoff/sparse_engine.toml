@@ -31,11 +31,11 @@ lib  = { slow = "build/sparse_tile/views/sparse_tile_ss.lib", typical = "build/s
 
 [[macro]]
 name  = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.sv"]
+model = ["tb/models/macro_access_pkg.sv", "tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name  = "fakeram7_256x32"
-model = ["tb/models/fakeram7_256x32.sv"]
+model = ["tb/models/macro_access_pkg.sv", "tb/models/fakeram7_256x32.sv"]
 
 # ---------------------------------------------------------------------------
 # Scan
