@@ -310,11 +310,16 @@ $(TILE_BUILD)/equiv/passed: $(TILE_BUILD)/equiv.v $(TILE_BUILD)/synth.v $(TILE_R
 -include flow/sparse_engine/engine.mk
 
 # ---------------------------------------------------------------------------
+# Release 1.1 ECO
+# ---------------------------------------------------------------------------
+include eco/ident.mk
+
+# ---------------------------------------------------------------------------
 # Scan shift and reset checks
 # ---------------------------------------------------------------------------
 include tools/sim.mk
 
-.PHONY: scan-shift-tile scan-shift-engine reset-xcheck scan-shift-cases reset-xcheck-cases
+.PHONY: scan-shift-tile scan-shift-engine reset-xcheck reset-xcheck-ident scan-shift-cases reset-xcheck-cases
 
 CHECK_BUILD   := build/checks
 CHECK_CASES   := build/check_cases
@@ -331,6 +336,7 @@ SCAN_SIMULATOR    ?= $(scan_shift_sim)
 
 SCAN_TILE_NETLIST   = $(CHECK_BUILD)/sparse_tile_$(SCAN_TILE_STAGE).v
 SCAN_ENGINE_NETLIST = $(CHECK_BUILD)/sparse_engine_$(SCAN_ENGINE_STAGE).v
+SCAN_ENGINE_WORK    = $(CHECK_BUILD)/scan_shift_engine
 
 $(CHECK_BUILD):
 	mkdir -p $@
@@ -343,6 +349,10 @@ $(CHECK_BUILD)/sparse_engine_%.v: $(ENGINE_BUILD)/%.odb $(WRITE_NETLIST) | $(CHE
 	STAGE_IN=$< NETLIST_OUT=$@ \
 	$(call run_layout,$(WRITE_NETLIST),$(CHECK_BUILD)/sparse_engine_$*_netlist.log)
 
+$(CHECK_BUILD)/sparse_engine_ident_%.v: $(IDENT_BUILD)/%.odb $(WRITE_NETLIST) | $(CHECK_BUILD)
+	STAGE_IN=$< NETLIST_OUT=$@ \
+	$(call run_layout,$(WRITE_NETLIST),$(CHECK_BUILD)/sparse_engine_ident_$*_netlist.log)
+
 scan-shift-tile: $(SCAN_TILE_NETLIST)
 	python3 $(SCAN_SHIFT) --top sparse_tile --netlist $(SCAN_TILE_NETLIST) $(MACRO_MODELS) \
 	    --simulator "$(SCAN_SIMULATOR)" --work $(CHECK_BUILD)/scan_shift_tile
@@ -353,7 +363,7 @@ scan-shift-tile: $(SCAN_TILE_NETLIST)
 scan-shift-engine: $(SCAN_ENGINE_NETLIST) $(SCAN_TILE_NETLIST)
 	python3 $(SCAN_SHIFT) --top sparse_engine --netlist $(SCAN_ENGINE_NETLIST) \
 	    --netlist $(SCAN_TILE_NETLIST) $(MACRO_MODELS) --off-chain 'scan_enable_q*' \
-	    --simulator "$(SCAN_SIMULATOR)" --work $(CHECK_BUILD)/scan_shift_engine
+	    --simulator "$(SCAN_SIMULATOR)" --work $(SCAN_ENGINE_WORK)
 
 # RTL and synthesized netlists of both levels. Every run is made, and the
 # target fails when any of them fails.
@@ -368,6 +378,16 @@ reset-xcheck: $(TILE_BUILD)/synth.v $(ENGINE_BUILD)/synth.v
 	python3 $(RESET_XCHECK) --top sparse_engine --netlist $(ENGINE_BUILD)/synth.v \
 	    --netlist $(TILE_BUILD)/synth.v $(MACRO_MODELS) \
 	    --simulator "$(reset_xcheck_sim)" --work $(CHECK_BUILD)/reset_engine_synth || status=1; \
+	exit $$status
+
+# The patched RTL and its synthesis, for release 1.1.
+reset-xcheck-ident: $(IDENT_BUILD)/synth.v $(TILE_BUILD)/synth.v
+	status=0; \
+	python3 $(RESET_XCHECK) --top sparse_engine --rtl $(patsubst $(TILE_RTL_DIR)/%,$(IDENT_BUILD)/rtl/%,$(TILE_RTL)) \
+	    $(MACRO_MODELS) --simulator "$(reset_xcheck_sim)" --work $(CHECK_BUILD)/reset_engine_ident_rtl || status=1; \
+	python3 $(RESET_XCHECK) --top sparse_engine --netlist $(IDENT_BUILD)/synth.v \
+	    --netlist $(TILE_BUILD)/synth.v $(MACRO_MODELS) \
+	    --simulator "$(reset_xcheck_sim)" --work $(CHECK_BUILD)/reset_engine_ident_synth || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------------------
@@ -513,7 +533,7 @@ flat-timing-cases:
 # tile's own verdict on the same GDS and RTL. Every step runs even where an
 # earlier one fails, and the target fails if any of them failed. --only
 # runs get folders of their own, so that they never empty a whole run's.
-.PHONY: signoff signoff-top own-checks bench handoff
+.PHONY: signoff signoff-top signoff-ident own-checks own-checks-ident bench handoff
 
 ENGINE_SIGNOFF_INPUTS = signoff/sparse_engine.toml $(ENGINE_BUILD)/synth.v $(ENGINE_BUILD)/final.def $(ENGINE_GDS)
 
@@ -535,14 +555,45 @@ own-checks: $(TILE_BUILD)/detail_place.def $(ENGINE_BUILD)/final.def
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	exit $$status
 
-signoff: $(TILE_BUILD)/synth.v $(TILE_BUILD)/final.def $(TILE_GDS) $(ENGINE_SIGNOFF_INPUTS) views-top
+# The same checks on the engine of release 1.1, after the ECO. The tile's
+# own checks stand as above, since the ECO leaves the tile as it is.
+IDENT_SIGNOFF := build/signoff/sparse_engine-ident
+
+own-checks-ident: $(IDENT_BUILD)/final.def $(IDENT_BUILD)/final.spef
+	status=0; \
+	python3 signoff/checks/check_floorplan.py --level top --def $(IDENT_BUILD)/final.def || status=1; \
+	python3 signoff/checks/check_abutment.py $(IDENT_BUILD)/final.def --lef $(TECH_LEF) || status=1; \
+	python3 signoff/checks/check_utilization_channels_slvt.py --engine-def $(IDENT_BUILD)/final.def \
+	    --netlist sparse_tile=$(TILE_BUILD)/synth.v --netlist sparse_tile=$(TILE_BUILD)/final.v \
+	    --netlist sparse_engine=$(IDENT_BUILD)/synth.v --netlist sparse_engine=$(IDENT_BUILD)/final.v || status=1; \
+	python3 signoff/checks/check_ir_drop.py --report build/signoff/sparse_tile/report.json \
+	    --report $(IDENT_SIGNOFF)/report.json || status=1; \
+	$(MAKE) --no-print-directory scan-shift-engine SCAN_ENGINE_NETLIST=$(CHECK_BUILD)/sparse_engine_ident_final.v \
+	    SCAN_ENGINE_WORK=$(CHECK_BUILD)/scan_shift_engine_ident || status=1; \
+	$(MAKE) --no-print-directory reset-xcheck-ident || status=1; \
+	$(MAKE) --no-print-directory flat-timing FLAT_BUILD=build/flat_timing_ident FLAT_TOP_STAGE=routed \
+	    FLAT_TOP_NETLIST=$(IDENT_BUILD)/final.v FLAT_TOP_SPEF=$(IDENT_BUILD)/final.spef || status=1; \
+	exit $$status
+
+IDENT_SIGNOFF_INPUTS = $(IDENT_BUILD)/synth.v $(IDENT_BUILD)/final.def $(IDENT_GDS) $(IDENT_TB)
+
+signoff-ident: $(ENGINE_SIGNOFF_INPUTS) $(IDENT_SIGNOFF_INPUTS)
+	signoff run signoff/sparse_engine.toml -D variant=-ident $(SIGNOFF_ARGS)
+
+# Release 1.1 is judged after the frozen engine, whose routed database is
+# the ECO's start.
+signoff: $(TILE_BUILD)/synth.v $(TILE_BUILD)/final.def $(TILE_GDS) $(ENGINE_SIGNOFF_INPUTS) views-top \
+         $(IDENT_SIGNOFF_INPUTS) views-ident
 	status=0; \
 	signoff run signoff/sparse_tile.toml $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/sparse_engine.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/sparse_engine.toml -D variant=-ident $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks-ident || status=1; \
 	exit $$status
 
-# Hand-off views of both levels: GDS, LEF, Liberty per corner, netlist,
-# SPEF per corner and the constraints they were closed with.
-HANDOFF_INPUTS = $(TILE_GDS) views-tile $(ENGINE_GDS) views-top
+# Hand-off views of the tile and of the release 1.1 engine: GDS, LEF,
+# Liberty per corner, netlist, SPEF per corner and the constraints they were
+# closed with.
+HANDOFF_INPUTS = $(TILE_GDS) views-tile $(IDENT_GDS) views-ident
 include flow/handoff.mk

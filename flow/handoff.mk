@@ -30,12 +30,14 @@ handoff_view_sparse_tile_FF     := $(TILE_LIB_FF)
 handoff_sdc_sparse_tile_func    := $(TILE_SDC)
 handoff_sdc_sparse_tile_shift   := $(TILE_SDC_SHIFT)
 
-handoff_build_sparse_engine     := $(ENGINE_BUILD)
-handoff_gds_sparse_engine       := $(ENGINE_GDS)
-handoff_lef_sparse_engine       := $(ENGINE_LEF)
-handoff_view_sparse_engine_SS   := $(ENGINE_LIB_SS)
-handoff_view_sparse_engine_TT   := $(ENGINE_LIB_TT)
-handoff_view_sparse_engine_FF   := $(ENGINE_LIB_FF)
+# The engine is handed off as release 1.1, the frozen engine with IDENT added
+# by ECO.
+handoff_build_sparse_engine     := $(IDENT_BUILD)
+handoff_gds_sparse_engine       := $(IDENT_GDS)
+handoff_lef_sparse_engine       := $(IDENT_LEF)
+handoff_view_sparse_engine_SS   := $(IDENT_LIB_SS)
+handoff_view_sparse_engine_TT   := $(IDENT_LIB_TT)
+handoff_view_sparse_engine_FF   := $(IDENT_LIB_FF)
 handoff_sdc_sparse_engine_func  := $(ENGINE_SDC)
 handoff_sdc_sparse_engine_shift := constraints/sparse_engine_shift.sdc
 
@@ -142,6 +144,7 @@ $(HANDOFF_BUILD)/MANIFEST: $(HANDOFF_FILES) FORCE
 	{ \
 	    echo "Hand-off views of $(HANDOFF_LEVELS)"; \
 	    echo "commit  $$(git rev-parse HEAD)"; \
+	    echo "release IDENT reads $(IDENT_RELEASE)"; \
 	    if [ -n "$$(git status --porcelain)" ]; then echo "tree    dirty"; else echo "tree    clean"; fi; \
 	    git status --porcelain | sed 's/^/  /'; \
 	    echo "run     make $(MAKECMDGOALS) $(MAKEFLAGS), $$(date -u '+%Y-%m-%d %H:%M:%S UTC') on $$(hostname)"; \

@@ -96,11 +96,16 @@ def need_file(path, what):
     return Path(path)
 
 
-def configuration(path):
-    """The sign-off configuration, with its included limits."""
+def configuration(path, variables=None):
+    """The sign-off configuration, with its included files. Entries of its
+    [vars], or VARIABLES in their place, are put into the included paths."""
     data = tomllib.loads(need_file(path, "sign-off configuration").read_text())
+    values = dict(data.get("vars", {}))
+    values.update(variables or {})
     for name in [data.get("include")] if isinstance(data.get("include"), str) else data.get("include", []):
-        included = tomllib.loads(need_file(name, "included limits").read_text())
+        for key in sorted(values, key=len, reverse=True):
+            name = name.replace(f"${key}", values[key])
+        included = tomllib.loads(need_file(name, "included file").read_text())
         for key, value in included.items():
             data.setdefault(key, value)
     return data
