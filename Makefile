@@ -533,7 +533,7 @@ flat-timing-cases:
 # tile's own verdict on the same GDS and RTL. Every step runs even where an
 # earlier one fails, and the target fails if any of them failed. --only
 # runs get folders of their own, so that they never empty a whole run's.
-.PHONY: signoff signoff-top signoff-ident own-checks own-checks-ident bench handoff
+.PHONY: signoff signoff-top signoff-ident own-checks own-checks-ident bench handoff cell-breakdown
 
 ENGINE_SIGNOFF_INPUTS = signoff/sparse_engine.toml $(ENGINE_BUILD)/synth.v $(ENGINE_BUILD)/final.def $(ENGINE_GDS)
 
@@ -574,6 +574,19 @@ own-checks-ident: $(IDENT_BUILD)/final.def $(IDENT_BUILD)/final.spef
 	$(MAKE) --no-print-directory flat-timing FLAT_BUILD=build/flat_timing_ident FLAT_TOP_STAGE=routed \
 	    FLAT_TOP_NETLIST=$(IDENT_BUILD)/final.v FLAT_TOP_SPEF=$(IDENT_BUILD)/final.spef || status=1; \
 	exit $$status
+
+# Cells that layout added to each level, by kind.
+CELL_BREAKDOWN := flow/common/cell_breakdown.py
+
+cell-breakdown: $(TILE_BUILD)/final.v $(ENGINE_BUILD)/final.v $(IDENT_BUILD)/final.v
+	mkdir -p build/reports
+	python3 $(CELL_BREAKDOWN) $(TILE_BUILD)/final.v --synth $(TILE_BUILD)/synth.v \
+	    --blocks fakeram_256x64,fakeram7_256x32 > build/reports/cell_breakdown_sparse_tile.rpt
+	python3 $(CELL_BREAKDOWN) $(ENGINE_BUILD)/final.v --synth $(ENGINE_BUILD)/synth.v \
+	    > build/reports/cell_breakdown_sparse_engine.rpt
+	python3 $(CELL_BREAKDOWN) $(IDENT_BUILD)/final.v --synth $(IDENT_BUILD)/synth.v \
+	    > build/reports/cell_breakdown_sparse_engine-ident.rpt
+	tail -n 3 build/reports/cell_breakdown_*.rpt
 
 IDENT_SIGNOFF_INPUTS = $(IDENT_BUILD)/synth.v $(IDENT_BUILD)/final.def $(IDENT_GDS) $(IDENT_TB)
 
