@@ -575,7 +575,8 @@ own-checks-ident: $(IDENT_BUILD)/final.def $(IDENT_BUILD)/final.spef
 	    FLAT_TOP_NETLIST=$(IDENT_BUILD)/final.v FLAT_TOP_SPEF=$(IDENT_BUILD)/final.spef || status=1; \
 	exit $$status
 
-# Cells that layout added to each level, by kind.
+# Cells that layout added to each level, by kind. The ECO's engine counts
+# from the frozen engine's synthesis, whose routed database it starts from.
 CELL_BREAKDOWN := flow/common/cell_breakdown.py
 
 cell-breakdown: $(TILE_BUILD)/final.v $(ENGINE_BUILD)/final.v $(IDENT_BUILD)/final.v
@@ -584,7 +585,7 @@ cell-breakdown: $(TILE_BUILD)/final.v $(ENGINE_BUILD)/final.v $(IDENT_BUILD)/fin
 	    --blocks fakeram_256x64,fakeram7_256x32 > build/reports/cell_breakdown_sparse_tile.rpt
 	python3 $(CELL_BREAKDOWN) $(ENGINE_BUILD)/final.v --synth $(ENGINE_BUILD)/synth.v \
 	    > build/reports/cell_breakdown_sparse_engine.rpt
-	python3 $(CELL_BREAKDOWN) $(IDENT_BUILD)/final.v --synth $(IDENT_BUILD)/synth.v \
+	python3 $(CELL_BREAKDOWN) $(IDENT_BUILD)/final.v --synth $(ENGINE_BUILD)/synth.v \
 	    > build/reports/cell_breakdown_sparse_engine-ident.rpt
 	tail -n 3 build/reports/cell_breakdown_*.rpt
 

@@ -341,31 +341,32 @@ Run E's tables, timed again by the judging check on the same routed layouts,
 fail in 26 places. Table 12 gives the least margin of each group over the
 four instances, both modes and both corners, before and after the changes of
 sections 5.2 and 5.3. Run F is run F7 of the runs table, on the routed engine
-E16, and run G the flat timing of the clean run S3. The tables of run E are
+E16, run G the flat timing of the clean run S3, and run H that of the engine
+of release 1.1 in the clean run S4 (section 5.5). The tables of run E are
 kept as a failing case of the check.
 
 .. table:: Table 12. Least margin to the limit of each group (ps)
 
-   ==========  ======  ================================  ================================  ================================
-   Group       Side    Run E                             Run F                             Run G
-   ==========  ======  ================================  ================================  ================================
-   casc_in\_   setup   −3.3, ``u_tile_se``, func SS      +132.8, ``u_tile_ne``, func SS    +138.6, ``u_tile_ne``, func SS
-   casc_in\_   hold    +42.7, ``u_tile_se``, func FF     +25.8, ``u_tile_se``, func FF     +27.7, ``u_tile_se``, func FF
-   casc_out\_  setup   +88.9, ``u_tile_nw``, func SS     +127.9, ``u_tile_se``, func SS    +90.1, ``u_tile_sw``, func SS
-   casc_out\_  hold    −40.6, ``u_tile_ne``, func SS     +31.9, ``u_tile_sw``, func FF     +38.3, ``u_tile_sw``, func FF
-   step\_      setup   +40.2, ``u_tile_se``, func SS     +42.4, ``u_tile_se``, func SS     +36.2, ``u_tile_se``, func SS
-   step\_      hold    +38.6, ``u_tile_nw``, func FF     +23.3, ``u_tile_sw``, func FF     +17.5, ``u_tile_sw``, func FF
-   wr\_        setup   +56.5, ``u_tile_ne``, func SS     +57.7, ``u_tile_se``, func SS     +75.8, ``u_tile_se``, func SS
-   wr\_        hold    +46.9, ``u_tile_nw``, func FF     +33.0, ``u_tile_nw``, func FF     +36.4, ``u_tile_nw``, func FF
-   status\_    setup   +407.4, ``u_tile_nw``, func SS    +408.1, ``u_tile_nw``, func SS    +355.8, ``u_tile_nw``, func SS
-   status\_    hold    +23.6, ``u_tile_se``, func FF     +37.0, ``u_tile_se``, func FF     +49.6, ``u_tile_se``, func FF
-   control     setup   −552.4, ``u_tile_nw``, shift SS   −546.1, ``u_tile_nw``, shift SS   +377.4, ``u_tile_nw``, func SS
-                       (+17.5 in func)                   (+31.5 in func)                   (+2,689.0 in shift)
-   control     hold    +31.1, ``u_tile_se``, func FF     +19.9, ``u_tile_se``, func FF     +28.4, ``u_tile_se``, func FF
-   scan_out    setup   −231.0, ``u_tile_sw``, shift SS   −198.9, ``u_tile_nw``, shift SS   +458.0, ``u_tile_ne``, func SS
-                       (−12.6 in func)                   (+19.5 in func)                   (+2,769.6 in shift)
-   scan_out    hold    +33.8, ``u_tile_se``, func FF     +41.0, ``u_tile_se``, func FF     +36.8, ``u_tile_ne``, func FF
-   ==========  ======  ================================  ================================  ================================
+   ==========  ======  ================================  ================================  ================================  ==================================
+   Group       Side    Run E                             Run F                             Run G                             Run H
+   ==========  ======  ================================  ================================  ================================  ==================================
+   casc_in\_   setup   −3.3, ``u_tile_se``, func SS      +132.8, ``u_tile_ne``, func SS    +138.6, ``u_tile_ne``, func SS    +147.1, ``u_tile_sw``, func SS
+   casc_in\_   hold    +42.7, ``u_tile_se``, func FF     +25.8, ``u_tile_se``, func FF     +27.7, ``u_tile_se``, func FF     +30.4, ``u_tile_se``, func FF
+   casc_out\_  setup   +88.9, ``u_tile_nw``, func SS     +127.9, ``u_tile_se``, func SS    +90.1, ``u_tile_sw``, func SS     +110.8, ``u_tile_se``, func SS
+   casc_out\_  hold    −40.6, ``u_tile_ne``, func SS     +31.9, ``u_tile_sw``, func FF     +38.3, ``u_tile_sw``, func FF     +26.1, ``u_tile_sw``, func FF
+   step\_      setup   +40.2, ``u_tile_se``, func SS     +42.4, ``u_tile_se``, func SS     +36.2, ``u_tile_se``, func SS     +57.1, ``u_tile_se``, func SS
+   step\_      hold    +38.6, ``u_tile_nw``, func FF     +23.3, ``u_tile_sw``, func FF     +17.5, ``u_tile_sw``, func FF     +19.1, ``u_tile_sw``, func FF
+   wr\_        setup   +56.5, ``u_tile_ne``, func SS     +57.7, ``u_tile_se``, func SS     +75.8, ``u_tile_se``, func SS     +63.4, ``u_tile_ne``, func SS
+   wr\_        hold    +46.9, ``u_tile_nw``, func FF     +33.0, ``u_tile_nw``, func FF     +36.4, ``u_tile_nw``, func FF     +33.7, ``u_tile_sw``, func FF
+   status\_    setup   +407.4, ``u_tile_nw``, func SS    +408.1, ``u_tile_nw``, func SS    +355.8, ``u_tile_nw``, func SS    +328.1, ``u_tile_nw``, func SS
+   status\_    hold    +23.6, ``u_tile_se``, func FF     +37.0, ``u_tile_se``, func FF     +49.6, ``u_tile_se``, func FF     +63.0, ``u_tile_se``, func FF
+   control     setup   −552.4, ``u_tile_nw``, shift SS   −546.1, ``u_tile_nw``, shift SS   +377.4, ``u_tile_nw``, func SS    +359.3, ``u_tile_sw``, func SS
+                       (+17.5 in func)                   (+31.5 in func)                   (+2,689.0 in shift)               (+2,413.3 in shift)
+   control     hold    +31.1, ``u_tile_se``, func FF     +19.9, ``u_tile_se``, func FF     +28.4, ``u_tile_se``, func FF     +28.2, ``u_tile_sw``, func FF
+   scan_out    setup   −231.0, ``u_tile_sw``, shift SS   −198.9, ``u_tile_nw``, shift SS   +458.0, ``u_tile_ne``, func SS    +468.0, ``u_tile_se``, func SS
+                       (−12.6 in func)                   (+19.5 in func)                   (+2,769.6 in shift)               (+2,779.7 in shift)
+   scan_out    hold    +33.8, ``u_tile_se``, func FF     +41.0, ``u_tile_se``, func FF     +36.8, ``u_tile_ne``, func FF     +32.7, ``u_tile_nw``, func FF
+   ==========  ======  ================================  ================================  ================================  ==================================
 
 5.2 Changes at the top
 ----------------------
@@ -410,3 +411,19 @@ share.
 
 The TT corner was not timed flat. Runs E to G read the sign-off extraction of
 the tile and the flow's own extraction of the top.
+
+5.5 Release 1.1
+---------------
+
+Release 1.1 times ``scan_en`` as data in ``shift`` (Specification, section
+9). Wired from the engine's port through the enable's tree, the tiles'
+``scan_en`` pins lay up to 643.1 ps beyond the tile's 3 ns share, which is
+the shortfall that section 5.3 removed for ``scan_in`` and ``scan_out``. The
+top now registers ``scan_en`` once before its tree, and the latest arrival
+at a tile's ``scan_en`` pin is 586.7 ps (run record *Scan enable timed in
+shift*). No share or budget moved. Run H is the flat timing of the release
+1.1 engine, the frozen engine with IDENT added by ECO, in the clean run S4:
+every group of every instance lies at least 19.1 ps inside its limit
+(``u_tile_sw`` ``step_`` hold at FF), and the frozen engine of the same run
+gave the same least margins.
+

@@ -18,6 +18,11 @@ closed the tile's shares at the top (the spine station's placement, the delay
 in front of the tiles' clock pins, the engine's test port budgets and the
 flow's share targets). D6 to D10 come from a review of the scan stages at
 the ends of the tiles' chains and of ``test_mode`` held high in ``shift``.
+D11 to D15 come from a review of the plan of release 1.1, the IDENT
+register added by ECO, which worked the reads in the first cycle after
+reset, reads of 0x0009 beside writes to it, the acknowledge order with
+weight beats and the read path's timing through it. Those cases passed, and
+the rows list what failed.
 All fixes are part of the Specification. Bench runs are
 named by their ``+test`` argument.
 
@@ -233,8 +238,10 @@ named by their ``+test`` argument.
      - ``test_mode`` may fall only after ``rst_n`` has been low for three
        edges, which clears the write and read valid registers, and must stay
        high until then (Interface Specification, section 7).
-     - none in the testbench, which holds ``test_mode`` low; the rule stands
-       in the interface specification
+     - ``+test=test_mode``, which follows the rule, shows that no macro is
+       accessed while ``test_mode`` is high and checks the first run after
+       the reset against the model; what a sequence that breaks the rule
+       does is stated in the Interface Specification, section 7
    * - D9
      - A mutant that holds a bit of ``scan_out_stage`` at 1 changes only
        ``scan_out``, which the testbench cannot check against zero, since
@@ -247,6 +254,53 @@ named by their ``+test`` argument.
      - ``scan_en`` is held in both modes, so the edge from shift to capture
        and back is not timed, although it switches in every pattern.
      - minor
-     - None within the two sign-off modes. ``scan_en`` runs on a buffer tree
-       from one port, and the shift clock leaves 10 ns for its change.
-     - not checked; listed
+     - ``shift`` times ``scan_en`` as data. That found hold misses at both
+       levels and the tiles' ``scan_en`` pins 643 ps beyond their share. The
+       tile repairs the enable's hold, and the top registers ``scan_en``
+       once before its tree (Specification, section 8).
+     - sign-off ``slack`` in ``shift`` at both levels; ``make flat-timing``,
+       ``shift`` sessions (run record *Scan enable timed in shift*)
+   * - D11
+     - Release 1.1: the base testbench and its model read 0 at 0x0009, so
+       the ``registers`` run fails on the patched RTL (``read of 0009:
+       expected 00000000 seen 00000101``).
+     - major
+     - The testbench patch of release 1.1 expects IDENT there and adds the
+       run ``ident``. The Interface Specification's register map gives
+       IDENT, and unmapped addresses start at 0x000A.
+     - ``+test=registers`` and ``+test=ident`` on the patched copy, in the
+       ``sparse_engine-ident`` sign-off and in CI
+   * - D12
+     - The sign-off ``rtl`` check of the ECO's netlist against the frozen
+       RTL fails in the acknowledge cycle of every read of 0x0009.
+     - moderate
+     - Release 1.1 has its own design file, which lists the patched copy,
+       and its ``files.synth`` is the synthesis of that copy.
+     - ``equiv`` and ``rtl`` of the ``sparse_engine-ident`` sign-off
+   * - D13
+     - The planned two new registers stand on no scan chain, against full
+       scan, and while scan runs their state makes ``reg_rdata`` unknown.
+     - major
+     - One register only: in the acknowledge cycle ``ident_select`` still
+       holds the decode of the served request's address, which the
+       requester must hold, so the read enable's cone is not needed. The
+       register is the scan twin of its flop and joins the top's chain
+       ahead of the stitched flop nearest it.
+     - scan shift check of the ECO's netlist; ``+test=ident``
+   * - D14
+     - The routed database is filled, so new cells can only be placed where
+       fill is taken out, which the frozen placement check might count.
+     - moderate
+     - The ECO takes the fill out and puts it back after routing. The
+       frozen ``placement`` item counts no fill cell, and every other cell
+       of the start is locked and compared by the ECO itself.
+     - ``frozen`` of the ``sparse_engine-ident`` sign-off; the ECO stops on
+       any moved cell
+   * - D15
+     - The hand-off still takes the engine from release 1.0's database,
+       whose netlist reads 0 at 0x0009 and whose Liberty lacks the gate on
+       the ``reg_rdata`` arcs.
+     - moderate
+     - ``make handoff`` takes the engine's files from the ECO's database and
+       views.
+     - ``make handoff`` (manifest names the ECO's database)

@@ -13,12 +13,15 @@ accelerator places engines and chains them by abutment. The port functions
 are given in the Interface Specification, and the budgets are derived in the
 Specification, section 11.
 
-Each figure names the run that produced it (Runs, Table 1). Run T7 is the
-tile of commit 617c1d1, which the clean sign-offs S2 and S3 rebuilt to the
-same figures. Run S3 is the clean sign-off of commit 2a91426, the engine
-closed against the tile's shares in both modes, with its flat timing. Runs
-E7 and F5 are the engine before that closure; the figures of its outline,
-pins and grid, which the closure did not change, still name them. Figures that
+Each figure names the run that produced it (Runs, Table 1). Run S4 is the
+clean sign-off of commit b26d1cb, release 1.1: the tile and the frozen
+engine with ``scan_en`` timed in ``shift``, and the engine with IDENT added
+by ECO, with the flat timing of both engines. Run S3 is the clean sign-off
+of release 1.0 (commit 2a91426), and run T7 the tile of commit 617c1d1,
+which S2 and S3 rebuilt to the same figures. Runs E7 and F5 are the engine
+before the closure of the tile's shares at the top. The figures of the
+outline, pins, grid and clock views that later runs did not change still
+name those runs. Figures that
 rest on the abstract model of the weight macros are estimates. These are the
 timing through a macro, the macro power and the IR drop.
 
@@ -148,41 +151,43 @@ change from that time on, so the top's capturing paths must meet hold from
 it.
 
 Table 4 gives the requirement of each group. The two measured columns come
-from the flat timing of run S3 and give the worst of the four instances in
-the functional mode. At SS this is the latest arrival over every port of the
+from the flat timing of the release 1.1 engine in run S4 and give the worst
+of the four instances in the functional mode. At SS this is the latest arrival over every port of the
 group, or for an output group the earliest required time. At FF it is the
 least margin to the zero minimum delay.
 
 .. table:: Table 4. Tile port budgets and flat figures
 
    ==========  ==================================  ====  =====  ======  ====================  =======================  ===========
-   Group       Ports                               Dir.  Share  Delay   Top delivers at SS    S3 at SS                 S3 hold, FF
+   Group       Ports                               Dir.  Share  Delay   Top delivers at SS    S4 at SS                 S4 hold, FF
    ==========  ==================================  ====  =====  ======  ====================  =======================  ===========
-   casc_in\_   ``casc_in_valid``,                  in    44%    414 ps  arrival by 414 ps     276.3 ps, ``u_tile_ne``  27.7 ps
+   casc_in\_   ``casc_in_valid``,                  in    44%    414 ps  arrival by 414 ps     267.8 ps, ``u_tile_sw``  30.4 ps
                ``casc_in_slot``, ``casc_in_data``
-   casc_out\_  ``casc_out_valid``,                 out   70%    660 ps  required from 248 ps  338.1 ps, ``u_tile_sw``  38.3 ps
+   casc_out\_  ``casc_out_valid``,                 out   70%    660 ps  required from 248 ps  358.7 ps, ``u_tile_se``  26.1 ps
                ``casc_out_slot``,
                ``casc_out_data``
-   step\_      ``step_*``                          in    52%    490 ps  arrival by 490 ps     454.2 ps, ``u_tile_se``  17.5 ps
-   wr\_        ``wr_*``                            in    60%    565 ps  arrival by 565 ps     490.0 ps, ``u_tile_se``  36.4 ps
-   control     ``rst_n``, ``scan_en``,             in    73%    688 ps  arrival by 688 ps     311.0 ps, ``u_tile_nw``  28.4 ps
+   step\_      ``step_*``                          in    52%    490 ps  arrival by 490 ps     433.3 ps, ``u_tile_se``  19.1 ps
+   wr\_        ``wr_*``                            in    60%    565 ps  arrival by 565 ps     502.4 ps, ``u_tile_ne``  33.7 ps
+   control     ``rst_n``, ``scan_en``,             in    73%    688 ps  arrival by 688 ps     329.1 ps, ``u_tile_sw``  28.2 ps
                ``test_mode``, ``scan_in``
-   status\_    ``status_overflow``,                out   73%    688 ps  required from 220 ps  575.8 ps, ``u_tile_nw``  49.6 ps
+   status\_    ``status_overflow``,                out   73%    688 ps  required from 220 ps  547.7 ps, ``u_tile_nw``  63.0 ps
                ``status_nan``
-   scan_out    ``scan_out``                        out   73%    688 ps  required from 220 ps  678.0 ps, ``u_tile_ne``  36.8 ps
+   scan_out    ``scan_out``                        out   73%    688 ps  required from 220 ps  687.6 ps, ``u_tile_se``  32.7 ps
    ==========  ==================================  ====  =====  ======  ====================  =======================  ===========
 
-In run S3 every group of every instance lies within its share and minimum
-delay in both modes at SS and FF, the nearest by 17.5 ps (``u_tile_sw``'s
-``step_`` hold at FF). ``make flat-timing`` fails on any group outside them
-(Tile Port Budget Record, section 5). The top keeps these margins by
+In run S4 every group of every instance lies within its share and minimum
+delay in both modes at SS and FF, the nearest by 19.1 ps (``u_tile_sw``'s
+``step_`` hold at FF), in the frozen engine as in that of release 1.1.
+``make flat-timing`` fails on any group outside them (Tile Port Budget
+Record, section 5). The top keeps these margins by
 repairing to the shares as well as to the views (Specification, section
 10.1). In the shift mode the tile's share is 3 ns on every port, as is the
 engine's own budget at its ports, so no tile pin may face an engine port
 there. The tile's ``scan_in`` and ``scan_out`` pins therefore face the top's
-scan stage registers (section 6), and ``test_mode`` is held high in
-``shift``, as ``func`` holds it low. The test groups then lie at least
-2,689 ps inside the tile's share in ``shift``.
+scan stage registers (section 6), their ``scan_en`` pins face the top's
+scan enable register, and ``test_mode`` is held high in ``shift``, as
+``func`` holds it low. The test groups then lie at least 2,413 ps inside the
+tile's share in ``shift`` (run S4).
 
 No path across a tile edge starts or ends at a weight macro, because the tile
 registers its inputs at the port and drives its outputs from registers. Paths
@@ -265,16 +270,17 @@ Every figure in it rests on assumed macro power and is an estimate.
    ======  ======  ==================  ==================  ========================  =======
    Level   Share   VDD                 VSS                 Ideal supply at           Run
    ======  ======  ==================  ==================  ========================  =======
-   tile    1.5%    0.174% (1.22 mV)    0.225% (1.58 mV)    25 M6 straps per net      T7
-   engine  1.5%    0.890% (6.23 mV)    1.142% (8.00 mV)    33 M9 straps per net      E7
-   summed  3%      1.064%              1.367%                                        T7, E7
+   tile    1.5%    0.174% (1.22 mV)    0.174% (1.22 mV)    25 M6 straps per net      S4
+   engine  1.5%    0.890% (6.23 mV)    1.143% (8.00 mV)    33 M9 straps per net      S4
+   summed  3%      1.064%              1.317%                                        S4
    ======  ======  ==================  ==================  ========================  =======
 
 The tile's analysis loads each weight macro with the power of its abstract
 Liberty view plus an assumed 3.5 mW for a value macro and 2.0 mW for an index
 macro, as the tile's sign-off limits set them. That is 22 mW a tile and
 88 mW an engine on top of the view's own figure. The engine's analysis loads
-each tile as one instance of 62.3 mW, the tile's own workload power (run T7).
+each tile as one instance of 62.3 mW, the tile's own workload power, in
+which the macros count twice (Specification, section 12.5; run S4).
 Its worst point lies over ``u_tile_nw``. The chip's grid must feed the
 engine at every M9 strap. Any drop in the chip's grid up to those straps
 comes on top of these figures.
@@ -437,8 +443,12 @@ chains shift at 100 MHz in the shift mode with ``scan_en`` high, and
 of its own. The top stitches four chains of its own after global placement,
 and each tile chain reaches the engine's ports through one scan stage
 register of the top at each end, so that it is two flops longer at the
-engine's ports than in the tile. Table 12 gives the chains as the scan shift
-check of run S3 traced and shifted them. ``test_mode`` must stay high
+engine's ports than in the tile. The top registers ``scan_en`` once before
+its tree, so a pattern must raise ``scan_en`` one edge before the first
+shift edge and lower it one edge before the capture edge. Table 12 gives the
+chains of release 1.1 as the scan shift check of run S4 traced and shifted
+them. Release 1.1 adds its IDENT register to chain 0, which is one flop
+longer than in release 1.0 and now inverts. ``test_mode`` must stay high
 through a test and fall only while ``rst_n`` is held low (Interface
 Specification, section 7).
 
@@ -448,17 +458,18 @@ Specification, section 7).
    Engine ports ``scan_in``,          Owner          Tile ports              Flops
    ``scan_out``
    =================================  =============  ======================  ==========================
-   [3:0]                              top            none                    2,496 each
+   [0]                                top            none                    2,497
+   [3:1]                              top            none                    2,496 each
    [7:4]                              ``u_tile_nw``  [3:0]                   1,520, 1,520, 1,520, 1,521
    [11:8]                             ``u_tile_ne``  [3:0]                   as ``u_tile_nw``
    [15:12]                            ``u_tile_se``  [3:0]                   as ``u_tile_nw``
    [19:16]                            ``u_tile_sw``  [3:0]                   as ``u_tile_nw``
    =================================  =============  ======================  ==========================
 
-Bit k of a tile's chain ports is engine bit 4 + 4t + k. The tile's chain 3
-inverts, so the data on engine ports 7, 11, 15 and 19 leave inverted against
-what entered, and patterns must allow for it. A shift of 2,496 cycles passes
-through the longest chain.
+Bit k of a tile's chain ports is engine bit 4 + 4t + k. The top's chain 0
+and the tile's chain 3 invert, so the data on engine ports 0, 7, 11, 15 and
+19 leave inverted against what entered, and patterns must allow for it. A
+shift of 2,497 cycles passes through the longest chain.
 
 
 7. Hand-off Files
@@ -466,8 +477,10 @@ through the longest chain.
 
 ``make handoff`` assembles the hand-off of each level into
 ``build/handoff/sparse_tile/`` and ``build/handoff/sparse_engine/`` and
-builds any view that is out of date. Each folder holds the files in Table
-13 and a manifest that names the commit and the run they come from.
+builds any view that is out of date. The engine is handed off as release
+1.1, from the ECO's database (section 8). Each folder holds the files in
+Table 13 and a manifest that names the commit, the release number that
+IDENT reads and the layout databases they come from.
 
 .. table:: Table 13. Hand-off files of a level
 
@@ -475,13 +488,13 @@ builds any view that is out of date. Each folder holds the files in Table
    File        Content                                              Source target
    ==========  ===================================================  ==========================
    GDS         the merged layout                                    ``make gds-tile``,
-                                                                    ``make gds-top``
+                                                                    ``make gds-ident``
    LEF         the abstract                                         ``make views-tile``,
-                                                                    ``make views-top``
+                                                                    ``make views-ident``
    Liberty     the timing model at SS, TT and FF                    ``make views-tile``,
-                                                                    ``make views-top``
+                                                                    ``make views-ident``
    Netlist     the routed netlist                                   ``make route-tile``,
-                                                                    ``make route-top``
+                                                                    ``make route-ident``
    SPEF        the parasitics of each corner                        ``make handoff``
    SDC         one file per mode and corner (``func`` and           ``make handoff``
                ``shift``, SS, TT and FF)
@@ -499,3 +512,36 @@ whose worst setup or hold slack differs by more than 0.1 ps. On the tile of
 run S3 the two agreed to 0.000 ps in all 48 figures of each mode (every
 group, setup and hold, at SS, TT and FF). ``make handoff-sdc-cases`` shows
 the comparison failing on altered inputs.
+
+
+8. Release Number
+=================
+
+Release 1.1 is the frozen engine of release 1.0's design with the IDENT
+register (Interface Specification, section 3) added by a functional ECO on
+its routed database. The tile is the same in both. IDENT reads 0x0101 in
+release 1.1, and a release 1.0 engine reads 0 at its address. The ECO adds
+one register of the register port (``u_registers.ident_select``), which
+decodes address 0x0009 and joins the top's scan chain 0, and one AND-OR
+gate in front of each of the 16 port buffers of ``reg_rdata[15:0]``, so that bit i
+of the read data is its old value OR (``ident_select`` AND bit i of the
+release number). No cell of release 1.0 moves.
+
+Each bit of the release number comes from its own tie cell,
+``eco_ident_tie_<i>``, on net ``eco_ident_bit_<i>`` into pin A2 of
+``eco_ident_or_<i>``. A tie cell of the other value, ``eco_ident_spare_<i>``,
+is placed beside it with its output unconnected. Both lie beside the port
+buffer of ``reg_rdata[i]`` on the south edge, and the ECO's report
+(``build/sparse_engine_ident/reports/ident_eco.rpt``) gives their places
+and distances. In run S4 the ties lie between x = 198.4 and 204.0 um and
+y = 4.6 and 13.3 um, each spare within 0.9 um of its tie. A later release number is set by a metal-only change: for
+each bit that changes, the wire and vias from the tie's output to A2 are
+removed and A2 is joined to the spare's output instead. The cells, their
+places and every base layer stay as they are, and the change is made with
+the same incremental routing as the ECO itself.
+
+The hand-off of release 1.1 (section 7) takes the engine from the ECO's
+database. Its netlist, SPEF, Liberty views and GDS hold the new register,
+the gates and the tie cells, and its Liberty views hold the gate's delay on
+the arcs from ``clk`` to ``reg_rdata``. The engine's LEF, pins and outline
+are those of release 1.0, which the sign-off's frozen check holds.

@@ -117,33 +117,41 @@ is handled as follows:
 ============
 
 The register map is given in Table 3. ``reg_addr`` is a word address. Reset
-values are 0, reserved bits read 0 and ignore writes, and addresses 0x0009 to
+values are 0, reserved bits read 0 and ignore writes, and addresses 0x000A to
 0xFFFF read 0, ignore writes and are acknowledged.
 
 .. table:: Table 3. Register map
 
-   ======  =================  ======  =====  ======================================================
-   Addr.   Name               Access  Reset  Fields
-   ======  =================  ======  =====  ======================================================
-   0x0000  CONTROL            RW      0      [0] START: writing 1 starts a run, reads 0.
-                                             [1] CHAIN_IN. [2] CHAIN_OUT.
-   0x0001  STATUS             R/W1C   0      [0] BUSY, read only. [1] OVERFLOW, [2] NAN,
-                                             [3] CASCADE_DROP: sticky, writing 1 clears.
-   0x0002  MODE               RW      0      [0] 0 row, 1 column
-   0x0003  BASE               RW      0      [7:0] first address of pass 0
-   0x0004  STRIDE             RW      0      [7:0] address step between steps
-   0x0005  STEPS              RW      0      [7:0] steps per pass minus 1 (1 to 256 steps)
-   0x0006  PASSES             RW      0      [15:0] passes minus 1 (1 to 65,536 passes)
-   0x0007  BASE_STEP          RW      0      [7:0] address step between passes
-   0x0008  WEIGHT_TARGET      RW      0      [7:0] address, [9:8] tile (0 ``u_tile_nw``,
-                                             1 ``u_tile_ne``, 2 ``u_tile_se``, 3 ``u_tile_sw``)
-   ======  =================  ======  =====  ======================================================
+   ======  =================  ======  ======  ======================================================
+   Addr.   Name               Access  Reset   Fields
+   ======  =================  ======  ======  ======================================================
+   0x0000  CONTROL            RW      0       [0] START: writing 1 starts a run, reads 0.
+                                              [1] CHAIN_IN. [2] CHAIN_OUT.
+   0x0001  STATUS             R/W1C   0       [0] BUSY, read only. [1] OVERFLOW, [2] NAN,
+                                              [3] CASCADE_DROP: sticky, writing 1 clears.
+   0x0002  MODE               RW      0       [0] 0 row, 1 column
+   0x0003  BASE               RW      0       [7:0] first address of pass 0
+   0x0004  STRIDE             RW      0       [7:0] address step between steps
+   0x0005  STEPS              RW      0       [7:0] steps per pass minus 1 (1 to 256 steps)
+   0x0006  PASSES             RW      0       [15:0] passes minus 1 (1 to 65,536 passes)
+   0x0007  BASE_STEP          RW      0       [7:0] address step between passes
+   0x0008  WEIGHT_TARGET      RW      0       [7:0] address, [9:8] tile (0 ``u_tile_nw``,
+                                              1 ``u_tile_ne``, 2 ``u_tile_se``, 3 ``u_tile_sw``)
+   0x0009  IDENT              RO      0x0101  [7:0] minor release, [15:8] major release
+   ======  =================  ======  ======  ======================================================
 
 A run copies MODE, BASE, STRIDE, STEPS, PASSES and BASE_STEP at START, and
 takes CHAIN_IN and CHAIN_OUT from the same write as START. BUSY is set at
 START and clears when the run's last beat group has left the south station.
 WEIGHT_TARGET advances by one after each super-tile is written: the address
 counts up and carries into the tile, and 0x3FF wraps to 0.
+
+IDENT gives the release of the engine and reads 0x0101 in release 1.1 from
+the first transfer after reset on. Writes to it are acknowledged like any
+other write and change nothing. Release 1.0 has no IDENT and reads 0 at
+0x0009, so software can tell the two apart. The release number is set in
+metal (Integration Guide, section 8), so a later release can change it
+without new base layers.
 
 
 4. Protocols
@@ -374,9 +382,24 @@ chip enables are held low, so the macros neither read nor write. Neither
 mode times a change of ``test_mode``, since ``func`` holds it low and
 ``shift`` holds it high.
 
-``scan_en`` selects shift when high. Each of the engine's chains 4 to 19
-passes one register of the top between ``scan_in`` and the tile's chain and
-one between the tile's chain and ``scan_out``, so the chain seen at the
-engine's ports is two flops longer than the tile's own. These two registers
+A sequence that breaks the rule can change the stored weights, and a reset
+followed by a reload of the weights is then needed. A shift or capture edge
+while ``test_mode`` is low lets the tiles' read and write valid registers,
+loaded from the chains, read or write a macro at an address and with data
+taken from the chains. ``test_mode`` falling before those registers have
+been cleared by reset has the same effect at the first edge after it falls.
+``test_mode`` rising during a run drops every macro access while it is
+high: a super-tile written in that time is lost, and the results of the
+run have no meaning.
+
+``scan_en`` selects shift when high. The engine registers it once before it
+reaches the scan flops and the tiles, so the chains shift from the second
+edge after ``scan_en`` rises and capture from the second edge after it
+falls. A tile on its own takes ``scan_en`` at its pin.
+
+Each of the engine's chains 4 to 19 passes one register of the top between
+``scan_in`` and the tile's chain and one between the tile's chain and
+``scan_out``, so the chain seen at the engine's ports is two flops longer
+than the tile's own. These two registers
 shift and capture like every other scan flop. In a capture cycle the first
 loads ``scan_in`` and the second the tile's ``scan_out``.

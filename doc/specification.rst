@@ -495,7 +495,12 @@ Table 10. The scan ports exist in the RTL of both levels, and the flow
 stitches the chains. The tile ties ``scan_out`` low in its RTL. A tile's chain
 enters and leaves through one scan stage register of the top at each end, so
 that every tile scan pin faces a register of the top and the engine's shift
-budget never adds to the tile's.
+budget never adds to the tile's. For the same reason the top registers
+``scan_en`` once (``scan_enable_q``) and drives its own scan flops, its
+clock gates and the tiles' ``scan_en`` pins from that register. A change of
+``scan_en`` therefore reaches the scan flops one edge later: the first shift
+edge is the second edge after ``scan_en`` rises, and the first capture edge
+the second after it falls. The register is a plain flop and is on no chain.
 
 .. table:: Table 10. Scan chains
 
@@ -509,7 +514,7 @@ budget never adds to the tile's.
    ``scan_in/out[19:16]``       ``u_tile_sw``
    ===========================  =================
 
-Each clock gate is a ``clock_gate`` (ICGx1 with ``SE`` on ``scan_en``),
+Each clock gate is a ``clock_gate`` (ICGx1 with ``SE`` on the scan enable),
 enabled by the valid of the stage it clocks and held open in shift. The wide
 port data registers of the tile are gated by their valid pins.
 ``test_mode`` holds the macros' chip enables low. Note that the macro model
@@ -542,9 +547,14 @@ timing environment of both modes.
 The macros have one typical Liberty view (218 ps clock to output, 50 ps setup
 and hold), which is used at both corners with a ±10% derate. Any
 timing figure on a path through a macro rests on this abstract view and is an
-estimate. In ``func`` the SDC holds ``scan_en`` and ``test_mode`` at 0 by case
-analysis. In ``shift`` it holds both at 1, since ``test_mode`` is static
-through a test, and all other ports have a 3 ns budget.
+estimate. In ``func`` the SDC holds ``test_mode`` at 0 and the scan enable
+at 0 by case analysis. At the top the case is set on the output of
+``scan_enable_q``, since a case analysis does not pass a register, and
+``scan_en`` itself is timed into that register like any input. In ``shift``
+the SDC holds ``test_mode`` at 1, since it is static through a test, and
+times ``scan_en`` as a data input with the 3 ns budget of every other port,
+so that every scan flop's ``SE`` pin and every clock gate's test enable is
+checked at 100 MHz at SS and for hold at FF.
 
 
 10. Floorplan
@@ -715,7 +725,9 @@ move, and 198.6 ps and 196.3 ps after it.
 Flat timing judges every group of every instance against these budgets and
 the zero minimum delays, in both modes at SS and FF, and fails on any group
 outside them. In the routed engine of run S3 every group lies at least
-17.5 ps inside its limit in both modes (Tile Port Budget Record, section 5).
+17.5 ps inside its limit in both modes, and in both engines of run S4, the
+frozen one and that of release 1.1, at least 19.1 ps (Tile Port Budget
+Record, section 5).
 
 
 12. Measured Performance
@@ -724,9 +736,9 @@ outside them. In the routed engine of run S3 every group lies at least
 The figures of this section come from the testbench on the RTL and from the
 sign-off power analysis. The testbench figures were printed by a run of the
 testbench on commit b69a344 (``signoff run signoff/sparse_engine.toml --only
-lock,design,bench``), and the sign-off runs E7, S1 and S3 gave the same. The
-power figures come from run T7 (commit 617c1d1) for the tile, which the clean
-sign-off S3 of commit 2a91426 repeated exactly, and from S3 for the engine. Table 16 gives the
+lock,design,bench``), and the sign-off runs E7, S1, S3 and S4 gave the same.
+The power figures of both levels come from the clean sign-off S4 of commit
+b26d1cb, with the macros counted once (section 12.5). Table 16 gives the
 figures.
 
 .. table:: Table 16. Measured figures
@@ -739,8 +751,10 @@ figures.
                         steps                               cycle
    Column throughput    ``workload``, column passes of 8    128 nonzero MACs per  testbench, commit b69a344
                         steps                               cycle
-   Tile power, TT       ``workload`` activity               62.3 mW, estimate     T7
-   Engine power, TT     ``workload`` activity               258.7 mW, estimate    S3
+   Tile power, TT       ``workload`` activity, assumed      38.3 mW, estimate     S4, commit b26d1cb
+                        macro power
+   Engine power, TT     ``workload`` activity, assumed      162.6 mW, estimate    S4, commit b26d1cb
+                        macro power
    ===================  ==================================  ====================  =========================
 
 12.1 Cascade latency
@@ -819,31 +833,60 @@ cannot hold, and run from ``make -C tb`` (figures of commit 634b56a).
 12.5 Power
 ----------
 
-The sign-off command analysed power at TT with the activity of the
-``workload`` run between 2,908 ns and 3,987 ns, which covers its row and
-column passes. The activity comes from a simulation without cell delays, so
-glitch power is left out. The tile's figure takes the activity of
-``u_tile_nw``, and the engine counts each of its four tiles with that
-figure. Table 18 splits both figures. The macro power rests on the abstract
-macro model, so every figure in the table is an estimate.
+The sign-off command analysed power in run S4 (commit b26d1cb) at TT with
+the extracted TT parasitics of the routed layout, the standard cells'
+typical Liberty files and the macros' one typical view. The activity is that
+of the ``workload`` run between 2,908 ns and 3,987 ns, which covers its row
+and column passes, with ``clk`` at 0.944 ns. It comes from a simulation
+without cell delays, so glitch power is left out. Every pin of both levels was
+annotated. The run's activity log names ``u_tile_nw`` as the first of the
+four tile instances, and the tile's figure is taken with that instance's
+activity. The engine is that of release 1.1, whose ECO cells add 0.01 mW.
 
-.. table:: Table 18. Power at TT with the workload's activity, estimates
+The command sorts every instance into one group. Registers are sequential,
+and cells with a clock on an output (clock tree buffers, the tiles' clock
+delay buffers and the clock gates) form the clock tree. The weight macros
+form the macro group, and everything else is combinational. The macro group
+holds the power of the macros' Liberty view and, on top of it, the 3.5 mW per
+value macro and 2.0 mW per index macro that the tile's sign-off configuration
+adds to each instance. The command's tile figure, 62.3 mW, therefore counts
+the macros twice, once from the view (24.0 mW) and once as assumed
+(22.0 mW). The engine's analysis counts each tile instance at that 62.3 mW
+as a macro and adds the top's own cells, so its figure of 258.7 mW counts all
+32 weight macros twice as well.
 
-   ====================================  ===========  ===========
-   Part                                  Tile, T7     Engine, S3
-   ====================================  ===========  ===========
-   Weight macros, assumed 3.5 mW per     22.0 mW
-   value and 2.0 mW per index macro
-   Weight macros, from their abstract    24.0 mW
-   Liberty view
-   Four tiles                                         249.0 mW
-   Sequential cells                      8.0 mW       3.8 mW
-   Combinational cells                   5.2 mW       3.7 mW
-   Clock tree                            3.1 mW       2.2 mW
-   Total                                 62.3 mW      258.7 mW
-   ====================================  ===========  ===========
+The view's figure is almost all clock pin energy (1.345 pJ a clock edge on
+every macro, value and index alike) and leakage (128.9 uW a macro), so it
+does not follow the reads and writes of the workload. Neither macro figure is
+measured, and Table 18 gives both and adds only one of them to the standard
+cells. The standard cells are the part that the design can change. Their
+split for the engine is its top's own groups plus four times the tile's.
+All figures are estimates.
 
-Over the 1,079 ns window the engine used 279 nJ, which is an estimate too.
+.. table:: Table 18. Power at TT with the workload's activity, run S4, commit b26d1cb, estimates
+
+   ======================================  ==========  ===========  =================================
+   Part                                    Tile        Engine       Source
+   ======================================  ==========  ===========  =================================
+   Sequential cells                        7.97 mW     35.67 mW     sequential group
+   Combinational cells                     5.19 mW     24.56 mW     combinational group
+   Clock tree                              3.10 mW     14.39 mW     clock group
+   Standard cells                          16.27 mW    74.61 mW     sum of the three rows above
+   Weight macros, Liberty view             24.02 mW    96.07 mW     macro group less the assumed
+                                                                    power
+   Weight macros, assumed                  22.00 mW    88.00 mW     3.5 mW per value and 2.0 mW
+                                                                    per index macro
+   Total, macros from the Liberty view     40.29 mW    170.69 mW    standard cells and view
+   Total, macros as assumed                38.27 mW    162.61 mW    standard cells and assumed
+   ======================================  ==========  ===========  =================================
+
+The engine's standard cells are the top's 9.54 mW (3.79 mW sequential,
+3.78 mW combinational and 1.97 mW clock tree) and four times the tile's
+16.27 mW. The command's own figures, 62.3 mW for the tile and 258.7 mW for
+the engine, are the standard cells plus both macro rows. They remain the
+values that the sign-off record compares between runs, and must not be read
+as the power of the design. Run S3 of release 1.0 gave the same figures to
+within 0.2 mW in every row.
 
 
 13. Sizes and Margins
@@ -935,6 +978,84 @@ skid buffer and one set of step registers per tile. The placed tile core is
 and the engine outline is 360.5 x 228.4 um, with a spine 60.4 um wide and
 channels of 10.1 um between the north and south tiles.
 
+13.4 Routed top
+---------------
+
+The routed top of run S3 (commit 2a91426) holds 42,501 standard cells,
+against 23,626 in its synthesized netlist. Repair took 56 synthesized cells
+out and the layout flow added 18,931. Table 21 sorts the added cells by the
+names and masters that the flow gives them. It is made by
+``flow/common/cell_breakdown.py`` from the routed and the synthesized
+netlists. The 2,734 tap and end cap cells and the 321,788 fill cells are not
+part of the count, and the top holds no tie cells or clock tree inverters.
+
+.. table:: Table 21. Cells of the routed top, run S3, commit 2a91426
+
+   ==================================  ========  ============================================
+   Cells                               Count     Added by
+   ==================================  ========  ============================================
+   Synthesized                         23,626
+   Taken out by setup repair           -56
+   Hold buffers                        7,432     hold repair, 3,268 before routing and
+                                                 4,164 on global-route wires
+   Slew and load buffers               6,391     design repair, 6,380 of them on
+                                                 global-route wires
+   Setup rebuffers                     3,170     timing-driven global placement (4,227),
+                                                 less 1,057 removed by setup repair
+   Input port buffers                  795       port buffering
+   Output port buffers                 681       port buffering
+   Clock tree buffers                  385       clock tree synthesis
+   Gates rebuilt by setup repair       63        setup repair
+   Tile clock delay buffers            7         clock tree stage, in front of the tiles'
+                                                 ``clk`` pins
+   Long-wire buffers                   4         design repair
+   ``scan_en`` and ``test_mode``       2         port buffering by hand
+   buffers
+   Hold buffer, routed ECO             1         ECO stage
+   Routed                              42,501
+   ==================================  ========  ============================================
+
+The hold buffers have three main causes. Every engine port has a minimum
+delay of zero at the top's mean clock arrival, and 2,187 hold buffers, about
+two for each register they protect, sit behind the input ports
+(``casc_in_data`` 1,069, ``op_data`` 814, ``wl_data`` 258). The tile pins are
+held to the same zero minimum delay during repair. Before repair
+``u_tile_sw`` missed it by 11.9 ps on its 384 cascade output pins, and
+2,251 hold buffers, about six a pin, now lie between those pins and the south
+station's registers. The scan chains add the most, on paths where a flop's
+output goes straight to the next flop's scan input (2,595). The remaining
+399 sit behind the tiles' ``scan_out`` pins (47) and on short paths through
+the top's logic (352).
+
+The slew and load buffers come almost all from design repair on global-route
+wires, which found 6,343 nets running into or over the tiles that needed
+sharper edges and 166 long wires. The weight write data is the largest
+broadcast. Each of its 384 bits drives all four tiles, and 2,255 slew, load
+and setup buffers drive ``wr_data`` pins. The cascade between neighbouring
+tiles takes 795 and the per-tile operand step buses (``step_data``, loaded
+from the operand stage for every tile in row mode) 345. The ``scan_en`` tree
+holds 1,149 buffers for its 10,080 scan flops. The remaining slew and load
+buffers drive the stations' registers from tile outputs (1,036) and long
+nets inside the spine.
+
+The clock tree stays small, 385 buffers and 7 delay buffers. Its spread of
+267 to 332 ps at SS (Integration Guide, Table 11) comes mainly from the tiles'
+own trees. The top's tree reaches the tiles' ``clk`` pins 131 to 165 ps after
+the root, and the top's registers at a mean of 303 ps within -4.0 and +5.7 ps.
+The spread shows in the hold buffers only through the tile pins, because
+their minimum delay is counted from the top's mean register arrival.
+
+Release 1.1 keeps these causes and counts. Its routed engine (run S4, commit
+b26d1cb) holds 42,470 standard cells, the frozen engine's 42,411 from 23,633
+synthesized and the ECO's 59. Counted by ``make cell-breakdown`` from the
+frozen engine's synthesis, the frozen engine has 7,120 hold buffers, 6,530
+slew and load buffers, 3,277 setup rebuffers, 786 input and 681 output port
+buffers and 359 clock tree buffers. The scan enable now starts from its
+register, whose tree has 12 levels and 575 buffers to 10,080 sinks (the
+flow's report of the repair stage). The ECO adds 32 tie cells, 16 AND-OR
+gates, the IDENT register with its eight cone cells, one inverter and one
+hold buffer.
+
 
 14. Sign-off
 ============
@@ -949,14 +1070,18 @@ after such a reset (Interface Specification, section 6). A second change
 added the top's scan stage registers at both ends of each tile chain
 (section 8), because flat timing found the tiles' scan pins beyond the tile's
 share in ``shift`` with the engine's scan ports wired straight to them (run
-record *Closing the tile's shares at the top*).
+record *Closing the tile's shares at the top*). A third added the scan enable
+register at the top (section 8). Once ``shift`` timed ``scan_en`` as data,
+flat timing found the tiles' ``scan_en`` pins up to 643 ps beyond the tile's
+3 ns share, since the engine's own 3 ns budget reached them through the
+enable's tree (run record *Scan enable timed in shift*).
 
 Each level has a sign-off configuration, which includes the locked
 limits and defines the ``func`` and ``shift`` modes. The sign-off command
-measures the items in the first part of Table 21, and the project's scripts
+measures the items in the first part of Table 22, and the project's scripts
 in ``signoff/checks/`` and the flow measure the rest.
 
-.. table:: Table 21. Sign-off measurements
+.. table:: Table 22. Sign-off measurements
 
    ================================  ===============================================
    Measured by                       Items
@@ -986,8 +1111,46 @@ The sign-off command times the top with the tile's Liberty model, which leaves
 out paths inside the tile. The cross-spine hops are judged only by the
 project's flat timing run.
 
-No item is open. The clean sign-off S3 of commit 2a91426 passed the sign-off
-command at both levels and every project check above, and flat timing found
-every port group of every tile instance within its share and minimum delay
-in both modes at SS and FF, the nearest by 17.5 ps (run record *Release
-sign-off*).
+No item is open. Release 1.0 passed in the clean sign-off S3 of commit
+2a91426 (run record *Release sign-off*). For release 1.1 the clean sign-off
+S4 of commit b26d1cb passed the sign-off command for ``sparse_tile``,
+``sparse_engine`` and ``sparse_engine-ident`` and every project check above
+on both engines, and flat timing found every port group of every tile
+instance within its share and minimum delay in both modes at SS and FF, the
+nearest by 19.1 ps (run record *Release 1.1 sign-off*).
+
+
+15. Releases
+============
+
+Releases are named by their commit. The repository carries no tags. Table 23
+lists them.
+
+.. table:: Table 23. Releases
+
+   =======  =========================================  ==================================
+   Release  Content                                    IDENT (0x0009)
+   =======  =========================================  ==================================
+   1.0      the frozen design, commit 233e86d          reads 0, as every unmapped address
+   1.1      1.0 with ``scan_en`` timed in ``shift``    reads 0x0101
+            and registered at the top, and IDENT
+            added by ECO on the routed engine
+   =======  =========================================  ==================================
+
+Release 1.1 is made as a functional ECO on the routed engine, so that the
+frozen design's RTL and scripts rebuild the engine's database unchanged and
+the change is a script on that database. The RTL change (the IDENT register
+in ``engine_registers``) and the testbench change are patches under
+``eco/``, which the build applies to copies in ``build/sparse_engine_ident/``.
+The ECO compares the synthesis of the patched copy with the frozen one, takes
+the register that only the patched netlist has, and copies its input cone,
+whose ends are found by register and port name. It places the new cells in
+free sites while every cell of the start is locked, joins the register to
+the top's scan chain, routes only the nets it touched, and mends hold on the
+new paths. The sign-off configuration ``sparse_engine-ident`` judges the
+result with the engine's limits, proves it equal to the synthesis of the
+patched RTL, and holds the ports, pins, pin order, outline, clock tree and
+placement of the frozen engine's routed database. The Integration Guide,
+section 8, gives the release number's tie cells and the metal-only change
+of it.
+

@@ -51,6 +51,19 @@ the last column.
    E19   engine  routed ECO, flat        +26.7     0         +8.2       0           n/a      n/a         engine_share_closure.rst
    S3    both    clean make signoff      +28.2     0         +6.9       0           0        6,566       signoff_release.rst
    R1    both    release sign-off        +28.2     0         +6.9       0           0        6,566       signoff_release.rst
+   T8    tile    sign-off timing only    +3.9      0         +3.3       n/a         n/a      n/a         scan_enable_timing.rst
+   E20   engine  sign-off timing only    +28.2     0         +6.9       n/a         n/a      n/a         scan_enable_timing.rst
+   F8    flat    S3, scan_en timed       +25.5     0         +8.2       n/a         n/a      n/a         scan_enable_timing.rst
+   T9    tile    sign-off timing only    +2.5      0         +4.4       n/a         n/a      n/a         scan_enable_timing.rst
+   E21   engine  sign-off timing only    +24.7     0         +6.3       n/a         n/a      n/a         scan_enable_timing.rst
+   F9    flat    T9 and E21              +21.4     0         +8.1       n/a         n/a      n/a         scan_enable_timing.rst
+   I1    ECO     routed, flow timing     -75.6     n/a       +6.0       n/a         n/a      n/a         ident_eco.rst
+   I2    ECO     routed, flow timing     -23.6     n/a       +6.0       n/a         n/a      n/a         ident_eco.rst
+   I3    ECO     routed, flow timing     +20.5     0         +6.0       n/a         n/a      n/a         ident_eco.rst
+   I4    ECO     routed, logic checks    +20.5     0         +6.0       n/a         n/a      n/a         ident_eco.rst
+   I5    ECO     sign-off timing only    +11.0     0         +8.1       n/a         0        n/a         ident_eco.rst
+   I6    ECO     sign-off timing only    +22.8     0         +8.1       n/a         0        n/a         ident_eco.rst
+   S4    all     clean make signoff      +24.4     0         +6.3       0           0        6,565       signoff_release_1_1.rst
    ====  ======  ======================  ========  ========  =========  ==========  =======  ==========  =================================
 
 (1) Standard-cell area of the synthesized tile. The other areas are the
@@ -68,4 +81,14 @@ and E16). S2 and S3 give the engine's sign-off figures; the tile's were
 levels and failed flat timing in the shift mode (16 shares); S3 passed every
 check, and R1, the release run of commit 233e86d with ``--release``, repeated
 it.
+
+Runs T8, E20 and F8 timed the layouts of release 1.0 with ``scan_en`` free
+in ``shift``. They met the ``func`` figures above and failed in ``shift``:
+hold -23.0 ps (tile), -17.7 ps (engine) and -12.2 ps (flat), and the tiles'
+``scan_en`` pins up to 643.1 ps beyond their share. T9, E21 and F9 are the
+re-closed levels. Runs I1 to I6 are the trials of the release 1.1 ECO, with
+the flow's own figures after it. I5 and I6 were also judged by the sign-off
+command's timing, logic and frozen checks. S4, the clean sign-off of release
+1.1, gives the figures of the ECO's engine; its tile read +2.5 ps and
++4.4 ps, and its frozen engine +24.7 ps and +6.3 ps.
 

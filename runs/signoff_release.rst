@@ -57,7 +57,7 @@ Release run
 -----------
 
 Run R1 is ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--release`` on a fresh
-clone of the release commit 233e86d (tag ``v1.0``), which changes only
+clone of the release commit 233e86d, which changes only
 documents and run records after 2a91426. It took 36 min 19 s and ended with
 exit status 0::
 
