@@ -64,6 +64,7 @@ the last column.
    I5    ECO     sign-off timing only    +11.0     0         +8.1       n/a         0        n/a         ident_eco.rst
    I6    ECO     sign-off timing only    +22.8     0         +8.1       n/a         0        n/a         ident_eco.rst
    S4    all     clean make signoff      +24.4     0         +6.3       0           0        6,565       signoff_release_1_1.rst
+   R2    all     release sign-off        +24.4     0         +6.3       0           0        6,565       signoff_release_1_1.rst
    ====  ======  ======================  ========  ========  =========  ==========  =======  ==========  =================================
 
 (1) Standard-cell area of the synthesized tile. The other areas are the
@@ -90,5 +91,6 @@ re-closed levels. Runs I1 to I6 are the trials of the release 1.1 ECO, with
 the flow's own figures after it. I5 and I6 were also judged by the sign-off
 command's timing, logic and frozen checks. S4, the clean sign-off of release
 1.1, gives the figures of the ECO's engine; its tile read +2.5 ps and
-+4.4 ps, and its frozen engine +24.7 ps and +6.3 ps.
++4.4 ps, and its frozen engine +24.7 ps and +6.3 ps. R2, the release run of
+commit 25c71fe with ``--release``, repeated it.
 

@@ -42,7 +42,10 @@ Fixes (commit of the release 1.1 base, Runs, Table 1):
   not pass a register. The scan swap takes ``SE`` from the net on the clock
   gates' test enables, which is ``scan_en`` in the tile and the register's
   output at the top. The tree from the register has 12 levels and 575
-  buffers to 10,080 sinks.
+  buffers to 10,080 sinks. The scan shift check failed on the first such
+  netlist (``1 registers have no scan input (first \scan_enable_q$_DFF_P_)``)
+  and now takes the register as one that stays off the chains by design,
+  named on its command line.
 
 .. table:: Table 1. Before and after, sign-off timing (ps)
 

@@ -68,3 +68,26 @@ the sign-off's power figure counts the macros twice (Specification, section
 netlist the ECO's layout was proved equal to. The tile changed from release
 1.0 (run S3: setup +3.9 ps, hold +3.3 ps) by its ``scan_en`` port buffer and
 hold repair (run record *Scan enable timed in shift*).
+
+
+Release run
+-----------
+
+Run R2 is ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--release`` on a fresh
+clone of the release commit 25c71fe, which changes only documents, run
+records and the cell breakdown's report after b26d1cb. It took 59 min 43 s
+and ended with exit status 0::
+
+   SIGNOFF PASS sparse_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sparse_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS sparse_engine-ident: 31 passed; not applicable: antenna, rebuilt, faults
+   PASS  record       19 of 19 items passed, 0 s          (at each of the three)
+   SCAN SHIFT sparse_engine PASS  20 chains, 1520 to 2497 flops, 2561 shift cycles
+   flat timing PASS
+
+With ``--release`` the record check compared each configuration's figures
+with ``runs/signoff.csv`` of run S4 and found them within its 2%, and the
+three reports carry ``release: true``. Every figure of Table 1 came out the
+same, every own check passed on both engines with the figures given above
+for S4, and the routed DEFs of the tile, the frozen engine and the ECO's
+engine are the same files as in S4.

@@ -19,8 +19,9 @@ timing that judges them, are in `doc/budget_record.rst`.
 
 ## Status
 
-Release 1.1 is the commit that records run S4 in `runs/signoff.csv`, on top
-of commit b26d1cb, and release 1.0 is commit 233e86d. Releases are named by
+Release 1.1 is commit 25c71fe, which records run S4 in `runs/signoff.csv`
+and changes only documents, run records and the make rule of a report (the
+cell breakdown) after commit b26d1cb. Release 1.0 is commit 233e86d. Releases are named by
 their commit, and the repository carries no tags. IDENT (register 0x0009)
 reads 0x0101 in release 1.1 and 0 in release 1.0.
 
@@ -44,7 +45,10 @@ share, summed IR drop, scan shift through all 20 chains, the four-state
 reset check and flat timing of the four tile instances in both modes at SS
 and FF, judged against the tile's shares (`runs/signoff_release_1_1.rst`).
 `signoff/pending` is empty, so by the project's bar release 1.1 is signed
-off. The release run of `signoff run --release` is recorded after it.
+off. The release run R2, `make signoff` with `signoff run --release` on a
+clean checkout of 25c71fe (59 min 43 s), gave SIGNOFF PASS for all three
+configurations with the record check within 2% of S4, the same routed DEFs
+and every own check passed.
 
 ## Targets and results
 
