@@ -517,9 +517,11 @@ the comparison failing on altered inputs.
 8. Release Number
 =================
 
-Release 1.1 is the frozen engine of release 1.0's design with the IDENT
-register (Interface Specification, section 3) added by a functional ECO on
-its routed database. The tile is the same in both. IDENT reads 0x0101 in
+Release 1.1 is the frozen engine, which is release 1.0 with ``scan_en``
+timed in ``shift`` and registered at the top, with the IDENT register
+(Interface Specification, section 3) added by a functional ECO on its routed
+database. The tile of release 1.1 is the one that the frozen engine holds,
+and the ECO leaves it as it is. IDENT reads 0x0101 in
 release 1.1, and a release 1.0 engine reads 0 at its address. The ECO adds
 one register of the register port (``u_registers.ident_select``), which
 decodes address 0x0009 and joins the top's scan chain 0, and one AND-OR

@@ -395,11 +395,12 @@ run have no meaning.
 ``scan_en`` selects shift when high. The engine registers it once before it
 reaches the scan flops and the tiles, so the chains shift from the second
 edge after ``scan_en`` rises and capture from the second edge after it
-falls. A tile on its own takes ``scan_en`` at its pin.
+falls, and ``test_mode`` must stay high for one edge after ``scan_en`` has
+fallen. A tile on its own takes ``scan_en`` at its pin.
 
 Each of the engine's chains 4 to 19 passes one register of the top between
 ``scan_in`` and the tile's chain and one between the tile's chain and
 ``scan_out``, so the chain seen at the engine's ports is two flops longer
-than the tile's own. These two registers
-shift and capture like every other scan flop. In a capture cycle the first
+than the tile's own. These two registers shift and capture like every other
+scan flop. In a capture cycle the first
 loads ``scan_in`` and the second the tile's ``scan_out``.

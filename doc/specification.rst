@@ -1134,7 +1134,8 @@ lists them.
    1.0      the frozen design, commit 233e86d          reads 0, as every unmapped address
    1.1      1.0 with ``scan_en`` timed in ``shift``    reads 0x0101
             and registered at the top, and IDENT
-            added by ECO on the routed engine
+            added by ECO on the routed engine,
+            commit 25c71fe
    =======  =========================================  ==================================
 
 Release 1.1 is made as a functional ECO on the routed engine, so that the
