@@ -510,7 +510,9 @@ alone. ``make handoff-sdc-check`` times the routed tile with the source SDC
 and with the hand-off SDC, one corner a session, and fails on any port group
 whose worst setup or hold slack differs by more than 0.1 ps. On the tile of
 run S3 the two agreed to 0.000 ps in all 48 figures of each mode (every
-group, setup and hold, at SS, TT and FF). ``make handoff-sdc-cases`` shows
+group, setup and hold, at SS, TT and FF), and so they did on the tile of
+release 1.1 in the build of run R2 (commit 25c71fe), whose ``make handoff``
+took the engine from the ECO's database. ``make handoff-sdc-cases`` shows
 the comparison failing on altered inputs.
 
 
