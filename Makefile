@@ -182,7 +182,7 @@ $(foreach stage,global_place detail_place,$(foreach mode,func shift,$(eval $(cal
 # From the clock tree on, a stage is timed at SS for setup and FF for hold in
 # one session, and every stage after the tree reads the SDC with the tree in
 # place.
-TILE_CORNER_FILES := $(TILE_FLOW)/load_corners.tcl
+TILE_CORNER_FILES := $(TILE_FLOW)/load_corners.tcl $(LAYOUT_SETTINGS)
 
 # $(call tile_route_stage,RESULT,SCRIPT,INPUT,EXTRA_INPUTS,EXTRA_ENV,EXTRA_OUTPUTS)
 define tile_route_stage

@@ -14,6 +14,11 @@ foreach lib $::env(LIB_FILES_FF) {
 }
 read_db $::env(STAGE_IN)
 
+# Settings of the layout tool that have no OpenROAD command, if given.
+if {[info exists ::env(LAYOUT_SETTINGS)]} {
+    source $::env(LAYOUT_SETTINGS)
+}
+
 # After the tree the SDC is read with the tree in place, so that the port
 # delays count from the registers' mean clock arrival.
 if {[info exists ::env(CLOCK_TREE_BUILT)]} {
