@@ -533,7 +533,7 @@ flat-timing-cases:
 # tile's own verdict on the same GDS and RTL. Every step runs even where an
 # earlier one fails, and the target fails if any of them failed. --only
 # runs get folders of their own, so that they never empty a whole run's.
-.PHONY: signoff signoff-top signoff-ident own-checks own-checks-ident bench handoff cell-breakdown
+.PHONY: signoff signoff-top signoff-ident own-checks own-checks-ident bench handoff cell-breakdown hold-movement buffer-sources
 
 ENGINE_SIGNOFF_INPUTS = signoff/sparse_engine.toml $(ENGINE_BUILD)/synth.v $(ENGINE_BUILD)/final.def $(ENGINE_GDS)
 
@@ -588,6 +588,53 @@ cell-breakdown: $(TILE_BUILD)/final.v $(ENGINE_BUILD)/final.v $(IDENT_BUILD)/fin
 	python3 $(CELL_BREAKDOWN) $(IDENT_BUILD)/final.v --synth $(ENGINE_BUILD)/synth.v \
 	    > build/reports/cell_breakdown_sparse_engine-ident.rpt
 	tail -n 3 build/reports/cell_breakdown_*.rpt
+
+# Hold buffers and slew and load buffers of each routed level, counted by
+# the driver that synthesis made and by what they reach.
+BUFFER_SOURCES := flow/common/buffer_sources.tcl
+
+buffer-sources: $(TILE_BUILD)/final.odb $(ENGINE_BUILD)/final.odb
+	mkdir -p build/reports
+	for level in sparse_tile sparse_engine; do \
+	    for kind in hold:'^(eco_)?hold[0-9]+$$' load_slew:'^load_slew[0-9]+$$'; do \
+	        STAGE_IN=build/$$level/final.odb BUFFER_PATTERN="$${kind#*:}" \
+	        SOURCES_REPORT=build/reports/$${kind%%:*}_sources_$$level.rpt \
+	        $(call run_layout,$(BUFFER_SOURCES),build/reports/$${kind%%:*}_sources_$$level.log) || exit 1; \
+	    done; \
+	done
+	tail -n 1 build/reports/*_sources_*.rpt
+
+# How far FF hold slack moves from the hold repair's estimates (placement,
+# global route) to the routed, extracted layout, on the endpoints behind hold
+# buffers; the hold margins of the layout stages are set from it.
+HOLD_MOVEMENT     := flow/common/hold_movement.tcl
+HOLD_MOVEMENT_PY  := flow/common/hold_movement.py
+HOLD_LIMIT        ?= 60
+
+# $(call hold_movement,LEVEL,BUILD,ENV,LAYERS)
+define hold_movement
+	mkdir -p build/reports/hold_movement
+	$(3) CORNER_SCRIPT=$(TILE_FLOW)/load_corners.tcl HOLD_LIMIT=$(HOLD_LIMIT) STAGE_IN=$(2)/repair.odb \
+	    PARASITICS=placement HOLD_TSV=build/reports/hold_movement/$(1)_repair.tsv \
+	    $(call run_layout,$(HOLD_MOVEMENT),build/reports/hold_movement/$(1)_repair.log)
+	$(3) CORNER_SCRIPT=$(TILE_FLOW)/load_corners.tcl HOLD_LIMIT=$(HOLD_LIMIT) STAGE_IN=$(2)/global_route.odb \
+	    ROUTING_LAYERS=$(4) PARASITICS=global_route HOLD_TSV=build/reports/hold_movement/$(1)_global_route.tsv \
+	    $(call run_layout,$(HOLD_MOVEMENT),build/reports/hold_movement/$(1)_global_route.log)
+	$(3) CORNER_SCRIPT=$(TILE_FLOW)/load_corners.tcl HOLD_LIMIT=$(HOLD_LIMIT) STAGE_IN=$(2)/final.odb \
+	    PARASITICS=$(2)/final.spef HOLD_TSV=build/reports/hold_movement/$(1)_final.tsv \
+	    HOLD_ENDS=build/reports/hold_movement/$(1)_ends.txt \
+	    $(call run_layout,$(HOLD_MOVEMENT),build/reports/hold_movement/$(1)_final.log)
+	{ for stage in repair global_route; do \
+	    python3 $(HOLD_MOVEMENT_PY) --ends build/reports/hold_movement/$(1)_ends.txt \
+	        --estimate build/reports/hold_movement/$(1)_$${stage}.tsv \
+	        --routed build/reports/hold_movement/$(1)_final.tsv --label "$(1), $${stage} estimate to routed" || exit 1; \
+	  done; } > build/reports/hold_movement_$(1).rpt
+	cat build/reports/hold_movement_$(1).rpt
+endef
+
+hold-movement: $(TILE_BUILD)/final.odb $(ENGINE_BUILD)/final.odb
+	$(call hold_movement,sparse_tile,$(TILE_BUILD),$(tile_stage_env) LIB_FILES_FF="$(LIBS_FF)" $(tree_built),$(TILE_LAYERS))
+	$(call hold_movement,sparse_engine,$(ENGINE_BUILD),$(engine_route_env) $(tree_built),$(ENGINE_LAYERS))
 
 IDENT_SIGNOFF_INPUTS = $(IDENT_BUILD)/synth.v $(IDENT_BUILD)/final.def $(IDENT_GDS) $(IDENT_TB)
 
