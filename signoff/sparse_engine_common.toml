@@ -74,3 +74,14 @@ reason = "upper half of register write data, ignored by the register map"
 workload = "test=workload"
 from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
+
+# ---------------------------------------------------------------------------
+# Goals
+# ---------------------------------------------------------------------------
+# Release 1.2 takes out what layout added without need (recovery record,
+# section 3): 6,561.28 um2 of the top's own standard cells in release 1.1
+# (run S4), about 5,730 planned. The ECO of IDENT adds about 4 um2.
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 5800

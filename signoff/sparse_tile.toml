@@ -120,3 +120,14 @@ gds   = "build/sparse_tile/final.gds"
 workload = "test=workload"
 from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
+
+# ---------------------------------------------------------------------------
+# Goals
+# ---------------------------------------------------------------------------
+# Release 1.2 takes out what layout added without need (recovery record,
+# section 3): 4,877.42 um2 of standard cells in release 1.1 (run S4), about
+# 4,650 planned.
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 4700
