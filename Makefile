@@ -199,9 +199,11 @@ endef
 TILE_LAYERS := $(TILE_FLOW)/routing_layers.tcl
 tree_built  := CLOCK_TREE_BUILT=1
 
-$(eval $(call tile_route_stage,cts,cts,$(TILE_BUILD)/detail_place.odb,,,))
-$(eval $(call tile_route_stage,repair,repair,$(TILE_BUILD)/cts.odb,,$(tree_built),$(TILE_BUILD)/repair.def))
-$(eval $(call tile_route_stage,global_route,global_route,$(TILE_BUILD)/repair.odb,$(TILE_LAYERS),$(tree_built),$(TILE_BUILD)/global_route.guide))
+SCAN_REORDER := flow/common/scan_reorder.tcl
+HOLD_CELLS   := flow/common/hold_cells.tcl
+$(eval $(call tile_route_stage,cts,cts,$(TILE_BUILD)/detail_place.odb,$(SCAN_REORDER),,))
+$(eval $(call tile_route_stage,repair,repair,$(TILE_BUILD)/cts.odb,$(HOLD_CELLS),$(tree_built),$(TILE_BUILD)/repair.def))
+$(eval $(call tile_route_stage,global_route,global_route,$(TILE_BUILD)/repair.odb,$(TILE_LAYERS) $(HOLD_CELLS),$(tree_built),$(TILE_BUILD)/global_route.guide))
 $(eval $(call tile_route_stage,detail_route,detail_route,$(TILE_BUILD)/global_route.odb,$(TILE_LAYERS),$(tree_built),))
 $(eval $(call tile_route_stage,fill,fill,$(TILE_BUILD)/detail_route.odb,,$(tree_built),))
 $(eval $(call tile_route_stage,final,final,$(TILE_BUILD)/fill.odb,,$(tree_built),$(addprefix $(TILE_BUILD)/final.,def v spef)))

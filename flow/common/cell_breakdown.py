@@ -25,6 +25,7 @@ NAME_KINDS = [
     ("clock tree inverters", r"clkinv_.*"),
     ("clock tree loads", r"clkload\d+$"),
     ("tile clock delay buffers", r".*_clock_delay\d*$"),
+    ("delay cells at u_tile_sw's cascade outputs", r"cascade_delay\d*$"),
 ]
 
 # Physical cells, left out of the routed count

@@ -29,11 +29,18 @@ estimate_parasitics -placement
 # are sinks with the clock tree delay of their views, so the tree reaches
 # them that much ahead of the top's registers. The skew bound keeps the
 # port registers near the mean arrival.
+# Leaf clusters hold at most 48 sinks. With the tree builder's own limit
+# (64) the tree held 359 buffers on the netlists of release 1.1, but 610 and
+# 642 on two netlists of release 1.2, whose leaves mostly drove 10 to 29
+# sinks; the ECO of IDENT then missed hold at its register, which takes the
+# clock of a neighbour's leaf. On the second netlist a limit of 48 gave 376
+# buffers (32: 396, 40: 377, 56: 607).
 set tree_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 clock_tree_synthesis \
     -root_buf BUFx24_ASAP7_75t_L \
     -buf_list $tree_buffers \
-    -max_skew 25
+    -max_skew 25 \
+    -sink_clustering_size 48
 
 estimate_parasitics -placement
 
@@ -128,6 +135,14 @@ global_connect
 set ::clock_tree_built 1
 read_sdc_strict $::env(SDC_FILE)
 estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Scan order
+# ---------------------------------------------------------------------------
+# The top's own chains follow the leaves of the tree that now stands. The
+# scan stages of the tile chains stay where they are.
+source $::env(FLOW_COMMON)/scan_reorder.tcl
+reorder_scan_chains $reports_dir/scan_reorder.rpt {scan_*_stage*}
 
 # ---------------------------------------------------------------------------
 # Record

@@ -204,11 +204,14 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
 # ---------------------------------------------------------------------------
 # Hold buffers where routing left hold short
 # ---------------------------------------------------------------------------
-# Hold is repaired to an 8 ps margin on estimated wires, and a few routed
-# scan paths (QN straight into the next SI) come out below it. A register
-# input under hold_target whose setup slack at SS exceeds setup_floor gets a
-# buffer in front of it, placed beside it while every other cell stays where
-# it is.
+# Hold is repaired on estimated wires, and a few routed paths come out below
+# the margin. A register input under hold_target whose setup slack at SS
+# exceeds setup_floor gets a buffer in front of it, placed beside it while
+# every other cell stays where it is. This stage reads its own extraction,
+# which read the engine's worst hold 1.7 ps better than sign-off did in
+# release 1.1 (8.0 against 6.3 ps, run S4), and flat timing read it at
+# 8.1 ps; hold_target 8 leaves about 6 ps at sign-off, and hold_keep 15
+# above it, less the guard, keeps the same reserve where a hold buffer goes.
 set hold_target  8
 set setup_floor  100
 set hold_buffer  BUFx2_ASAP7_75t_R

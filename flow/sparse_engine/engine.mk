@@ -184,9 +184,9 @@ endef
 ENGINE_LAYERS := $(ENGINE_FLOW)/routing_layers.tcl
 ENGINE_CLOCKS := $(ENGINE_FLOW)/clock_report.tcl
 
-$(eval $(call engine_route_stage,cts,cts,$(ENGINE_BUILD)/detail_place.odb,$(ENGINE_LAYERS) $(ENGINE_CLOCKS),,))
-$(eval $(call engine_route_stage,repair,repair,$(ENGINE_BUILD)/cts.odb,$(ENGINE_LAYERS),$(tree_built),$(ENGINE_BUILD)/repair.def))
-$(eval $(call engine_route_stage,global_route,global_route,$(ENGINE_BUILD)/repair.odb,$(ENGINE_LAYERS),$(tree_built),$(ENGINE_BUILD)/global_route.guide))
+$(eval $(call engine_route_stage,cts,cts,$(ENGINE_BUILD)/detail_place.odb,$(ENGINE_LAYERS) $(ENGINE_CLOCKS) $(SCAN_REORDER),,))
+$(eval $(call engine_route_stage,repair,repair,$(ENGINE_BUILD)/cts.odb,$(ENGINE_LAYERS) $(HOLD_CELLS),$(tree_built),$(ENGINE_BUILD)/repair.def))
+$(eval $(call engine_route_stage,global_route,global_route,$(ENGINE_BUILD)/repair.odb,$(ENGINE_LAYERS) $(HOLD_CELLS),$(tree_built),$(ENGINE_BUILD)/global_route.guide))
 $(eval $(call engine_route_stage,detail_route,detail_route,$(ENGINE_BUILD)/global_route.odb,$(ENGINE_LAYERS),$(tree_built),))
 $(eval $(call engine_route_stage,eco,eco,$(ENGINE_BUILD)/detail_route.odb,$(ENGINE_LAYERS),$(tree_built),))
 $(eval $(call engine_route_stage,fill,fill,$(ENGINE_BUILD)/eco.odb,,$(tree_built),))

@@ -21,6 +21,12 @@ report_corner_slacks $reports_dir/global_route_timing_before.rpt
 # ---------------------------------------------------------------------------
 # Margins in ps. Detailed routing and extraction took up to 15 ps more from
 # the engine's cascade input paths, which the setup margin keeps in hand.
+# Hold: on the endpoints behind hold buffers of release 1.1's routed engine
+# (make hold-movement), FF hold slack moved from this estimate to the routed,
+# extracted engine by +1.7 ps at the median, -4.3 ps at the 1st percentile
+# and -6.4 ps at the 0.1st (least -8.6). A margin of 5 ps covers all but
+# about one endpoint in a hundred; the routed ECO (eco.tcl) mends those that
+# end under its threshold.
 set setup_margin 15
 set hold_margin  5
 set share_margin 5
@@ -32,7 +38,10 @@ repair_design
 set_case_analysis 1 $scan_enable_pin
 apply_tile_budgets $::env(TILE_SDC) $reports_dir/tile_budgets_global_route.rpt $share_margin $share_margin
 repair_timing -setup -setup_margin $setup_margin
+source $::env(FLOW_COMMON)/hold_cells.tcl
+allow_hold_cells
 repair_timing -hold  -hold_margin  $hold_margin
+bar_hold_cells
 remove_tile_budgets
 detailed_placement
 global_connect

@@ -16,7 +16,11 @@ estimate_parasitics -placement
 # top's own paths: each hold buffer on a cascade input path costs it 30 ps of
 # setup. The tiles' pins keep 5 ps more against their zero minimum delays,
 # and the setup margin 5 ps more against their shares (tile_budgets.tcl),
-# so that the routed top keeps at least 10 ps on every share.
+# so that the routed top keeps at least 10 ps on every share. This estimate
+# reads FF hold 11.9 ps worse than the routed engine at the median of the
+# endpoints behind hold buffers (release 1.1, make hold-movement; 1st
+# percentile -11.3 ps), so 8 ps here pads little beyond what the
+# global-route pass would add on its closer estimate.
 set setup_margin 20
 set hold_margin  8
 set share_margin 5
@@ -36,6 +40,35 @@ insert_buffer -net [get_name $test_mode_net] -buffer_cell BUFx2_ASAP7_75t_R \
 set_dont_touch [get_cells {test_mode_buffer*}]
 
 # ---------------------------------------------------------------------------
+# Delay cells at u_tile_sw's cascade outputs
+# ---------------------------------------------------------------------------
+# Each of u_tile_sw's cascade outputs feeds two registers of the south
+# station (casc_out_data and convert_data, up to 20 um apart), which are
+# clocked later than the tile's registers: against the tile's zero minimum
+# output delay they missed hold by 11.9 ps on this stage's estimate, and by
+# about 13 ps more on global routes, where the station's clock reads 18 ps
+# later. Repair then padded each register's input apart, once here and again
+# on global routes, and took 2,019 cells for the 386 pins (probe P7 of the
+# recovery record); each cell also took load off the tile's output and so
+# shortened the view's clock-to-output. One delay cell at each pin, ahead of
+# the fork, gives both registers the larger part of the delay that they
+# lack; repair adds what is left.
+source $::env(FLOW_COMMON)/hold_cells.tcl
+set cascade_delay_cell HB4xp67_ASAP7_75t_R
+set padded 0
+foreach pin [get_pins u_tile_sw/casc_out_*] {
+    set box [[$block findITerm [get_full_name $pin]] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu + 1.5}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    insert_buffer -net [get_name [get_nets -of_objects $pin]] -buffer_cell $cascade_delay_cell \
+        -location [list $x $y] -buffer_name cascade_delay -net_name cascade_delay
+    incr padded
+}
+if {$padded != 386} {
+    error "repair: $padded cascade outputs of u_tile_sw found, 386 expected"
+}
+
+# ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
 # The SDC holds the scan enable register's output, which leaves the enable's
@@ -50,7 +83,9 @@ set_case_analysis 1 $scan_enable_pin
 estimate_parasitics -placement
 apply_tile_budgets $::env(TILE_SDC) $reports_dir/tile_budgets_repair.rpt $share_margin $share_margin
 repair_timing -setup -setup_margin $setup_margin
+allow_hold_cells
 repair_timing -hold  -hold_margin  $hold_margin -max_buffer_percent 30
+bar_hold_cells
 remove_tile_budgets
 global_connect
 

@@ -119,6 +119,13 @@ read_sdc_strict $::env(SDC_FILE)
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
+# Scan order
+# ---------------------------------------------------------------------------
+# The chains follow the leaves of the tree that now stands.
+source $::env(FLOW_COMMON)/scan_reorder.tcl
+reorder_scan_chains $::env(REPORTS_DIR)/scan_reorder.rpt
+
+# ---------------------------------------------------------------------------
 # Record
 # ---------------------------------------------------------------------------
 # The mean arrival at the registers is the tile's insertion delay, which the

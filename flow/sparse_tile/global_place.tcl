@@ -4,7 +4,13 @@
 source $::env(FLOW_COMMON)/load.tcl
 
 set_thread_count $::env(NUM_CORES)
-global_placement -timing_driven -density 0.65
+
+# Timing weights the nets, but the buffers and sizes of the placer's own
+# repair passes are not kept: in release 1.1 they left 1,343 setup rebuffers
+# in the routed tile. Without them (probe P5 of the recovery record) the tile
+# held 822 fewer rebuffers, 382 more slew and load buffers from design repair
+# and 228 more hold buffers, 209 cells fewer in all, and met setup as before.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.65
 
 # Buffers and resized cells from the placer need their supplies.
 global_connect

@@ -25,16 +25,20 @@ report_corner_slacks $reports/global_route_timing_before.rpt
 # Repair on routed parasitics
 # ---------------------------------------------------------------------------
 # The setup margin is smaller than behind the tree, since the wires are now
-# known. Hold keeps 20 ps, because with 10 ps an input path (wr_data to the
-# write-port register) still missed by 2 ps at FF once sign-off had
-# extracted the routed tile.
+# known. Hold keeps 20 ps. On the endpoints behind hold buffers of release
+# 1.1's routed tile (make hold-movement), FF hold slack moved from this
+# estimate to the routed, extracted tile by +0.3 ps at the median, -9.1 ps at
+# the 1st percentile and -14.7 ps at the 0.1st; and hold inside a tile reads
+# 4 to 6 ps worse in flat timing than alone. 15 + 5 gives the 20. The tile
+# has no routed hold pass to catch what moves further.
 set setup_margin   5
 set hold_margin    20
 
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold  -hold_margin  $hold_margin
+source $::env(FLOW_COMMON)/hold_cells.tcl
+repair_hold_with_delay_cells $hold_margin [get_ports casc_in_*]
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin

@@ -10,8 +10,13 @@ estimate_parasitics -placement
 # Margins (ps)
 # ---------------------------------------------------------------------------
 # Routing and extraction usually give setup back, so its margin is small.
-# Hold keeps more in hand, because the macros' 50 ps of hold stands at every
-# corner and hold inside the tile reads a few ps worse in flat timing.
+# Hold: this estimate reads FF hold 11.2 ps worse than the routed tile at the
+# median of the endpoints behind hold buffers (release 1.1, make
+# hold-movement), so 15 ps here is about 4 ps of routed slack, and the
+# global-route pass aims at 20 on a closer estimate. A margin of 4 ps here
+# (probe P4 of the recovery record) left the count of hold buffers as it was,
+# since the global-route pass then added them, and cost the cascade inputs
+# setup; 15 stays.
 set setup_margin   10
 set hold_margin    15
 
@@ -37,7 +42,8 @@ set_dont_touch [get_cells {test_mode_buffer* scan_enable_buffer*}]
 # ---------------------------------------------------------------------------
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold  -hold_margin  $hold_margin -max_buffer_percent 30
+source $::env(FLOW_COMMON)/hold_cells.tcl
+repair_hold_with_delay_cells $hold_margin [get_ports casc_in_*] -max_buffer_percent 30
 
 # The func constraints hold scan_en low, so its paths to the SE pins and the
 # clock gates' test enables are repaired for hold in a pass of their own,

@@ -1,0 +1,205 @@
+# ---------------------------------------------------------------------------
+# scan_reorder.tcl   Scan chains put in the order of the clock tree's leaves
+# ---------------------------------------------------------------------------
+# The chains are stitched by placed location before the clock tree exists.
+# Neighbours in that walk often hang on different leaves of the tree, and a
+# QN to SI connection between registers whose clocks differ by 30 to 40 ps
+# misses hold: the launching register's clock-to-output of about 40 ps at FF
+# covers the library hold time, the 8 ps hold uncertainty and the margin only
+# where the capturing register is clocked no later than the launching one
+# plus about 15 ps. Hold repair then put a buffer or two on such a connection,
+# and scan-path hold buffers were the largest class of hold buffers at both
+# levels.
+#
+# Once the tree stands, each chain keeps its registers, its ends and its
+# length, and only their order changes: registers on the same leaf net (one
+# clock arrival within a few ps) follow one another, and the leaves come in
+# the order in which the location walk first reached them, so that the chain
+# stays local. A connection between two leaves is left for hold repair.
+#
+# reorder_scan_chains REPORT ?SKIP_PATTERN?
+#   SKIP_PATTERN names scan flops that stand outside the level's own chains
+#   (the top's scan stages of the tile chains); they are never moved.
+
+# The register whose SI the net reaches, directly or through buffers that
+# placement put on the net; empty at the chain's end.
+proc scan_next {net skip_pattern} {
+    set found {}
+    set nets [list $net]
+    set seen [dict create]
+    while {[llength $nets]} {
+        set next_nets {}
+        foreach current $nets {
+            if {[dict exists $seen [$current getName]]} continue
+            dict set seen [$current getName] 1
+            foreach iterm [$current getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst   [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                set pin    [[$iterm getMTerm] getName]
+                if {$pin eq "SI" && [string match SDFHx* $master]} {
+                    if {$skip_pattern ne "" && [string match $skip_pattern [$inst getName]]} continue
+                    lappend found $inst
+                } elseif {[string match BUF* $master]} {
+                    set output [[$inst findITerm Y] getNet]
+                    if {$output ne "NULL"} {
+                        lappend next_nets $output
+                    }
+                }
+            }
+        }
+        set nets $next_nets
+    }
+    if {[llength $found] > 1} {
+        error "scan_reorder: net [$net getName] reaches [llength $found] scan inputs"
+    }
+    return [lindex $found 0]
+}
+
+proc scan_chain_walk {block start_net skip_pattern} {
+    set chain {}
+    set net $start_net
+    while {1} {
+        set next [scan_next $net $skip_pattern]
+        if {$next eq ""} break
+        lappend chain $next
+        if {[llength $chain] > 100000} {
+            error "scan_reorder: the chain from [$start_net getName] does not end"
+        }
+        set net [[$next findITerm QN] getNet]
+        if {$net eq "NULL"} {
+            error "scan_reorder: [$next getName] has no QN net"
+        }
+    }
+    return $chain
+}
+
+# Buffers left without loads by the new stitch go, with their nets.
+proc remove_idle_buffers {net_names} {
+    set removed 0
+    set block [ord::get_db_block]
+    foreach name [lsort -unique $net_names] {
+        set net [$block findNet $name]
+        while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+            set loads 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    incr loads
+                }
+            }
+            if {$loads} break
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+            set upstream [[$driver findITerm A] getNet]
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+            incr removed
+            set net $upstream
+        }
+    }
+    return $removed
+}
+
+proc reorder_scan_chains {report {skip_pattern ""}} {
+    set block [ord::get_db_block]
+    set channel [open $report w]
+    puts $channel [format "%-14s %8s %8s %12s %12s" chain flops leaves "joins before" "joins after"]
+    set ::scan_reorder_removed 0
+    set chain_index 0
+    while {1} {
+        set input [$block findBTerm "scan_in\[$chain_index\]"]
+        set output [$block findBTerm "scan_out\[$chain_index\]"]
+        if {$input eq "NULL" || $output eq "NULL"} break
+        set in_net [$input getNet]
+        set chain [scan_chain_walk $block $in_net $skip_pattern]
+        if {![llength $chain]} {
+            incr chain_index
+            continue
+        }
+
+        # The chain ends on the buffer of scan_out, or on a string of
+        # buffers that placement put in front of it; the first of these
+        # takes the new last register.
+        set last_net [[[lindex $chain end] findITerm QN] getNet]
+        set out_driver {}
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set out_driver [$iterm getInst]
+            }
+        }
+        while {$out_driver ne "" && [[$out_driver findITerm A] getNet] ne $last_net} {
+            set feed [[$out_driver findITerm A] getNet]
+            set upstream ""
+            foreach iterm [$feed getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set upstream [$iterm getInst]
+                }
+            }
+            if {$upstream eq "" || ![string match BUF* [[$upstream getMaster] getName]]} {
+                set out_driver ""
+                break
+            }
+            set out_driver $upstream
+        }
+        if {$out_driver eq ""} {
+            error "scan_reorder: scan_out\[$chain_index\] is not reached from the chain's last register"
+        }
+
+        # Leaves in the order in which the walk first meets them.
+        set leaves {}
+        set members [dict create]
+        set before 0
+        set previous ""
+        foreach inst $chain {
+            set clock_net [[[$inst findITerm CLK] getNet] getName]
+            if {![dict exists $members $clock_net]} {
+                lappend leaves $clock_net
+            }
+            dict lappend members $clock_net $inst
+            if {$previous ne "" && $previous ne $clock_net} {
+                incr before
+            }
+            set previous $clock_net
+        }
+        set order {}
+        foreach leaf $leaves {
+            lappend order {*}[dict get $members $leaf]
+        }
+        if {[llength $order] != [llength $chain]} {
+            error "scan_reorder: chain $chain_index lost registers"
+        }
+
+        # Stitch again: scan_in, then each QN to the next SI, the last QN to
+        # the scan_out buffer.
+        set old_nets {}
+        foreach inst $order {
+            lappend old_nets [[[$inst findITerm SI] getNet] getName]
+            [$inst findITerm SI] disconnect
+        }
+        set net $in_net
+        foreach inst $order {
+            [$inst findITerm SI] connect $net
+            set net [[$inst findITerm QN] getNet]
+        }
+        lappend old_nets [[[$out_driver findITerm A] getNet] getName]
+        [$out_driver findITerm A] disconnect
+        [$out_driver findITerm A] connect $net
+        incr ::scan_reorder_removed [remove_idle_buffers $old_nets]
+
+        set check [scan_chain_walk $block $in_net $skip_pattern]
+        if {[llength $check] != [llength $chain]} {
+            error "scan_reorder: chain $chain_index has [llength $check] registers after the reorder, [llength $chain] before"
+        }
+        puts $channel [format "%-14s %8d %8d %12d %12d" "scan_in\[$chain_index\]" [llength $chain] \
+            [llength $leaves] $before [expr {[llength $leaves] - 1}]]
+        incr chain_index
+    }
+    puts $channel ""
+    puts $channel "Buffers left without loads and removed: $::scan_reorder_removed"
+    close $channel
+}
