@@ -56,6 +56,100 @@ proc scan_next {net skip_pattern} {
     return [lindex $found 0]
 }
 
+# True where NET reaches the input of INST directly or through buffers.
+proc buffer_reaches {net inst} {
+    set nets [list $net]
+    set seen [dict create]
+    while {[llength $nets]} {
+        set next_nets {}
+        foreach current $nets {
+            if {[dict exists $seen [$current getName]]} continue
+            dict set seen [$current getName] 1
+            foreach iterm [$current getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set load [$iterm getInst]
+                if {$load eq $inst} {
+                    return 1
+                }
+                if {[string match BUF* [[$load getMaster] getName]]} {
+                    set output [[$load findITerm Y] getNet]
+                    if {$output ne "NULL"} {
+                        lappend next_nets $output
+                    }
+                }
+            }
+        }
+        set nets $next_nets
+    }
+    return 0
+}
+
+# The driver that a pin's signal comes from, behind any buffers.
+proc root_driver {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 1000} {incr depth} {
+        if {$net eq "NULL"} {
+            return "none"
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            foreach bterm [$net getBTerms] {
+                return "port [$bterm getName]"
+            }
+            return "none"
+        }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return "[$inst getName]/[[$driver getMTerm] getName]"
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    error "scan_reorder: no driver found within 1000 buffers"
+}
+
+# Every input pin, other than a scan input or a buffer's input, that the
+# chain's registers reach through buffers, with the driver it hears: the
+# reorder may change none of these.
+proc functional_loads {chain} {
+    set loads [dict create]
+    set nets {}
+    foreach inst $chain {
+        set qn [[$inst findITerm QN] getNet]
+        if {$qn ne "NULL"} {
+            lappend nets $qn
+        }
+    }
+    set seen [dict create]
+    while {[llength $nets]} {
+        set next_nets {}
+        foreach net $nets {
+            if {[dict exists $seen [$net getName]]} continue
+            dict set seen [$net getName] 1
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set load   [$iterm getInst]
+                set master [[$load getMaster] getName]
+                set pin    [[$iterm getMTerm] getName]
+                if {[string match BUF* $master]} {
+                    set output [[$load findITerm Y] getNet]
+                    if {$output ne "NULL"} {
+                        lappend next_nets $output
+                    }
+                } elseif {!($pin eq "SI" && [string match SDFHx* $master])} {
+                    dict set loads "[$load getName]/$pin" [list $iterm [root_driver $iterm]]
+                }
+            }
+        }
+        set nets $next_nets
+    }
+    return $loads
+}
+
 proc scan_chain_walk {block start_net skip_pattern} {
     set chain {}
     set net $start_net
@@ -122,33 +216,25 @@ proc reorder_scan_chains {report {skip_pattern ""}} {
             continue
         }
 
-        # The chain ends on the buffer of scan_out, or on a string of
-        # buffers that placement put in front of it; the first of these
-        # takes the new last register.
+        # The chain ends on the buffer that drives scan_out, which the last
+        # register reaches directly or through buffers that placement put
+        # on its output. Only that port buffer moves to the new last
+        # register: a buffer between them may also drive the old last
+        # register's functional loads, and stays where it is.
         set last_net [[[lindex $chain end] findITerm QN] getNet]
-        set out_driver {}
+        set port_buffer {}
         foreach iterm [[$output getNet] getITerms] {
             if {[$iterm isOutputSignal]} {
-                set out_driver [$iterm getInst]
+                set port_buffer [$iterm getInst]
             }
         }
-        while {$out_driver ne "" && [[$out_driver findITerm A] getNet] ne $last_net} {
-            set feed [[$out_driver findITerm A] getNet]
-            set upstream ""
-            foreach iterm [$feed getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set upstream [$iterm getInst]
-                }
-            }
-            if {$upstream eq "" || ![string match BUF* [[$upstream getMaster] getName]]} {
-                set out_driver ""
-                break
-            }
-            set out_driver $upstream
+        if {$port_buffer eq "" || ![string match BUF* [[$port_buffer getMaster] getName]]} {
+            error "scan_reorder: scan_out\[$chain_index\] is not driven by a buffer"
         }
-        if {$out_driver eq ""} {
+        if {![buffer_reaches $last_net $port_buffer]} {
             error "scan_reorder: scan_out\[$chain_index\] is not reached from the chain's last register"
         }
+        set out_driver $port_buffer
 
         # Leaves in the order in which the walk first meets them.
         set leaves {}
@@ -174,6 +260,8 @@ proc reorder_scan_chains {report {skip_pattern ""}} {
             error "scan_reorder: chain $chain_index lost registers"
         }
 
+        set watched [functional_loads $chain]
+
         # Stitch again: scan_in, then each QN to the next SI, the last QN to
         # the scan_out buffer.
         set old_nets {}
@@ -191,6 +279,13 @@ proc reorder_scan_chains {report {skip_pattern ""}} {
         [$out_driver findITerm A] connect $net
         incr ::scan_reorder_removed [remove_idle_buffers $old_nets]
 
+        dict for {name entry} $watched {
+            lassign $entry iterm driver
+            set now [root_driver $iterm]
+            if {$now ne $driver} {
+                error "scan_reorder: $name heard $driver before the reorder of chain $chain_index and hears $now after it"
+            }
+        }
         set check [scan_chain_walk $block $in_net $skip_pattern]
         if {[llength $check] != [llength $chain]} {
             error "scan_reorder: chain $chain_index has [llength $check] registers after the reorder, [llength $chain] before"
