@@ -21,17 +21,33 @@ proc bar_hold_cells {} {
 }
 
 # Hold repair in two passes: the first with the delay cells, with the paths
-# from TIGHT_INPUTS set aside, the second with the delay cells barred again,
-# for those paths and whatever the first left. TIGHT_INPUTS are ports whose
-# paths are short of setup slack as well (the tile's cascade inputs), where a
-# delay cell's slow edge cost the next gate more than the padding gave:
-# with delay cells on every path the tile missed setup on casc_in_ paths by
-# 2.7 ps. OPTIONS go to each repair_timing call.
-proc repair_hold_with_delay_cells {hold_margin tight_inputs args} {
+# from PLAIN_INPUTS and to PLAIN_OUTPUTS set aside, the second with the delay
+# cells barred again, for those paths and whatever the first left. Either
+# list may be empty. The plain paths are
+# - the tile's cascade inputs, short of setup slack as well, where a delay
+#   cell's slow edge cost the next gate more than the padding gave: with
+#   delay cells on every path the tile missed setup on casc_in_ paths by
+#   2.7 ps (probe P3 of the recovery record);
+# - the engine's register port, whose first cell behind each input and last
+#   cell before each output the IDENT ECO takes for the port buffer only if
+#   it is a buffer (BUF): behind a delay cell it joined its cone to the bare
+#   port and missed hold by 8 ps (run S6).
+# OPTIONS go to each repair_timing call.
+proc repair_hold_with_delay_cells {hold_margin plain_inputs plain_outputs args} {
     allow_hold_cells
-    set_false_path -hold -from $tight_inputs
+    if {[llength $plain_inputs]} {
+        set_false_path -hold -from $plain_inputs
+    }
+    if {[llength $plain_outputs]} {
+        set_false_path -hold -to $plain_outputs
+    }
     repair_timing -hold -hold_margin $hold_margin {*}$args
-    unset_path_exceptions -hold -from $tight_inputs
+    if {[llength $plain_inputs]} {
+        unset_path_exceptions -hold -from $plain_inputs
+    }
+    if {[llength $plain_outputs]} {
+        unset_path_exceptions -hold -to $plain_outputs
+    }
     bar_hold_cells
     repair_timing -hold -hold_margin $hold_margin {*}$args
 }

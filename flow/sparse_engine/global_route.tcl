@@ -39,9 +39,8 @@ set_case_analysis 1 $scan_enable_pin
 apply_tile_budgets $::env(TILE_SDC) $reports_dir/tile_budgets_global_route.rpt $share_margin $share_margin
 repair_timing -setup -setup_margin $setup_margin
 source $::env(FLOW_COMMON)/hold_cells.tcl
-allow_hold_cells
-repair_timing -hold  -hold_margin  $hold_margin
-bar_hold_cells
+repair_hold_with_delay_cells $hold_margin [get_ports {reg_*} -filter "direction == input"] \
+    [get_ports {reg_*} -filter "direction == output"]
 remove_tile_budgets
 detailed_placement
 global_connect

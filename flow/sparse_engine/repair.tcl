@@ -83,9 +83,8 @@ set_case_analysis 1 $scan_enable_pin
 estimate_parasitics -placement
 apply_tile_budgets $::env(TILE_SDC) $reports_dir/tile_budgets_repair.rpt $share_margin $share_margin
 repair_timing -setup -setup_margin $setup_margin
-allow_hold_cells
-repair_timing -hold  -hold_margin  $hold_margin -max_buffer_percent 30
-bar_hold_cells
+repair_hold_with_delay_cells $hold_margin [get_ports {reg_*} -filter "direction == input"] \
+    [get_ports {reg_*} -filter "direction == output"] -max_buffer_percent 30
 remove_tile_budgets
 global_connect
 

@@ -38,7 +38,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 source $::env(FLOW_COMMON)/hold_cells.tcl
-repair_hold_with_delay_cells $hold_margin [get_ports casc_in_*]
+repair_hold_with_delay_cells $hold_margin [get_ports casc_in_*] {}
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin

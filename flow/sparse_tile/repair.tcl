@@ -43,7 +43,7 @@ set_dont_touch [get_cells {test_mode_buffer* scan_enable_buffer*}]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 source $::env(FLOW_COMMON)/hold_cells.tcl
-repair_hold_with_delay_cells $hold_margin [get_ports casc_in_*] -max_buffer_percent 30
+repair_hold_with_delay_cells $hold_margin [get_ports casc_in_*] {} -max_buffer_percent 30
 
 # The func constraints hold scan_en low, so its paths to the SE pins and the
 # clock gates' test enables are repaired for hold in a pass of their own,
