@@ -29,18 +29,20 @@ estimate_parasitics -placement
 # are sinks with the clock tree delay of their views, so the tree reaches
 # them that much ahead of the top's registers. The skew bound keeps the
 # port registers near the mean arrival.
-# Leaf clusters hold at most 48 sinks. With the tree builder's own limit
-# (64) the tree held 359 buffers on the netlists of release 1.1, but 610 and
+# Leaf clusters hold at most 40 sinks. With the tree builder's own limit
+# (64) the tree held 359 buffers on the netlist of release 1.1, but 610 and
 # 642 on two netlists of release 1.2, whose leaves mostly drove 10 to 29
-# sinks; the ECO of IDENT then missed hold at its register, which takes the
-# clock of a neighbour's leaf. On the second netlist a limit of 48 gave 376
-# buffers (32: 396, 40: 377, 56: 607).
+# sinks, and the hold buffers and the ECO of IDENT suffered for it. The
+# count does not fall steadily with the limit: on the netlist that gave 642,
+# limits of 32, 40, 48 and 56 gave 396, 377, 376 and 607 buffers, and on the
+# netlist of run S7 limits of 24, 32, 36, 40 and 48 gave 531, 435, 406, 375
+# and 572 (recovery record, section 4). 40 gave the fewest on both.
 set tree_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 clock_tree_synthesis \
     -root_buf BUFx24_ASAP7_75t_L \
     -buf_list $tree_buffers \
     -max_skew 25 \
-    -sink_clustering_size 48
+    -sink_clustering_size 40
 
 estimate_parasitics -placement
 
