@@ -175,6 +175,13 @@ def is_plain_register(cell):
     return re.match(r"^(DFF|DHL|DLL)", cell) is not None
 
 
+# Cells that pass a scan bit on from A to Y: buffers, delay cells, and
+# inverters, among them the clock inverter CKINVDC that repair may size a
+# plain inverter to.
+BUFFER_CELL = re.compile(r"^(BUF|HB)")
+INVERTER_CELL = re.compile(r"^(INV|CKINVDC)")
+
+
 def trace(module, chains, blocks=None):
     """Follow scan_in[i] to scan_out[i] through scan flops, buffers,
     inverters and hardened blocks whose own chains are already traced.
@@ -185,7 +192,7 @@ def trace(module, chains, blocks=None):
         if is_scan_flop(cell):
             for bit in pins.get("SI", []):
                 loads.setdefault(bit, []).append(("flop", cell, name, pins))
-        elif re.match(r"^(BUF|HB|INV)", cell):
+        elif BUFFER_CELL.match(cell) or INVERTER_CELL.match(cell):
             for bit in pins.get("A", []):
                 loads.setdefault(bit, []).append(("gate", cell, name, pins))
         elif cell in blocks:
@@ -245,7 +252,7 @@ def next_elements(net, loads, outputs):
         for kind, cell, name, detail in loads.get(current, []):
             if kind == "gate":
                 if depth < 64:
-                    stack.append((detail["Y"][0], inverted ^ cell.startswith("INV"), depth + 1))
+                    stack.append((detail["Y"][0], inverted ^ bool(INVERTER_CELL.match(cell)), depth + 1))
             else:
                 found.append((kind, (cell, name, detail), inverted))
     return found
