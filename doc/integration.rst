@@ -13,8 +13,11 @@ accelerator places engines and chains them by abutment. The port functions
 are given in the Interface Specification, and the budgets are derived in the
 Specification, section 11.
 
-Each figure names the run that produced it (Runs, Table 1). Run S4 is the
-clean sign-off of commit b26d1cb, release 1.1: the tile and the frozen
+Each figure names the run that produced it (Runs, Table 1). Run S10 is the
+clean sign-off of commit 56d52fa, release 1.2, whose changes for an
+integrator section 9 lists; the other sections give release 1.1's figures
+where they name run S4. Run S4 is the clean sign-off of commit b26d1cb,
+release 1.1: the tile and the frozen
 engine with ``scan_en`` timed in ``shift``, and the engine with IDENT added
 by ECO, with the flat timing of both engines. Run S3 is the clean sign-off
 of release 1.0 (commit 2a91426), and run T7 the tile of commit 617c1d1,
@@ -549,3 +552,40 @@ database. Its netlist, SPEF, Liberty views and GDS hold the new register,
 the gates and the tie cells, and its Liberty views hold the gate's delay on
 the arcs from ``clk`` to ``reg_rdata``. The engine's LEF, pins and outline
 are those of release 1.0, which the sign-off's frozen check holds.
+
+
+9. Release 1.2
+==============
+
+Release 1.2 is release 1.1 with the cells that layout added without need
+taken out of both levels (Specification, section 13.4). For an integrator:
+
+- Unchanged: the RTL, the ports and their functions, the constraints and
+  port budgets, the pins, pin order, outlines, keep-outs, routing layers and
+  power grids of the tile and the engine. The LEFs of release 1.1 place as
+  before, and the chain contract, the abutment and the register map are the
+  same, but IDENT reads 0x0102.
+- New views. Both levels are routed again, so their netlists, GDS, SPEF and
+  Liberty views are new. The tile's mean register arrival with an ideal
+  clock at its pin is 156.9 ps at SS, 118.1 ps at TT and 96.4 ps at FF
+  (153.9, 116.5 and 95.6 ps in release 1.1), and the engine's 288.1, 218.2
+  and 179.6 ps (293.1, 224.2 and 185.7 ps), from the views' reports of run
+  S10. Tables 5, 6 and 11 give the figures of the runs they name; the views
+  of the release carry their own.
+- Flat timing of the release 1.2 engine (run S10): setup +15.3 ps and
+  hold +7.0 ps in both modes, every port group of every tile instance
+  within its share and minimum delay, the nearest by 25.6 ps.
+- Static IR drop at TT summed over the levels (run S10, estimates): VDD
+  1.068%, VSS 1.343%, against 3%.
+- Scan: the chains hold the same registers, ends, lengths and inversions
+  as in release 1.1 (Table 12), but the order inside each chain now follows
+  the clock tree's leaves, so patterns must be made from the netlist of
+  release 1.2.
+- Cells: the tile holds 29,562 standard cells (32,139 in release 1.1) and
+  the engine's top 32,375 before the ECO's 59 (42,411); the standard-cell
+  area is 4,638.03 um2 a tile and 5,712.08 um2 at the top (4,877.42
+  and 6,561.28 um2). The engine's standard-cell power at the workload is
+  72.20 mW (74.61 mW in release 1.1), estimates (Specification,
+  Table 18).
+- The hand-off (section 7) takes the engine from the ECO's database of
+  release 1.2, as ``make handoff`` does on a build of it.

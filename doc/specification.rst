@@ -833,15 +833,17 @@ cannot hold, and run from ``make -C tb`` (figures of commit 634b56a).
 12.5 Power
 ----------
 
-The sign-off command analysed power in run S4 (commit b26d1cb) at TT with
-the extracted TT parasitics of the routed layout, the standard cells'
-typical Liberty files and the macros' one typical view. The activity is that
-of the ``workload`` run between 2,908 ns and 3,987 ns, which covers its row
-and column passes, with ``clk`` at 0.944 ns. It comes from a simulation
-without cell delays, so glitch power is left out. Every pin of both levels was
-annotated. The run's activity log names ``u_tile_nw`` as the first of the
-four tile instances, and the tile's figure is taken with that instance's
-activity. The engine is that of release 1.1, whose ECO cells add 0.01 mW.
+The sign-off command analysed power at TT with the extracted TT parasitics
+of the routed layout, the standard cells' typical Liberty files and the
+macros' one typical view, in run S4 (release 1.1, commit b26d1cb) and run
+S10 (release 1.2, commit 56d52fa). The activity is that of the ``workload``
+run between 2,908 ns and 3,987 ns, which covers its row and column passes,
+with ``clk`` at 0.944 ns. It comes from a simulation without cell delays, so
+glitch power is left out. Every pin of both levels was annotated. The run's
+activity log names ``u_tile_nw`` as the first of the four tile instances,
+and the tile's figure is taken with that instance's activity. The engine's
+figures are those of the engine before its IDENT ECO, whose cells add
+0.01 mW.
 
 The command sorts every instance into one group. Registers are sequential,
 and cells with a clock on an output (clock tree buffers, the tiles' clock
@@ -849,11 +851,11 @@ delay buffers and the clock gates) form the clock tree. The weight macros
 form the macro group, and everything else is combinational. The macro group
 holds the power of the macros' Liberty view and, on top of it, the 3.5 mW per
 value macro and 2.0 mW per index macro that the tile's sign-off configuration
-adds to each instance. The command's tile figure, 62.3 mW, therefore counts
-the macros twice, once from the view (24.0 mW) and once as assumed
-(22.0 mW). The engine's analysis counts each tile instance at that 62.3 mW
-as a macro and adds the top's own cells, so its figure of 258.7 mW counts all
-32 weight macros twice as well.
+adds to each instance. The command's tile figure (62.3 mW in S4, 62.0 mW in
+S10) therefore counts the macros twice, once from the view (24.0 mW) and
+once as assumed (22.0 mW). The engine's analysis counts each tile instance
+at that figure as a macro and adds the top's own cells, so its figure
+(258.7 and 256.3 mW) counts all 32 weight macros twice as well.
 
 The view's figure is almost all clock pin energy (1.345 pJ a clock edge on
 every macro, value and index alike) and leakage (128.9 uW a macro), so it
@@ -863,30 +865,33 @@ cells. The standard cells are the part that the design can change. Their
 split for the engine is its top's own groups plus four times the tile's.
 All figures are estimates.
 
-.. table:: Table 18. Power at TT with the workload's activity, run S4, commit b26d1cb, estimates
+.. table:: Table 18. Power at TT with the workload's activity, runs S4 (release 1.1) and S10 (release 1.2), estimates
 
-   ======================================  ==========  ===========  =================================
-   Part                                    Tile        Engine       Source
-   ======================================  ==========  ===========  =================================
-   Sequential cells                        7.97 mW     35.67 mW     sequential group
-   Combinational cells                     5.19 mW     24.56 mW     combinational group
-   Clock tree                              3.10 mW     14.39 mW     clock group
-   Standard cells                          16.27 mW    74.61 mW     sum of the three rows above
-   Weight macros, Liberty view             24.02 mW    96.07 mW     macro group less the assumed
-                                                                    power
-   Weight macros, assumed                  22.00 mW    88.00 mW     3.5 mW per value and 2.0 mW
-                                                                    per index macro
-   Total, macros from the Liberty view     40.29 mW    170.69 mW    standard cells and view
-   Total, macros as assumed                38.27 mW    162.61 mW    standard cells and assumed
-   ======================================  ==========  ===========  =================================
+   ======================================  ==========  ==========  ===========  ===========
+   Part                                    Tile 1.1    Tile 1.2    Engine 1.1   Engine 1.2
+   ======================================  ==========  ==========  ===========  ===========
+   Sequential cells                        7.97 mW     8.02 mW     35.67 mW     35.97 mW
+   Combinational cells                     5.19 mW     4.92 mW     24.56 mW     22.28 mW
+   Clock tree                              3.10 mW     3.00 mW     14.39 mW     13.95 mW
+   Standard cells                          16.27 mW    15.94 mW    74.61 mW     72.20 mW
+   Weight macros, Liberty view             24.02 mW    24.02 mW    96.07 mW     96.07 mW
+   Weight macros, assumed                  22.00 mW    22.00 mW    88.00 mW     88.00 mW
+   Total, macros from the Liberty view     40.29 mW    39.96 mW    170.69 mW    168.27 mW
+   Total, macros as assumed                38.27 mW    37.94 mW    162.61 mW    160.20 mW
+   ======================================  ==========  ==========  ===========  ===========
 
-The engine's standard cells are the top's 9.54 mW (3.79 mW sequential,
-3.78 mW combinational and 1.97 mW clock tree) and four times the tile's
-16.27 mW. The command's own figures, 62.3 mW for the tile and 258.7 mW for
-the engine, are the standard cells plus both macro rows. They remain the
-values that the sign-off record compares between runs, and must not be read
-as the power of the design. Run S3 of release 1.0 gave the same figures to
-within 0.2 mW in every row.
+The standard cells are the sum of the three rows above them, the macros'
+view row the macro group less the assumed power, and the assumed row
+3.5 mW per value and 2.0 mW per index macro. The engine's standard cells
+are the top's own (9.54 mW in release 1.1: 3.79 mW sequential, 3.78 mW
+combinational, 1.97 mW clock tree; 8.42 mW in release 1.2: 3.87, 2.62 and
+1.93 mW) and four times the tile's. Release 1.2 takes 2.41 mW (3.2%) off
+the engine's standard cells: the buffers that layout no longer adds take
+combinational and clock tree power, while the tile's sequential power rose
+by 0.05 mW. The command's own figures remain the values that the sign-off
+record compares between runs, and must not be read as the power of the
+design. Run S3 of release 1.0 gave the figures of release 1.1 to within
+0.2 mW in every row.
 
 
 13. Sizes and Margins
@@ -978,84 +983,67 @@ skid buffer and one set of step registers per tile. The placed tile core is
 and the engine outline is 360.5 x 228.4 um, with a spine 60.4 um wide and
 channels of 10.1 um between the north and south tiles.
 
-13.4 Routed top
----------------
+13.4 Routed levels
+------------------
 
-The routed top of run S3 (commit 2a91426) holds 42,501 standard cells,
-against 23,626 in its synthesized netlist. Repair took 56 synthesized cells
-out and the layout flow added 18,931. Table 21 sorts the added cells by the
-names and masters that the flow gives them. It is made by
-``flow/common/cell_breakdown.py`` from the routed and the synthesized
-netlists. The 2,734 tap and end cap cells and the 321,788 fill cells are not
-part of the count, and the top holds no tie cells or clock tree inverters.
+Table 21 gives the standard cells of each routed level against its
+synthesized netlist, for release 1.1 (run S4, commit b26d1cb) and release
+1.2 (run S10, commit 56d52fa), sorted by the names and masters that the flow
+gives them (``make cell-breakdown``, ``flow/common/cell_breakdown.py``). The
+tap and end cap cells (1,459 in the tile, 2,734 at the top) and the fill
+cells are not counted. The top's figures are those of the engine before the
+IDENT ECO, which adds 59 cells in both releases. The top of release 1.2 is
+synthesized against the tile of release 1.2, whose view differs, and so
+holds 13 more synthesized cells.
 
-.. table:: Table 21. Cells of the routed top, run S3, commit 2a91426
+.. table:: Table 21. Cells of the routed levels, release 1.1 (run S4) and 1.2 (run S10)
 
-   ==================================  ========  ============================================
-   Cells                               Count     Added by
-   ==================================  ========  ============================================
-   Synthesized                         23,626
-   Taken out by setup repair           -56
-   Hold buffers                        7,432     hold repair, 3,268 before routing and
-                                                 4,164 on global-route wires
-   Slew and load buffers               6,391     design repair, 6,380 of them on
-                                                 global-route wires
-   Setup rebuffers                     3,170     timing-driven global placement (4,227),
-                                                 less 1,057 removed by setup repair
-   Input port buffers                  795       port buffering
-   Output port buffers                 681       port buffering
-   Clock tree buffers                  385       clock tree synthesis
-   Gates rebuilt by setup repair       63        setup repair
-   Tile clock delay buffers            7         clock tree stage, in front of the tiles'
-                                                 ``clk`` pins
-   Long-wire buffers                   4         design repair
-   ``scan_en`` and ``test_mode``       2         port buffering by hand
-   buffers
-   Hold buffer, routed ECO             1         ECO stage
-   Routed                              42,501
-   ==================================  ========  ============================================
+   ==================================  ========  ========  ========  ========
+   Cells                               Tile      Tile      Top       Top
+                                       1.1       1.2       1.1       1.2
+   ==================================  ========  ========  ========  ========
+   Synthesized                         25,507    25,507    23,633    23,646
+   Taken out by repair                 -380      -121      -66       -106
+   Hold buffers, repair and ECO        3,597     1,693     7,122     2,753
+   Delay cells at ``u_tile_sw``'s      0         0         0         386
+   cascade outputs
+   Slew and load buffers               2         386       6,530     11
+   Setup rebuffers                     1,343     392       3,277     3,735
+   Input port buffers                  860       860       786       778
+   Output port buffers                 392       392       681       681
+   Clock tree buffers                  272       255       359       375
+   Gates rebuilt by setup repair       536       188       74        106
+   Other (macro and tile clock         10        10        15        10
+   buffers, long wires, ``scan_en``)
+   Routed                              32,139    29,562    42,411    32,375
+   Added by layout                     6,632     4,055     18,778    8,729
+   ==================================  ========  ========  ========  ========
 
-The hold buffers have three main causes. Every engine port has a minimum
-delay of zero at the top's mean clock arrival, and 2,187 hold buffers, about
-two for each register they protect, sit behind the input ports
-(``casc_in_data`` 1,069, ``op_data`` 814, ``wl_data`` 258). The tile pins are
-held to the same zero minimum delay during repair. Before repair
-``u_tile_sw`` missed it by 11.9 ps on its 384 cascade output pins, and
-2,251 hold buffers, about six a pin, now lie between those pins and the south
-station's registers. The scan chains add the most, on paths where a flop's
-output goes straight to the next flop's scan input (2,595). The remaining
-399 sit behind the tiles' ``scan_out`` pins (47) and on short paths through
-the top's logic (352).
+In release 1.1 the top's hold buffers had three main causes (``make
+buffer-sources``): QN to SI connections of the scan chains (2,600), the
+cascade outputs of ``u_tile_sw`` into the south station's registers
+(2,050) and the input ports, whose minimum delay is zero at the top's mean
+register arrival (2,023). Its slew and load buffers came almost all from the
+layout tool's buffering of nets into and over the tiles against crosstalk
+(6,524 on 6,167 nets on global routes), which no limit asks for. The tile's
+hold buffers lay on QN to SI connections (1,507), behind its input ports
+(984) and in front of the macros' write ports and registers (969).
 
-The slew and load buffers come almost all from design repair on global-route
-wires, which found 6,343 nets running into or over the tiles that needed
-sharper edges and 166 long wires. The weight write data is the largest
-broadcast. Each of its 384 bits drives all four tiles, and 2,255 slew, load
-and setup buffers drive ``wr_data`` pins. The cascade between neighbouring
-tiles takes 795 and the per-tile operand step buses (``step_data``, loaded
-from the operand stage for every tile in row mode) 345. The ``scan_en`` tree
-holds 1,149 buffers for its 10,080 scan flops. The remaining slew and load
-buffers drive the stations' registers from tile outputs (1,036) and long
-nets inside the spine.
-
-The clock tree stays small, 385 buffers and 7 delay buffers. Its spread of
-267 to 332 ps at SS (Integration Guide, Table 11) comes mainly from the tiles'
-own trees. The top's tree reaches the tiles' ``clk`` pins 131 to 165 ps after
-the root, and the top's registers at a mean of 303 ps within -4.0 and +5.7 ps.
-The spread shows in the hold buffers only through the tile pins, because
-their minimum delay is counted from the top's mean register arrival.
-
-Release 1.1 keeps these causes and counts. Its routed engine (run S4, commit
-b26d1cb) holds 42,470 standard cells, the frozen engine's 42,411 from 23,633
-synthesized and the ECO's 59. Counted by ``make cell-breakdown`` from the
-frozen engine's synthesis, the frozen engine has 7,120 hold buffers, 6,530
-slew and load buffers, 3,277 setup rebuffers, 786 input and 681 output port
-buffers and 359 clock tree buffers. The scan enable now starts from its
-register, whose tree has 12 levels and 575 buffers to 10,080 sinks (the
-flow's report of the repair stage). The ECO adds 32 tie cells, 16 AND-OR
-gates, the IDENT register with its eight cone cells, one inverter and one
-hold buffer.
-
+Release 1.2 takes these out at their causes (run record *Recovery of
+layout-added cells, release 1.2*). The crosstalk buffering is off. Each
+scan chain is put in the order of the clock tree's leaves once the tree
+stands, so that a QN to SI connection joins registers of one leaf, with the
+same chain ends, lengths and inversions (scan-path hold buffers: 138 at the
+top, 82 in the tile). Hold repair may use the kit's delay cells HB1xp67 to
+HB4xp67, which give two to three times the delay of a BUFx2 or BUFx4 of the
+same area, except on the tile's cascade inputs and the engine's register
+port. One HB4xp67 stands at each of ``u_tile_sw``'s 386 cascade outputs
+ahead of the fork to two station registers, which are clocked later than the
+tile's registers (262 hold buffers remain there). The tile's placement keeps
+no buffers of its own repair (392 setup rebuffers where there were 1,343,
+and 386 slew and load buffers from design repair), while the top keeps its
+setup rebuffers, which serve slew, load and fanout. The top's clock tree
+holds at most 40 sinks a leaf.
 
 14. Sign-off
 ============
@@ -1118,6 +1106,10 @@ S4 of commit b26d1cb passed the sign-off command for ``sparse_tile``,
 on both engines, and flat timing found every port group of every tile
 instance within its share and minimum delay in both modes at SS and FF, the
 nearest by 19.1 ps (run record *Release 1.1 sign-off*).
+For release 1.2 the clean sign-off S10 of commit 56d52fa passed the
+sign-off command for the three configurations and every project check on
+both engines, with the nearest port group 25.6 ps inside its share or
+minimum delay (run record *Release 1.2 sign-off*).
 
 
 15. Releases
@@ -1136,6 +1128,10 @@ lists them.
             and registered at the top, and IDENT
             added by ECO on the routed engine,
             commit 25c71fe
+   1.2      1.1 with the cells that layout added       reads 0x0102
+            without need taken out at both levels,
+            IDENT by the same ECO, the commit that
+            records run S10
    =======  =========================================  ==================================
 
 Release 1.1 is made as a functional ECO on the routed engine, so that the
@@ -1154,4 +1150,10 @@ patched RTL, and holds the ports, pins, pin order, outline, clock tree and
 placement of the frozen engine's routed database. The Integration Guide,
 section 8, gives the release number's tie cells and the metal-only change
 of it.
+
+Release 1.2 keeps the RTL, the testbench, the constraints, the pins, the
+outlines and the grids of release 1.1 and builds both levels again with the
+layout changes of section 13.4. The ECO of release 1.1 runs unchanged on the
+routed engine of release 1.2 but for the release number, which the RTL and
+testbench patches under ``eco/`` carry.
 

@@ -263,3 +263,165 @@ grids of both levels stay as released, and so do the limits, the
 constraints, the shares and minimum delays, the uncertainties, derates,
 corners and exceptions. No reviewer step is needed for the plan, since it
 changes neither RTL nor floorplan.
+
+4. Trials
+---------
+
+The trials ran the flow from synthesis to the IDENT ECO on 8 threads, as
+``make signoff`` does; A1 to A3 in the working copy, S5 to S8 as clean
+``make signoff`` runs of a commit. Setup at SS and hold over both corners
+are the flow's own figures after the engine's final stage. The engine's
+synthesis reads the tile's slow view, so each tile gives a new engine
+netlist, and with it a new placement and clock tree.
+
+.. table:: Table 6. Trials and the runs of make signoff
+
+   =====  ==========================================  ========  ========  ========  ===========  ==========  ==============================
+   Run    Change                                      Tile      Engine    Engine    Engine       ECO of      Found
+                                                      routed    routed    clock     setup, hold  IDENT
+                                                                          buffers   (ps)
+   =====  ==========================================  ========  ========  ========  ===========  ==========  ==============================
+   A1     the plan: tile P6, engine P13               29,787    32,169    610       +30.7, +8.2  failed      IDENT register missed hold
+                                                                                                             by 8.4 ps after its one
+                                                                                                             buffer
+   A2     A1 with the tile's placement                30,277    32,280    642       +22.0, +6.5  failed      the same; tile 4,710.4 um2,
+          buffers kept                                                                                       over its goal
+   C40    A2, leaves of at most 40 sinks              30,277    31,798    377       +11.8, +9.8  failed      the same
+   A3     A1, leaves of at most 48 sinks              29,787    32,006    364       +20.4, +7.9  passed      commit 030ac73
+   S5     make signoff of 030ac73                     29,787    32,006    364       +20.4, +7.9  passed      equivalence failed at both
+                                                                                                             levels: the reorder moved a
+                                                                                                             buffer that also drove
+                                                                                                             functional loads
+   S6     make signoff of 13e24a7: the fix            29,562    n/a       n/a       n/a          failed      a delay cell first behind
+          and its check                                                                                      reg_addr[0]; the ECO joined
+                                                                                                             the bare port
+   S7     make signoff of 7266cfb: plain              29,562    33,440    572       +2.4, +6.2   passed      tree of 572 buffers, 5,828.9
+          buffers at the register port                                                                       um2 over the goal; stopped
+   S8     make signoff of c83db7b: leaves             29,562    32,375    375       +14.4, +9.1  passed      section 5
+          of at most 40 sinks
+   =====  ==========================================  ========  ========  ========  ===========  ==========  ==============================
+
+In A1 and A2 the top's tree held 610 and 642 buffers where the probes' had
+held 360, most leaves driving 10 to 29 sinks against 30 to 56. The tree
+alone, built again on A2's placement with leaf limits of 32, 40, 48 and 56
+sinks, held 396, 377, 376 and 607 buffers (tree skew 11.0, 21.3, 14.9 and
+13.2 ps), and on S7's placement limits of 24, 32, 36, 40 and 48 gave 531,
+435, 406, 375 and 572 (a diameter limit of 30 or 50 um: 502 and 394). The
+count does not follow the limit; 40 gave the fewest on both and is kept.
+
+S5, the first ``make signoff`` of the plan, failed the equivalence and
+netlist checks at both levels: 37 product registers of one tile multiplier
+and 7 cascade registers of the engine had new next states. The scan
+reorder had moved, with the scan_out buffer, a buffer that placement had put
+behind a chain's last register and that also drove that register's
+functional loads. The sign-off's equivalence check passed on the tile's
+detailed placement and failed on its clock tree stage, which found the
+stage. The reorder now moves only the port buffer, and checks that every
+input pin other than SI that the chains' registers reach keeps its driver;
+with the old end handling that check stopped the tile's clock tree stage
+at the first such pin, and with the fix the stage passed the equivalence
+check.
+
+In S6 the ECO of IDENT missed hold at its register. The hold pass with
+delay cells had made the first cell behind ``reg_addr[0]`` a delay cell,
+and the ECO, which takes the port buffer's output only where the first cell
+is a buffer, joined its cone to the bare port. The register port is now
+repaired with plain buffers only. S7 was stopped after its layout, since its
+tree and area failed as the table says, and S8 is the release candidate.
+
+5. Release 1.2
+--------------
+
+Run S9 is ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` on a clean
+clone of commit c83db7b; S8, the same command on the same commit, ran out of
+disk space in the working machine during its sign-off checks and was
+stopped. S9 gave SIGNOFF PASS for ``sparse_tile``, ``sparse_engine`` and
+``sparse_engine-ident``, and every project check passed but the scan shift
+check of both engines, which stopped chains 6 and 7 after the top's
+``scan_out`` stage of ``u_tile_nw``: repair had sized the inverter between
+that stage and the port buffer to a CKINVDCx14, which the check's tracer did
+not take for an inverter. The tracer now does (commit 56d52fa); on S9's
+engines all 20 chains then traced and shifted, and the check's three defect
+cases still failed. Run S10 is the same command on a clean clone of
+56d52fa, whose layouts are those of c83db7b. Its result is recorded in
+``signoff_release_1_2.rst``. Table 7 gives S10's counts by class against the
+plan (``make cell-breakdown`` and ``make buffer-sources``); every class lies
+at or under its planned count.
+
+.. table:: Table 7. Cells added by layout, release 1.2 (run S10) against the plan and release 1.1 (run S4)
+
+   ============================  ========  ========  ========  ========  ========  ========
+   Class                         Tile      Tile      Tile      Engine    Engine    Engine
+                                 1.1       plan      1.2       1.1       plan      1.2
+   ============================  ========  ========  ========  ========  ========  ========
+   Slew and load buffers         2         400       386       6,530     50        11
+   Hold buffers, all             3,597     1,800     1,693     7,122     3,200     2,753
+   - on scan paths               1,507     100       82        2,600     200       138
+   - behind input ports and      2,090     1,700     1,611     2,472     2,500     2,353
+     into macros and registers
+   - behind ``u_tile_sw``'s      n/a       n/a       n/a       2,050     500       262
+     cascade outputs
+   Delay cells at                0         0         0         0         386       386
+   ``u_tile_sw``'s outputs
+   Setup rebuffers               1,343     600       392       3,277     3,800     3,735
+   Port, clock tree and other    1,690     1,700     1,584     1,849     1,950     1,844
+   cells, less cells taken out
+   Added by layout               6,632     4,500     4,055     18,778    9,500     8,729
+   Routed standard cells         32,139              29,562    42,411              32,375
+   Standard-cell area (um2)      4,877.42  4,700     4,638.03  6,561.28  5,800     5,712.08
+   ============================  ========  ========  ========  ========  ========  ========
+
+Both targets are met: the top's layout-added cells fell from 18,778 to
+8,729 (54% fewer, target at most 12,500), the tile's from 6,632 to 4,055
+(39% fewer, target at most 5,969), and both area goals hold. The IDENT ECO
+adds 58 routed standard cells to the engine (32,433); the sign-off's frozen
+check counts 42 cells added, none moved and 80 nets rerouted, within the
+ECO's goals of 90, 0 and 100.
+
+Table 8 gives the standard-cell power at TT with the activity of the
+``workload`` run, measured by the sign-off command as in Table 18 of the
+Specification: the groups of the tile and of the top's own cells, the
+engine's figure being the top's plus four times the tile's. The engine's
+standard cells take 72.20 mW against 74.61 mW (3.2% less; the clock tree
+0.44 mW and combinational cells 2.28 mW less, sequential cells 0.30 mW
+more). The macros' figures are unchanged. All are estimates.
+
+.. table:: Table 8. Standard-cell power at TT with the workload's activity, estimates
+
+   ========================  ==========  ==========  ==========  ==========
+   Part (mW)                 Tile 1.1    Tile 1.2    Engine 1.1  Engine 1.2
+   ========================  ==========  ==========  ==========  ==========
+   Sequential cells          7.97        8.02        35.67       35.97
+   Combinational cells       5.19        4.92        24.56       22.28
+   Clock tree                3.10        3.00        14.39       13.95
+   Standard cells            16.27       15.94       74.61       72.20
+   Top's own standard cells  n/a         n/a         9.54        8.42
+   ========================  ==========  ==========  ==========  ==========
+
+Table 9 repeats the measurement of Table 3 on release 1.2. The
+global-route estimate of the tile now reads a wider tail (0.1st percentile
+-16.1 ps against -14.7 ps), which the 20 ps margin still covers; the tile's
+worst hold at sign-off is +0.5 ps, on a cascade input path that repair
+cannot pad further without losing setup, and flat timing read +7.0 ps.
+
+.. table:: Table 9. FF hold slack from the repair's estimates to the routed layout, release 1.2 (build of run S9)
+
+   ==========================  =============  =============  =============  =============
+   Movement (ps), routed less  Tile, from     Tile, from     Engine, from   Engine, from
+   estimated                   placement      global route   placement      global route
+   ==========================  =============  =============  =============  =============
+   Endpoints compared          914            893            1,595          1,594
+   Least                       -18.1          -18.4          -9.9           -11.5
+   0.1st percentile            -12.8          -16.1          -8.9           -8.0
+   1st percentile              -9.4           -13.5          -7.1           -6.2
+   Median                      +6.5           +0.2           +10.2          +1.9
+   ==========================  =============  =============  =============  =============
+
+Every class met its planned count, so no class is listed with three
+failed attempts. The classes and attempts that did not give what was
+hoped are these: the setup rebuffers of the top stay (P10 traded them for
+as many repair buffers and lost setup); ``u_tile_sw``'s hold took three
+attempts (P8 delay cells, P9 and P14 clock offsets, P13 delay cells at the
+pins), of which the last is kept and 262 repair buffers remain behind it;
+the hold margins stay where they were, since lowering the repair-stage
+margin moved buffers to the global-route pass without cutting them (P4).

@@ -65,6 +65,30 @@ the last column.
    I6    ECO     sign-off timing only    +22.8     0         +8.1       n/a         0        n/a         ident_eco.rst
    S4    all     clean make signoff      +24.4     0         +6.3       0           0        6,565       signoff_release_1_1.rst
    R2    all     release sign-off        +24.4     0         +6.3       0           0        6,565       signoff_release_1_1.rst
+   P1    engine  routed, flow timing     +25.8     0         +8.0       n/a         n/a      n/a         recovery.rst
+   P2    tile    routed, flow timing     +0.8      0         -1.0       n/a         n/a      n/a         recovery.rst
+   P3    tile    routed, flow timing     -2.7      n/a       +6.8       n/a         n/a      n/a         recovery.rst
+   P4    tile    sign-off timing only    -0.2      n/a       +5.2       n/a         n/a      n/a         recovery.rst
+   P5    tile    routed, flow timing     +1.9      0         +3.2       n/a         n/a      n/a         recovery.rst
+   P6    tile    sign-off timing only    +7.5      0         +0.5       n/a         n/a      4,649       recovery.rst
+   P7    engine  routed, flow timing     +20.0     0         +9.9       n/a         n/a      n/a         recovery.rst
+   P8    engine  routed, flow timing     +21.0     0         +9.2       n/a         n/a      n/a         recovery.rst
+   P9    engine  routed, flow timing     +19.1     0         +8.2       n/a         n/a      n/a         recovery.rst
+   P10   engine  routed, flow timing     +10.8     0         +10.0      n/a         n/a      n/a         recovery.rst
+   P11   engine  routed, flow timing     +10.3     0         +9.6       n/a         n/a      n/a         recovery.rst
+   P12   engine  routed, flow timing     +17.6     0         +9.3       n/a         n/a      n/a         recovery.rst
+   P13   engine  routed, flow timing     +17.7     0         +12.7      n/a         n/a      5,729       recovery.rst
+   P14   engine  routed, flow timing     +22.8     0         +9.0       n/a         n/a      n/a         recovery.rst
+   A1    ECO     routed, ECO failed      +30.7     0         +8.2       n/a         n/a      5,741       recovery.rst
+   A2    ECO     routed, ECO failed      +22.0     0         +6.5       n/a         n/a      n/a         recovery.rst
+   C40   ECO     routed, ECO failed      +11.8     0         +9.8       n/a         n/a      n/a         recovery.rst
+   A3    engine  sign-off timing only    +18.1     0         +10.3      n/a         n/a      5,699       recovery.rst
+   S5    all     make signoff, FAIL      +20.4     n/a       +7.9       0           n/a      5,699       recovery.rst
+   S6    all     flow, ECO failed        n/a       n/a       n/a        n/a         n/a      n/a         recovery.rst
+   S7    all     flow, stopped           +2.4      n/a       +6.2       n/a         n/a      5,829       recovery.rst
+   S8    all     checks, out of disk     +14.4     n/a       +9.1       n/a         n/a      5,712       recovery.rst
+   S9    all     make signoff, own FAIL  +13.5     0         +3.0       0           0        5,716       recovery.rst
+   S10   all     clean make signoff      +13.5     0         +3.0       0           0        5,716       signoff_release_1_2.rst
    ====  ======  ======================  ========  ========  =========  ==========  =======  ==========  =================================
 
 (1) Standard-cell area of the synthesized tile. The other areas are the
@@ -93,4 +117,18 @@ command's timing, logic and frozen checks. S4, the clean sign-off of release
 1.1, gives the figures of the ECO's engine; its tile read +2.5 ps and
 +4.4 ps, and its frozen engine +24.7 ps and +6.3 ps. R2, the release run of
 commit 25c71fe with ``--release``, repeated it.
+
+Runs P1 to P14 are the probes and A1 to A3 and C40 the trials of release
+1.2's recovery of layout-added cells (``recovery.rst``), in working copies;
+their figures are the flow's own after the final stage unless the stage
+column names the sign-off command's timing check. The engine probes placed
+the engine against the tile of P4, the trials against that of P6 (A2 and
+C40: A2's tile). A3's figures are those of the engine; its tile is P6's.
+S5 to S10 are ``make signoff`` runs of release 1.2 candidates on clean
+clones; S5 failed equivalence, S6 stopped at the ECO, S7 was stopped after
+its layout, S8 ran out of disk space in its checks and S9 passed the
+sign-off command at all three configurations but failed the project's scan
+shift check on a cell that its tracer did not know (``recovery.rst``,
+sections 4 and 5). S5 to S8 give the flow's own figures of the engine, S9
+and S10 the sign-off command's figures of the engine with IDENT.
 
