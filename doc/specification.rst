@@ -1130,8 +1130,7 @@ lists them.
             commit 25c71fe
    1.2      1.1 with the cells that layout added       reads 0x0102
             without need taken out at both levels,
-            IDENT by the same ECO, the commit that
-            records run S10
+            IDENT by the same ECO, commit 5a4e54b
    =======  =========================================  ==================================
 
 Release 1.1 is made as a functional ECO on the routed engine, so that the

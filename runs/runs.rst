@@ -89,6 +89,7 @@ the last column.
    S8    all     checks, out of disk     +14.4     n/a       +9.1       n/a         n/a      5,712       recovery.rst
    S9    all     make signoff, own FAIL  +13.5     0         +3.0       0           0        5,716       recovery.rst
    S10   all     clean make signoff      +13.5     0         +3.0       0           0        5,716       signoff_release_1_2.rst
+   R3    all     release sign-off        +13.5     0         +3.0       0           0        5,716       signoff_release_1_2.rst
    ====  ======  ======================  ========  ========  =========  ==========  =======  ==========  =================================
 
 (1) Standard-cell area of the synthesized tile. The other areas are the
@@ -130,5 +131,6 @@ its layout, S8 ran out of disk space in its checks and S9 passed the
 sign-off command at all three configurations but failed the project's scan
 shift check on a cell that its tracer did not know (``recovery.rst``,
 sections 4 and 5). S5 to S8 give the flow's own figures of the engine, S9
-and S10 the sign-off command's figures of the engine with IDENT.
+and S10 the sign-off command's figures of the engine with IDENT. R3, the
+release run of commit 5a4e54b with ``--release``, repeated S10.
 

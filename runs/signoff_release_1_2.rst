@@ -69,3 +69,24 @@ gave the same sign-off figures and failed only the project's scan shift
 check, whose chain tracer did not take the clock inverter CKINVDCx14 for an
 inverter (fixed in 56d52fa; record *Recovery of layout-added cells,
 release 1.2*, section 5).
+
+Release run
+-----------
+
+Run R3 is ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--release`` on a fresh
+clone of commit 5a4e54b, the release commit, which adds to 56d52fa only
+documents, run records, the layout pictures and ``runs/signoff.csv`` of run
+S10. It took 40 min 8 s and ended with exit status 0::
+
+   SIGNOFF PASS sparse_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sparse_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS sparse_engine-ident: 31 passed; not applicable: antenna, rebuilt, faults
+   SCAN SHIFT sparse_engine PASS  20 chains, 1520 to 2497 flops, 2561 shift cycles   (with IDENT)
+   flat timing PASS
+
+Each configuration ran with ``release: true``, and its record check
+compared 19 figures with ``runs/signoff.csv`` and found all 19 within 2%.
+The routed DEFs of the tile, the engine and the engine with IDENT were the
+same as S10's, and every project check passed on both engines, as in S10.
+CI (``.ci/run`` on a clean clone of 5a4e54b with an empty HOME) ended with
+18 passed, 0 failed in 8 min 52 s.

@@ -19,8 +19,9 @@ timing that judges them, are in `doc/budget_record.rst`.
 
 ## Status
 
-Release 1.2 is the commit that records run S10 in `runs/signoff.csv`, which
-changes only documents and run records after commit 56d52fa. Release 1.1
+Release 1.2 is commit 5a4e54b, which records run S10 in `runs/signoff.csv`
+and changes only documents, run records and the layout pictures after commit
+56d52fa. Release 1.1
 is commit 25c71fe and release 1.0 commit 233e86d. Releases are named by their
 commit, and the repository carries no tags. IDENT (register 0x0009) reads
 0x0102 in release 1.2, 0x0101 in release 1.1 and 0 in release 1.0.
@@ -59,7 +60,10 @@ share, summed IR drop, scan shift through all 20 chains, the four-state
 reset check and flat timing of the four tile instances in both modes at SS
 and FF, judged against the tile's shares (`runs/signoff_release_1_2.rst`).
 `signoff/pending` is empty, so by the project's bar release 1.2 is signed
-off.
+off. The release run R3, `make signoff` with `signoff run --release` on a
+clean checkout of 5a4e54b (40 min 8 s), gave SIGNOFF PASS for all three
+configurations with the record check within 2% of S10, the same routed DEFs
+and every own check passed.
 
 ## Targets and results
 
