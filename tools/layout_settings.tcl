@@ -13,3 +13,12 @@
 # cells that layout added there. With the cures off, repair_design buffers
 # for slew, capacitance, fanout and wire length alone.
 set_signoff_parts -noise_cures 0
+
+# Crosstalk. Timing, repairs and reports of every stage from the clock tree
+# on count what switching neighbours do to late and early edges, and
+# nothing else beyond the constraints (tools/crosstalk_terms.tcl). Repairs
+# then sharpen the edges and pad the early paths that the coupled wires
+# need, by their timing windows, where the blanket cure above would buffer
+# every net into or over a block.
+source [file join [file dirname [info script]] crosstalk_terms.tcl]
+crosstalk_terms on
