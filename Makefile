@@ -529,6 +529,139 @@ flat-timing-cases:
 	    $(call run_layout,$(FLAT_TIMING),$(FLAT_CASES)/cut_cell.log) ))
 
 # ---------------------------------------------------------------------------
+# Crosstalk reading
+# ---------------------------------------------------------------------------
+# Plain timing and timing with switching neighbours on the same parasitics,
+# for the tile, the engine with IDENT and both flat, in every mode and
+# corner. Each session runs on the layouts as they stand. Point
+# CROSSTALK_BUILD_ROOT at the build folder of a release, and CROSSTALK_OUT
+# at a folder of its own, to read that release.
+.PHONY: crosstalk crosstalk-sessions crosstalk-cases
+
+CROSSTALK_BUILD_ROOT ?= build
+CROSSTALK_OUT        ?= $(CROSSTALK_BUILD_ROOT)/crosstalk
+CROSSTALK_SCRIPT     := signoff/checks/crosstalk.tcl
+CROSSTALK_GEOMETRY   := signoff/checks/crosstalk_over_tiles.tcl
+CROSSTALK_SUMMARY    := signoff/checks/crosstalk_report.py
+CROSSTALK_TERMS      := tools/crosstalk_terms.tcl
+CROSSTALK_SESSIONS   := $(foreach level,tile engine flat,$(foreach mode,func shift,$(foreach corner,SS FF,$(level)_$(mode)_$(corner))))
+
+# Three sessions side by side, four threads each.
+CROSSTALK_JOBS  ?= 3
+CROSSTALK_CORES ?= 4
+
+# Endpoint rows kept, worst endpoints traced stage by stage, the largest
+# difference in ps allowed between the quiet and the plain reading, and
+# drivers with loads that may lack parasitics.
+CROSSTALK_ROW_LIMIT         ?= 1000
+CROSSTALK_PATH_COUNT        ?= 200
+CROSSTALK_QUIET_TOLERANCE   ?= 0.05
+CROSSTALK_UNANNOTATED_LIMIT ?= 20
+
+crosstalk_tile_db     = $(CROSSTALK_BUILD_ROOT)/sparse_tile/final.odb
+crosstalk_ident_db    = $(CROSSTALK_BUILD_ROOT)/sparse_engine_ident/final.odb
+crosstalk_tile_spef   = $(CROSSTALK_BUILD_ROOT)/signoff/sparse_tile/parasitics/$(1).spef
+crosstalk_ident_spef  = $(CROSSTALK_BUILD_ROOT)/signoff/sparse_engine-ident/parasitics/$(1).spef
+crosstalk_tile_view   = $(CROSSTALK_BUILD_ROOT)/sparse_tile/views/sparse_tile_$(if $(filter SS,$(1)),ss,ff).lib
+crosstalk_sdc         = constraints/sparse_$(if $(filter tile,$(1)),tile,engine)_$(2).sdc
+
+# Inputs of each level: $(call crosstalk_inputs_LEVEL,CORNER)
+crosstalk_inputs_tile   = LIB_FILES="$(LIBS_$(1))" DB_FILE=$(crosstalk_tile_db) \
+                          SPEF_FILE=$(call crosstalk_tile_spef,$(1))
+crosstalk_inputs_engine = LIB_FILES="$(LIBS_$(1)) $(call crosstalk_tile_view,$(1))" DB_FILE=$(crosstalk_ident_db) \
+                          SPEF_FILE=$(call crosstalk_ident_spef,$(1)) OVER_TILE_NETS=$(CROSSTALK_OUT)/over_tiles.txt
+crosstalk_inputs_flat   = LIB_FILES="$(LIBS_$(1))" \
+                          TILE_NETLIST=$(CROSSTALK_BUILD_ROOT)/sparse_tile/final.v TILE_SPEF=$(call crosstalk_tile_spef,$(1)) \
+                          TOP_NETLIST=$(CROSSTALK_BUILD_ROOT)/sparse_engine_ident/final.v \
+                          TOP_SPEF=$(CROSSTALK_BUILD_ROOT)/sparse_engine_ident/final.spef \
+                          OVER_TILE_NETS=$(CROSSTALK_OUT)/over_tiles.txt
+
+# Layout files of each level: $(call crosstalk_files_LEVEL,CORNER)
+crosstalk_files_tile   = $(crosstalk_tile_db) $(call crosstalk_tile_spef,$(1))
+crosstalk_files_engine = $(crosstalk_ident_db) $(call crosstalk_ident_spef,$(1)) $(call crosstalk_tile_view,$(1)) \
+                         $(CROSSTALK_OUT)/over_tiles.txt
+crosstalk_files_flat   = $(CROSSTALK_BUILD_ROOT)/sparse_tile/final.v $(call crosstalk_tile_spef,$(1)) \
+                         $(CROSSTALK_BUILD_ROOT)/sparse_engine_ident/final.v \
+                         $(CROSSTALK_BUILD_ROOT)/sparse_engine_ident/final.spef $(CROSSTALK_OUT)/over_tiles.txt
+
+crosstalk_env = FLOW_COMMON=flow/common CROSSTALK_TERMS=$(CROSSTALK_TERMS) \
+                CROSSTALK_ROW_LIMIT=$(CROSSTALK_ROW_LIMIT) CROSSTALK_PATH_COUNT=$(CROSSTALK_PATH_COUNT) \
+                CROSSTALK_QUIET_TOLERANCE=$(CROSSTALK_QUIET_TOLERANCE) \
+                CROSSTALK_UNANNOTATED_LIMIT=$(CROSSTALK_UNANNOTATED_LIMIT)
+
+# Top nets whose routed wires cross a tile, for the engine and flat classes
+$(CROSSTALK_OUT)/over_tiles.txt: $(CROSSTALK_GEOMETRY) $(crosstalk_ident_db)
+	mkdir -p $(CROSSTALK_OUT)
+	TOP_DB=$(crosstalk_ident_db) OVER_TILE_NETS=$@.new \
+	$(call run_layout,$(CROSSTALK_GEOMETRY),$(CROSSTALK_OUT)/over_tiles.log)
+	mv $@.new $@
+
+# $(call crosstalk_session,LEVEL,MODE,CORNER)
+# A session whose reading fails still leaves its table, which holds the
+# verdict. A session that stops before the table is written leaves none,
+# and the summary fails on the missing table.
+define crosstalk_session
+$(CROSSTALK_OUT)/$(1)_$(2)_$(3).tsv: $(CROSSTALK_SCRIPT) $(CROSSTALK_TERMS) $(call crosstalk_sdc,$(1),$(2)) \
+    $(call crosstalk_files_$(1),$(3))
+	mkdir -p $(CROSSTALK_OUT)
+	rm -f $$@ $(CROSSTALK_OUT)/$(1)_$(2)_$(3).rpt
+	( $(crosstalk_env) $(call crosstalk_inputs_$(1),$(3)) \
+	  CROSSTALK_LEVEL=$(1) CROSSTALK_MODE=$(2) CROSSTALK_CORNER=$(3) SDC_FILE=$(call crosstalk_sdc,$(1),$(2)) \
+	  CROSSTALK_REPORT=$(CROSSTALK_OUT)/$(1)_$(2)_$(3).rpt CROSSTALK_TABLE=$$@ \
+	  $$(call run_layout,$(CROSSTALK_SCRIPT),$(CROSSTALK_OUT)/$(1)_$(2)_$(3).log) ) > /dev/null || true
+	grep -h -E '^(plain|crosstalk) ' $(CROSSTALK_OUT)/$(1)_$(2)_$(3).log || tail -3 $(CROSSTALK_OUT)/$(1)_$(2)_$(3).log
+	test -s $$@
+endef
+
+$(foreach session,$(CROSSTALK_SESSIONS),$(eval $(call crosstalk_session,$(word 1,$(subst _, ,$(session))),$(word 2,$(subst _, ,$(session))),$(word 3,$(subst _, ,$(session))))))
+
+$(CROSSTALK_OUT)/%.tsv: NUM_CORES = $(CROSSTALK_CORES)
+$(CROSSTALK_OUT)/over_tiles.txt: NUM_CORES = $(CROSSTALK_CORES)
+
+crosstalk-sessions: $(foreach session,$(CROSSTALK_SESSIONS),$(CROSSTALK_OUT)/$(session).tsv)
+
+crosstalk:
+	$(MAKE) --no-print-directory -k -j$(CROSSTALK_JOBS) crosstalk-sessions NUM_CORES=$(CROSSTALK_CORES) || true
+	status=0; \
+	$(PYTHON_EXE) $(CROSSTALK_SUMMARY) $(CROSSTALK_OUT) > $(CROSSTALK_OUT)/summary.rpt || status=$$?; \
+	cat $(CROSSTALK_OUT)/summary.rpt; \
+	exit $$status
+
+# ---------------------------------------------------------------------------
+# Bad inputs of the crosstalk reading
+# ---------------------------------------------------------------------------
+# On the tile at func SS: a missing SPEF, a SPEF whose coupling capacitance
+# is grounded, and a clock 200 ps short, which the layout misses. Each
+# session must stop, and with the reason given for the case. The last two
+# read a copy of the SPEF, so that they do not stop on its age instead.
+CROSSTALK_CASES := $(CHECK_CASES)/crosstalk
+
+crosstalk_case_env = $(crosstalk_env) $(call crosstalk_inputs_tile,SS) \
+                     CROSSTALK_LEVEL=tile CROSSTALK_MODE=func CROSSTALK_CORNER=SS SDC_FILE=$(TILE_SDC) \
+                     CROSSTALK_REPORT=$(CROSSTALK_CASES)/report.rpt CROSSTALK_TABLE=$(CROSSTALK_CASES)/table.tsv
+
+# $(call crosstalk_case,NAME,SETTINGS,REASON): fails only where the session
+# stops with REASON in its log.
+crosstalk_case = $(call expect_failure,crosstalk_$(1),( ( $(crosstalk_case_env) $(2) \
+                     $(call run_layout,$(CROSSTALK_SCRIPT),$(CROSSTALK_CASES)/$(1).log) ) \
+                     || ! grep -q '$(3)' $(CROSSTALK_CASES)/$(1).log ))
+
+crosstalk-cases: NUM_CORES = $(CROSSTALK_CORES)
+crosstalk-cases:
+	test -s $(crosstalk_tile_db)
+	test -s $(call crosstalk_tile_spef,SS)
+	mkdir -p $(CROSSTALK_CASES)
+	cp $(call crosstalk_tile_spef,SS) $(CROSSTALK_CASES)/coupled.spef
+	awk '/^\*CAP/ { caps = 1 } /^\*(RES|END)/ { caps = 0 } caps && NF == 4 { $$0 = $$1 " " $$2 " " $$4 } { print }' \
+	    $(call crosstalk_tile_spef,SS) > $(CROSSTALK_CASES)/grounded.spef
+	sed 's/^set period  *943$$/set period           743/' $(TILE_SDC) > $(CROSSTALK_CASES)/short_clock.sdc
+	! cmp -s $(TILE_SDC) $(CROSSTALK_CASES)/short_clock.sdc
+	$(call crosstalk_case,missing_spef,SPEF_FILE=$(CROSSTALK_CASES)/missing.spef,is missing or empty)
+	$(call crosstalk_case,grounded_spef,SPEF_FILE=$(CROSSTALK_CASES)/grounded.spef,holds no coupling capacitance)
+	$(call crosstalk_case,short_clock,SPEF_FILE=$(CROSSTALK_CASES)/coupled.spef \
+	    SDC_FILE=$(CROSSTALK_CASES)/short_clock.sdc,failing endpoints)
+
+# ---------------------------------------------------------------------------
 # Sign-off of every level
 # ---------------------------------------------------------------------------
 # The tile is judged first, because the engine's level check reads the
@@ -575,6 +708,7 @@ own-checks-ident: $(IDENT_BUILD)/final.def $(IDENT_BUILD)/final.spef
 	$(MAKE) --no-print-directory reset-xcheck-ident || status=1; \
 	$(MAKE) --no-print-directory flat-timing FLAT_BUILD=build/flat_timing_ident FLAT_TOP_STAGE=routed \
 	    FLAT_TOP_NETLIST=$(IDENT_BUILD)/final.v FLAT_TOP_SPEF=$(IDENT_BUILD)/final.spef || status=1; \
+	$(MAKE) --no-print-directory crosstalk || status=1; \
 	exit $$status
 
 # Cells that layout added to each level, by kind. The ECO's engine counts
