@@ -4,7 +4,7 @@
 # Every file is taken from the routed layouts. HANDOFF_INPUTS names the
 # targets that build or refresh them first, each by the content of its own
 # inputs.
-.PHONY: handoff handoff-sdc-check handoff-sdc-cases
+.PHONY: handoff handoff-sdc-check handoff-sdc-cases integration-tables
 
 HANDOFF_BUILD   := build/handoff
 HANDOFF_LOGS    := $(HANDOFF_BUILD)/logs
@@ -30,8 +30,8 @@ handoff_view_sparse_tile_FF     := $(TILE_LIB_FF)
 handoff_sdc_sparse_tile_func    := $(TILE_SDC)
 handoff_sdc_sparse_tile_shift   := $(TILE_SDC_SHIFT)
 
-# The engine is handed off as release 1.1, the frozen engine with IDENT added
-# by ECO.
+# The engine is handed off with IDENT, which the ECO adds to the routed
+# engine.
 handoff_build_sparse_engine     := $(IDENT_BUILD)
 handoff_gds_sparse_engine       := $(IDENT_GDS)
 handoff_lef_sparse_engine       := $(IDENT_LEF)
@@ -243,3 +243,20 @@ handoff-sdc-cases: $(HANDOFF_CASE_SOURCE) $(addprefix $(HANDOFF_TILE)/sparse_til
 	$(call handoff_case,no_path,$(HANDOFF_CASES)/no_path.tsv)
 	awk -F'\t' '$$2 != "step_"' $(HANDOFF_CASE_SOURCE) > $(HANDOFF_CASES)/lost_group.tsv
 	$(call handoff_case,lost_group,$(HANDOFF_CASES)/lost_group.tsv)
+
+# ---------------------------------------------------------------------------
+# Integration guide tables
+# ---------------------------------------------------------------------------
+# Tables 4, 5, 6 and 11 of the guide, read from the build as it stands, so
+# nothing is built first. TABLES_RUN names the run in each table.
+HANDOFF_TABLES     := flow/handoff/integration_tables.py
+HANDOFF_TABLES_RST := $(HANDOFF_BUILD)/integration_tables.rst
+
+integration-tables:
+	@test -n "$(TABLES_RUN)" || { echo "name the run, for example make integration-tables TABLES_RUN=S11"; exit 1; }
+	mkdir -p $(HANDOFF_BUILD)
+	rm -f $(HANDOFF_TABLES_RST)
+	$(PYTHON_EXE) $(HANDOFF_TABLES) build --run $(TABLES_RUN) > $(HANDOFF_TABLES_RST).new \
+	    || { rm -f $(HANDOFF_TABLES_RST).new; exit 1; }
+	mv $(HANDOFF_TABLES_RST).new $(HANDOFF_TABLES_RST)
+	@echo "wrote $(HANDOFF_TABLES_RST)"
