@@ -182,7 +182,7 @@ $(foreach stage,global_place detail_place,$(foreach mode,func shift,$(eval $(cal
 # From the clock tree on, a stage is timed at SS for setup and FF for hold in
 # one session, and every stage after the tree reads the SDC with the tree in
 # place.
-TILE_CORNER_FILES := $(TILE_FLOW)/load_corners.tcl $(LAYOUT_SETTINGS)
+TILE_CORNER_FILES := $(TILE_FLOW)/load_corners.tcl $(LAYOUT_SETTINGS_FILES)
 
 # $(call tile_route_stage,RESULT,SCRIPT,INPUT,EXTRA_INPUTS,EXTRA_ENV,EXTRA_OUTPUTS)
 define tile_route_stage
@@ -205,7 +205,8 @@ $(eval $(call tile_route_stage,cts,cts,$(TILE_BUILD)/detail_place.odb,$(SCAN_REO
 $(eval $(call tile_route_stage,repair,repair,$(TILE_BUILD)/cts.odb,$(HOLD_CELLS),$(tree_built),$(TILE_BUILD)/repair.def))
 $(eval $(call tile_route_stage,global_route,global_route,$(TILE_BUILD)/repair.odb,$(TILE_LAYERS) $(HOLD_CELLS),$(tree_built),$(TILE_BUILD)/global_route.guide))
 $(eval $(call tile_route_stage,detail_route,detail_route,$(TILE_BUILD)/global_route.odb,$(TILE_LAYERS),$(tree_built),))
-$(eval $(call tile_route_stage,fill,fill,$(TILE_BUILD)/detail_route.odb,,$(tree_built),))
+$(eval $(call tile_route_stage,eco,eco,$(TILE_BUILD)/detail_route.odb,$(TILE_LAYERS),$(tree_built),))
+$(eval $(call tile_route_stage,fill,fill,$(TILE_BUILD)/eco.odb,,$(tree_built),))
 $(eval $(call tile_route_stage,final,final,$(TILE_BUILD)/fill.odb,,$(tree_built),$(addprefix $(TILE_BUILD)/final.,def v spef)))
 
 $(TILE_BUILD)/final.def $(TILE_BUILD)/final.v $(TILE_BUILD)/final.spef: $(TILE_BUILD)/final.odb

@@ -32,6 +32,12 @@ proc extract_corners {spef} {
     foreach corner {ss ff} {
         read_spef -corner $corner $spef
     }
+
+    # The port delays refer to the register nearest the mean clock arrival,
+    # which the SDC picks as it is read. Read again, it picks on the routed
+    # arrivals, as sign-off and the crosstalk reading do.
+    set ::clock_tree_built 1
+    read_sdc_strict $::env(SDC_FILE)
 }
 
 proc worst_slacks {} {
@@ -202,6 +208,69 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
 }
 
 # ---------------------------------------------------------------------------
+# Setup repair on the extracted top
+# ---------------------------------------------------------------------------
+# The repairs before routing price coupling by estimate. On the routed top
+# the register port's hold buffers (plain BUFx2, 10 to 11 fF each) lost up
+# to 84 ps to coupled neighbours. Setup repair on the extracted wires sizes
+# and buffers what the crosstalk terms still find short; only new and resized
+# cells move, and their nets are routed again.
+set repair_margin 3
+set repair_rounds 2
+proc cell_masters {} {
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+for {set round 1} {$round <= $repair_rounds && $setup < $repair_margin} {incr round} {
+    set before [cell_masters]
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $repair_margin
+    set changed {}
+    set locked  {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set nets {}
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            dict set nets [$net getName] $net
+        }
+    }
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_connect
+    global_route -end_incremental -congestion_report_file $reports_dir/congestion_eco_setup_$round.rpt
+    detailed_route \
+        -output_drc               $reports_dir/eco_setup_drc_$round.rpt \
+        -bottom_routing_layer     M2 \
+        -top_routing_layer        M7 \
+        -via_in_pin_bottom_layer  M1 \
+        -via_in_pin_top_layer     M1 \
+        -verbose                  1
+    extract_corners $spef
+    lassign [worst_slacks] setup hold
+    puts $record [format "%-8s %10.1f %10.1f %8d %8d %8d" setup$round $setup $hold [llength $changed] 0 0]
+}
+
+# ---------------------------------------------------------------------------
 # Hold buffers where routing left hold short
 # ---------------------------------------------------------------------------
 # Hold is repaired on estimated wires, and a few routed paths come out below
@@ -270,7 +339,8 @@ puts $record [format "%-8s %10.1f %10.1f %8d %8d %8d" hold $setup $hold 0 0 [lle
 puts $record ""
 puts $record "Worst setup slack at SS and hold slack over both corners after each pass, in ps,"
 puts $record "cells taken to LVT ($swapped in all), hold buffers taken off ($removed in all)"
-puts $record "and hold buffers added where routing left hold under $hold_target ps ([llength $short_pins]):"
+puts $record "rows setup1 and setup2 count the cells that setup repair on the extracted top added"
+puts $record "or resized, and hold buffers were added where routing left hold under $hold_target ps ([llength $short_pins]):"
 foreach name $short_pins {
     puts $record "  $name"
 }

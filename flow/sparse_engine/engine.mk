@@ -161,7 +161,7 @@ $(ENGINE_REPORTS)/detail_place.png: $(ENGINE_BUILD)/detail_place.odb $(ENGINE_FL
 # the tree reads the SDC with the tree in place. The tile's loader of the
 # two corners serves the top too.
 ENGINE_CORNER_LOADER ?= flow/sparse_tile/load_corners.tcl
-ENGINE_ROUTE_FILES    = $(FLOW_COMMON_FILES) $(ENGINE_CORNER_LOADER) $(ENGINE_FLOW)/load_corners.tcl $(LAYOUT_SETTINGS) \
+ENGINE_ROUTE_FILES    = $(FLOW_COMMON_FILES) $(ENGINE_CORNER_LOADER) $(ENGINE_FLOW)/load_corners.tcl $(LAYOUT_SETTINGS_FILES) \
                         $(ENGINE_FLOW)/clock_report.tcl $(ENGINE_FLOW)/tile_budgets.tcl $(TILE_SDC)
 
 engine_route_env = $(engine_stage_env) LIB_FILES_FF="$(ENGINE_LIBS_FF)" \

@@ -24,6 +24,12 @@ puts "router violations: $markers"
 # ---------------------------------------------------------------------------
 # Written ahead of extraction, which drops the router's patches from the
 # database it holds.
+# The layout settings keep the crosstalk terms in the database. The final
+# database is kept with plain timing, from which the views, the hand-off and
+# every later report read as sign-off does.
+if {[llength [info commands crosstalk_terms]]} {
+    crosstalk_terms off
+}
 write_db      $::env(STAGE_OUT)
 write_def     $stage_stem.def
 write_verilog -remove_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*} $stage_stem.v

@@ -14,17 +14,18 @@ foreach lib $::env(LIB_FILES_FF) {
 }
 read_db $::env(STAGE_IN)
 
-# Settings of the layout tool that have no OpenROAD command, if given.
-if {[info exists ::env(LAYOUT_SETTINGS)]} {
-    source $::env(LAYOUT_SETTINGS)
-}
-
 # After the tree the SDC is read with the tree in place, so that the port
 # delays count from the registers' mean clock arrival.
 if {[info exists ::env(CLOCK_TREE_BUILT)]} {
     set ::clock_tree_built 1
 }
 read_sdc_strict $::env(SDC_FILE)
+
+# Settings of the layout tool that have no OpenROAD command, if given. They
+# follow the constraints, which some of them need.
+if {[info exists ::env(LAYOUT_SETTINGS)]} {
+    source $::env(LAYOUT_SETTINGS)
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # The platform prices clock wires at 51 ohm/um. The tree is routed on the
