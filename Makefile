@@ -200,8 +200,9 @@ TILE_LAYERS := $(TILE_FLOW)/routing_layers.tcl
 tree_built  := CLOCK_TREE_BUILT=1
 
 SCAN_REORDER := flow/common/scan_reorder.tcl
+CLOCK_RULES  := flow/common/clock_rules.tcl
 HOLD_CELLS   := flow/common/hold_cells.tcl
-$(eval $(call tile_route_stage,cts,cts,$(TILE_BUILD)/detail_place.odb,$(SCAN_REORDER),,))
+$(eval $(call tile_route_stage,cts,cts,$(TILE_BUILD)/detail_place.odb,$(SCAN_REORDER) $(CLOCK_RULES),,))
 $(eval $(call tile_route_stage,repair,repair,$(TILE_BUILD)/cts.odb,$(HOLD_CELLS),$(tree_built),$(TILE_BUILD)/repair.def))
 $(eval $(call tile_route_stage,global_route,global_route,$(TILE_BUILD)/repair.odb,$(TILE_LAYERS) $(HOLD_CELLS),$(tree_built),$(TILE_BUILD)/global_route.guide))
 $(eval $(call tile_route_stage,detail_route,detail_route,$(TILE_BUILD)/global_route.odb,$(TILE_LAYERS),$(tree_built),))
@@ -669,7 +670,7 @@ crosstalk-cases:
 # tile's own verdict on the same GDS and RTL. Every step runs even where an
 # earlier one fails, and the target fails if any of them failed. --only
 # runs get folders of their own, so that they never empty a whole run's.
-.PHONY: signoff signoff-top signoff-ident own-checks own-checks-ident bench handoff cell-breakdown hold-movement buffer-sources
+.PHONY: signoff signoff-top signoff-ident own-checks own-checks-ident bench handoff cell-breakdown hold-movement buffer-sources clock-nets
 
 ENGINE_SIGNOFF_INPUTS = signoff/sparse_engine.toml $(ENGINE_BUILD)/synth.v $(ENGINE_BUILD)/final.def $(ENGINE_GDS)
 
@@ -725,6 +726,35 @@ cell-breakdown: $(TILE_BUILD)/final.v $(ENGINE_BUILD)/final.v $(IDENT_BUILD)/fin
 	python3 $(CELL_BREAKDOWN) $(IDENT_BUILD)/final.v --synth $(ENGINE_BUILD)/synth.v \
 	    > build/reports/cell_breakdown_sparse_engine-ident.rpt
 	tail -n 3 build/reports/cell_breakdown_*.rpt
+
+# Clock nets of each routed level on sign-off's SS extraction: their rules,
+# ground and coupled capacitance, the clock pins' slew and the mean register
+# arrival.
+CLOCK_NETS_SCRIPT   := flow/common/clock_nets.tcl
+CLOCK_COUPLING      := flow/common/clock_coupling.py
+CLOCK_NETS_BUILD    ?= build
+clock_nets_sparse_tile          = $(CLOCK_NETS_BUILD)/sparse_tile/final.odb $(CLOCK_NETS_BUILD)/signoff/sparse_tile/parasitics/SS.spef \
+                                  $(TILE_SDC) "$(LIBS_SS)"
+clock_nets_sparse_engine-ident  = $(CLOCK_NETS_BUILD)/sparse_engine_ident/final.odb \
+                                  $(CLOCK_NETS_BUILD)/signoff/sparse_engine-ident/parasitics/SS.spef \
+                                  $(ENGINE_SDC) "$(LIBS_SS) $(CLOCK_NETS_BUILD)/sparse_tile/views/sparse_tile_ss.lib"
+
+clock-nets:
+	mkdir -p build/reports
+	for level in sparse_tile sparse_engine-ident; do \
+	    case $$level in \
+	        sparse_tile) set -- $(clock_nets_sparse_tile) ;; \
+	        *) set -- $(clock_nets_sparse_engine-ident) ;; \
+	    esac; \
+	    test -s $$1 && test -s $$2 || { echo "$$level: $$1 or $$2 is missing"; exit 1; }; \
+	    FLOW_COMMON=flow/common STAGE_IN=$$1 SPEF_FILE=$$2 SDC_FILE=$$3 LIB_FILES="$$4" \
+	    CLOCK_NET_LIST=build/reports/clock_nets_$$level.list CLOCK_NET_REPORT=build/reports/clock_nets_$$level.txt \
+	    $(call run_layout,$(CLOCK_NETS_SCRIPT),build/reports/clock_nets_$$level.log); \
+	    $(PYTHON_EXE) $(CLOCK_COUPLING) --nets build/reports/clock_nets_$$level.list --spef $$2 \
+	        --layout-report build/reports/clock_nets_$$level.txt --title "$$level, $(CLOCK_NETS_BUILD)" \
+	        > build/reports/clock_nets_$$level.rpt; \
+	    cat build/reports/clock_nets_$$level.rpt; \
+	done
 
 # Hold buffers and slew and load buffers of each routed level, counted by
 # the driver that synthesis made and by what they reach.

@@ -23,26 +23,45 @@ odb::dbBlockage_destroy $channel_blockage
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
-# Tree
+# Trunk and taps
 # ---------------------------------------------------------------------------
-# One tree from clk on the north edge down the spine. The tiles' clk pins
-# are sinks with the clock tree delay of their views, so the tree reaches
-# them that much ahead of the top's registers. The skew bound keeps the
-# port registers near the mean arrival.
-# Leaf clusters hold at most 40 sinks. With the tree builder's own limit
-# (64) the tree held 359 buffers on the netlist of release 1.1, but 610 and
-# 642 on two netlists of release 1.2, whose leaves mostly drove 10 to 29
-# sinks, and the hold buffers and the ECO of IDENT suffered for it. The
-# count does not fall steadily with the limit: on the netlist that gave 642,
-# limits of 32, 40, 48 and 56 gave 396, 377, 376 and 607 buffers, and on the
-# netlist of run S7 limits of 24, 32, 36, 40 and 48 gave 531, 435, 406, 375
-# and 572 (recovery record, section 4). 40 gave the fewest on both.
+# A root buffer beside clk on the north edge drives a trunk down the spine,
+# with one tap for each station and one for each tile's clk pin
+# (clock_trunk.tcl). With one tree from the port, the tree builder gave 375
+# to 642 buffers on the same placement for leaf limits of 24 to 64, with no
+# steady trend (recovery record, section 4), so its size was a setting
+# searched, not a structure.
+source [file dirname [info script]]/clock_trunk.tcl
+source $::env(FLOW_COMMON)/clock_rules.tcl
+set tap_nets [build_clock_trunk $reports_dir/clock_trunk.rpt]
+detailed_placement
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Tree below each tap
+# ---------------------------------------------------------------------------
+# The builder first builds the tree behind each clock gate, then the tree
+# below each tap with the gates as sinks, so that it sees the gates' own
+# delay. The skew bound keeps the port registers near the mean arrival.
+# The clock nets take their routing rules before the taps are balanced.
 set tree_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 clock_tree_synthesis \
-    -root_buf BUFx24_ASAP7_75t_L \
+    -root_buf BUFx16f_ASAP7_75t_L \
     -buf_list $tree_buffers \
     -max_skew 25 \
-    -sink_clustering_size 40
+    -sink_clustering_size 40 \
+    -clk_nets [gated_clock_nets] \
+    -apply_ndr none
+estimate_parasitics -placement
+clock_tree_synthesis \
+    -root_buf BUFx16f_ASAP7_75t_L \
+    -buf_list $tree_buffers \
+    -max_skew 25 \
+    -sink_clustering_size 40 \
+    -clk_nets $tap_nets \
+    -apply_ndr none
+apply_clock_rules clk $reports_dir/clock_rules.rpt
+balance_taps $tap_nets $reports_dir/clock_trunk.rpt
 
 estimate_parasitics -placement
 
@@ -66,7 +85,7 @@ foreach item $::env(TILE_CLOCK_OFFSETS) {
 }
 set delay_cells {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set chain_cell  BUFx12f_ASAP7_75t_L
-set chain_limit 4
+set chain_limit 12
 
 proc tile_clock_shortfall {tile} {
     estimate_parasitics -placement
@@ -74,6 +93,7 @@ proc tile_clock_shortfall {tile} {
     expr {[mean_clock_arrival clk ss] + $offset - [tile_register_middle $tile ss $::env(TILE_LIB_SS)]}
 }
 
+set untrimmed {}
 set clock_record [open $reports_dir/tile_clock_delay.rpt w]
 puts $clock_record [format "%-10s %10s %8s %-22s %10s" tile "before" buffers "sized buffer" "after"]
 foreach tile {u_tile_nw u_tile_ne u_tile_se u_tile_sw} {
@@ -92,6 +112,7 @@ foreach tile {u_tile_nw u_tile_ne u_tile_se u_tile_sw} {
         set buffer [insert_buffer -buffer_cell $chain_cell -load_pins [get_pins $tile/clk] \
             -location [list [expr {$x + $step}] $y] \
             -buffer_name ${tile}_clock_delay -net_name ${tile}_clock_delay]
+        apply_clock_rules clk $reports_dir/clock_rules.rpt
         lappend chain [get_full_name $buffer]
         set now [tile_clock_shortfall $tile]
         set added [expr {$shortfall - $now}]
@@ -120,16 +141,30 @@ foreach tile {u_tile_nw u_tile_ne u_tile_se u_tile_sw} {
     }
     set after [tile_clock_shortfall $tile]
     puts $clock_record [format "%-10s %+10.1f %8d %-22s %+10.1f" $tile $before [llength $chain] $first $after]
+    if {abs($after) > 10.0} {
+        lappend untrimmed "$tile [format %+.1f $after] ps"
+    }
 }
 puts $clock_record ""
 puts $clock_record "Shortfall: the top's mean register arrival plus the tile's offset ($tile_clock_offsets),"
 puts $clock_record "less the middle of the tile's register arrival (clk pin plus the view's clock tree"
 puts $clock_record "delay), SS, in ps."
 close $clock_record
+if {[llength $untrimmed]} {
+    error "cts: tiles beyond 10 ps of the top's mean: [join $untrimmed {, }]"
+}
 
 global_connect
 detailed_placement
 global_connect
+
+# ---------------------------------------------------------------------------
+# Routing rules of the clock nets
+# ---------------------------------------------------------------------------
+# Every clock net of the top, the nets into the tiles' clk pins among them,
+# gets its rule: double width and spacing to the last buffer, double spacing
+# on the leaves (flow/common/clock_rules.tcl).
+apply_clock_rules clk $reports_dir/clock_rules.rpt
 
 # ---------------------------------------------------------------------------
 # Port delays against the tree

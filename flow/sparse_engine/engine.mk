@@ -184,7 +184,7 @@ endef
 ENGINE_LAYERS := $(ENGINE_FLOW)/routing_layers.tcl
 ENGINE_CLOCKS := $(ENGINE_FLOW)/clock_report.tcl
 
-$(eval $(call engine_route_stage,cts,cts,$(ENGINE_BUILD)/detail_place.odb,$(ENGINE_LAYERS) $(ENGINE_CLOCKS) $(SCAN_REORDER),,))
+$(eval $(call engine_route_stage,cts,cts,$(ENGINE_BUILD)/detail_place.odb,$(ENGINE_LAYERS) $(ENGINE_CLOCKS) $(SCAN_REORDER) $(CLOCK_RULES) $(ENGINE_FLOW)/clock_trunk.tcl,,))
 $(eval $(call engine_route_stage,repair,repair,$(ENGINE_BUILD)/cts.odb,$(ENGINE_LAYERS) $(HOLD_CELLS),$(tree_built),$(ENGINE_BUILD)/repair.def))
 $(eval $(call engine_route_stage,global_route,global_route,$(ENGINE_BUILD)/repair.odb,$(ENGINE_LAYERS) $(HOLD_CELLS),$(tree_built),$(ENGINE_BUILD)/global_route.guide))
 $(eval $(call engine_route_stage,detail_route,detail_route,$(ENGINE_BUILD)/global_route.odb,$(ENGINE_LAYERS),$(tree_built),))
@@ -211,6 +211,15 @@ $(ENGINE_REPORTS)/final.png: $(ENGINE_BUILD)/final.def $(ENGINE_FLOW)/image_rout
 	SC_LEF="$(SC_LEF)" TILE_LEF=$(TILE_LEF) IMAGE_DEF=$< IMAGE_FILE=$@ \
 	QT_QPA_PLATFORM=offscreen $(ENGINE_IMAGE_EXE) -no_splash -exit $(ENGINE_FLOW)/image_routed.tcl \
 	    > $(ENGINE_LOGS)/image_routed.log 2>&1 || { tail -20 $(ENGINE_LOGS)/image_routed.log; exit 1; }
+	test -s $@
+
+# Picture of the routed top's clock nets, clock cells and tiles.
+.PHONY: image-clock-top
+image-clock-top: $(ENGINE_REPORTS)/clock_tree.png
+$(ENGINE_REPORTS)/clock_tree.png: $(ENGINE_BUILD)/final.def $(ENGINE_FLOW)/image_clock.tcl | $(ENGINE_LOGS)
+	SC_LEF="$(SC_LEF)" TILE_LEF=$(TILE_LEF) IMAGE_DEF=$< IMAGE_FILE=$@ \
+	QT_QPA_PLATFORM=offscreen $(ENGINE_IMAGE_EXE) -no_splash -exit $(ENGINE_FLOW)/image_clock.tcl \
+	    > $(ENGINE_LOGS)/image_clock.log 2>&1 || { tail -20 $(ENGINE_LOGS)/image_clock.log; exit 1; }
 	test -s $@
 
 # ---------------------------------------------------------------------------

@@ -36,7 +36,14 @@ set tree_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 clock_tree_synthesis \
     -root_buf BUFx24_ASAP7_75t_L \
     -buf_list $tree_buffers \
-    -max_skew 25
+    -max_skew 25 \
+    -apply_ndr none
+
+# The clock nets take their routing rules at once, since the macro buffers
+# and the port registers below are placed by the arrivals that follow from
+# them (flow/common/clock_rules.tcl).
+source $::env(FLOW_COMMON)/clock_rules.tcl
+apply_clock_rules clk $::env(REPORTS_DIR)/clock_rules.rpt
 
 # ---------------------------------------------------------------------------
 # Macro clock buffers
@@ -110,6 +117,87 @@ foreach iterm $macro_pins {
 global_connect
 detailed_placement
 global_connect
+
+# ---------------------------------------------------------------------------
+# Port registers on the mean
+# ---------------------------------------------------------------------------
+# The port shares count from the registers' mean arrival, and the tree
+# builder keeps only 25 ps of skew around it. A register that launches an
+# output port and is clocked late, or that captures an input port and is
+# clocked early, spends that skew out of the share, where crosstalk then
+# finds a path short (status_nan at +25 ps lost 19 ps to coupled
+# neighbours). Such a register on the ungated tree moves to the nearest
+# leaf within leaf_reach whose arrival at SS lies nearer the mean.
+set leaf_reach   25.0
+set port_window  10.0
+estimate_parasitics -placement
+set ::clock_tree_built 1
+set mean_arrival [mean_clock_arrival clk ss]
+
+proc late_arrival {pin_name} {
+    with_output_to_variable text {
+        report_arrival -scene ss -digits 2 [get_pins $pin_name]
+    }
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no rising clk arrival at $pin_name"
+    }
+    return $late
+}
+
+set leaf_arrivals {}
+foreach leaf $leaf_buffers {
+    set net [[$leaf findITerm Y] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            dict set leaf_arrivals [$net getName] [list [late_arrival "[[$iterm getInst] getName]/CLK"] [$leaf getLocation]]
+            break
+        }
+    }
+}
+
+set launching [get_cells -quiet [get_fanin -to [all_outputs] -startpoints_only -only_cells]]
+set capturing [get_cells -quiet [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells]]
+set moved {}
+foreach {cells side} [list $launching late $capturing early] {
+    foreach cell $cells {
+        set inst [$block findInst [get_full_name $cell]]
+        if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} continue
+        set clock_pin [$inst findITerm CLK]
+        set net [$clock_pin getNet]
+        if {![dict exists $leaf_arrivals [$net getName]] || [dict exists $moved [$inst getName]]} continue
+        set offset [expr {[lindex [dict get $leaf_arrivals [$net getName]] 0] - $mean_arrival}]
+        if {($side eq "late" && $offset <= $port_window) || ($side eq "early" && $offset >= -$port_window)} continue
+        lassign [$inst getLocation] x y
+        set best ""
+        dict for {name entry} $leaf_arrivals {
+            lassign $entry arrival place
+            set distance [expr {(abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)) / double($dbu)}]
+            if {$distance > $leaf_reach || abs($arrival - $mean_arrival) >= abs($offset) - 5.0} continue
+            if {$best eq "" || $distance < $best_distance} {
+                set best $name
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} continue
+        $clock_pin disconnect
+        $clock_pin connect [$block findNet $best]
+        dict set moved [$inst getName] [list [$net getName] $best $offset]
+    }
+}
+set channel [open $::env(REPORTS_DIR)/port_registers.rpt w]
+puts $channel "mean register arrival at SS [format %.1f $mean_arrival] ps; port registers moved: [dict size $moved]"
+dict for {name entry} $moved {
+    lassign $entry from to offset
+    puts $channel [format "  %-60s %+6.1f ps  %s -> %s" $name $offset $from $to]
+}
+close $channel
+
+# ---------------------------------------------------------------------------
+# Routing rules of the clock nets
+# ---------------------------------------------------------------------------
+# The macro buffers' nets and the moved leaves get their rules too:
+# double width and spacing to the last buffer, double spacing on the leaves.
+apply_clock_rules clk $::env(REPORTS_DIR)/clock_rules.rpt
 
 # ---------------------------------------------------------------------------
 # Port delays against the tree
