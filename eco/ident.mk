@@ -57,7 +57,7 @@ $(IDENT_RTL) $(IDENT_TB): $(IDENT_BUILD)/sources.done
 # Synthesis of the patched RTL
 # ---------------------------------------------------------------------------
 # The same script, constraints and libraries as the frozen engine's.
-$(IDENT_BUILD)/synth.sum: $(IDENT_BUILD)/sources.done $(ENGINE_SDC) $$(SYNTH_SCRIPT) $$(TILE_LIB_SS) FORCE | $(IDENT_BUILD)
+$(IDENT_BUILD)/synth.sum: $(IDENT_BUILD)/sources.sum $(IDENT_BUILD)/sources.done $(ENGINE_SDC) $$(SYNTH_SCRIPT) $$(TILE_LIB_SS) FORCE | $(IDENT_BUILD)
 	$(call refresh_sum,$(ENGINE_LIBS_SS) $(ENGINE_SETTINGS))
 
 $(IDENT_BUILD)/synth.v: $(IDENT_BUILD)/synth.sum | $(IDENT_REPORTS) $(IDENT_LOGS)

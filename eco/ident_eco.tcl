@@ -83,26 +83,63 @@ proc net_named {name} {
     return $net
 }
 
-# An input port's net, or the port buffer's output where the port has one.
+# Input and output pin of a buffer or delay cell, whose one output follows
+# its one input by its Liberty function. Any other cell gives an empty list.
+proc follower_pins {inst} {
+    set inputs  {}
+    set outputs {}
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        switch [$mterm getIoType] {
+            INPUT   { lappend inputs [$mterm getName] }
+            OUTPUT  { lappend outputs [$mterm getName] }
+            default { return {} }
+        }
+    }
+    if {[llength $inputs] != 1 || [llength $outputs] != 1} {
+        return {}
+    }
+    set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+    if {$cell eq ""} {
+        return {}
+    }
+    set output [lindex [get_lib_pins -quiet [get_full_name $cell]/[lindex $outputs 0]] 0]
+    if {$output eq ""} {
+        return {}
+    }
+    if {[string map {( "" ) "" " " ""} [get_property $output function]] ne [lindex $inputs 0]} {
+        return {}
+    }
+    return [concat $inputs $outputs]
+}
+
+proc cell_label {inst} {
+    return "[$inst getName] ([[$inst getMaster] getName])"
+}
+
+# An input port's net is taken behind its port buffer, the one cell that the
+# port feeds. A cone on the bare port misses hold.
 proc port_net {name} {
     set bterm [$::block findBTerm $name]
     if {$bterm eq "NULL"} {
         error "ident_eco: no port $name"
     }
-    set net [$bterm getNet]
     set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isInputSignal] && [lsearch -exact $loads [$iterm getInst]] < 0} {
+            lappend loads [$iterm getInst]
         }
     }
-    if {[llength $loads] == 1} {
-        set inst [[lindex $loads 0] getInst]
-        if {[string match BUF* [[$inst getMaster] getName]]} {
-            return [[$inst findITerm Y] getNet]
-        }
+    set found [join [lmap inst $loads {cell_label $inst}] ", "]
+    if {[llength $loads] != 1} {
+        error "ident_eco: port $name feeds [llength $loads] cells ($found) where one buffer or delay cell was expected"
     }
-    return $net
+    set inst [lindex $loads 0]
+    set pins [follower_pins $inst]
+    if {![llength $pins]} {
+        error "ident_eco: port $name feeds $found, which is not a buffer or delay cell"
+    }
+    return [[$inst findITerm [lindex $pins 1]] getNet]
 }
 
 # Where the signal on a net comes from, for placing what it feeds.
@@ -293,12 +330,16 @@ for {set bit 0} {$bit < 16} {incr bit} {
             set driver [$iterm getInst]
         }
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-        error "ident_eco: reg_rdata\[$bit\] has no port buffer"
+    if {$driver eq ""} {
+        error "ident_eco: port reg_rdata\[$bit\] has no driver"
+    }
+    set pins [follower_pins $driver]
+    if {![llength $pins]} {
+        error "ident_eco: port reg_rdata\[$bit\] is driven by [cell_label $driver], which is not a buffer or delay cell"
     }
 
     # The gate goes in front of the port buffer, which keeps the port.
-    set buffer_input [$driver findITerm A]
+    set buffer_input [$driver findITerm [lindex $pins 0]]
     set old_value [$buffer_input getNet]
     touch $old_value
     set new_value [net_named "eco_ident_rdata_$bit"]
@@ -378,12 +419,25 @@ detailed_route \
 # Hold on the new paths
 # ---------------------------------------------------------------------------
 # The new register shifts into a neighbouring scan flop and takes its
-# address straight from the port buffers, so its paths are short. Each such
-# register input under hold_target at either corner gets a buffer in front
-# of it, placed beside it, and its nets are routed again.
-set hold_target 8
-set hold_buffer BUFx2_ASAP7_75t_R
-set spef        $::env(RESULTS_DIR)/ident_eco.spef
+# address straight from the port buffers, so its paths are short. Every
+# input of the new register, and the scan input that it now feeds, that is
+# under hold_target at either corner gets a chain of delay cells and buffers
+# in front of it, as long as its slack needs and its setup slack at SS
+# allows. The chains are placed beside their pins and routed, and the loop
+# repeats on the extracted layout for at most hold_rounds rounds.
+#
+# The four delay cells fall under the platform's bar on *xp* cells, which
+# cells created in the database do not consult. They serve here as in the
+# flow's hold passes, which free them for hold alone.
+# The guard covers the setup that routing takes from the estimate (up to
+# 8 ps on release 1.2's base). The ECO's timing counts crosstalk, so it is
+# not held again here.
+set hold_target  8
+set setup_guard  10
+set hold_rounds  3
+set chain_limit  6
+set hold_cells   {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set spef         $::env(RESULTS_DIR)/ident_eco.spef
 
 proc extract_corners {spef} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -393,45 +447,180 @@ proc extract_corners {spef} {
     }
 }
 
-proc short_pins {names target} {
-    set pins {}
-    foreach name $names {
-        foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
-            if {[get_property $pin is_clock]} continue
-            lappend pins $pin
-        }
+proc pin_slack {iterm side corner} {
+    set ends [find_timing_paths -to [sta::db_to_sta_pin $iterm] -path_delay $side -scenes $corner \
+                  -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} {
+        return ""
     }
-    set short {}
-    foreach end [find_timing_paths -to $pins -path_delay min -group_path_count 100 \
-                     -endpoint_path_count 1 -slack_max $target] {
-        lappend short [get_full_name [get_property $end endpoint]]
-    }
-    return [lsort -unique $short]
+    return [get_property [lindex $ends 0] slack]
 }
 
-set registers [lmap entry $ident_registers {lindex $entry 0}]
-set checked   [concat $registers [lmap link $chain_links {lindex $link 1}]]
-extract_corners $spef
-set mended [short_pins $checked $hold_target]
-if {[llength $mended]} {
-    global_route -start_incremental
-    set hold_nets {}
-    set buffers {}
-    foreach name $mended {
-        set pin [get_pins $name]
-        set net [get_full_name [get_nets -of_objects $pin]]
-        lappend hold_nets $net
-        if {[lsearch -exact $touched $net] < 0 && ![string match eco_ident_* $net]} {
-            lappend touched $net
+# Hold at SS and FF and setup at SS, empty where the pin is not timed
+proc pin_timing {iterm} {
+    return [list [pin_slack $iterm min ss] [pin_slack $iterm min ff] [pin_slack $iterm max ss]]
+}
+
+# Worse hold slack of the two corners, less the target
+proc hold_margin {timing} {
+    set margin ""
+    foreach slack [lrange $timing 0 1] {
+        if {$slack eq ""} continue
+        set short [expr {$slack - $::hold_target}]
+        if {$margin eq "" || $short < $margin} {
+            set margin $short
         }
-        set buffer [insert_buffer -buffer_cell $hold_buffer -load_pins $pin \
-            -buffer_name eco_ident_hold -net_name eco_ident_hold_net]
-        lappend buffers [get_full_name $buffer]
-        lappend added [get_full_name $buffer]
     }
+    return $margin
+}
+
+proc hold_short {timing} {
+    set margin [hold_margin $timing]
+    return [expr {$margin ne "" && $margin < 0}]
+}
+
+proc pin_label {iterm} {
+    return [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc timing_text {timing} {
+    return [join [lmap slack $timing {expr {$slack eq "" ? "-" : [format %.1f $slack]}}] /]
+}
+
+# INST goes between ITERM and its net, at the place of ITERM's cell.
+proc put_in_front {iterm inst net_name} {
+    lassign [follower_pins $inst] input output
+    set net [$iterm getNet]
+    set new [odb::dbNet_create $::block $net_name]
+    $iterm disconnect
+    [$inst findITerm $input] connect $net
+    [$inst findITerm $output] connect $new
+    $iterm connect $new
+    $inst setLocation {*}[[$iterm getInst] getLocation]
+    $inst setPlacementStatus PLACED
+}
+
+proc take_out {inst} {
+    lassign [follower_pins $inst] input output
+    set net [[$inst findITerm $input] getNet]
+    set new [[$inst findITerm $output] getNet]
+    set loads [lsearch -all -inline -not -exact [$new getITerms] [$inst findITerm $output]]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $new
+}
+
+# Chain for one pin, cell by cell. Each of hold_cells is tried in front of the
+# pin and timed with the wires of its nets estimated, then taken out. The
+# least delay that covers the shortfall is kept, else the most that leaves
+# setup_guard, and the next cell is tried in front of those kept. Returns
+# the cells' masters, nearest the pin last, and the slacks before and
+# estimated after.
+proc plan_chain {iterm room} {
+    set kept {}
+    set timing [pin_timing $iterm]
+    set start $timing
+    while {[hold_short $timing] && [llength $kept] < $room} {
+        set choice ""
+        foreach master $::hold_cells {
+            set trial [odb::dbInst_create $::block [$::db findMaster $master] eco_ident_trial]
+            put_in_front $iterm $trial eco_ident_trial_net
+            set result [pin_timing $iterm]
+            take_out $trial
+            set setup [lindex $result 2]
+            if {$setup ne "" && $setup < $::setup_guard} continue
+            set margin [hold_margin $result]
+            if {$margin eq ""} continue
+            if {$choice eq ""} {
+                set better 1
+            } elseif {$margin >= 0} {
+                set better [expr {$best_margin < 0 || $margin < $best_margin}]
+            } else {
+                set better [expr {$best_margin < 0 && $margin > $best_margin}]
+            }
+            if {$better} {
+                set choice $master
+                set best_margin $margin
+            }
+        }
+        if {$choice eq ""} break
+        set cell [odb::dbInst_create $::block [$::db findMaster $choice] eco_ident_trial_[llength $kept]]
+        put_in_front $iterm $cell eco_ident_trial_net_[llength $kept]
+        lappend kept $cell
+        set timing [pin_timing $iterm]
+    }
+    set chain [lmap cell $kept {[$cell getMaster] getName}]
+    foreach cell [lreverse $kept] {
+        take_out $cell
+    }
+    return [list $chain $start $timing]
+}
+
+# Inputs of the new paths
+set hold_pins {}
+foreach entry $ident_registers {
+    foreach iterm [[$block findInst [lindex $entry 0]] getITerms] {
+        if {[$iterm isInputSignal] && ![get_property [sta::db_to_sta_pin $iterm] is_clock]} {
+            lappend hold_pins $iterm
+        }
+    }
+}
+foreach link $chain_links {
+    lappend hold_pins [[$block findInst [lindex $link 1]] findITerm SI]
+}
+
+extract_corners $spef
+set hold_before {}
+set hold_chains {}
+foreach iterm $hold_pins {
+    dict set hold_before $iterm [pin_timing $iterm]
+    dict set hold_chains $iterm {}
+}
+
+set hold_count 0
+set round 0
+while {$round < $hold_rounds} {
+    set plans {}
+    foreach iterm $hold_pins {
+        set room [expr {$chain_limit - [llength [dict get $hold_chains $iterm]]}]
+        lassign [plan_chain $iterm $room] chain start estimate
+        if {[llength $chain]} {
+            lappend plans $iterm $chain [list $start $estimate]
+        }
+    }
+    if {![llength $plans]} break
+    incr round
+
+    # Chains in, each new cell nearest its pin
+    global_route -start_incremental
+    set round_cells {}
+    set hold_nets {}
+    foreach {iterm chain slacks} $plans {
+        foreach master $chain {
+            set net [$iterm getNet]
+            if {[lsearch -exact $hold_nets [$net getName]] < 0} {
+                lappend hold_nets [$net getName]
+            }
+            if {![string match eco_ident_* [$net getName]]} {
+                touch $net
+            }
+            set cell [add_cell eco_ident_hold_$hold_count $master]
+            put_in_front $iterm $cell eco_ident_hold_net_$hold_count
+            lappend round_cells [$cell getName]
+            dict lappend hold_chains $iterm $master
+            incr hold_count
+        }
+        lassign $slacks start estimate
+        puts "ident_eco: hold round $round, [join $chain { }] in front of [pin_label $iterm],\
+              [timing_text $start] ps, estimated [timing_text $estimate] ps"
+    }
+
     set locked {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $buffers [$inst getName]] < 0} {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $round_cells [$inst getName]] < 0} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -442,7 +631,7 @@ if {[llength $mended]} {
     }
     foreach name $hold_nets {
         set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
@@ -456,7 +645,20 @@ if {[llength $mended]} {
         -verbose                  1
     extract_corners $spef
 }
-set still_short [short_pins $checked 0]
+
+set hold_after {}
+set still_short {}
+foreach iterm $hold_pins {
+    set timing [pin_timing $iterm]
+    dict set hold_after $iterm $timing
+    lassign $timing hold_ss hold_ff
+    if {($hold_ss ne "" && $hold_ss < 0) || ($hold_ff ne "" && $hold_ff < 0)} {
+        lappend still_short [format "%s (SS %s ps, FF %s ps)" [pin_label $iterm] \
+            [timing_text [list $hold_ss]] [timing_text [list $hold_ff]]]
+    } elseif {[hold_short $timing]} {
+        puts "ident_eco: [pin_label $iterm] stays under the hold target at [timing_text $timing] ps"
+    }
+}
 file delete $spef
 
 set moved [moved_cells]
@@ -481,7 +683,8 @@ puts $record [format "%-36s %8d" "cells of the start" $start_count]
 puts $record [format "%-36s %8d" "cells added" [llength $added]]
 puts $record [format "%-36s %8d" "  registers" [llength $ident_registers]]
 puts $record [format "%-36s %8d" "  input cone cells" [llength $ident_cells]]
-puts $record [format "%-36s %8d" "  port gates, inverter, ties" [expr {[llength $added] - [llength $ident_registers] - [llength $ident_cells]}]]
+puts $record [format "%-36s %8d" "  port gates, inverter, ties" [expr {[llength $added] - [llength $ident_registers] - [llength $ident_cells] - $hold_count}]]
+puts $record [format "%-36s %8d" "  hold cells" $hold_count]
 puts $record [format "%-36s %8d" "cells of the start moved" [llength $moved]]
 puts $record [format "%-36s %8d" "nets of the start rerouted" [llength $touched]]
 puts $record [format "%-36s %8d" "nets added" $new_nets]
@@ -489,9 +692,16 @@ puts $record [format "%-36s %8s" "release number" [format 0x%04X $release]]
 foreach link $chain_links {
     puts $record "scan: [lindex $link 0] shifts into [lindex $link 1]"
 }
-puts $record [format "%-36s %8d" "hold buffers added" [llength $mended]]
-foreach name $mended {
-    puts $record "  in front of $name"
+puts $record [format "%-36s %8d" "hold rounds" $round]
+puts $record ""
+puts $record "Hold at the new inputs, slack in ps as hold SS/hold FF/setup SS, target $hold_target ps:"
+puts $record [format "  %-60s %5s  %-20s %-20s %s" pin cells before after chain]
+foreach iterm $hold_pins {
+    set chain [dict get $hold_chains $iterm]
+    puts $record [format "  %-60s %5d  %-20s %-20s %s" \
+        [pin_label $iterm] [llength $chain] \
+        [timing_text [dict get $hold_before $iterm]] [timing_text [dict get $hold_after $iterm]] \
+        [expr {[llength $chain] ? [join $chain { }] : "-"}]]
 }
 puts $record ""
 puts $record "Tie and spare of each bit, and their distance in um:"
@@ -517,7 +727,7 @@ close $record
 # Checks
 # ---------------------------------------------------------------------------
 if {[llength $still_short]} {
-    error "ident_eco: hold still missed at [join $still_short {, }]"
+    error "ident_eco: hold still missed after $round of at most $hold_rounds rounds at [join $still_short {, }]"
 }
 set antennas [check_antennas -report_file $reports_dir/antenna_ident.rpt]
 if {$antennas > 0} {
@@ -526,4 +736,10 @@ if {$antennas > 0} {
 check_placement -verbose -report_file_name $reports_dir/ident_placement.rpt
 check_supplies $reports_dir/ident_supplies
 
+# The layout settings keep the crosstalk terms in the database. The final
+# database is kept with plain timing, from which the views, the hand-off and
+# every later report read as sign-off does.
+if {[llength [info commands crosstalk_terms]]} {
+    crosstalk_terms off
+}
 write_db $::env(STAGE_OUT)
