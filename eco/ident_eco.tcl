@@ -661,6 +661,57 @@ foreach iterm $hold_pins {
 }
 file delete $spef
 
+# ---------------------------------------------------------------------------
+# Setup of the paths that the ECO slowed
+# ---------------------------------------------------------------------------
+# The cones and the new loads sit on the register port's nets, which the
+# ECO routes again. Read with the crosstalk terms of the layout settings,
+# that took up to 45 ps from address paths into the register block. The RVT
+# cells on every path under zero that runs through a rerouted or new net take
+# the LVT cell of the same size and footprint, which leaves places and wires
+# as they are. The swaps are undone if hold anywhere then reads worse.
+set hold_floor [get_property [lindex [find_timing_paths -path_delay min -group_path_count 1] 0] slack]
+set setup_swaps {}
+foreach path [find_timing_paths -path_delay max -scenes ss -group_path_count 500 \
+                  -endpoint_path_count 1 -slack_max 0] {
+    set through 0
+    set cells {}
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net]} {
+            set net_name [get_full_name $net]
+            if {[lsearch -exact $touched $net_name] >= 0 || [string match eco_ident_* $net_name]} {
+                set through 1
+            }
+        }
+        if {[get_property $pin direction] ne "output"} continue
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_hierarchical] || [get_property $cell is_macro]} continue
+        lappend cells $cell
+    }
+    if {!$through} continue
+    foreach cell $cells {
+        set name [get_full_name $cell]
+        if {![regsub {_ASAP7_75t_R$} [get_property $cell ref_name] {_ASAP7_75t_L} faster]} continue
+        if {![llength [get_lib_cells -quiet */$faster]]} continue
+        dict set setup_swaps $name [list [get_property $cell ref_name] $faster]
+    }
+}
+dict for {name masters} $setup_swaps {
+    replace_cell [get_cells $name] [lindex $masters 1]
+}
+set hold_now [get_property [lindex [find_timing_paths -path_delay min -group_path_count 1] 0] slack]
+if {[dict size $setup_swaps] && $hold_now < min(0.0, $hold_floor)} {
+    puts "ident_eco: LVT swaps undone, hold would fall from $hold_floor to $hold_now ps"
+    dict for {name masters} $setup_swaps {
+        replace_cell [get_cells $name] [lindex $masters 0]
+    }
+    set setup_swaps {}
+}
+set setup_after [get_property [lindex [find_timing_paths -path_delay max -scenes ss -group_path_count 1] 0] slack]
+
 set moved [moved_cells]
 if {[llength $moved]} {
     error "ident_eco: [llength $moved] cells of the start moved: [lrange $moved 0 9]"
@@ -686,6 +737,8 @@ puts $record [format "%-36s %8d" "  input cone cells" [llength $ident_cells]]
 puts $record [format "%-36s %8d" "  port gates, inverter, ties" [expr {[llength $added] - [llength $ident_registers] - [llength $ident_cells] - $hold_count}]]
 puts $record [format "%-36s %8d" "  hold cells" $hold_count]
 puts $record [format "%-36s %8d" "cells of the start moved" [llength $moved]]
+puts $record [format "%-36s %8d" "cells taken to LVT for setup" [dict size $setup_swaps]]
+puts $record [format "%-36s %8.1f" "setup slack at SS after, ps" $setup_after]
 puts $record [format "%-36s %8d" "nets of the start rerouted" [llength $touched]]
 puts $record [format "%-36s %8d" "nets added" $new_nets]
 puts $record [format "%-36s %8s" "release number" [format 0x%04X $release]]
