@@ -820,7 +820,7 @@ signoff: $(TILE_BUILD)/synth.v $(TILE_BUILD)/final.def $(TILE_GDS) $(ENGINE_SIGN
 	$(MAKE) --no-print-directory own-checks-ident || status=1; \
 	exit $$status
 
-# Hand-off views of the tile and of the release 1.1 engine: GDS, LEF,
+# Hand-off views of the tile and of the engine with IDENT: GDS, LEF,
 # Liberty per corner, netlist, SPEF per corner and the constraints they were
 # closed with.
 HANDOFF_INPUTS = $(TILE_GDS) views-tile $(IDENT_GDS) views-ident

@@ -78,10 +78,13 @@ to_ns    = "workload_end_ns"
 # ---------------------------------------------------------------------------
 # Goals
 # ---------------------------------------------------------------------------
-# Release 1.2 takes out what layout added without need (recovery record,
-# section 3): 6,561.28 um2 of the top's own standard cells in release 1.1
-# (run S4), about 5,730 planned. The ECO of IDENT adds about 4 um2.
+# Release 1.2 took out what layout added without need (recovery record,
+# section 3): 5,712.08 um2 of the top's own standard cells (run S10).
+# Release 1.3 repairs with crosstalk, adds setup repair after routing and
+# builds a planned clock tree of about 700 buffers, which trials put at
+# about 6,050 um2 (crosstalk closure record, section 1). The ECO of IDENT
+# adds about 4 um2.
 
 [[goal]]
 figure = "cell_area_um2"
-max    = 5800
+max    = 6300

@@ -124,10 +124,11 @@ to_ns    = "workload_end_ns"
 # ---------------------------------------------------------------------------
 # Goals
 # ---------------------------------------------------------------------------
-# Release 1.2 takes out what layout added without need (recovery record,
-# section 3): 4,877.42 um2 of standard cells in release 1.1 (run S4), about
-# 4,650 planned.
+# Release 1.2 took out what layout added without need (recovery record,
+# section 3): 4,638.03 um2 of standard cells (run S10). Release 1.3 repairs
+# with crosstalk and gives the clock nets their rules, which trials put at
+# about 4,750 um2 (crosstalk closure record, section 1).
 
 [[goal]]
 figure = "cell_area_um2"
-max    = 4700
+max    = 4900
