@@ -14,6 +14,9 @@ set dbu     [$block getDbUnitsPerMicron]
 # ---------------------------------------------------------------------------
 # The repairs before routing work on estimated coupling. Here the routed
 # wires and their neighbours are known, so a few picoseconds are enough.
+# The first round always runs, since design repair also mends the slew that
+# rerouted nets can break (one rebuffer at 328.5 ps against 320 ps in run
+# S11).
 set setup_margin 3
 set hold_margin  3
 set rounds       3
@@ -124,7 +127,7 @@ lassign [worst_slacks] setup hold
 puts $record [format "%-8s %10.1f %10.1f %8d %8d %8d" before $setup $hold 0 0 0]
 
 for {set round 1} {$round <= $rounds} {incr round} {
-    if {$setup >= $setup_margin && $hold >= $hold_margin} break
+    if {$round > 1 && $setup >= $setup_margin && $hold >= $hold_margin} break
 
     # -----------------------------------------------------------------------
     # Repair
@@ -148,6 +151,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
         replace_cell [get_cells $name] BUFx2_ASAP7_75t_R
     }
 
+    repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
 
