@@ -50,13 +50,21 @@ set_dont_touch [get_cells {test_mode_buffer*}]
 # later. Repair then padded each register's input apart, once here and again
 # on global routes, and took 2,019 cells for the 386 pins (probe P7 of the
 # recovery record); each cell also took load off the tile's output and so
-# shortened the view's clock-to-output. One delay cell at each pin, ahead of
+# shortened the view's clock-to-output. One delay cell at a pin, ahead of
 # the fork, gives both registers the larger part of the delay that they
-# lack; repair adds what is left.
+# lack; repair adds what is left. With the station taps of release 1.3 the
+# south station is clocked on the top's mean, and on the routed top of run
+# S11 every such path kept 19 ps of hold beyond the delay cell's own delay,
+# with crosstalk, so a cell goes only where hold through the pin is short of
+# the margin here.
 source $::env(FLOW_COMMON)/hold_cells.tcl
 set cascade_delay_cell HB4xp67_ASAP7_75t_R
 set padded 0
+set cascade_pins 0
 foreach pin [get_pins u_tile_sw/casc_out_*] {
+    incr cascade_pins
+    set paths [find_timing_paths -through $pin -path_delay min -group_path_count 1]
+    if {[llength $paths] && [get_property [lindex $paths 0] slack] >= $hold_margin} continue
     set box [[$block findITerm [get_full_name $pin]] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu + 1.5}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
@@ -64,9 +72,11 @@ foreach pin [get_pins u_tile_sw/casc_out_*] {
         -location [list $x $y] -buffer_name cascade_delay -net_name cascade_delay
     incr padded
 }
-if {$padded != 386} {
-    error "repair: $padded cascade outputs of u_tile_sw found, 386 expected"
+if {$cascade_pins != 386} {
+    error "repair: $cascade_pins cascade outputs of u_tile_sw found, 386 expected"
 }
+puts "repair: delay cells at $padded of u_tile_sw's $cascade_pins cascade outputs"
+
 
 # ---------------------------------------------------------------------------
 # Repair
