@@ -214,7 +214,9 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
 # the register port's hold buffers (plain BUFx2, 10 to 11 fF each) lost up
 # to 84 ps to coupled neighbours. Setup repair on the extracted wires sizes
 # and buffers what the crosstalk terms still find short; only new and resized
-# cells move, and their nets are routed again.
+# cells move, and their nets are routed again. Design repair runs in the
+# first round in any case, since the nets routed again can break the slew
+# limit (run S11: 325.3 ps against 320 ps at a slew buffer's input).
 set repair_margin 3
 set repair_rounds 2
 proc cell_masters {} {
@@ -224,9 +226,10 @@ proc cell_masters {} {
     }
     return $masters
 }
-for {set round 1} {$round <= $repair_rounds && $setup < $repair_margin} {incr round} {
+for {set round 1} {$round <= $repair_rounds && ($round == 1 || $setup < $repair_margin)} {incr round} {
     set before [cell_masters]
     global_route -start_incremental
+    repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin $repair_margin
     set changed {}
     set locked  {}
