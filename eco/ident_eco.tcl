@@ -429,14 +429,16 @@ detailed_route \
 # The four delay cells fall under the platform's bar on *xp* cells, which
 # cells created in the database do not consult. They serve here as in the
 # flow's hold passes, which free them for hold alone.
-# The guard covers the setup that routing takes from the estimate (up to
-# 8 ps on release 1.2's base). The ECO's timing counts crosstalk, so it is
-# not held again here.
+# The ECO's timing counts crosstalk, so the guard only keeps a little of
+# the setup that routing takes from the estimate (up to 8 ps on release
+# 1.2's base). On one trial engine the register's D input missed hold by
+# 1.9 ps at FF with 9.7 ps of setup, a window that no cell fitted under a
+# larger guard; the LVT buffer is the least delay there is.
 set hold_target  8
-set setup_guard  10
+set setup_guard  3
 set hold_rounds  3
 set chain_limit  6
-set hold_cells   {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_cells   {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set spef         $::env(RESULTS_DIR)/ident_eco.spef
 
 proc extract_corners {spef} {
