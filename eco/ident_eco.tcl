@@ -156,6 +156,14 @@ proc driver_place {net} {
     error "ident_eco: net [$net getName] has no driver"
 }
 
+# The router times its nets under the crosstalk terms, and then also moves
+# wires of the start away from the new ones. The ECO routes without them,
+# so that it reroutes only what it touched, and times with them again.
+proc eco_route_quiet {state} {
+    if {![llength [info commands crosstalk_terms]]} return
+    crosstalk_terms [expr {$state eq "on" ? "off" : "on"}]
+}
+
 proc touch {net} {
     if {[lsearch -exact $::touched [$net getName]] < 0} {
         lappend ::touched [$net getName]
@@ -407,6 +415,7 @@ foreach name $touched {
 # Routing
 # ---------------------------------------------------------------------------
 global_route -end_incremental -congestion_report_file $reports_dir/congestion_ident.rpt
+eco_route_quiet on
 detailed_route \
     -output_drc               $reports_dir/ident_drc.rpt \
     -bottom_routing_layer     M2 \
@@ -414,6 +423,7 @@ detailed_route \
     -via_in_pin_bottom_layer  M1 \
     -via_in_pin_top_layer     M1 \
     -verbose                  1
+eco_route_quiet off
 
 # ---------------------------------------------------------------------------
 # Hold on the new paths
@@ -638,6 +648,7 @@ while {$round < $hold_rounds} {
         }
     }
     global_route -end_incremental -congestion_report_file $reports_dir/congestion_ident_hold.rpt
+    eco_route_quiet on
     detailed_route \
         -output_drc               $reports_dir/ident_hold_drc.rpt \
         -bottom_routing_layer     M2 \
@@ -645,6 +656,7 @@ while {$round < $hold_rounds} {
         -via_in_pin_bottom_layer  M1 \
         -via_in_pin_top_layer     M1 \
         -verbose                  1
+    eco_route_quiet off
     extract_corners $spef
 }
 
@@ -668,41 +680,61 @@ file delete $spef
 # ---------------------------------------------------------------------------
 # The cones and the new loads sit on the register port's nets, which the
 # ECO routes again. Read with the crosstalk terms of the layout settings,
-# that took up to 45 ps from address paths into the register block. The RVT
-# cells on every path under zero that runs through a rerouted or new net take
-# the LVT cell of the same size and footprint, which leaves places and wires
-# as they are. The swaps are undone if hold anywhere then reads worse.
+# that took up to 45 ps from address paths into the register block. On the
+# worst path under zero that runs through a rerouted or new net, the slowest
+# RVT stage takes the LVT cell of the same size and footprint, which leaves
+# places and wires as they are, and so on until no such path is left or
+# swap_limit cells have changed. Sign-off counts each net of a changed cell
+# as rerouted (eight swaps took the ECO from 80 to 101 nets, against a goal
+# of 100), so the swaps are few. They are undone if hold anywhere then reads
+# worse.
+set swap_limit 5
 set hold_floor [get_property [lindex [find_timing_paths -path_delay min -group_path_count 1] 0] slack]
 set setup_swaps {}
-foreach path [find_timing_paths -path_delay max -scenes ss -group_path_count 500 \
-                  -endpoint_path_count 1 -slack_max 0] {
-    set through 0
-    set cells {}
-    foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin is_port]} continue
-        set net [get_nets -quiet -of_objects $pin]
-        if {[llength $net]} {
-            set net_name [get_full_name $net]
-            if {[lsearch -exact $touched $net_name] >= 0 || [string match eco_ident_* $net_name]} {
-                set through 1
+while {[dict size $setup_swaps] < $swap_limit} {
+    # Worst path under zero through a rerouted or new net, and its slowest
+    # RVT stage not yet swapped.
+    set choice ""
+    foreach path [find_timing_paths -path_delay max -scenes ss -group_path_count 500 \
+                      -endpoint_path_count 1 -slack_max 0] {
+        set through 0
+        set best_delay 0.0
+        set previous ""
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set arrival [get_property $point arrival]
+            if {![get_property $pin is_port]} {
+                set net [get_nets -quiet -of_objects $pin]
+                if {[llength $net]} {
+                    set net_name [get_full_name $net]
+                    if {[lsearch -exact $touched $net_name] >= 0 || [string match eco_ident_* $net_name]} {
+                        set through 1
+                    }
+                }
+                if {[get_property $pin direction] eq "output" && $previous ne ""} {
+                    set cell [get_cells -of_objects $pin]
+                    set name [get_full_name $cell]
+                    if {![get_property $cell is_hierarchical] && ![get_property $cell is_macro]
+                        && ![dict exists $setup_swaps $name]
+                        && [regsub {_ASAP7_75t_R$} [get_property $cell ref_name] {_ASAP7_75t_L} faster]
+                        && [llength [get_lib_cells -quiet */$faster]]
+                        && $arrival - $previous > $best_delay} {
+                        set best_delay [expr {$arrival - $previous}]
+                        set best [list $name [get_property $cell ref_name] $faster]
+                    }
+                }
             }
+            set previous $arrival
         }
-        if {[get_property $pin direction] ne "output"} continue
-        set cell [get_cells -of_objects $pin]
-        if {[get_property $cell is_hierarchical] || [get_property $cell is_macro]} continue
-        lappend cells $cell
+        if {$through && $best_delay > 0} {
+            set choice $best
+            break
+        }
     }
-    if {!$through} continue
-    foreach cell $cells {
-        set name [get_full_name $cell]
-        if {![regsub {_ASAP7_75t_R$} [get_property $cell ref_name] {_ASAP7_75t_L} faster]} continue
-        if {![llength [get_lib_cells -quiet */$faster]]} continue
-        dict set setup_swaps $name [list [get_property $cell ref_name] $faster]
-    }
-}
-dict for {name masters} $setup_swaps {
-    replace_cell [get_cells $name] [lindex $masters 1]
+    if {$choice eq ""} break
+    lassign $choice name slower faster
+    replace_cell [get_cells $name] $faster
+    dict set setup_swaps $name [list $slower $faster]
 }
 set hold_now [get_property [lindex [find_timing_paths -path_delay min -group_path_count 1] 0] slack]
 if {[dict size $setup_swaps] && $hold_now < min(0.0, $hold_floor)} {
