@@ -22,7 +22,24 @@ D11 to D15 come from a review of the plan of release 1.1, the IDENT
 register added by ECO, which worked the reads in the first cycle after
 reset, reads of 0x0009 beside writes to it, the acknowledge order with
 weight beats and the read path's timing through it. Those cases passed, and
-the rows list what failed.
+the rows list what failed. G1 to G4 come from a review of the clocking plan
+of release 1.3, which gives the clock nets routing rules of their own at both
+levels and replaces the top's single tree with a trunk and taps. It was
+worked on the clock-tree stage of the first form of the new tree, six taps
+at fixed rows, on the placements of releases 1.2 and 1.3, on a trial routing
+of both levels with the rules, and on the clock-tree stage of release 1.2.
+The cross-spine hops passed, with the two tiles of each pair within 2.8 ps
+of each other, and both orientations passed. The south station's hold behind
+``u_tile_sw`` passed (+10.3 ps at FF before repair, +11.2 ps with the tree
+of release 1.2), because the station's registers hang on early taps.
+``scan_enable_q`` is clocked within 9.3 ps of the mean, and the clock gates'
+test enables keep at least 121.7 ps of hold at FF in ``shift``. The gates'
+enable setup passed, with fewer gates short before repair than with the
+tree of release 1.2 (5 against 13). The trial routing with the rules ended
+without DRC errors at both levels, with global routing overflow close to that
+of release 1.2. The fixes of G1 and G2 changed the tree to one tap for each
+station, whose figures are in the run record *Crosstalk closure and clock
+network, release 1.3*.
 All fixes are part of the Specification. Bench runs are
 named by their ``+test`` argument.
 
@@ -304,3 +321,66 @@ named by their ``+test`` argument.
      - ``make handoff`` takes the engine's files from the ECO's database and
        views.
      - ``make handoff`` (manifest names the ECO's database)
+   * - G1
+     - The rules are given to the clock nets after the taps are balanced
+       and the tiles' clock pins are trimmed, and they change the estimated
+       delay of every clock net. On release 1.2's placement they lower the
+       top's mean register arrival at SS from 354.6 to 320.3 ps and move
+       the taps' inputs by 8 to 45 ps. Rows balanced to within 12.8 ps of
+       each other end 49.0 ps apart (38.4 ps on the new placement), and the
+       446 registers of the northern row lie up to 38.8 ps after the mean.
+       ``u_tile_nw`` and ``u_tile_ne``, trimmed to within 3.1 ps, lie 16.4
+       to 18.8 ps after the mean at SS and 7.8 to 9.5 ps at FF.
+     - serious
+     - The rules are given right after the builder's calls, and each net
+       that the tap and tile buffers create gets its rule as it is made, so
+       that every balance reads the nets as they will be routed. The stage
+       stops when a tap's mean lies more than 10 ps from the latest tap's or
+       a tile's register middle more than 10 ps from the top's mean at SS
+       (seen stopping with a 1 ps bound).
+     - clock reports of the clock-tree stage and of the routed engine;
+       ``make flat-timing`` and ``make crosstalk``, both modes at SS and
+       FF; sign-off ``clocks``
+   * - G2
+     - The rows are cut at fixed sixths of the core height, so the north
+       station's 824 ungated registers hang on four taps, with 18, 41, 319
+       and 446 of them in rows 2 to 5. Paths inside the station cross from
+       tap to tap with the rows' residue as skew, and the common clock path
+       ends at the trunk, which lowers the pessimism removed between taps to
+       5.7 ps at SS. Before repair 58 scan inputs miss hold in ``shift`` at
+       FF (16 with release 1.2's tree), down to -17.0 ps, and the worst hold
+       at ``casc_in_`` falls from -61.0 to -108.6 ps at SS.
+     - moderate
+     - One tap for each station that clocks 40 sinks or more, found from
+       its registers' module names, at the height of its sinks. Registers
+       of the top level and of smaller modules hang on the nearest
+       station's tap, so no path inside a station crosses taps.
+     - scan shift check; sign-off ``slack`` in ``shift``; clock report per
+       tap
+   * - G3
+     - The first builder call builds each of the 60 gated trees alone and
+       adds 512 buffers, the second 173 and the balancing 38. The top then
+       holds 734 clock buffers on release 1.2's placement and 764 on the new
+       one, against 380 in release 1.2 (190.7 against 103.4 um2), more than
+       the 642 that release 1.2's search of leaf limits gave at most. The
+       mean register arrival at the clock-tree stage rises from 309.2 to
+       320.3 ps at SS. The plan states neither this growth nor its clock
+       power.
+     - moderate
+     - Accepted with the structure. Both builder calls keep release 1.2's
+       leaf limit of 40, which gave 703 and 709 buffers. The Specification,
+       section 12.5, and the run record give the clock buffers, insertion
+       delay and clock tree power of the routed top against release 1.2.
+     - sign-off power (clock tree group); ``make cell-breakdown``; ``make
+       clock-nets``
+   * - G4
+     - The two placements give 734 and 764 clock buffers, 4.1% apart, but
+       the spread of the top's registers is 56.6 and 43.7 ps at SS (30%
+       apart) and 24.2 and 16.0 ps at FF (51%).
+     - minor
+     - Follows from G1. With G1 and G2 fixed, the port registers spread
+       17.4 and 16.9 ps at SS (3% apart) and 16.3 and 19.9 ps at FF (22%),
+       with 703 and 709 buffers (0.9%). The FF spread stays outside the 10%
+       asked for.
+     - clock reports of the clock-tree stage on both placements (run
+       record *Crosstalk closure and clock network, release 1.3*, Table 2)

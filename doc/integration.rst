@@ -154,33 +154,33 @@ change from that time on, so the top's capturing paths must meet hold from
 it.
 
 Table 4 gives the requirement of each group. The two measured columns come
-from the flat timing of the release 1.1 engine in run S4 and give the worst
-of the four instances in the functional mode. At SS this is the latest arrival over every port of the
+from the flat timing of the release 1.3 engine with IDENT in run S13 and
+give the worst of the four instances in the functional mode. At SS this is the latest arrival over every port of the
 group, or for an output group the earliest required time. At FF it is the
 least margin to the zero minimum delay.
 
-.. table:: Table 4. Tile port budgets and flat figures
+.. table:: Table 4. Tile port budgets and flat figures, run S13
 
-   ==========  ==================================  ====  =====  ======  ====================  =======================  ===========
-   Group       Ports                               Dir.  Share  Delay   Top delivers at SS    S4 at SS                 S4 hold, FF
-   ==========  ==================================  ====  =====  ======  ====================  =======================  ===========
-   casc_in\_   ``casc_in_valid``,                  in    44%    414 ps  arrival by 414 ps     267.8 ps, ``u_tile_sw``  30.4 ps
+   ==========  ==================================  ====  =====  ======  ====================  =======================  ============
+   Group       Ports                               Dir.  Share  Delay   Top delivers at SS    S13 at SS                S13 hold, FF
+   ==========  ==================================  ====  =====  ======  ====================  =======================  ============
+   casc_in\_   ``casc_in_valid``,                  in    44%    414 ps  arrival by 414 ps     275.4 ps, ``u_tile_ne``  35.7 ps
                ``casc_in_slot``, ``casc_in_data``
-   casc_out\_  ``casc_out_valid``,                 out   70%    660 ps  required from 248 ps  358.7 ps, ``u_tile_se``  26.1 ps
+   casc_out\_  ``casc_out_valid``,                 out   70%    660 ps  required from 248 ps  356.8 ps, ``u_tile_nw``  40.6 ps
                ``casc_out_slot``,
                ``casc_out_data``
-   step\_      ``step_*``                          in    52%    490 ps  arrival by 490 ps     433.3 ps, ``u_tile_se``  19.1 ps
-   wr\_        ``wr_*``                            in    60%    565 ps  arrival by 565 ps     502.4 ps, ``u_tile_ne``  33.7 ps
-   control     ``rst_n``, ``scan_en``,             in    73%    688 ps  arrival by 688 ps     329.1 ps, ``u_tile_sw``  28.2 ps
+   step\_      ``step_*``                          in    52%    490 ps  arrival by 490 ps     305.4 ps, ``u_tile_nw``  23.2 ps
+   wr\_        ``wr_*``                            in    60%    565 ps  arrival by 565 ps     403.9 ps, ``u_tile_ne``  51.6 ps
+   control     ``rst_n``, ``scan_en``,             in    73%    688 ps  arrival by 688 ps     314.6 ps, ``u_tile_nw``  31.3 ps
                ``test_mode``, ``scan_in``
-   status\_    ``status_overflow``,                out   73%    688 ps  required from 220 ps  547.7 ps, ``u_tile_nw``  63.0 ps
+   status\_    ``status_overflow``,                out   73%    688 ps  required from 220 ps  533.6 ps, ``u_tile_nw``  45.8 ps
                ``status_nan``
-   scan_out    ``scan_out``                        out   73%    688 ps  required from 220 ps  687.6 ps, ``u_tile_se``  32.7 ps
-   ==========  ==================================  ====  =====  ======  ====================  =======================  ===========
+   scan_out    ``scan_out``                        out   73%    688 ps  required from 220 ps  564.5 ps, ``u_tile_nw``  46.9 ps
+   ==========  ==================================  ====  =====  ======  ====================  =======================  ============
 
-In run S4 every group of every instance lies within its share and minimum
-delay in both modes at SS and FF, the nearest by 19.1 ps (``u_tile_sw``'s
-``step_`` hold at FF), in the frozen engine as in that of release 1.1.
+In run S13 every group of every instance lies within its share and minimum
+delay in both modes at SS and FF, the nearest by 23.2 ps (``u_tile_sw``'s
+``step_`` hold at FF), in the engine before and after the IDENT ECO.
 ``make flat-timing`` fails on any group outside them (Tile Port Budget
 Record, section 5). The top keeps these margins by
 repairing to the shares as well as to the views (Specification, section
@@ -189,8 +189,8 @@ engine's own budget at its ports, so no tile pin may face an engine port
 there. The tile's ``scan_in`` and ``scan_out`` pins therefore face the top's
 scan stage registers (section 6), their ``scan_en`` pins face the top's
 scan enable register, and ``test_mode`` is held high in ``shift``, as
-``func`` holds it low. The test groups then lie at least 2,413 ps inside the
-tile's share in ``shift`` (run S4).
+``func`` holds it low. The test groups then lie at least 2,177 ps inside the
+tile's share in ``shift`` (run S13).
 
 No path across a tile edge starts or ends at a weight macro, because the tile
 registers its inputs at the port and drives its outputs from registers. Paths
@@ -203,19 +203,19 @@ through the macros inside the tile rest on their typical-only view with a
 The top's clock tree takes each tile's ``clk`` pin as a sink whose delay is
 the clock tree path of the tile's Liberty view, so that it reaches the tile
 pin that much ahead of the top's own registers. Table 5 gives that path at
-each corner from the views of run T7, for a rising clock with a 20 ps
+each corner from the views of run S13, for a rising clock with a 20 ps
 transition at the pin. The last column is the tile's mean register arrival
 with an ideal clock at its pin.
 
-.. table:: Table 5. Tile clock insertion delay (ps)
+.. table:: Table 5. Tile clock insertion delay (ps), run S13
 
-   ======  ===============  ===============  ======================
-   Corner  Min tree path    Max tree path    Mean register arrival
-   ======  ===============  ===============  ======================
-   SS      136.9            183.7            153.9
-   TT      105.1            138.2            116.5
-   FF      86.7             112.5            95.6
-   ======  ===============  ===============  ======================
+   ======  =============  =============  =====================
+   Corner  Min tree path  Max tree path  Mean register arrival
+   ======  =============  =============  =====================
+   SS      140.9          180.1          152.2
+   TT      107.7          136.1          115.1
+   FF      88.2           110.4          94.3
+   ======  =============  =============  =====================
 
 The tree builder balances a tile's pin against the late end of that path,
 which left the tiles' registers 14 to 24 ps before the top's at SS in run
@@ -223,25 +223,27 @@ E7. The engine therefore puts buffers in front of each tile's ``clk`` pin,
 sized so that the middle of the tile's register arrival meets the top's mean
 register arrival at SS. An integrator who builds another top must do the
 same, because every share counts from that arrival. Table 6 gives, from the
-clock report of run S3, the arrival of the top's tree at each tile's ``clk``
-pin, early to late, and the midpoint of the tile's registers against the
-top's mean register arrival. That mean is 290.9 ps at SS and 178.3 ps at FF.
-The report covers SS and FF only.
+routed engine's clock report of run S13, the arrival of the top's tree at
+each tile's ``clk`` pin, early to late, and the midpoint of the tile's
+registers against the top's mean register arrival. That mean is 315.9 ps at
+SS and 210.1 ps at FF. The report covers SS and FF only.
 
-.. table:: Table 6. Tile clocks in the engine (ps), run S3
+.. table:: Table 6. Tile clocks in the engine (ps), run S13
 
-   =============  ==============  ==========  ==============  ==========
-   Instance       Pin at SS       Registers   Pin at FF       Registers
-                                  vs mean                     vs mean
-   =============  ==============  ==========  ==============  ==========
-   ``u_tile_nw``  130.3 to 150.2  +8.3        80.2 to 91.8    +6.4
-   ``u_tile_ne``  130.5 to 150.5  +8.2        80.5 to 92.1    +6.6
-   ``u_tile_se``  123.9 to 143.1  +1.2        78.7 to 90.4    +4.8
-   ``u_tile_sw``  136.4 to 157.5  +14.9       85.8 to 98.5    +12.6
-   =============  ==============  ==========  ==============  ==========
+   =============  ==============  =========  ==============  =========
+   Instance       Pin at SS       Registers  Pin at FF       Registers
+                                  vs mean                    vs mean
+   =============  ==============  =========  ==============  =========
+   ``u_tile_nw``  137.9 to 160.1  -7.7       93.4 to 107.8   -11.0
+   ``u_tile_ne``  136.5 to 158.6  -9.4       92.3 to 106.6   -12.3
+   ``u_tile_se``  143.3 to 168.2  +1.0       106.6 to 124.5  +5.2
+   ``u_tile_sw``  143.5 to 168.5  +1.3       106.8 to 124.8  +5.4
+   =============  ==============  =========  ==============  =========
 
-The buffers are sized on placement estimates, and on the routed top the
-tiles' registers lie up to 14.9 ps after the mean (``u_tile_sw``). Flat
+The buffers are sized on placement estimates (3, 3, 1 and 1 in front of
+``u_tile_nw``, ``u_tile_ne``, ``u_tile_se`` and ``u_tile_sw``), and on the
+routed top the tiles' registers lie from 12.3 ps before to 5.4 ps after the
+mean. Flat
 timing of the routed engine judges the shares with the tiles where routing
 left them.
 
@@ -421,20 +423,22 @@ port has 3 ns.
 5.7 Clock
 ---------
 
-The engine has one clock tree from ``clk`` on the north edge down the spine.
-Table 11 gives its insertion delay from the views of run S3, for a rising
+The engine's clock enters at ``clk`` on the north edge and runs down a trunk
+in the spine, with a tap for each station and one beside each tile's
+``clk`` pin (Specification, section 9.1).
+Table 11 gives its insertion delay from the views of run S13, for a rising
 clock with a 20 ps transition at the pin, and the engine's mean register
 arrival with an ideal clock at its pin.
 
-.. table:: Table 11. Engine clock insertion delay (ps)
+.. table:: Table 11. Engine clock insertion delay (ps), run S13
 
-   ======  ===============  ===============  ======================
-   Corner  Min tree path    Max tree path    Mean register arrival
-   ======  ===============  ===============  ======================
-   SS      267.2            331.8            290.3
-   TT      206.3            252.5            221.0
-   FF      170.5            207.9            182.2
-   ======  ===============  ===============  ======================
+   ======  =============  =============  =====================
+   Corner  Min tree path  Max tree path  Mean register arrival
+   ======  =============  =============  =====================
+   SS      278.2          340.8          304.4
+   TT      217.6          274.5          240.2
+   FF      182.9          237.4          205.0
+   ======  =============  =============  =====================
 
 
 6. Scan
@@ -589,3 +593,38 @@ taken out of both levels (Specification, section 13.4). For an integrator:
   Table 18).
 - The hand-off (section 7) takes the engine from the ECO's database of
   release 1.2, as ``make handoff`` does on a build of it.
+
+
+10. Release 1.3
+===============
+
+Release 1.3 is release 1.2 closed against crosstalk where the reading
+allows, with clock nets on routing rules and a planned clock tree at the top
+(Specification, sections 9.1 and 9.2). For an integrator:
+
+- Unchanged: the RTL, the ports and their functions, the constraints and
+  port budgets, the pins, pin order, outlines, keep-outs, signal routing
+  layers and power grids of both levels. The LEFs of releases 1.1 and 1.2
+  place as before, and the chain contract, the abutment and the register
+  map are the same, but IDENT reads 0x0103.
+- Clock. The clock nets inside the tile and at the top are routed on M4 and
+  above with twice the spacing (and twice the width to the last buffer).
+  A chip-level tree that feeds the engine's ``clk`` should keep the same
+  rule on its last net, since the engine's hold rests on the skew at its
+  pin. The tile's mean register arrival with an ideal clock at its pin is 152.2, 115.1 and 94.3 ps at SS, TT and FF (156.9, 118.1 and 96.4 ps in release 1.2), and the engine's 304.4, 240.2 and 205.0 ps (288.1, 218.2 and 179.6 ps), from the views of run S13.
+- New views. Both levels are routed again, so their netlists, GDS, SPEF
+  and Liberty views are new. Tables 4, 5, 6 and 11 give the figures of run
+  S13, made by ``make integration-tables``.
+- Crosstalk. ``make crosstalk`` reads the engine with the layout tool's
+  crosstalk terms on sign-off's parasitics. In run S13 the engine with IDENT met it (setup +3.7 ps at SS, hold +8.1 ps at FF), and so did the four tiles flat (+1.9 and +3.3 ps); the tile alone missed setup by 9.9 ps on four endpoints. Glitches on quiet nets
+  and coupling between a top wire and a tile's own wire across the tile's
+  edge are not analysed. A chip-level route beside or over the engine is not
+  in either reading.
+- Flat timing of the release 1.3 engine (run S13): setup +39.2 ps and hold +12.6 ps in both modes, every port group of every tile instance within its share and minimum delay, the nearest by 23.2 ps.
+- Cells: the tile holds 31,136 standard cells (29,562 in release 1.2) and the engine's top 36,521 before the ECO's 61 (32,375); the standard-cell area is 4,747.39 um2 a tile and 6,149.01 um2 at the top (4,638.03 and 5,712.08 um2). The engine's standard-cell power at the workload is 73.76 mW (72.20 mW in release 1.2, 74.61 mW in release 1.1), estimates (Specification, Table 18). Static IR drop at TT summed over the levels is 1.061% on VDD and 1.356% on VSS (estimates).
+- Scan: the chains hold the same registers, ends, lengths and inversions
+  as before, but the order inside each chain follows the new clock tree's
+  leaves, so patterns must be made from the netlist of release 1.3.
+- The hand-off (section 7) was built on the build of run S13 with
+  ``make handoff`` and checked with ``make handoff-sdc-check`` at every
+  corner. ``make handoff`` took 33 s on that build, and the hand-off SDC matched the source SDC to 0.0000 ps in 48 figures of each mode at SS, TT and FF.

@@ -556,6 +556,68 @@ times ``scan_en`` as a data input with the 3 ns budget of every other port,
 so that every scan flop's ``SE`` pin and every clock gate's test enable is
 checked at 100 MHz at SS and for hold at FF.
 
+9.1 Clock network
+-----------------
+
+Every clock net carries a non-default routing rule. The nets from the clock
+port to the last buffer, including every net that feeds a buffer or a clock
+gate, take ``clock_trunk``, twice the layer's width and twice its spacing.
+The nets from the last buffer or clock gate to the registers, the macros and
+the tiles' ``clk`` pins take ``clock_leaf``, the layer's width and twice its
+spacing. The clock switches every cycle next to every data net, and both
+levels' hold rests on its skew, so the spacing keeps the neighbours' coupling
+off it, and the wider trunk halves its resistance. The leaves keep the
+default width because they are many and short and end on pins in the rows.
+Clock nets are routed on M4 to M6 in the tile and on M4 to M7 at the top,
+above the rows' pin access. The rules are given once the tree stands, before
+the arrivals that place the macro buffers, the port registers and the taps'
+delay are read, because they move those arrivals by up to 45 ps. On
+sign-off's extraction of run S13 the clock nets' coupled share of their
+capacitance is 24.8% in the tile and 30.8% at the top (26.4% and 33.5% in
+release 1.2), the slowest clock pin edge 59.7 and 51.2 ps (64.2 and
+51.5 ps), and the mean register arrival at SS 176.8 and 315.0 ps (183.0 and
+302.1 ps, ``make clock-nets``). The rules took little of the coupled share
+on sign-off's extraction, while the flow's own extraction of a trial tile
+read 5.9%; the difference between the two extractions was not traced.
+
+The top's tree follows the spine. A root buffer (BUFx24) beside ``clk`` on
+the north edge drives one trunk down the middle of the spine. The trunk feeds
+one tap (BUFx16f) for each module of the spine that clocks 40 sinks or more,
+at the height of its sinks, and one tap (BUFx12f) in the spine beside each
+tile's ``clk`` pin. In this design the stations are the north station, the
+south station, the sequencer, the register block and the weight load.
+Registers of the top level and of smaller modules hang on the nearest
+station's tap. The tree builder first builds the tree behind each clock gate
+and then the tree below each station's tap, with at most 40 sinks a leaf and
+25 ps of skew. Buffers in front of the earlier taps then bring each station's
+mean register arrival at SS to the latest station's, and buffers in front of
+each tile's ``clk`` pin put the middle of the tile's register arrival on the
+top's mean, as before. A tree grown from the port alone held 375 to 642
+buffers on one placement for leaf limits of 24 to 64, with no steady trend.
+
+In the tile, a register on the ungated tree that launches an output port and
+is clocked more than 10 ps after the mean, or that captures an input port
+and is clocked more than 10 ps before it, moves to the nearest leaf within
+25 um whose arrival lies nearer the mean, since the port shares count from
+the mean arrival.
+
+9.2 Crosstalk
+-------------
+
+Sign-off times without crosstalk. The project reads it with the layout
+tool's crosstalk terms, which delay late edges and hasten early ones by each
+net's share of coupled capacitance in the extraction and by the neighbours
+whose timing windows meet it, on the same SDC, corners, derates and
+parasitics as sign-off, with no other terms. ``make crosstalk`` reads the
+tile, the engine with IDENT and the four tile instances flat, in both modes,
+setup at SS and hold at FF, and fails on any failing endpoint. Every layout
+stage from the clock tree on times and repairs with the same terms, so that
+repairs sharpen the edges and pad the early paths that coupled wires need,
+by their timing windows. The layout tool's blanket buffering of every net
+into or over a block stays off. Glitches on quiet nets are not analysed, and
+coupling across a tile's edge is not seen, because tile and top are
+extracted apart.
+
 
 10. Floorplan
 =============
@@ -835,8 +897,9 @@ cannot hold, and run from ``make -C tb`` (figures of commit 634b56a).
 
 The sign-off command analysed power at TT with the extracted TT parasitics
 of the routed layout, the standard cells' typical Liberty files and the
-macros' one typical view, in run S4 (release 1.1, commit b26d1cb) and run
-S10 (release 1.2, commit 56d52fa). The activity is that of the ``workload``
+macros' one typical view, in run S4 (release 1.1, commit b26d1cb), run
+S10 (release 1.2, commit 56d52fa) and run S13 (release 1.3, commit
+b5e740b). The activity is that of the ``workload``
 run between 2,908 ns and 3,987 ns, which covers its row and column passes,
 with ``clk`` at 0.944 ns. It comes from a simulation without cell delays, so
 glitch power is left out. Every pin of both levels was annotated. The run's
@@ -865,30 +928,34 @@ cells. The standard cells are the part that the design can change. Their
 split for the engine is its top's own groups plus four times the tile's.
 All figures are estimates.
 
-.. table:: Table 18. Power at TT with the workload's activity, runs S4 (release 1.1) and S10 (release 1.2), estimates
+.. table:: Table 18. Power at TT with the workload's activity, runs S4 (release 1.1), S10 (release 1.2) and S13 (release 1.3), estimates
 
-   ======================================  ==========  ==========  ===========  ===========
-   Part                                    Tile 1.1    Tile 1.2    Engine 1.1   Engine 1.2
-   ======================================  ==========  ==========  ===========  ===========
-   Sequential cells                        7.97 mW     8.02 mW     35.67 mW     35.97 mW
-   Combinational cells                     5.19 mW     4.92 mW     24.56 mW     22.28 mW
-   Clock tree                              3.10 mW     3.00 mW     14.39 mW     13.95 mW
-   Standard cells                          16.27 mW    15.94 mW    74.61 mW     72.20 mW
-   Weight macros, Liberty view             24.02 mW    24.02 mW    96.07 mW     96.07 mW
-   Weight macros, assumed                  22.00 mW    22.00 mW    88.00 mW     88.00 mW
-   Total, macros from the Liberty view     40.29 mW    39.96 mW    170.69 mW    168.27 mW
-   Total, macros as assumed                38.27 mW    37.94 mW    162.61 mW    160.20 mW
-   ======================================  ==========  ==========  ===========  ===========
+   ==================================  ========  ========  ========  =========  =========  =========
+   Part                                Tile      Tile      Tile      Engine     Engine     Engine
+                                       1.1       1.2       1.3       1.1        1.2        1.3
+   ==================================  ========  ========  ========  =========  =========  =========
+   Sequential cells (mW)               7.97      8.02      8.00      35.67      35.97      35.87
+   Combinational cells (mW)            5.19      4.92      4.96      24.56      22.28      23.02
+   Clock tree (mW)                     3.10      3.00      3.07      14.39      13.95      14.88
+   Standard cells (mW)                 16.27     15.94     16.03     74.61      72.20      73.76
+   Weight macros, Liberty view (mW)    24.02     24.02     24.01     96.07      96.07      96.06
+   Weight macros, assumed (mW)         22.00     22.00     22.00     88.00      88.00      88.00
+   Total, macros from the view (mW)    40.29     39.96     40.05     170.69     168.27     169.82
+   Total, macros as assumed (mW)       38.27     37.94     38.03     162.61     160.20     161.76
+   ==================================  ========  ========  ========  =========  =========  =========
 
 The standard cells are the sum of the three rows above them, the macros'
 view row the macro group less the assumed power, and the assumed row
 3.5 mW per value and 2.0 mW per index macro. The engine's standard cells
 are the top's own (9.54 mW in release 1.1: 3.79 mW sequential, 3.78 mW
 combinational, 1.97 mW clock tree; 8.42 mW in release 1.2: 3.87, 2.62 and
-1.93 mW) and four times the tile's. Release 1.2 takes 2.41 mW (3.2%) off
-the engine's standard cells: the buffers that layout no longer adds take
-combinational and clock tree power, while the tile's sequential power rose
-by 0.05 mW. The command's own figures remain the values that the sign-off
+1.93 mW; 9.63 mW in release 1.3: 3.87, 3.17 and 2.59 mW) and four times the
+tile's. Release 1.2 takes 2.41 mW (3.2%) off the engine's standard cells:
+the buffers that layout no longer adds take combinational and clock tree
+power, while the tile's sequential power rose by 0.05 mW. Release 1.3 adds
+1.56 mW (2.2%) back, below release 1.1: the top's planned clock tree takes
+0.66 mW more, its crosstalk repairs 0.55 mW of combinational power, and the
+four tiles 0.36 mW. The command's own figures remain the values that the sign-off
 record compares between runs, and must not be read as the power of the
 design. Run S3 of release 1.0 gave the figures of release 1.1 to within
 0.2 mW in every row.
@@ -987,37 +1054,39 @@ channels of 10.1 um between the north and south tiles.
 ------------------
 
 Table 21 gives the standard cells of each routed level against its
-synthesized netlist, for release 1.1 (run S4, commit b26d1cb) and release
-1.2 (run S10, commit 56d52fa), sorted by the names and masters that the flow
+synthesized netlist, for release 1.1 (run S4, commit b26d1cb), release 1.2
+(run S10, commit 56d52fa) and release 1.3 (run S13, commit b5e740b), sorted
+by the names and masters that the flow
 gives them (``make cell-breakdown``, ``flow/common/cell_breakdown.py``). The
 tap and end cap cells (1,459 in the tile, 2,734 at the top) and the fill
 cells are not counted. The top's figures are those of the engine before the
-IDENT ECO, which adds 59 cells in both releases. The top of release 1.2 is
-synthesized against the tile of release 1.2, whose view differs, and so
-holds 13 more synthesized cells.
+IDENT ECO, which adds 59 cells in releases 1.1 and 1.2 and 61 in
+release 1.3. The top of each release is synthesized against the tile of
+that release, whose view differs, so the synthesized counts differ a
+little.
 
-.. table:: Table 21. Cells of the routed levels, release 1.1 (run S4) and 1.2 (run S10)
+.. table:: Table 21. Cells of the routed levels, releases 1.1 (run S4), 1.2 (run S10) and 1.3 (run S13)
 
-   ==================================  ========  ========  ========  ========
-   Cells                               Tile      Tile      Top       Top
-                                       1.1       1.2       1.1       1.2
-   ==================================  ========  ========  ========  ========
-   Synthesized                         25,507    25,507    23,633    23,646
-   Taken out by repair                 -380      -121      -66       -106
-   Hold buffers, repair and ECO        3,597     1,693     7,122     2,753
-   Delay cells at ``u_tile_sw``'s      0         0         0         386
+   ==================================  ======  ======  ======  ======  ======  ======
+   Cells                               Tile    Tile    Tile    Top     Top     Top
+                                       1.1     1.2     1.3     1.1     1.2     1.3
+   ==================================  ======  ======  ======  ======  ======  ======
+   Synthesized                         25,507  25,507  25,507  23,633  23,646  23,637
+   Taken out by repair                 -380    -121    -106    -66     -106    -95
+   Hold buffers, repair and ECO        3,597   1,693   2,506   7,122   2,753   5,891
+   Delay cells at ``u_tile_sw``'s      0       0       0       0       386     1
    cascade outputs
-   Slew and load buffers               2         386       6,530     11
-   Setup rebuffers                     1,343     392       3,277     3,735
-   Input port buffers                  860       860       786       778
-   Output port buffers                 392       392       681       681
-   Clock tree buffers                  272       255       359       375
-   Gates rebuilt by setup repair       536       188       74        106
-   Other (macro and tile clock         10        10        15        10
+   Slew and load buffers               2       386     388     6,530   11      96
+   Setup rebuffers                     1,343   392     1,097   3,277   3,735   4,721
+   Input port buffers                  860     860     859     786     778     796
+   Output port buffers                 392     392     392     681     681     681
+   Clock tree buffers                  272     255     268     359     375     641
+   Gates rebuilt by setup repair       536     188     215     74      106     103
+   Other (macro, tile and tap clock    10      10      10      15      10      49
    buffers, long wires, ``scan_en``)
-   Routed                              32,139    29,562    42,411    32,375
-   Added by layout                     6,632     4,055     18,778    8,729
-   ==================================  ========  ========  ========  ========
+   Routed                              32,139  29,562  31,136  42,411  32,375  36,521
+   Added by layout                     6,632   4,055   5,629   18,778  8,729   12,884
+   ==================================  ======  ======  ======  ======  ======  ======
 
 In release 1.1 the top's hold buffers had three main causes (``make
 buffer-sources``): QN to SI connections of the scan chains (2,600), the
@@ -1044,6 +1113,16 @@ no buffers of its own repair (392 setup rebuffers where there were 1,343,
 and 386 slew and load buffers from design repair), while the top keeps its
 setup rebuffers, which serve slew, load and fanout. The top's clock tree
 holds at most 40 sinks a leaf.
+
+Release 1.3 repairs with crosstalk (section 9.2), which adds hold buffers
+where coupled neighbours hasten early edges (2,506 in the tile, 5,891 at the
+top) and setup rebuffers where they delay late ones, and builds the top's
+planned tree (641 buffers in the tree's own stages and 33 trunk, tap and
+balance buffers among the other cells). With the station taps, the south
+station needs a delay cell at one of ``u_tile_sw``'s cascade outputs only.
+The tile stays within its target of 5,969 added cells (5,629). The top adds
+12,884 cells, 384 over its target of 12,500, which the record of the run
+lists (run record *Crosstalk closure and clock network, release 1.3*).
 
 14. Sign-off
 ============
@@ -1092,14 +1171,16 @@ in ``signoff/checks/`` and the flow measure the rest.
                                      targets (pin edges, macro orientation, keep-
                                      outs, chains, routing layers) and the
                                      alignment of the cascade pins of two abutted
-                                     engines
+                                     engines, and the crosstalk reading of the
+                                     tile, the engine with IDENT and the four
+                                     tile instances flat (section 9.2)
    ================================  ===============================================
 
 The sign-off command times the top with the tile's Liberty model, which leaves
 out paths inside the tile. The cross-spine hops are judged only by the
 project's flat timing run.
 
-No item is open. Release 1.0 passed in the clean sign-off S3 of commit
+No item of the sign-off command is open. Release 1.0 passed in the clean sign-off S3 of commit
 2a91426 (run record *Release sign-off*). For release 1.1 the clean sign-off
 S4 of commit b26d1cb passed the sign-off command for ``sparse_tile``,
 ``sparse_engine`` and ``sparse_engine-ident`` and every project check above
@@ -1110,6 +1191,12 @@ For release 1.2 the clean sign-off S10 of commit 56d52fa passed the
 sign-off command for the three configurations and every project check on
 both engines, with the nearest port group 25.6 ps inside its share or
 minimum delay (run record *Release 1.2 sign-off*).
+For release 1.3 the clean sign-off S13 of commit b5e740b passed the
+sign-off command for the three configurations and every project check on
+both engines but the crosstalk reading of the tile alone, which missed
+setup at func SS by 9.9 ps on four endpoints. The nearest port group lay
+23.2 ps inside its share or minimum delay (run record *Release 1.3
+sign-off*).
 
 
 15. Releases
@@ -1131,6 +1218,12 @@ lists them.
    1.2      1.1 with the cells that layout added       reads 0x0102
             without need taken out at both levels,
             IDENT by the same ECO, commit 5a4e54b
+   1.3      1.2 with crosstalk read and repaired,      reads 0x0103
+            clock nets on routing rules, the top's
+            tree on a trunk with station taps, and
+            the ECO's hold mend and port test
+            reworked, the commit that records
+            run S13
    =======  =========================================  ==================================
 
 Release 1.1 is made as a functional ECO on the routed engine, so that the
@@ -1156,3 +1249,11 @@ layout changes of section 13.4. The ECO of release 1.1 runs unchanged on the
 routed engine of release 1.2 but for the release number, which the RTL and
 testbench patches under ``eco/`` carry.
 
+Release 1.3 keeps the RTL, the testbench, the constraints, the limits, the
+pins, pin order, outlines and grids of release 1.2. Both levels are built
+again with the crosstalk terms in every layout stage from the clock tree on,
+a timing ECO stage after the tile's routing, setup repair in the engine's
+ECO stage, the clock network of section 9.1 and the tile's port registers
+moved towards the mean. The ECO of IDENT sizes its hold chains by query,
+judges the cell at each register port by its function and takes the RVT
+cells of the paths it slowed to LVT (run record *IDENT ECO of release 1.3*).

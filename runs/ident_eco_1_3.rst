@@ -171,7 +171,34 @@ The test itself was applied to 17 kit cells: the seven buffers and delay
 cells passed, and the inverters, gates, flops, tie, clock gate and filler
 were refused.
 
-5. Open points
+5. On the engine of release 1.3
+-------------------------------
+
+The ECO times with the crosstalk terms of the layout settings. On the
+engine of release 1.3 it met three faults, each fixed in the script.
+
+* On trial engine U4 the cones' new loads and routes took up to 45 ps from
+  the address paths into the register block (-24.5 ps with crosstalk). The
+  ECO now takes the slowest RVT stage of the worst path under zero that
+  runs through a net it rerouted or added to the LVT cell of the same
+  footprint, one at a time and at most five, and undoes them if hold reads
+  worse anywhere. Places and wires stay as they are; sign-off counts the
+  cells as resized, not moved.
+* On trial engine U5 the D input missed hold by 1.9 ps at FF with 9.7 ps of
+  setup, and no cell fitted under a setup guard of 10 ps, so the ECO
+  stopped. The guard is 3 ps, and an LVT BUFx2, the least delay there is,
+  joined the candidates.
+* In run S12 sign-off counted 101 rerouted nets against the goal of 100:
+  35 that the ECO touched, 45 that it added and 21 of the start that the
+  router moved out of the new wires' way. The router timed under the
+  crosstalk terms moves neighbours off the nets it routes. The ECO now
+  routes with the terms off and times with them on again. On the same base
+  it rerouted 10 nets beyond those it touched, 90 in all.
+
+Run S13 and the release run give the figures of the release (run record
+*Release 1.3 sign-off*).
+
+6. Open points
 --------------
 
 * The estimate of a chain leaves the new wires short. Routed hold came out

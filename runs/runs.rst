@@ -90,6 +90,27 @@ the last column.
    S9    all     make signoff, own FAIL  +13.5     0         +3.0       0           0        5,716       recovery.rst
    S10   all     clean make signoff      +13.5     0         +3.0       0           0        5,716       signoff_release_1_2.rst
    R3    all     release sign-off        +13.5     0         +3.0       0           0        5,716       signoff_release_1_2.rst
+   X1    all     crosstalk reading       -46.1     -299.0    -2.2       n/a         n/a      n/a         crosstalk_baseline.rst
+   X2    all     crosstalk reading       -134.7    -2126.5   -16.5      n/a         n/a      n/a         crosstalk_baseline.rst
+   Q1    tile    routed, crosstalk       -9.4      n/a       -1.2       n/a         n/a      n/a         crosstalk_closure.rst
+   Q2    tile    routed, crosstalk       -11.1     n/a       +4.8       n/a         n/a      n/a         crosstalk_closure.rst
+   Q3    tile    routed, crosstalk       -17.4     n/a       n/a        n/a         n/a      n/a         crosstalk_closure.rst
+   Q4    tile    routed, crosstalk       -11.1     n/a       n/a        n/a         n/a      n/a         crosstalk_closure.rst
+   Q5    tile    routed, crosstalk       -9.1      -25.7     +4.3       n/a         n/a      n/a         crosstalk_closure.rst
+   Q6    tile    routed, crosstalk       -5.4      n/a       +5.6       n/a         n/a      n/a         crosstalk_closure.rst
+   Q7    tile    routed, crosstalk       -10.2     -71.1     +10.0      n/a         n/a      n/a         crosstalk_closure.rst
+   Q8    tile    routed, crosstalk       -13.5     -75.3     +10.4      n/a         n/a      n/a         crosstalk_closure.rst
+   Q9    tile    routed, crosstalk       -8.5      -34.7     +8.9       n/a         n/a      n/a         crosstalk_closure.rst
+   U1    ECO     routed, crosstalk       -39.6     -333.9    +2.7       n/a         n/a      n/a         crosstalk_closure.rst
+   U2    engine  routed, crosstalk       -37.2     -7433.2   -1.2       n/a         n/a      n/a         crosstalk_closure.rst
+   U3    ECO     routed, crosstalk       -23.1     -2306.8   +8.1       n/a         n/a      n/a         crosstalk_closure.rst
+   U4    ECO     routed, crosstalk       -1.3      -2.2      -0.4       n/a         n/a      n/a         crosstalk_closure.rst
+   S11   all     make signoff, FAIL      +32.5     0         +11.6      0           0        6,112       crosstalk_closure.rst
+   U5    ECO     routed, ECO failed      n/a       n/a       n/a        n/a         n/a      n/a         crosstalk_closure.rst
+   U6    ECO     routed, crosstalk       +2.5      0         +8.0       n/a         n/a      n/a         crosstalk_closure.rst
+   S12   all     make signoff, FAIL      +33.4     0         +12.9      0           0        6,153       crosstalk_closure.rst
+   U7    ECO     routed, crosstalk       +2.5      0         +8.0       n/a         n/a      n/a         crosstalk_closure.rst
+   S13   all     clean make signoff      +35.6     0         +12.9      0           0        6,153       signoff_release_1_3.rst
    ====  ======  ======================  ========  ========  =========  ==========  =======  ==========  =================================
 
 (1) Standard-cell area of the synthesized tile. The other areas are the
@@ -134,3 +155,17 @@ sections 4 and 5). S5 to S8 give the flow's own figures of the engine, S9
 and S10 the sign-off command's figures of the engine with IDENT. R3, the
 release run of commit 5a4e54b with ``--release``, repeated S10.
 
+Runs X1 and X2 are the crosstalk readings of the layouts of releases 1.1 and
+1.2 (``crosstalk_baseline.rst``); their row gives the engine with IDENT, and
+the tile and flat figures are in the record. Q1 to Q9 are the trials of the
+tile and U1 to U6 those of the top for release 1.3 (``crosstalk_closure.rst``),
+built in working copies; their rows give the crosstalk reading's worst setup
+and hold, not the sign-off command's. S11 to S13 are ``make signoff`` runs
+of release 1.3 candidates on clean clones. S11 failed the electrical check at
+both levels (one slew each, 328.5 ps and 325.3 ps against 320 ps), with
+every other check of the sign-off command passed, and was stopped in the
+project's own checks; its figures are those of the engine. S12 passed
+``sparse_tile`` and ``sparse_engine`` and failed the IDENT ECO's goal of
+rerouted nets (101 against 100); its figures are those of the engine with
+IDENT. S13 passed the sign-off command at all three configurations and
+every project check but the crosstalk reading of the tile.

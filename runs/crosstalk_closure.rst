@@ -1,0 +1,232 @@
+Crosstalk closure and clock network, release 1.3
+================================================
+
+Release 1.2 met sign-off with +6.8 ps of setup and +0.5 ps of hold in the
+tile and +13.5 and +3.0 ps at the engine, without any crosstalk in its
+timing. Read with the layout tool's crosstalk terms on the same parasitics
+(run record *Crosstalk baseline*, run X2), the tile missed setup by 60.6 ps
+and hold by 11.2 ps, the engine with IDENT by 134.7 and 16.5 ps, and the
+four tiles flat by 112.0 and 14.7 ps. Release 1.3 closes what it can at the
+causes, gives the clock nets their own routing rules and the top's tree a
+planned structure. This record gives the plan, the trials and what stays
+open. The release run is in run record *Release 1.3 sign-off*.
+
+1 Causes and plan
+-----------------
+
+The worst paths of X2 lose their time on weak or slow drivers of long nets.
+Table 1 gives each class that missed, what its paths show, the fix and what
+the fix was to leave.
+
+.. table:: Table 1. Classes, causes and fixes
+
+   ======================  ================================  ================================  ===================
+   Class (X2)              Cause read from the paths         Fix                               Count to leave
+   ======================  ================================  ================================  ===================
+   tile ports, setup and   hold repair's delay cells         repairs of every stage from the   none failing
+   hold (``wr_``,          (HB1xp67) as input buffers on     tree on time with the crosstalk
+   ``casc_``)              9.9 fF, 229 ps edges, one stage   terms (sharper edges, early
+                           121 to 244 ps; the same lose 22   paths padded by windows);
+                           ps of hold at FF                  delay cells on failing paths
+                                                             give way to buffers after
+                                                             routing
+   tile logic (clock gate  INVx1 with 13 loads towards the   the same repairs                  none failing
+   enables)                multipliers' clock gates
+   engine ports, setup     two BUFx3 slew buffers on 14.7    the same repairs, and setup       none failing
+   (``scan_out``, ``reg``  and 28.3 fF lose 51 and 99 ps;    repair on the extracted top in
+   port)                   the register port's BUFx2 hold    the ECO stage
+                           buffers on 10 to 11 fF
+   engine ports, hold      input buffers of ``op_data``      hold repair with the crosstalk    none failing
+   (``op_``)               into the north station lose       terms
+                           22 ps at FF
+   clock nets              default width and spacing; 26%    routing rules (section 2)         coupled share under
+                           (tile) and 34% (top) of their                                       10%
+                           capacitance coupled
+   ======================  ================================  ================================  ===================
+
+The blanket cure of every net into or over a block stays off. The reading
+found no top net over a tile (the tile's abstract blocks M1 to M6 and no top
+wire on M7 enters it by more than 1 um), so the class has no members.
+
+The goals of standard-cell area rise with the plan. The tile's goal was
+4,700 um2 and the engine's 5,800 um2 in release 1.2. The repairs with
+crosstalk and the larger clock tree add cells at both levels, within the
+targets of layout-added cells (5,969 in the tile, 12,500 at the top). The
+goals were raised to 4,900 um2 and 6,300 um2 after trials Q1 to Q9 and U1 to U4 had shown
+the growth (section 3), not before the first trial.
+
+2 Clock network
+---------------
+
+Every clock net carries a routing rule (Specification, section 9.1):
+``clock_trunk`` (twice width and spacing) from the port to the last buffer,
+``clock_leaf`` (twice spacing) on the leaves, on M4 to M6 in the tile and M4
+to M7 at the top. The rules are given as soon as the tree stands, because
+they move the estimated arrivals by up to 45 ps, and every later balance
+reads the nets as they will be routed (design review, G1).
+
+The top's tree grows from a trunk down the spine, with one tap for each
+station of 40 sinks or more and one beside each tile's ``clk`` pin; the
+builder builds the trees behind the clock gates and then below each tap, and
+buffers in front of the earlier taps bring the stations to one mean arrival.
+A first version cut the spine into six rows of equal height, which split the
+north station over four taps (design review, G2). Table 2 gives the tree of
+the clock-tree stage on the placement of release 1.2 and on that of release
+1.3, with the same netlist of the tile.
+
+.. table:: Table 2. Top clock tree on two placements, clock-tree stage
+
+   ======================================  ==============  ==============
+   Figure                                  Placement 1.2   Placement 1.3
+   ======================================  ==============  ==============
+   Clock buffers, ungated part             180             182
+   Clock buffers, behind clock gates       523             527
+   Clock buffers, all                      703             709
+   Mean register arrival, SS / FF          289.0 / 185.3   294.5 / 188.6
+   Port registers against the mean, SS     -9.6 to +7.8    -10.6 to +6.3
+   Port registers against the mean, FF     -9.2 to +7.1    -10.0 to +9.9
+   Taps against the latest, SS             -0.4 to +5.5    -0.4 to +5.6
+   ======================================  ==============  ==============
+
+The buffer count differs by 0.9% and the spread of the port registers at SS
+by 3% (17.4 against 16.9 ps), within the 10% asked for. At FF the spread
+differs by 22% (16.3 against 19.9 ps). Release 1.2's single tree held 375
+buffers with a leaf limit of 40, and 375 to 642 for limits of 24 to 64 on
+one placement. The planned tree costs about 330 buffers more, most of them
+in the 60 gated trees that the builder now builds one by one.
+
+3 Trials
+--------
+
+Each trial was built in a scratch build folder from the placement of its
+level onward, and read with the crosstalk check's sessions on the flow's own
+extraction (``final.spef``), parasitics before constraints unless marked.
+The sign-off extraction of the release run differs from it by a few tenths of
+a picosecond. Table 3 gives the tile's trials, which ran on release 1.2's
+placement of the tile, and Table 4 the top's.
+
+.. table:: Table 3. Tile trials, worst slack with crosstalk at func (ps)
+
+   =====  ==============================================  =========  =========  ===========
+   Trial  Change                                          Setup SS   Hold FF    Added cells
+   =====  ==============================================  =========  =========  ===========
+   X2     release 1.2 as built (baseline)                 -60.6      -11.2      4,055
+   Q1     repairs from the tree on with the crosstalk     -9.4 (a)   -1.2 (a)   5,654
+          terms, clock routing rules
+   Q2     Q1 and an ECO stage after routing: setup and    -11.1 (a)  +4.8 (a)   -
+          hold repair on the extraction, double
+          spacing for long nets on failing paths
+   Q3     Q2 with 15 ps of skew bound in the tree         -17.4 (a)   -         -
+          instead of 25
+   Q4     Q2 with 15 ps setup margin at global route      -11.1 (a)   -         -
+          instead of 5
+   Q5     Q2 and delay cells on failing paths given way   -9.1       +4.3       5,671
+          to plain buffers (release candidate until Q7)
+   Q6     Q5 with the layout tool's own routed repair     -5.4 (b)   +5.6 (b)   -
+          in place of the ECO stage's repair
+   Q7     Q5 and the tile's late output and early input   -10.2      +10.0      5,630
+          port registers moved to a leaf nearer the mean
+   Q8     Q7 and the ECO picking the port delays'         -13.5      +10.4      5,659
+          reference again on the routed arrivals
+   Q9     Q8 and design repair in every ECO round, which  -8.5       +8.9       5,629
+          mends a slew that rerouting broke (release)
+   =====  ==============================================  =========  =========  ===========
+
+(a) read with the constraints before the parasitics, which picks the port
+delays' reference register on estimated arrivals. (b) the repair's own
+reading on its working parasitics. Q3 and Q4 were read for setup only. Q6 is
+a command of the layout tool that the flow's OpenROAD scripts cannot carry,
+and it did not close either.
+
+Q5 fixed the cascade outputs, whose HB1xp67 output buffers from hold repair
+gave 121 ps edges (-7.4 to -0.3 ps). Q7 fixed ``status_nan``, whose register
+was clocked 34 ps after the mean and lost 19 ps to coupling on its 72 um way
+to the west edge. What is left in Q9 are the cascade adders behind
+``casc_in_`` (16 stages, a hold buffer at the port for the zero minimum
+delay, a capture register behind a clock gate 29 ps before the mean) and the
+``scan_out`` and status ports, up to 8.5 ps short, 12 endpoints in all.
+Three different fixes (the ECO's spacing and buffers, the port registers,
+the reference pick) moved the worst path between classes without closing the
+tile. The best figure, -8.5 ps, is Q9's.
+
+.. table:: Table 4. Top trials, worst slack with crosstalk at func (ps)
+
+   =====  ==============================================  ==========  ========  ===========
+   Trial  Change                                          Setup SS    Hold FF   Added cells
+   =====  ==============================================  ==========  ========  ===========
+   X2     release 1.2 as built (baseline, with IDENT)     -134.7      -16.5     8,729
+   U1     release 1.2's tree with the clock rules,        -39.6 (a)   +2.7 (a)  9,962
+          repairs with the crosstalk terms
+   U2     trunk with six rows at fixed heights, balanced  -37.2       -1.2      -
+          before the rules were given (review G1, G2)
+   U3     one tap for each station, rules before the      -23.1       +8.1      11,834
+          balance
+   U4     U3 and setup repair on the extracted top in     -1.3        -0.5      12,526
+          the ECO stage (engine before IDENT)
+   U4     the same with IDENT (address paths slowed by    -24.5       -0.4      -
+          the IDENT ECO's loads and routes)
+   U4     IDENT ECO taking the RVT cells of those paths   -1.3        -0.4      -
+          to LVT; run S11 built this and failed sign-off
+          on one slew at each level
+   U5     U4, a delay cell at ``u_tile_sw``'s cascade     -           -         12,884
+          outputs only where hold is short (1 of 386);
+          the IDENT ECO stopped, its D input 1.9 ps
+          short of hold with 9.7 ps of setup
+   U6     U5, design repair in the ECO stages of both     +2.5        +8.0      12,884
+          levels, the IDENT ECO's hold chains with an
+          LVT BUFx2 and 3 ps of setup kept; run S12
+          built this and failed the ECO's goal of 100
+          rerouted nets (101)
+   U7     U6, the IDENT ECO routing without the           +2.5        +8.0      12,884
+          crosstalk terms and swapping one stage at a
+          time (90 nets; release, run S13)
+   =====  ==============================================  ==========  ========  ===========
+
+Flat across the four tiles, U4 with IDENT read -5.6 ps of setup (the
+multipliers' ``significand_q`` inside each tile, with the top's clock to the
+tile's pin) and -2.7 ps of hold, and U7 -3.9 ps and +3.9 ps on the flow's
+extraction (+1.9 and +3.3 ps on sign-off's, run S13).
+
+Without the delay cells at ``u_tile_sw``'s outputs the top held 919 more
+hold buffers (5,891 against 4,972), more than the 385 cells saved, and the
+top added 12,884 cells against 12,526 in U4. The count of hold buffers moved
+by several hundred between trials whose placements differed, so the
+difference is not taken as the cells' effect alone.
+
+4 Result
+--------
+
+Run S13, the clean sign-off of commit b5e740b (U7's flow), read the
+crosstalk check on sign-off's extraction (run record *Release 1.3
+sign-off*, Table 2). The engine with IDENT met it at SS and FF in both
+modes (setup +3.7 ps, hold +8.1 ps), and so did the four tiles flat
+(+1.9 and +3.3 ps). The tile alone met hold (+9.0 ps) and missed setup at
+func SS by 9.9 ps on four endpoints, the classes that Q9 left. Its plain
+sign-off slack is +17.0 ps of setup and +12.8 ps of hold (+6.8 and +0.5 ps
+in release 1.2), and the engine's +35.6 and +12.9 ps (+13.5 and +3.0 ps).
+
+On sign-off's extraction the clock nets' coupled share fell from 26.4% to
+24.8% in the tile and from 33.5% to 30.8% at the top. The flow's own
+extraction read 5.9% on trial tile Q2 against 26.4% for release 1.2, and the
+difference between the two extractions was not traced, so the rules' effect
+on coupling is the sign-off figure.
+
+5 Open
+------
+
+* The tile's crosstalk reading misses setup at func SS by 9.9 ps (cascade
+  adders behind ``casc_in_``, ``scan_out`` and status ports). Three fixes
+  moved the worst path between these classes without closing it (Table 3).
+  What limits it is the skew of the port registers against the port delays'
+  reference and the zero minimum delay at ``casc_in_``, which puts a hold
+  buffer at the start of the longest input paths.
+* The top adds 12,884 cells, 384 over the target of 12,500: 5,891 hold
+  buffers (2,753 in release 1.2) and 641 clock tree buffers (375).
+* The clock nets' coupled share stays at 24.8% in the tile and 30.8% at the
+  top on sign-off's extraction, against the 10% that the plan aimed at.
+* The spread of the port registers at FF changed by 22% between the two
+  placements (Table 2), against the 10% asked for.
+* Glitches on quiet nets, coupling across a tile's edge and the TT corner
+  are not read.
+* The trials read the flow's extraction, which differs from sign-off's by a
+  few picoseconds of slack and by much more in coupled capacitance.
