@@ -598,8 +598,8 @@ taken out of both levels (Specification, section 13.4). For an integrator:
 10. Release 1.3
 ===============
 
-Release 1.3 is release 1.2 closed against crosstalk where the reading
-allows, with clock nets on routing rules and a planned clock tree at the top
+Release 1.3 (commit 45579a8) is release 1.2 closed against crosstalk where
+the reading allows, with clock nets on routing rules and a planned clock tree at the top
 (Specification, sections 9.1 and 9.2). For an integrator:
 
 - Unchanged: the RTL, the ports and their functions, the constraints and

@@ -1195,7 +1195,8 @@ For release 1.3 the clean sign-off S13 of commit b5e740b passed the
 sign-off command for the three configurations and every project check on
 both engines but the crosstalk reading of the tile alone, which missed
 setup at func SS by 9.9 ps on four endpoints. The nearest port group lay
-23.2 ps inside its share or minimum delay (run record *Release 1.3
+23.2 ps inside its share or minimum delay. The release run R4 of commit
+45579a8 repeated it with ``--release`` (run record *Release 1.3
 sign-off*).
 
 
@@ -1222,8 +1223,7 @@ lists them.
             clock nets on routing rules, the top's
             tree on a trunk with station taps, and
             the ECO's hold mend and port test
-            reworked, the commit that records
-            run S13
+            reworked, commit 45579a8
    =======  =========================================  ==================================
 
 Release 1.1 is made as a functional ECO on the routed engine, so that the

@@ -111,6 +111,7 @@ the last column.
    S12   all     make signoff, FAIL      +33.4     0         +12.9      0           0        6,153       crosstalk_closure.rst
    U7    ECO     routed, crosstalk       +2.5      0         +8.0       n/a         n/a      n/a         crosstalk_closure.rst
    S13   all     clean make signoff      +35.6     0         +12.9      0           0        6,153       signoff_release_1_3.rst
+   R4    all     release sign-off        +35.6     0         +12.9      0           0        6,153       signoff_release_1_3.rst
    ====  ======  ======================  ========  ========  =========  ==========  =======  ==========  =================================
 
 (1) Standard-cell area of the synthesized tile. The other areas are the
@@ -168,4 +169,5 @@ project's own checks; its figures are those of the engine. S12 passed
 ``sparse_tile`` and ``sparse_engine`` and failed the IDENT ECO's goal of
 rerouted nets (101 against 100); its figures are those of the engine with
 IDENT. S13 passed the sign-off command at all three configurations and
-every project check but the crosstalk reading of the tile.
+every project check but the crosstalk reading of the tile. R4, the release
+run of commit 45579a8 with ``--release``, repeated S13.

@@ -101,3 +101,27 @@ Runs S11 and S12, the same command on commits 725b326 and be63ba3, failed:
 S11 the electrical check of both levels on one slew each, S12 the IDENT
 ECO's goal of 100 rerouted nets (101). Both are in the run record
 *Crosstalk closure and clock network, release 1.3*.
+
+Release run
+-----------
+
+Run R4 is ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--release`` on a fresh
+clone of commit 45579a8, the release commit, which adds to b5e740b only
+documents, run records, the layout pictures and ``runs/signoff.csv`` of run
+S13. It took 42 min 40 s and ended with exit status 2, on the same crosstalk
+reading of the tile as S13::
+
+   SIGNOFF PASS sparse_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sparse_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS sparse_engine-ident: 31 passed; not applicable: antenna, rebuilt, faults
+   SCAN SHIFT sparse_engine PASS  20 chains, 1520 to 2497 flops, 2561 shift cycles   (with IDENT)
+   flat timing PASS
+   crosstalk tile func SS: worst -9.9 ps, 4 failing  FAIL
+
+Each configuration ran with ``release: true``, and its record check
+compared 19 figures with ``runs/signoff.csv`` and found all 19 within 2%.
+The routed DEFs of the tile, the engine and the engine with IDENT were the
+same as S13's, the crosstalk reading gave the same twelve sessions, and
+every other project check passed on both engines, as in S13. CI
+(``.ci/run`` on a clean clone of 45579a8 with an empty HOME) ended with
+18 passed, 0 failed in 8 min 53 s.

@@ -19,8 +19,8 @@ timing that judges them, are in `doc/budget_record.rst`.
 
 ## Status
 
-Release 1.3 is the commit that records run S13 in `runs/signoff.csv` and
-changes only documents, run records and the layout pictures after commit
+Release 1.3 is commit 45579a8, which records run S13 in `runs/signoff.csv`
+and changes only documents, run records and the layout pictures after commit
 b5e740b. Release 1.2 is commit 5a4e54b, release 1.1 commit 25c71fe and
 release 1.0 commit 233e86d. Releases are named by their commit, and the
 repository carries no tags. IDENT (register 0x0009) reads 0x0103 in release
@@ -65,7 +65,10 @@ with exit status 2 (`runs/signoff_release_1_3.rst`).
 `signoff/pending` is empty, so by the project's bar release 1.3 is
 signed off; the crosstalk reading is the project's own stricter check, and
 its misses are listed below. The release run R4, `make signoff` with `signoff
-run --release` on a clean checkout of the release commit, follows.
+run --release` on a clean checkout of 45579a8 (42 min 40 s), gave SIGNOFF
+PASS for all three configurations with the record check within 2% of S13,
+the same routed DEFs and the same own checks, the tile's crosstalk reading
+failing as in S13.
 
 ## Targets and results
 
