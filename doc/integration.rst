@@ -625,6 +625,6 @@ the reading allows, with clock nets on routing rules and a planned clock tree at
 - Scan: the chains hold the same registers, ends, lengths and inversions
   as before, but the order inside each chain follows the new clock tree's
   leaves, so patterns must be made from the netlist of release 1.3.
-- The hand-off (section 7) was built on the build of run S13 with
+- The hand-off (section 7) was built on the builds of runs S13 and R4 with
   ``make handoff`` and checked with ``make handoff-sdc-check`` at every
   corner. ``make handoff`` took 33 s on that build, and the hand-off SDC matched the source SDC to 0.0000 ps in 48 figures of each mode at SS, TT and FF.

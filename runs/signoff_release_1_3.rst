@@ -122,6 +122,9 @@ Each configuration ran with ``release: true``, and its record check
 compared 19 figures with ``runs/signoff.csv`` and found all 19 within 2%.
 The routed DEFs of the tile, the engine and the engine with IDENT were the
 same as S13's, the crosstalk reading gave the same twelve sessions, and
-every other project check passed on both engines, as in S13. CI
+every other project check passed on both engines, as in S13. On R4's
+build ``make handoff`` (35 s) and ``make handoff-sdc-check`` passed again
+(0.0000 ps in 48 figures of each mode at SS, TT and FF), and ``make
+integration-tables`` gave the figures of run S13. CI
 (``.ci/run`` on a clean clone of 45579a8 with an empty HOME) ended with
 18 passed, 0 failed in 8 min 53 s.
