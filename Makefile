@@ -680,6 +680,10 @@ signoff-top: $(ENGINE_SIGNOFF_INPUTS)
 bench:
 	signoff run signoff/sparse_engine.toml --only lock,design,bench --out build/signoff/bench
 
+# The crosstalk reading judges the tile, the released engine with IDENT and
+# the four tiles flat on sign-off's extraction, so it reads the parasitics of
+# the sign-off runs of sparse_tile and sparse_engine-ident, and fails where
+# they are missing.
 own-checks: $(TILE_BUILD)/detail_place.def $(ENGINE_BUILD)/final.def
 	status=0; \
 	python3 signoff/checks/check_floorplan.py --level tile --def $(TILE_BUILD)/stitched.def --require-chains || status=1; \
@@ -690,6 +694,7 @@ own-checks: $(TILE_BUILD)/detail_place.def $(ENGINE_BUILD)/final.def
 	$(MAKE) --no-print-directory scan-shift-tile scan-shift-engine || status=1; \
 	$(MAKE) --no-print-directory reset-xcheck || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory crosstalk || status=1; \
 	exit $$status
 
 # The same checks on the engine of release 1.1, after the ECO. The tile's
@@ -710,7 +715,6 @@ own-checks-ident: $(IDENT_BUILD)/final.def $(IDENT_BUILD)/final.spef
 	$(MAKE) --no-print-directory reset-xcheck-ident || status=1; \
 	$(MAKE) --no-print-directory flat-timing FLAT_BUILD=build/flat_timing_ident FLAT_TOP_STAGE=routed \
 	    FLAT_TOP_NETLIST=$(IDENT_BUILD)/final.v FLAT_TOP_SPEF=$(IDENT_BUILD)/final.spef || status=1; \
-	$(MAKE) --no-print-directory crosstalk || status=1; \
 	exit $$status
 
 # Cells that layout added to each level, by kind. The ECO's engine counts

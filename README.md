@@ -130,8 +130,8 @@ committed.
 | `make route-ident gds-ident views-ident` | the patched RTL synthesized and the IDENT ECO on the engine's routed database, its GDS and views (the released engine) |
 | `make equiv-tile` | equivalence of the placed tile netlist with the RTL |
 | `make flat-timing` | flat timing of all four tile instances at SS and FF in both modes, judged against the tile's shares |
-| `make own-checks` | floorplan, abutment, utilization, channels, SLVT, summed IR drop, scan shift, reset and flat timing checks |
-| `make own-checks-ident` | the same checks on the engine with IDENT, and the crosstalk reading |
+| `make own-checks` | floorplan, abutment, utilization, channels, SLVT, summed IR drop, scan shift, reset and flat timing checks, and the crosstalk reading (tile, engine with IDENT, flat) |
+| `make own-checks-ident` | the same checks on the engine with IDENT |
 | `make signoff` | the tile, the engine and the ECO from a clean checkout to GDS, `signoff run` on `sparse_tile`, `sparse_engine` and `sparse_engine-ident` (`-D variant=-ident`), and the own checks on both engines |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF per corner and a self-contained SDC per mode and corner of the tile and of the engine with IDENT, with a manifest |
 | `make cell-breakdown` | the cells that layout and the ECO added to each level, by kind |
