@@ -230,3 +230,66 @@ on coupling is the sign-off figure.
   are not read.
 * The trials read the flow's extraction, which differs from sign-off's by a
   few picoseconds of slack and by much more in coupled capacitance.
+
+6 After release 1.3
+-------------------
+
+This section records work on the open items above that has not been
+released. Release 1.3's design and figures stay as in section 4.
+
+Reproduction. Run S14, ``make signoff`` of commit 69c1fcb (release 1.3's
+design) in a new build folder on another machine of the same kind with
+sign-off command 1.6d, took 30 min 34 s on 8 threads and gave the figures of
+S13: SIGNOFF PASS at all three configurations, sign-off slack +17.0/+12.8 ps
+(tile) and +35.6/+12.9 ps (engine with IDENT), area 4,747.39 and
+6,153.36 um2, and the crosstalk reading tile func SS -9.9 ps on 4 endpoints
+(FAIL), engine with IDENT +3.7/+8.1 ps and flat +1.9/+3.3 ps.
+
+The flow's coupled capacitance. The flow's extraction writes its SPEF
+without the list of coupling pairs over all layers, which the extraction
+keeps only when asked for. On S14's routed tile the clock nets' coupled
+share read 6.0% in the flow's SPEF as written, 13.7% with the pairs written
+(leaf 11.6%, trunk 20.0%) and 24.8% on sign-off's extraction. Written with
+the pairs, the tile's ECO stage gave the same slack in every round (-9.6 ps
+of setup and +9.5 ps of hold after its first round, trial of the tile from
+S14's routed database), so the timing that the flow's repairs see does not
+change with the option, and the flow keeps its SPEF as it was. The rest of
+the difference to sign-off's extraction, 13.7% against 24.8%, was not traced.
+
+Hold buffers at the top. Of the 5,891 hold buffers of release 1.3's top,
+2,653 come from the repair stage after the tree and 3,279 from the repair on
+global routes, where 2,845 were inserted in one call with 32 endpoints under
+the margin of 5 ps, 30 of which met hold and missed only the margin; the
+call ended with every endpoint at +7.9 ps or more. The layout tool's repair
+pads endpoints that meet hold narrowly, against coupling and variation,
+whenever the margin is zero or more, and the crosstalk terms already charge
+the early edges that coupling causes. Table 5 gives four trials of the two
+margins from S14's placement.
+
+.. table:: Table 5. Top hold margins, engine before IDENT, ECO stage's timing with crosstalk (ps)
+
+   =====  ========================================  =========  =========  ============  ===========
+   Trial  Hold margin, repair / global route        Setup SS   Hold       Hold buffers  Added cells
+   =====  ========================================  =========  =========  ============  ===========
+   S14    8 / 5 (release 1.3)                       +1.6       +8.0       5,891         12,884
+   U8a    3 / 2                                     +3.0       +11.3      about 5,950   about 12,950
+   U8b    3 / 0                                     +3.4       +2.1       about 5,950   about 12,950
+   U9a    3 / just under zero (-0.01)               +11.5      -0.0       2,838 + 58    9,918
+   U9b    8 / just under zero (-0.01)               -0.7       +3.6       3,823 + 37    10,971
+   =====  ========================================  =========  =========  ============  ===========
+
+Hold buffers are the repair's, plus those of the routed ECO where it added
+any; U8a and U8b are counted from the stage logs (2,631 at the repair stage
+and 3,320 and 3,315 at global route) and their added cells from the
+instance count of the routed netlist (65 more than S14's), the others by
+``make cell-breakdown``'s script. A margin of zero still pads (U8b: one endpoint under the margin at
+global route, 2,909 buffers inserted). Just under zero, the global-route
+repair inserted 202 buffers in U9a and 1,178 in U9b. U9a is the first trial
+whose top stays under the target of 12,500 added cells with setup met in the
+ECO stage; its hold after the ECO's hold pass is 0.0 ps rounded down, on the
+flow's own extraction and with the crosstalk terms, so it would not yet pass
+the crosstalk check, and it has not been through the IDENT ECO, sign-off's
+extraction or the sign-off command. These trials changed nothing in the
+repository; the next step is U9a with a hold pass in the ECO stage that
+keeps a few picoseconds, then the IDENT ECO, the crosstalk check and a clean
+``make signoff``.

@@ -112,6 +112,11 @@ the last column.
    U7    ECO     routed, crosstalk       +2.5      0         +8.0       n/a         n/a      n/a         crosstalk_closure.rst
    S13   all     clean make signoff      +35.6     0         +12.9      0           0        6,153       signoff_release_1_3.rst
    R4    all     release sign-off        +35.6     0         +12.9      0           0        6,153       signoff_release_1_3.rst
+   S14   all     clean make signoff      +35.6     0         +12.9      0           0        6,153       crosstalk_closure.rst
+   U8a   engine  routed, ECO reading     +3.0      n/a       +11.3      n/a         n/a      n/a         crosstalk_closure.rst
+   U8b   engine  routed, ECO reading     +3.4      n/a       +2.1       n/a         n/a      n/a         crosstalk_closure.rst
+   U9a   engine  routed, ECO reading     +11.5     n/a       -0.0       n/a         n/a      n/a         crosstalk_closure.rst
+   U9b   engine  routed, ECO reading     -0.7      n/a       +3.6       n/a         n/a      n/a         crosstalk_closure.rst
    ====  ======  ======================  ========  ========  =========  ==========  =======  ==========  =================================
 
 (1) Standard-cell area of the synthesized tile. The other areas are the
@@ -171,3 +176,15 @@ rerouted nets (101 against 100); its figures are those of the engine with
 IDENT. S13 passed the sign-off command at all three configurations and
 every project check but the crosstalk reading of the tile. R4, the release
 run of commit 45579a8 with ``--release``, repeated S13.
+
+S14 is ``make signoff`` of commit 69c1fcb, whose design is release 1.3's,
+on a new build folder of another machine of the same kind with sign-off
+command 1.6d (30 min 34 s on 8 threads): SIGNOFF PASS at all three
+configurations (29, 30 and 31 checks passed; IDENT's configuration counts one
+check more than in S13), with the same slack, areas, flat timing and
+crosstalk reading as S13, the tile's crosstalk reading failing at func SS by
+9.9 ps as before. U8a to U9b are trials of the engine's hold margins from
+S14's placement, in working copies; their figures are the engine ECO
+stage's own timing with the crosstalk terms after its last pass, not the
+crosstalk check's, and none of them went through the IDENT ECO or the
+sign-off command.

@@ -68,7 +68,9 @@ its misses are listed below. The release run R4, `make signoff` with `signoff
 run --release` on a clean checkout of 45579a8 (42 min 40 s), gave SIGNOFF
 PASS for all three configurations with the record check within 2% of S13,
 the same routed DEFs and the same own checks, the tile's crosstalk reading
-failing as in S13.
+failing as in S13. Run S14, `make signoff` of commit 69c1fcb (release 1.3's
+design) on another machine of the same kind with sign-off command 1.6d
+(30 min 34 s), repeated S13's verdicts and figures.
 
 ## Targets and results
 
@@ -165,13 +167,20 @@ check and the own checks' failing cases. It closes with a line
 - The crosstalk reading fails in release 1.3 at the tile alone: setup
   -9.9 ps on 4 endpoints at func SS (the cascade adders behind `casc_in_`
   and the `scan_out` and status ports), after the attempts of
-  `runs/crosstalk_closure.rst`, Table 3. So `make own-checks-ident`, and
+  `runs/crosstalk_closure.rst`, Table 3. So `make own-checks`, and
   with it `make signoff`, ends with a failure on that check. The engine
   with IDENT and the four tiles flat meet it.
 - The top adds 12,884 cells against a target of 12,500: hold buffers for
   crosstalk's early edges (5,891 against 2,753) and the planned clock tree
   (641 against 375 buffers) take most of it. Hold buffer counts moved by
-  several hundred between trials whose placements differed.
+  several hundred between trials whose placements differed. Most of the
+  hold buffers pad endpoints that already meet hold: trials after the
+  release with the hold margins at and just under zero (U8a to U9b,
+  `runs/crosstalk_closure.rst`, section 6, Table 5) brought the top to
+  9,918 added cells with setup +11.5 ps and hold 0.0 ps in the ECO
+  stage's own timing with crosstalk (U9a); none is released, and U9a's hold
+  has not been taken through the IDENT ECO, sign-off's extraction or the
+  sign-off command.
 - The top's planned tree holds its buffer count within 1% across the
   placements of releases 1.2 and 1.3, and the spread of its port registers
   within 3% at SS, but not at FF (22%).
