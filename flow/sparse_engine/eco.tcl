@@ -284,23 +284,40 @@ for {set round 1} {$round <= $repair_rounds && ($round == 1 || $setup < $repair_
 # release 1.1 (8.0 against 6.3 ps, run S4), and flat timing read it at
 # 8.1 ps; hold_target 8 leaves about 6 ps at sign-off, and hold_keep 15
 # above it, less the guard, keeps the same reserve where a hold buffer goes.
+# On the extracted top the buffers of one round took 30 to 46 ps at SS with
+# the crosstalk terms, so an input with setup_floor of 60 ps keeps 14 ps or
+# more. The register port's address decode (reg_addr to u_registers.select)
+# has 50 to 70 ps of setup there and loses up to 22 ps of hold to the
+# crosstalk terms.
 set hold_target  8
-set setup_floor  100
+set setup_floor  60
 set hold_buffer  BUFx2_ASAP7_75t_R
+set hold_rounds  3
 set short_pins   {}
-foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_target] {
-    set pin [get_property $end endpoint]
-    if {[get_property $pin is_port]} continue
-    if {[get_property [get_cells -of_objects $pin] is_macro]} continue
-    set setup_paths [find_timing_paths -to $pin -path_delay max -scenes ss]
-    if {![llength $setup_paths] || [get_property [lindex $setup_paths 0] slack] < $setup_floor} continue
-    lappend short_pins [get_full_name $pin]
-}
-if {[llength $short_pins]} {
+# Each round reroutes the nets that it touches, and the new wires change the
+# coupling and the timing windows of their neighbours: on the first engine
+# whose repairs mend only endpoints that miss hold, one round of 58 buffers
+# left the address decode path from reg_addr[12] to u_registers.select[8]
+# at +0.2 ps at FF, 22 ps of it taken by the crosstalk terms, although no
+# endpoint of that decode had been under the target before the round. A
+# round runs again on the new extraction while endpoints are under the
+# target, three rounds at most.
+for {set round 1} {$round <= $hold_rounds} {incr round} {
+    set round_pins {}
+    foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_target] {
+        set pin [get_property $end endpoint]
+        if {[get_property $pin is_port]} continue
+        if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+        set setup_paths [find_timing_paths -to $pin -path_delay max -scenes ss]
+        if {![llength $setup_paths] || [get_property [lindex $setup_paths 0] slack] < $setup_floor} continue
+        lappend round_pins [get_full_name $pin]
+    }
+    if {![llength $round_pins]} break
+
     global_route -start_incremental
     set touched {}
     set added {}
-    foreach name $short_pins {
+    foreach name $round_pins {
         set pin [get_pins $name]
         lappend touched [get_full_name [get_nets -of_objects $pin]]
         set buffer [insert_buffer -buffer_cell $hold_buffer -load_pins $pin \
@@ -326,9 +343,9 @@ if {[llength $short_pins]} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    global_route -end_incremental -congestion_report_file $reports_dir/congestion_eco_hold.rpt
+    global_route -end_incremental -congestion_report_file $reports_dir/congestion_eco_hold_$round.rpt
     detailed_route \
-        -output_drc               $reports_dir/eco_hold_drc.rpt \
+        -output_drc               $reports_dir/eco_hold_drc_$round.rpt \
         -bottom_routing_layer     M2 \
         -top_routing_layer        M7 \
         -via_in_pin_bottom_layer  M1 \
@@ -336,8 +353,9 @@ if {[llength $short_pins]} {
         -verbose                  1
     extract_corners $spef
     lassign [worst_slacks] setup hold
+    puts $record [format "%-8s %10.1f %10.1f %8d %8d %8d" hold$round $setup $hold 0 0 [llength $round_pins]]
+    lappend short_pins {*}$round_pins
 }
-puts $record [format "%-8s %10.1f %10.1f %8d %8d %8d" hold $setup $hold 0 0 [llength $short_pins]]
 
 puts $record ""
 puts $record "Worst setup slack at SS and hold slack over both corners after each pass, in ps,"

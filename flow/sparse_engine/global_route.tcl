@@ -21,14 +21,17 @@ report_corner_slacks $reports_dir/global_route_timing_before.rpt
 # ---------------------------------------------------------------------------
 # Margins in ps. Detailed routing and extraction took up to 15 ps more from
 # the engine's cascade input paths, which the setup margin keeps in hand.
-# Hold: on the endpoints behind hold buffers of release 1.1's routed engine
-# (make hold-movement), FF hold slack moved from this estimate to the routed,
-# extracted engine by +1.7 ps at the median, -4.3 ps at the 1st percentile
-# and -6.4 ps at the 0.1st (least -8.6). A margin of 5 ps covers all but
-# about one endpoint in a hundred; the routed ECO (eco.tcl) mends those that
-# end under its threshold.
+# Hold: the repair pads every endpoint that meets hold only narrowly,
+# against coupling and variation, whenever its margin is zero or more; with
+# a margin of 5 ps one call on release 1.3's top inserted 2,845 buffers for
+# 32 endpoints under the margin, 30 of which met hold (crosstalk closure
+# record, section 6). The crosstalk terms already charge each early edge with
+# what its switching neighbours take from it, so the repair here mends only
+# endpoints that miss hold: its margin lies just under zero. The routed ECO
+# (eco.tcl) then buffers register inputs that routing leaves under its hold
+# target, on the extracted wires.
 set setup_margin 15
-set hold_margin  5
+set hold_margin  -0.01
 set share_margin 5
 
 global_route -start_incremental

@@ -12,17 +12,18 @@ estimate_parasitics -placement
 # Margins (ps)
 # ---------------------------------------------------------------------------
 # Setup keeps 20 ps in hand, because the engine's cascade input paths lost
-# 15 ps from here to flat timing of the routed top. Hold keeps 8 ps on the
+# 15 ps from here to flat timing of the routed top. Hold keeps 3 ps on the
 # top's own paths: each hold buffer on a cascade input path costs it 30 ps of
-# setup. The tiles' pins keep 5 ps more against their zero minimum delays,
+# setup, and the repair on global routes, whose estimate is closer, mends
+# what this pass leaves short. With 8 ps here, release 1.3's top took 2,653
+# hold buffers at this stage and its setup repair on global routes lost the
+# cascade input paths' margin (trial U9b of the crosstalk closure record:
+# -0.7 ps at SS after the routed ECO, against +11.5 ps with 3 ps, trial
+# U9a). The tiles' pins keep 5 ps more against their zero minimum delays,
 # and the setup margin 5 ps more against their shares (tile_budgets.tcl),
-# so that the routed top keeps at least 10 ps on every share. This estimate
-# reads FF hold 11.9 ps worse than the routed engine at the median of the
-# endpoints behind hold buffers (release 1.1, make hold-movement; 1st
-# percentile -11.3 ps), so 8 ps here pads little beyond what the
-# global-route pass would add on its closer estimate.
+# so that the routed top keeps at least 10 ps on every share.
 set setup_margin 20
-set hold_margin  8
+set hold_margin  3
 set share_margin 5
 
 # ---------------------------------------------------------------------------
