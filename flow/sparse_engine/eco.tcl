@@ -217,6 +217,12 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
 # cells move, and their nets are routed again. Design repair runs in the
 # first round in any case, since the nets routed again can break the slew
 # limit (run S11: 325.3 ps against 320 ps at a slew buffer's input).
+# Sign-off holds every net to the slew limit in every mode, the nets under
+# case analysis too, so design repair lifts the cases on test_mode and on
+# the scan enable register's output while it runs. With the cases set,
+# test_mode's net to u_tile_se, u_tile_sw and a slew buffer (40 fF from one
+# BUFx2) read 167 ps here and 378.5 ps at sign-off (run S15, which failed
+# the slew limit on it).
 set repair_margin 3
 set repair_rounds 2
 proc cell_masters {} {
@@ -226,10 +232,22 @@ proc cell_masters {} {
     }
     return $masters
 }
+# The values are the functional SDC's, which this stage reads.
+set case_pins   [list [get_ports test_mode] [get_pins {scan_enable_q*/QN}]]
+set case_values {0 1}
+if {[llength [get_pins {scan_enable_q*/QN}]] != 1} {
+    error "eco: one scan enable register expected"
+}
 for {set round 1} {$round <= $repair_rounds && ($round == 1 || $setup < $repair_margin)} {incr round} {
     set before [cell_masters]
     global_route -start_incremental
+    foreach pin $case_pins {
+        unset_case_analysis $pin
+    }
     repair_design -slew_margin 10 -cap_margin 10
+    foreach pin $case_pins value $case_values {
+        set_case_analysis $value $pin
+    }
     repair_timing -setup -setup_margin $repair_margin
     set changed {}
     set locked  {}
@@ -302,17 +320,90 @@ set short_pins   {}
 # endpoint of that decode had been under the target before the round. A
 # round runs again on the new extraction while endpoints are under the
 # target, three rounds at most.
+#
+# Where the register input itself lacks the setup, the buffer goes in front
+# of the latest cell input on the hold path whose worst setup path at SS
+# keeps setup_floor: only the paths through that input pay for it, and every
+# path through it gains the delay. In run S15 the decode from reg_addr to
+# u_registers.select[0] to [5] kept 50 to 55 ps of setup at the registers,
+# so it took no buffer, and the flat crosstalk reading at FF found
+# select[4] at -0.6 ps, 21.6 ps under its plain slack. The input next to a
+# port stays as it is, since the IDENT ECO takes the first cell behind each
+# register port for the port buffer.
+proc hold_buffer_pin {end} {
+    set points [get_property $end points]
+    set start  [get_full_name [get_property $end startpoint]]
+    for {set i [expr {[llength $points] - 1}]} {$i >= 0} {incr i -1} {
+        set pin [get_property [lindex $points $i] pin]
+        if {[get_full_name $pin] eq $start} break
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} continue
+        set net [get_nets -of_objects $pin]
+        if {[llength [get_ports -quiet -of_objects $net]]} continue
+        set setup_paths [find_timing_paths -through $pin -path_delay max -scenes ss]
+        if {![llength $setup_paths]} continue
+        if {[get_property [lindex $setup_paths 0] slack] >= $::setup_floor} {
+            return [get_full_name $pin]
+        }
+    }
+    return ""
+}
+#
+# Where no input on the path keeps setup_floor, the latest LVT cell on the
+# hold path whose worst setup path at SS keeps swap_floor takes the RVT cell
+# of the same size and footprint, which leaves every wire as it is and
+# slows both edges (one cell a path in a round). In run S15 every input of
+# that decode had less than 60 ps of setup.
+set swap_floor 30
+set slowed     {}
+proc hold_slow_cell {end} {
+    set points [get_property $end points]
+    set start  [get_full_name [get_property $end startpoint]]
+    for {set i [expr {[llength $points] - 1}]} {$i >= 0} {incr i -1} {
+        set pin [get_property [lindex $points $i] pin]
+        if {[get_full_name $pin] eq $start} break
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+        set cell [get_cells -of_objects $pin]
+        if {![regsub {_ASAP7_75t_L$} [get_property $cell ref_name] {_ASAP7_75t_R} slower]} continue
+        if {![llength [get_lib_cells -quiet */$slower]]} continue
+        set inputs [get_pins -of_objects $cell -filter "direction == input"]
+        if {[llength [get_ports -quiet -of_objects [get_nets -of_objects $inputs]]]} continue
+        set setup_paths [find_timing_paths -through $pin -path_delay max -scenes ss]
+        if {![llength $setup_paths]} continue
+        if {[get_property [lindex $setup_paths 0] slack] >= $::swap_floor} {
+            return [list [get_full_name $cell] $slower]
+        }
+    }
+    return ""
+}
 for {set round 1} {$round <= $hold_rounds} {incr round} {
     set round_pins {}
+    set round_swaps {}
     foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_target] {
         set pin [get_property $end endpoint]
         if {[get_property $pin is_port]} continue
         if {[get_property [get_cells -of_objects $pin] is_macro]} continue
-        set setup_paths [find_timing_paths -to $pin -path_delay max -scenes ss]
-        if {![llength $setup_paths] || [get_property [lindex $setup_paths 0] slack] < $setup_floor} continue
-        lappend round_pins [get_full_name $pin]
+        set name [hold_buffer_pin $end]
+        if {$name ne ""} {
+            if {[lsearch -exact $round_pins $name] < 0} {
+                lappend round_pins $name
+            }
+            continue
+        }
+        set swap [hold_slow_cell $end]
+        if {[llength $swap]} {
+            dict set round_swaps {*}$swap
+        }
     }
-    if {![llength $round_pins]} break
+    if {![llength $round_pins] && ![dict size $round_swaps]} break
+    dict for {name slower} $round_swaps {
+        replace_cell [get_cells $name] $slower
+        lappend slowed "$name $slower"
+    }
+    if {![llength $round_pins]} {
+        lassign [worst_slacks] setup hold
+        puts $record [format "%-8s %10.1f %10.1f %8d %8d %8d  to RVT %d" hold$round $setup $hold 0 0 0 [dict size $round_swaps]]
+        continue
+    }
 
     global_route -start_incremental
     set touched {}
@@ -353,7 +444,7 @@ for {set round 1} {$round <= $hold_rounds} {incr round} {
         -verbose                  1
     extract_corners $spef
     lassign [worst_slacks] setup hold
-    puts $record [format "%-8s %10.1f %10.1f %8d %8d %8d" hold$round $setup $hold 0 0 [llength $round_pins]]
+    puts $record [format "%-8s %10.1f %10.1f %8d %8d %8d  to RVT %d" hold$round $setup $hold 0 0 [llength $round_pins] [dict size $round_swaps]]
     lappend short_pins {*}$round_pins
 }
 
@@ -364,6 +455,10 @@ puts $record "rows setup1 and setup2 count the cells that setup repair on the ex
 puts $record "or resized, and hold buffers were added where routing left hold under $hold_target ps ([llength $short_pins]):"
 foreach name $short_pins {
     puts $record "  $name"
+}
+puts $record "and LVT cells on hold paths taken to RVT ([llength $slowed]):"
+foreach swap $slowed {
+    puts $record "  $swap"
 }
 close $record
 file delete $spef
