@@ -154,33 +154,34 @@ change from that time on, so the top's capturing paths must meet hold from
 it.
 
 Table 4 gives the requirement of each group. The two measured columns come
-from the flat timing of the release 1.3 engine with IDENT in run S13 and
+from the flat timing of the release 1.4 engine with IDENT in run S16 and
 give the worst of the four instances in the functional mode. At SS this is the latest arrival over every port of the
 group, or for an output group the earliest required time. At FF it is the
 least margin to the zero minimum delay.
 
-.. table:: Table 4. Tile port budgets and flat figures, run S13
+.. table:: Table 4. Tile port budgets and flat figures, run S16
 
    ==========  ==================================  ====  =====  ======  ====================  =======================  ============
-   Group       Ports                               Dir.  Share  Delay   Top delivers at SS    S13 at SS                S13 hold, FF
+   Group       Ports                               Dir.  Share  Delay   Top delivers at SS    S16 at SS                S16 hold, FF
    ==========  ==================================  ====  =====  ======  ====================  =======================  ============
-   casc_in\_   ``casc_in_valid``,                  in    44%    414 ps  arrival by 414 ps     275.4 ps, ``u_tile_ne``  35.7 ps
+   casc_in\_   ``casc_in_valid``,                  in    44%    414 ps  arrival by 414 ps     271.4 ps, ``u_tile_sw``  34.0 ps
                ``casc_in_slot``, ``casc_in_data``
-   casc_out\_  ``casc_out_valid``,                 out   70%    660 ps  required from 248 ps  356.8 ps, ``u_tile_nw``  40.6 ps
+   casc_out\_  ``casc_out_valid``,                 out   70%    660 ps  required from 248 ps  359.7 ps, ``u_tile_nw``  9.8 ps
                ``casc_out_slot``,
                ``casc_out_data``
-   step\_      ``step_*``                          in    52%    490 ps  arrival by 490 ps     305.4 ps, ``u_tile_nw``  23.2 ps
-   wr\_        ``wr_*``                            in    60%    565 ps  arrival by 565 ps     403.9 ps, ``u_tile_ne``  51.6 ps
-   control     ``rst_n``, ``scan_en``,             in    73%    688 ps  arrival by 688 ps     314.6 ps, ``u_tile_nw``  31.3 ps
+   step\_      ``step_*``                          in    52%    490 ps  arrival by 490 ps     311.0 ps, ``u_tile_sw``  25.0 ps
+   wr\_        ``wr_*``                            in    60%    565 ps  arrival by 565 ps     402.2 ps, ``u_tile_ne``  49.6 ps
+   control     ``rst_n``, ``scan_en``,             in    73%    688 ps  arrival by 688 ps     301.7 ps, ``u_tile_nw``  31.1 ps
                ``test_mode``, ``scan_in``
-   status\_    ``status_overflow``,                out   73%    688 ps  required from 220 ps  533.6 ps, ``u_tile_nw``  45.8 ps
+   status\_    ``status_overflow``,                out   73%    688 ps  required from 220 ps  661.2 ps, ``u_tile_nw``  8.9 ps
                ``status_nan``
-   scan_out    ``scan_out``                        out   73%    688 ps  required from 220 ps  564.5 ps, ``u_tile_nw``  46.9 ps
+   scan_out    ``scan_out``                        out   73%    688 ps  required from 220 ps  618.4 ps, ``u_tile_nw``  11.9 ps
    ==========  ==================================  ====  =====  ======  ====================  =======================  ============
 
-In run S13 every group of every instance lies within its share and minimum
-delay in both modes at SS and FF, the nearest by 23.2 ps (``u_tile_sw``'s
-``step_`` hold at FF), in the engine before and after the IDENT ECO.
+In run S16 every group of every instance lies within its share and minimum
+delay in both modes at SS and FF, the nearest by 8.9 ps (``u_tile_ne``'s
+``status_`` hold at FF; 23.2 ps in release 1.3), in the engine before and
+after the IDENT ECO.
 ``make flat-timing`` fails on any group outside them (Tile Port Budget
 Record, section 5). The top keeps these margins by
 repairing to the shares as well as to the views (Specification, section
@@ -190,7 +191,7 @@ there. The tile's ``scan_in`` and ``scan_out`` pins therefore face the top's
 scan stage registers (section 6), their ``scan_en`` pins face the top's
 scan enable register, and ``test_mode`` is held high in ``shift``, as
 ``func`` holds it low. The test groups then lie at least 2,177 ps inside the
-tile's share in ``shift`` (run S13).
+tile's share in ``shift`` (run S16).
 
 No path across a tile edge starts or ends at a weight macro, because the tile
 registers its inputs at the port and drives its outputs from registers. Paths
@@ -203,11 +204,11 @@ through the macros inside the tile rest on their typical-only view with a
 The top's clock tree takes each tile's ``clk`` pin as a sink whose delay is
 the clock tree path of the tile's Liberty view, so that it reaches the tile
 pin that much ahead of the top's own registers. Table 5 gives that path at
-each corner from the views of run S13, for a rising clock with a 20 ps
+each corner from the views of run S16, for a rising clock with a 20 ps
 transition at the pin. The last column is the tile's mean register arrival
 with an ideal clock at its pin.
 
-.. table:: Table 5. Tile clock insertion delay (ps), run S13
+.. table:: Table 5. Tile clock insertion delay (ps), run S16
 
    ======  =============  =============  =====================
    Corner  Min tree path  Max tree path  Mean register arrival
@@ -223,27 +224,27 @@ E7. The engine therefore puts buffers in front of each tile's ``clk`` pin,
 sized so that the middle of the tile's register arrival meets the top's mean
 register arrival at SS. An integrator who builds another top must do the
 same, because every share counts from that arrival. Table 6 gives, from the
-routed engine's clock report of run S13, the arrival of the top's tree at
+routed engine's clock report of run S16, the arrival of the top's tree at
 each tile's ``clk`` pin, early to late, and the midpoint of the tile's
-registers against the top's mean register arrival. That mean is 315.9 ps at
-SS and 210.1 ps at FF. The report covers SS and FF only.
+registers against the top's mean register arrival. That mean is 311.9 ps at
+SS and 206.9 ps at FF. The report covers SS and FF only.
 
-.. table:: Table 6. Tile clocks in the engine (ps), run S13
+.. table:: Table 6. Tile clocks in the engine (ps), run S16
 
    =============  ==============  =========  ==============  =========
    Instance       Pin at SS       Registers  Pin at FF       Registers
                                   vs mean                    vs mean
    =============  ==============  =========  ==============  =========
-   ``u_tile_nw``  137.9 to 160.1  -7.7       93.4 to 107.8   -11.0
-   ``u_tile_ne``  136.5 to 158.6  -9.4       92.3 to 106.6   -12.3
-   ``u_tile_se``  143.3 to 168.2  +1.0       106.6 to 124.5  +5.2
-   ``u_tile_sw``  143.5 to 168.5  +1.3       106.8 to 124.8  +5.4
+   ``u_tile_nw``  135.5 to 157.4  -6.2       91.5 to 105.7   -9.8
+   ``u_tile_ne``  134.2 to 155.8  -7.9       90.5 to 104.4   -11.0
+   ``u_tile_se``  138.9 to 163.1  +0.3       102.9 to 120.2  +4.4
+   ``u_tile_sw``  139.2 to 163.4  +0.6       103.1 to 120.5  +4.7
    =============  ==============  =========  ==============  =========
 
 The buffers are sized on placement estimates (3, 3, 1 and 1 in front of
 ``u_tile_nw``, ``u_tile_ne``, ``u_tile_se`` and ``u_tile_sw``), and on the
-routed top the tiles' registers lie from 12.3 ps before to 5.4 ps after the
-mean. Flat
+routed top the tiles' registers lie from 11.0 ps before to 4.7 ps after the
+mean (run S16). Flat
 timing of the routed engine judges the shares with the tiles where routing
 left them.
 
@@ -426,18 +427,18 @@ port has 3 ns.
 The engine's clock enters at ``clk`` on the north edge and runs down a trunk
 in the spine, with a tap for each station and one beside each tile's
 ``clk`` pin (Specification, section 9.1).
-Table 11 gives its insertion delay from the views of run S13, for a rising
+Table 11 gives its insertion delay from the views of run S16, for a rising
 clock with a 20 ps transition at the pin, and the engine's mean register
 arrival with an ideal clock at its pin.
 
-.. table:: Table 11. Engine clock insertion delay (ps), run S13
+.. table:: Table 11. Engine clock insertion delay (ps), run S16
 
    ======  =============  =============  =====================
    Corner  Min tree path  Max tree path  Mean register arrival
    ======  =============  =============  =====================
-   SS      278.2          340.8          304.4
-   TT      217.6          274.5          240.2
-   FF      182.9          237.4          205.0
+   SS      276.4          336.1          301.0
+   TT      215.9          270.4          237.1
+   FF      181.2          235.4          202.0
    ======  =============  =============  =====================
 
 
@@ -628,3 +629,52 @@ the reading allows, with clock nets on routing rules and a planned clock tree at
 - The hand-off (section 7) was built on the builds of runs S13 and R4 with
   ``make handoff`` and checked with ``make handoff-sdc-check`` at every
   corner. ``make handoff`` took 33 s on that build, and the hand-off SDC matched the source SDC to 0.0000 ps in 48 figures of each mode at SS, TT and FF.
+
+
+11. Release 1.4
+===============
+
+Release 1.4 (the commit that records run S16) is release 1.3 with the top's hold repair
+reworked, so that layout adds 9,930 cells to the top instead of 12,884
+(Specification, sections 9.2 and 13.4). For an integrator:
+
+- Unchanged: the RTL, the ports and their functions, the constraints and
+  port budgets, the pins, pin order, outlines, keep-outs, routing layers,
+  clock routing rules and power grids of both levels, the tile (its GDS,
+  LEF, Liberty views and netlist are release 1.3's), and the top's placement
+  and clock-tree stage, before repair and routing. The LEFs of releases 1.1 to 1.3 place
+  as before, and the chain contract, the abutment and the register map are
+  the same, but IDENT reads 0x0104.
+- New engine views. The top is repaired and routed again from its clock
+  tree on, so the engine's netlist, GDS, SPEF and Liberty views are new. Its
+  mean register arrival with an ideal clock at its pin is 301.0, 237.1 and
+  202.0 ps at SS, TT and FF (304.4, 240.2 and 205.0 ps in release 1.3),
+  from the views of run S16. Tables 4, 5, 6 and 11 give the figures of run
+  S16, made by ``make integration-tables``.
+- Hold at the engine's edges. The top's hold repair mends misses instead of
+  margins, so the engine keeps less hold in hand: +8.3 ps at FF at sign-off
+  (+12.9 ps in release 1.3), and flat timing of the four tiles puts the
+  nearest port group 8.9 ps inside its minimum delay (``u_tile_ne``'s
+  ``status_``, 23.2 ps in release 1.3). Port budgets and the zero minimum
+  delays are unchanged.
+- Crosstalk (run S16, ``make crosstalk`` on sign-off's parasitics): the
+  engine with IDENT reads +11.2 ps of setup at SS and +5.3 ps of hold at FF,
+  the four tiles flat +7.1 and +1.6 ps; the tile alone still misses setup
+  by 9.9 ps on four endpoints, as in release 1.3.
+- Flat timing of the release 1.4 engine (run S16): setup +42.5 ps and hold
+  +6.8 ps in both modes, every port group of every tile instance within its
+  share and minimum delay, the nearest by 8.9 ps.
+- Cells: the engine's top holds 33,567 standard cells before the ECO's 61
+  (36,521 in release 1.3); its standard-cell area is 5,930.79 um2
+  (6,149.01 um2), 5,935.14 um2 with IDENT. The engine's standard-cell power
+  at the workload is 73.52 mW (73.76 mW in release 1.3), estimates
+  (Specification, Table 18). Static IR drop at TT summed over the levels is
+  1.061% on VDD and 1.356% on VSS (estimates), as in release 1.3.
+- Scan: the chains hold the same registers in the same order as in
+  release 1.3, since the order is set in the clock-tree stage, which is
+  unchanged; hold buffers on the chains differ, so patterns must be made
+  from the netlist of release 1.4.
+- The hand-off (section 7) was built on the build of run S16 with ``make
+  handoff`` and checked with ``make handoff-sdc-check`` at every corner;
+  the hand-off SDC matched the source SDC to 0.0000 ps in 48 figures of
+  each mode at SS, TT and FF.

@@ -618,6 +618,15 @@ into or over a block stays off. Glitches on quiet nets are not analysed, and
 coupling across a tile's edge is not seen, because tile and top are
 extracted apart.
 
+Hold repair at the top mends misses rather than margins, from release 1.4 on.
+Under the crosstalk terms an endpoint's hold slack already holds what its
+switching neighbours take from the early edge, so a margin set against
+coupling would be paid twice: the repair stage after the tree keeps 3 ps, the
+repair on global routes a margin just under zero, and the routed ECO stage
+mends each register input that its own extraction reads under 8 ps, with a
+buffer where the path's setup allows and otherwise with slower cells of the
+same footprint. The tile keeps its margins of release 1.3.
+
 
 10. Floorplan
 =============
@@ -898,8 +907,8 @@ cannot hold, and run from ``make -C tb`` (figures of commit 634b56a).
 The sign-off command analysed power at TT with the extracted TT parasitics
 of the routed layout, the standard cells' typical Liberty files and the
 macros' one typical view, in run S4 (release 1.1, commit b26d1cb), run
-S10 (release 1.2, commit 56d52fa) and run S13 (release 1.3, commit
-b5e740b). The activity is that of the ``workload``
+S10 (release 1.2, commit 56d52fa), run S13 (release 1.3, commit
+b5e740b) and run S16 (release 1.4, commit ba5cb8a). The activity is that of the ``workload``
 run between 2,908 ns and 3,987 ns, which covers its row and column passes,
 with ``clk`` at 0.944 ns. It comes from a simulation without cell delays, so
 glitch power is left out. Every pin of both levels was annotated. The run's
@@ -928,21 +937,21 @@ cells. The standard cells are the part that the design can change. Their
 split for the engine is its top's own groups plus four times the tile's.
 All figures are estimates.
 
-.. table:: Table 18. Power at TT with the workload's activity, runs S4 (release 1.1), S10 (release 1.2) and S13 (release 1.3), estimates
+.. table:: Table 18. Power at TT with the workload's activity, runs S4 (release 1.1), S10 (release 1.2), S13 (release 1.3) and S16 (release 1.4), estimates
 
-   ==================================  ========  ========  ========  =========  =========  =========
-   Part                                Tile      Tile      Tile      Engine     Engine     Engine
-                                       1.1       1.2       1.3       1.1        1.2        1.3
-   ==================================  ========  ========  ========  =========  =========  =========
-   Sequential cells (mW)               7.97      8.02      8.00      35.67      35.97      35.87
-   Combinational cells (mW)            5.19      4.92      4.96      24.56      22.28      23.02
-   Clock tree (mW)                     3.10      3.00      3.07      14.39      13.95      14.88
-   Standard cells (mW)                 16.27     15.94     16.03     74.61      72.20      73.76
-   Weight macros, Liberty view (mW)    24.02     24.02     24.01     96.07      96.07      96.06
-   Weight macros, assumed (mW)         22.00     22.00     22.00     88.00      88.00      88.00
-   Total, macros from the view (mW)    40.29     39.96     40.05     170.69     168.27     169.82
-   Total, macros as assumed (mW)       38.27     37.94     38.03     162.61     160.20     161.76
-   ==================================  ========  ========  ========  =========  =========  =========
+   ==================================  ========  ========  ========  =========  =========  =========  =========
+   Part                                Tile      Tile      Tile      Engine     Engine     Engine     Engine
+                                       1.1       1.2       1.3       1.1        1.2        1.3        1.4
+   ==================================  ========  ========  ========  =========  =========  =========  =========
+   Sequential cells (mW)               7.97      8.02      8.00      35.67      35.97      35.87      35.87
+   Combinational cells (mW)            5.19      4.92      4.96      24.56      22.28      23.02      22.78
+   Clock tree (mW)                     3.10      3.00      3.07      14.39      13.95      14.88      14.87
+   Standard cells (mW)                 16.27     15.94     16.03     74.61      72.20      73.76      73.52
+   Weight macros, Liberty view (mW)    24.02     24.02     24.01     96.07      96.07      96.06      96.06
+   Weight macros, assumed (mW)         22.00     22.00     22.00     88.00      88.00      88.00      88.00
+   Total, macros from the view (mW)    40.29     39.96     40.05     170.69     168.27     169.82     169.58
+   Total, macros as assumed (mW)       38.27     37.94     38.03     162.61     160.20     161.76     161.52
+   ==================================  ========  ========  ========  =========  =========  =========  =========
 
 The standard cells are the sum of the three rows above them, the macros'
 view row the macro group less the assumed power, and the assumed row
@@ -955,7 +964,9 @@ the buffers that layout no longer adds take combinational and clock tree
 power, while the tile's sequential power rose by 0.05 mW. Release 1.3 adds
 1.56 mW (2.2%) back, below release 1.1: the top's planned clock tree takes
 0.66 mW more, its crosstalk repairs 0.55 mW of combinational power, and the
-four tiles 0.36 mW. The command's own figures remain the values that the sign-off
+four tiles 0.36 mW. Release 1.4, whose tile is release 1.3's, takes
+0.24 mW off the engine: the top's own cells draw 9.39 mW (3.88, 2.92 and
+2.59 mW), with 2,984 hold buffers fewer. The command's own figures remain the values that the sign-off
 record compares between runs, and must not be read as the power of the
 design. Run S3 of release 1.0 gave the figures of release 1.1 to within
 0.2 mW in every row.
@@ -1055,38 +1066,39 @@ channels of 10.1 um between the north and south tiles.
 
 Table 21 gives the standard cells of each routed level against its
 synthesized netlist, for release 1.1 (run S4, commit b26d1cb), release 1.2
-(run S10, commit 56d52fa) and release 1.3 (run S13, commit b5e740b), sorted
+(run S10, commit 56d52fa), release 1.3 (run S13, commit b5e740b) and the
+top of release 1.4 (run S16, commit ba5cb8a; its tile is release 1.3's), sorted
 by the names and masters that the flow
 gives them (``make cell-breakdown``, ``flow/common/cell_breakdown.py``). The
 tap and end cap cells (1,459 in the tile, 2,734 at the top) and the fill
 cells are not counted. The top's figures are those of the engine before the
 IDENT ECO, which adds 59 cells in releases 1.1 and 1.2 and 61 in
-release 1.3. The top of each release is synthesized against the tile of
+releases 1.3 and 1.4. The top of each release is synthesized against the tile of
 that release, whose view differs, so the synthesized counts differ a
 little.
 
-.. table:: Table 21. Cells of the routed levels, releases 1.1 (run S4), 1.2 (run S10) and 1.3 (run S13)
+.. table:: Table 21. Cells of the routed levels, releases 1.1 (run S4), 1.2 (run S10), 1.3 (run S13) and 1.4 (run S16)
 
-   ==================================  ======  ======  ======  ======  ======  ======
-   Cells                               Tile    Tile    Tile    Top     Top     Top
-                                       1.1     1.2     1.3     1.1     1.2     1.3
-   ==================================  ======  ======  ======  ======  ======  ======
-   Synthesized                         25,507  25,507  25,507  23,633  23,646  23,637
-   Taken out by repair                 -380    -121    -106    -66     -106    -95
-   Hold buffers, repair and ECO        3,597   1,693   2,506   7,122   2,753   5,891
-   Delay cells at ``u_tile_sw``'s      0       0       0       0       386     1
+   ==================================  ======  ======  ======  ======  ======  ======  ======
+   Cells                               Tile    Tile    Tile    Top     Top     Top     Top
+                                       1.1     1.2     1.3     1.1     1.2     1.3     1.4
+   ==================================  ======  ======  ======  ======  ======  ======  ======
+   Synthesized                         25,507  25,507  25,507  23,633  23,646  23,637  23,637
+   Taken out by repair                 -380    -121    -106    -66     -106    -95     -100
+   Hold buffers, repair and ECO        3,597   1,693   2,506   7,122   2,753   5,891   2,907
+   Delay cells at ``u_tile_sw``'s      0       0       0       0       386     1       1
    cascade outputs
-   Slew and load buffers               2       386     388     6,530   11      96
-   Setup rebuffers                     1,343   392     1,097   3,277   3,735   4,721
-   Input port buffers                  860     860     859     786     778     796
-   Output port buffers                 392     392     392     681     681     681
-   Clock tree buffers                  272     255     268     359     375     641
-   Gates rebuilt by setup repair       536     188     215     74      106     103
-   Other (macro, tile and tap clock    10      10      10      15      10      49
+   Slew and load buffers               2       386     388     6,530   11      96      96
+   Setup rebuffers                     1,343   392     1,097   3,277   3,735   4,721   4,756
+   Input port buffers                  860     860     859     786     778     796     796
+   Output port buffers                 392     392     392     681     681     681     681
+   Clock tree buffers                  272     255     268     359     375     641     641
+   Gates rebuilt by setup repair       536     188     215     74      106     103     103
+   Other (macro, tile and tap clock    10      10      10      15      10      49      49
    buffers, long wires, ``scan_en``)
-   Routed                              32,139  29,562  31,136  42,411  32,375  36,521
-   Added by layout                     6,632   4,055   5,629   18,778  8,729   12,884
-   ==================================  ======  ======  ======  ======  ======  ======
+   Routed                              32,139  29,562  31,136  42,411  32,375  36,521  33,567
+   Added by layout                     6,632   4,055   5,629   18,778  8,729   12,884  9,930
+   ==================================  ======  ======  ======  ======  ======  ======  ======
 
 In release 1.1 the top's hold buffers had three main causes (``make
 buffer-sources``): QN to SI connections of the scan chains (2,600), the
@@ -1123,6 +1135,19 @@ station needs a delay cell at one of ``u_tile_sw``'s cascade outputs only.
 The tile stays within its target of 5,969 added cells (5,629). The top adds
 12,884 cells, 384 over its target of 12,500, which the record of the run
 lists (run record *Crosstalk closure and clock network, release 1.3*).
+
+Release 1.4 changes only the top's hold repair (section 9.2). Its repair
+stage keeps 3 ps of hold instead of 8, and its repair on global routes mends
+only endpoints that miss hold, since with a margin of zero or more the
+layout tool pads every endpoint that meets hold narrowly, while the
+crosstalk terms already charge the early edges that coupling causes. The
+routed ECO stage then mends register inputs under 8 ps of hold on its own
+extraction, in up to three rounds: a buffer where the input or an earlier
+input on the path keeps 60 ps of setup (69 in run S16), else an LVT cell on
+the path taken to its RVT twin (11). The top's hold buffers fall from 5,891
+to 2,907 and its added cells to 9,930, within the target of 12,500 (run
+record *Crosstalk closure and clock network*, section 7).
+
 
 14. Sign-off
 ============
@@ -1198,6 +1223,12 @@ setup at func SS by 9.9 ps on four endpoints. The nearest port group lay
 23.2 ps inside its share or minimum delay. The release run R4 of commit
 45579a8 repeated it with ``--release`` (run record *Release 1.3
 sign-off*).
+For release 1.4 the clean sign-off S16 of commit ba5cb8a passed the
+sign-off command for the three configurations and every project check on
+both engines but the crosstalk reading of the tile alone, as in release
+1.3. The nearest port group lay 8.9 ps inside its minimum delay.
+The release run of the commit that records S16 is in the run record
+*Release 1.4 sign-off*.
 
 
 15. Releases
@@ -1224,6 +1255,11 @@ lists them.
             tree on a trunk with station taps, and
             the ECO's hold mend and port test
             reworked, commit 45579a8
+   1.4      1.3 with the top's hold repair mending     reads 0x0104
+            misses instead of margins and the
+            engine's ECO mending hold on the routed
+            top, the commit that
+            records run S16
    =======  =========================================  ==================================
 
 Release 1.1 is made as a functional ECO on the routed engine, so that the
@@ -1257,3 +1293,9 @@ ECO stage, the clock network of section 9.1 and the tile's port registers
 moved towards the mean. The ECO of IDENT sizes its hold chains by query,
 judges the cell at each register port by its function and takes the RVT
 cells of the paths it slowed to LVT (run record *IDENT ECO of release 1.3*).
+
+Release 1.4 keeps the RTL, the testbench, the constraints, the limits, the
+pins, pin order, outlines and grids, the tile and the top's placement and
+clock-tree stage of release 1.3. Only the top's hold repair after the tree changes
+(section 13.4), with the engine's ECO stage, and IDENT reads 0x0104 by the
+same ECO.

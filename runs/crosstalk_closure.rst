@@ -293,3 +293,100 @@ extraction or the sign-off command. These trials changed nothing in the
 repository; the next step is U9a with a hold pass in the ECO stage that
 keeps a few picoseconds, then the IDENT ECO, the crosstalk check and a clean
 ``make signoff``.
+
+7 Release 1.4
+-------------
+
+Release 1.4 takes the top's hold repair from U9a and closes what U9a left
+open. The tile, the top's placement and its clock tree are those of
+release 1.3; each trial below was built from the top's placement of run
+S14's design on this machine, which gave the same clock-tree stage. Table 6
+gives the trials and the runs, with the ECO stage's own timing on the flow's
+extraction with the crosstalk terms (setup at SS, hold over SS and FF).
+
+.. table:: Table 6. Top hold repair for release 1.4, engine before IDENT (ps)
+
+   =====  ================================================  =========  =========  ==========  ===========
+   Trial  Change                                            Setup SS   Hold       ECO cells   Added cells
+   =====  ================================================  =========  =========  ==========  ===========
+   U10    U9a's margins, ECO hold pass as in release 1.3    +11.5      -0.0       58          n/a
+   U11    ECO hold pass in up to three rounds, setup        +11.5      +3.9       68          9,928
+          floor 60 ps (was 100); commits b45f627, f1bed4f
+          (run S15)
+   U12    design repair lifts the cases on ``test_mode``    +11.5      +3.9       68          n/a
+          and the scan enable; a hold buffer may go in
+          front of an earlier input on the path
+   U13    an LVT cell on the hold path may take its RVT     +11.5      +8.0       69 + 11     9,930
+          twin where no input keeps 60 ps of setup;
+          commit ba5cb8a (run S16)
+   =====  ================================================  =========  =========  ==========  ===========
+
+ECO cells are the routed ECO's hold buffers, and in U13 the cells taken
+to RVT; added cells are counted by ``make cell-breakdown``'s script on
+the engine before IDENT. U10 repeats U9a, with the same ECO report. After its single round of 58 buffers the address
+decode from ``reg_addr[12]`` to ``u_registers.select[8]`` read +0.2 ps of
+hold at FF, of which the crosstalk terms took 22 ps (22.4 ps without them),
+although no endpoint of that decode had been under the target before the
+round: the round's new wires changed the coupling around it. The decode's
+registers ``select[0]`` to ``select[8]`` keep only 50 to 66 ps of setup at
+SS, since the address arrives at its 470 ps budget, so the pass, which took
+only inputs with 100 ps of setup, left them. A BUFx2 in front of a register
+input took 30 to 46 ps at SS on the extracted top (twelve buffers read), so
+U11 lowered that floor to 60 ps and repeats the pass while endpoints are
+under the target.
+
+Run S15 is ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` on a clone of
+commit f1bed4f (U11 with IDENT 0x0104) in a folder beside which no locked
+limits lie, so the sign-off command's lock check had nothing to compare
+(not applicable, with that reason). It took 49 min 38 s, partly beside
+other runs. ``sparse_tile`` passed (27 checks). ``sparse_engine`` and
+``sparse_engine-ident`` failed the electrical check: the slew at SS on
+``test_mode``'s net from its port buffer (one BUFx2, 40 fF of wire) to
+``u_tile_se``, ``u_tile_sw`` and a slew buffer read 378.5 ps at the slew
+buffer and 347.3 ps at ``u_tile_sw/test_mode``, against 320 and 319.9 ps.
+The functional SDC holds ``test_mode`` at 0, so the flow's repair did not
+see the net (167.4 ps in the flow's timing with the case set). The engine
+with IDENT had +38.2 ps of setup and +8.3 ps of hold at sign-off and
+5,934.99 um2 of cell area. Its crosstalk reading passed at the engine with
+IDENT (+3.1 ps setup, +5.3 ps hold) and failed flat at FF in both modes on
+one endpoint, ``u_registers.select[4]``, at -0.6 ps (21.6 ps under its
+plain slack of 21.0 ps); the tile failed at func SS as before (-9.9 ps,
+4 endpoints).
+
+U12 lifts the case analysis on ``test_mode`` and on the scan enable
+register's output while the ECO's design repair runs, as the repair stage
+already did for the scan enable, and lets the hold buffer go in front of the
+latest input on the hold path whose worst setup path keeps 60 ps. No input
+of the decode's hold paths kept 60 ps, so hold stayed at +3.9 ps. U13 takes
+the latest LVT cell on such a path whose worst setup path keeps 30 ps to its
+RVT twin, one cell a path in a round, which slows both edges and moves no
+wire: 11 cells in three rounds (six NOR2x1, three OR4x1, an AND2x2 and a
+BUFx3), hold +8.0 ps with setup unchanged. On U13's build the flat crosstalk
+reading at func FF, on the flow's extraction of the top, read +1.6 ps at
+``select[0]`` and ``select[2]``, and the sign-off command's electrical
+check of ``sparse_engine`` passed (13 of 13 items).
+
+Run S16 is the same command on a clone of commit ba5cb8a (U13 with IDENT
+0x0104) beside the locked limits (49 min 6 s, partly beside other runs):
+SIGNOFF PASS for ``sparse_tile`` (28 checks), ``sparse_engine`` (29) and
+``sparse_engine-ident`` (30), the engine with IDENT at +36.5 ps of setup
+and +8.3 ps of hold, and every project check but the tile's crosstalk
+reading, as in release 1.3. Its crosstalk reading gives the engine with
+IDENT +11.2 ps of setup and +5.3 ps of hold, and the four tiles flat +7.1
+and +1.6 ps; the flat hold is again ``select[0]`` and ``select[2]``. The
+top adds 9,930 cells (``make cell-breakdown``: 2,838 hold buffers of the
+repair stage and 69 of the routed ECO, against 5,891 in release 1.3),
+within the target of 12,500, and flat timing keeps the nearest port group
+8.9 ps inside its minimum delay (23.2 ps in release 1.3). S16 is release
+1.4's sign-off (run record *Release 1.4 sign-off*).
+
+What stays open after release 1.4:
+
+* The tile's crosstalk reading misses setup at func SS by 9.9 ps, as in
+  section 5.
+* The top keeps less hold in hand than in release 1.3 (+8.3 ps at sign-off,
+  +1.6 ps flat with crosstalk, 8.9 ps to the nearest minimum delay), since
+  its repair now mends misses only.
+* The spread of the port registers at FF across the two placements (22%),
+  the clock nets' coupled share (24.8% and 30.7%), glitches on quiet nets,
+  coupling across a tile's edge and the TT corner, as in section 5.

@@ -117,6 +117,12 @@ the last column.
    U8b   engine  routed, ECO reading     +3.4      n/a       +2.1       n/a         n/a      n/a         crosstalk_closure.rst
    U9a   engine  routed, ECO reading     +11.5     n/a       -0.0       n/a         n/a      n/a         crosstalk_closure.rst
    U9b   engine  routed, ECO reading     -0.7      n/a       +3.6       n/a         n/a      n/a         crosstalk_closure.rst
+   U10   engine  routed, ECO reading     +11.5     n/a       -0.0       n/a         n/a      n/a         crosstalk_closure.rst
+   U11   engine  routed, ECO reading     +11.5     n/a       +3.9       n/a         n/a      n/a         crosstalk_closure.rst
+   S15   all     make signoff, FAIL      +38.2     0         +8.3       0           0        5,935       crosstalk_closure.rst
+   U12   engine  routed, ECO reading     +11.5     n/a       +3.9       n/a         n/a      n/a         crosstalk_closure.rst
+   U13   engine  routed, ECO reading     +11.5     n/a       +8.0       n/a         n/a      n/a         crosstalk_closure.rst
+   S16   all     clean make signoff      +36.5     0         +8.3       0           0        5,935       signoff_release_1_4.rst
    ====  ======  ======================  ========  ========  =========  ==========  =======  ==========  =================================
 
 (1) Standard-cell area of the synthesized tile. The other areas are the
@@ -188,3 +194,14 @@ S14's placement, in working copies; their figures are the engine ECO
 stage's own timing with the crosstalk terms after its last pass, not the
 crosstalk check's, and none of them went through the IDENT ECO or the
 sign-off command.
+
+U10 to U13 are trials of the top's hold repair for release 1.4, in a
+working copy from the top's placement of release 1.3's design; their figures
+are the engine ECO stage's own timing with the crosstalk terms. S15 is
+``make signoff`` of commit f1bed4f on a clean clone outside the project's
+folder, so the sign-off command found no locked limits to compare (its lock
+check not applicable): the tile passed, and the engine and the engine with
+IDENT failed the electrical check on ``test_mode``'s slew (378.5 ps against
+320 ps); its figures are those of the engine with IDENT. S16 is ``make signoff`` of commit ba5cb8a on a clean clone: SIGNOFF
+PASS at all three configurations and every project check but the crosstalk
+reading of the tile, as in S13.

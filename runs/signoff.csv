@@ -4,35 +4,35 @@ sparse_engine,bench_col_macs_per_cycle,128
 sparse_engine,bench_row_macs_per_cycle,128
 sparse_engine,bench_workload_end_ns,3987
 sparse_engine,bench_workload_start_ns,2908
-sparse_engine,cell_area_um2,6149.01
+sparse_engine,cell_area_um2,5930.79
 sparse_engine,core_area_um2,81699.2
 sparse_engine,die_area_um2,82334
 sparse_engine,excepted_endpoints,0
 sparse_engine,exceptions,3
-sparse_engine,hold_slack_ns,0.0128
+sparse_engine,hold_slack_ns,0.008347
 sparse_engine,period_ns,0.943
-sparse_engine,power_mw,257.819
-sparse_engine,setup_slack_ns,0.035311
+sparse_engine,power_mw,257.574
+sparse_engine,setup_slack_ns,0.038954
 sparse_engine,synth_cells,23637
 sparse_engine,timed_endpoints,58504
-sparse_engine,wire_length_um,469986
+sparse_engine,wire_length_um,467409
 sparse_engine-ident,bench_cascade_latency_cycles,7
 sparse_engine-ident,bench_col_macs_per_cycle,128
 sparse_engine-ident,bench_row_macs_per_cycle,128
 sparse_engine-ident,bench_workload_end_ns,3987
 sparse_engine-ident,bench_workload_start_ns,2908
-sparse_engine-ident,cell_area_um2,6153.36
+sparse_engine-ident,cell_area_um2,5935.14
 sparse_engine-ident,core_area_um2,81699.2
 sparse_engine-ident,die_area_um2,82334
 sparse_engine-ident,excepted_endpoints,0
 sparse_engine-ident,exceptions,3
-sparse_engine-ident,hold_slack_ns,0.012868
+sparse_engine-ident,hold_slack_ns,0.008347
 sparse_engine-ident,period_ns,0.943
-sparse_engine-ident,power_mw,257.828
-sparse_engine-ident,setup_slack_ns,0.035629
-sparse_engine-ident,synth_cells,23633
+sparse_engine-ident,power_mw,257.583
+sparse_engine-ident,setup_slack_ns,0.036544
+sparse_engine-ident,synth_cells,23640
 sparse_engine-ident,timed_endpoints,58509
-sparse_engine-ident,wire_length_um,470364
+sparse_engine-ident,wire_length_um,467776
 sparse_tile,bench_cascade_latency_cycles,7
 sparse_tile,bench_col_macs_per_cycle,128
 sparse_tile,bench_row_macs_per_cycle,128

@@ -19,12 +19,29 @@ timing that judges them, are in `doc/budget_record.rst`.
 
 ## Status
 
-Release 1.3 is commit 45579a8, which records run S13 in `runs/signoff.csv`
-and changes only documents, run records and the layout pictures after commit
-b5e740b. Release 1.2 is commit 5a4e54b, release 1.1 commit 25c71fe and
-release 1.0 commit 233e86d. Releases are named by their commit, and the
-repository carries no tags. IDENT (register 0x0009) reads 0x0103 in release
-1.3, 0x0102 in release 1.2, 0x0101 in release 1.1 and 0 in release 1.0.
+Release 1.4 is the commit that records run S16 in `runs/signoff.csv` and
+changes only documents, run records and the layout pictures after commit
+ba5cb8a. Release 1.3 is commit 45579a8, release 1.2 commit 5a4e54b, release
+1.1 commit 25c71fe and release 1.0 commit 233e86d. Releases are named by
+their commit, and the repository carries no tags. IDENT (register 0x0009)
+reads 0x0104 in release 1.4, 0x0103 in release 1.3, 0x0102 in release 1.2,
+0x0101 in release 1.1 and 0 in release 1.0.
+
+Release 1.4 is release 1.3 with the top's hold repair reworked. The layout
+tool's repair pads every endpoint that meets hold only narrowly whenever its
+margin is zero or more, while the crosstalk terms already charge the early
+edges that coupling causes. The top's repair stage now keeps 3 ps of hold
+(8 ps before) and its repair on global routes a margin just under zero
+(5 ps), and the engine's routed ECO stage mends what routing leaves under
+8 ps on its own extraction, in up to three rounds, with a buffer where the
+path's setup allows and otherwise by taking an LVT cell on the path to its
+RVT twin. Its design repair now also sees the nets that the case analysis
+holds constant (`test_mode`, the scan enable), which sign-off holds to the
+slew limit. The top's layout-added cells fall from 12,884 to 9,930 (target
+12,500), its hold buffers from 5,891 to 2,907. The RTL, the testbench, the
+constraints, the limits, the tile, the pins, outlines, grids, the top's
+placement and its clock-tree stage are those of release 1.3
+(`runs/crosstalk_closure.rst`, section 7).
 
 Release 1.3 is release 1.2 read and repaired for crosstalk, with the clock
 nets on routing rules of their own and a planned clock tree at the top
@@ -43,73 +60,73 @@ judges the cell at each register port by its function, and routes without
 the crosstalk terms so that it moves no wire it does not touch.
 
 Release 1.2 read -60.6 ps of setup with crosstalk in the tile, -134.7 ps at
-the engine with IDENT and -112.0 ps flat (run X2). In release 1.3 the engine
-with IDENT (setup +3.7 ps, hold +8.1 ps) and the four tiles flat (setup
-+1.9 ps, hold +3.3 ps) meet the reading, and the tile alone still misses it
-by 9.9 ps on four endpoints at func SS, after the attempts listed in the run
-record. Layout adds 5,629 cells to the tile (4,055 in release 1.2; target
-5,969) and 12,884 to the top (8,729), 384 over the top's target of 12,500,
-mostly hold buffers for crosstalk's early edges and the larger clock tree.
+the engine with IDENT and -112.0 ps flat (run X2). In release 1.4 the engine
+with IDENT (setup +11.2 ps, hold +5.3 ps) and the four tiles flat (setup
++7.1 ps, hold +1.6 ps) meet the reading, and the tile alone still misses it
+by 9.9 ps on four endpoints at func SS, as in release 1.3, after the
+attempts listed in the run record. Layout adds 5,629 cells to the tile
+(target 5,969) and 9,930 to the top (12,884 in release 1.3; target 12,500).
 
-A `make signoff` from a clean checkout of b5e740b (run S13, 43 min 9 s on
-8 threads) rebuilt the tile, the engine and the ECO to GDS and gave SIGNOFF
-PASS for `sparse_tile`, `sparse_engine` and `sparse_engine-ident`.
-Every one of the project's own checks passed on both engines but one:
-floorplan and scan targets, abutment of two engines, utilization, channels,
-SLVT share, summed IR drop, scan shift through all 20 chains, the
-four-state reset check, flat timing of the four tile instances in both
-modes at SS and FF judged against the tile's shares, and the crosstalk
-reading of the engine with IDENT and flat. The crosstalk reading of the tile
-alone failed at func SS (-9.9 ps on 4 endpoints), so `make signoff` ended
-with exit status 2 (`runs/signoff_release_1_3.rst`).
-`signoff/pending` is empty, so by the project's bar release 1.3 is
-signed off; the crosstalk reading is the project's own stricter check, and
-its misses are listed below. The release run R4, `make signoff` with `signoff
-run --release` on a clean checkout of 45579a8 (42 min 40 s), gave SIGNOFF
-PASS for all three configurations with the record check within 2% of S13,
-the same routed DEFs and the same own checks, the tile's crosstalk reading
-failing as in S13. Run S14, `make signoff` of commit 69c1fcb (release 1.3's
-design) on another machine of the same kind with sign-off command 1.6d
-(30 min 34 s), repeated S13's verdicts and figures.
+A `make signoff` from a clean checkout of ba5cb8a (run S16, 49 min 6 s on
+8 threads, partly beside other runs) rebuilt the tile, the engine and the
+ECO to GDS and gave SIGNOFF PASS for `sparse_tile`, `sparse_engine` and
+`sparse_engine-ident`. Every one of the project's own checks passed on both
+engines but one: floorplan and scan targets, abutment of two engines,
+utilization, channels, SLVT share, summed IR drop, scan shift through all 20
+chains, the four-state reset check, flat timing of the four tile instances
+in both modes at SS and FF judged against the tile's shares, and the
+crosstalk reading of the engine with IDENT and flat. The crosstalk reading of
+the tile alone failed at func SS (-9.9 ps on 4 endpoints), so `make signoff`
+ended with exit status 2 (`runs/signoff_release_1_4.rst`). `signoff/pending`
+is empty, so by the project's bar release 1.4 is signed off; the crosstalk
+reading is the project's own stricter check, and its misses are listed
+below. Its release run with `--release` is recorded in the same file once made. Run S15, the same command on commit f1bed4f, failed the
+electrical check of both engine configurations on `test_mode`'s slew, which
+the case analysis had hidden from the ECO's repair.
+
+Release 1.3 (run S13, release run R4, and S14 on another machine) passed
+the sign-off command at all three configurations with the same tile; its
+top added 12,884 cells.
 
 ## Targets and results
 
-Each figure below comes from run S13 of commit b5e740b, the engine being
-that of release 1.3 with IDENT, unless another source is named; release
-1.2's figures (run S10, crosstalk run X2) stand in brackets where they
-changed. Runs are listed in `runs/runs.rst`. Figures that rest on the
+Each figure below comes from run S16 of commit ba5cb8a, the engine being
+that of release 1.4 with IDENT, unless another source is named; release
+1.3's figures (run S13) stand in brackets where they changed, and for the
+crosstalk reading release 1.2's too (run X2). The tile of release 1.4 is
+release 1.3's. Runs are listed in `runs/runs.rst`. Figures that rest on the
 abstract SRAM model (typical view only, 3.5 mW and 2 mW per macro assumed)
 are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.06 GHz (943 ps) at SS 0.63 V 100 C, 35 ps setup uncertainty | setup slack +17.0 ps (tile; +6.8), +35.6 ps (engine; +13.5) | S13 |
-| Hold | closed at FF, 8 ps hold uncertainty | +12.8 ps (tile; +0.5), +12.9 ps (engine; +3.0) | S13 |
-| Scan shift at 100 MHz | setup and hold with `scan_en` timed | +5,636.5 / +12.8 ps (tile), +6,511.4 / +12.9 ps (engine) | S13 |
-| Flat timing, four instances | setup and hold met at SS and FF | setup +39.2 ps, hold +12.6 ps, both modes (+15.3, +7.0) | S13 |
-| One tile constraint set in all four contexts | every port group within its share and minimum delay | every group, 23.2 ps in hand at least (25.6), func and shift | S13 |
-| Crosstalk reading, tile | setup at SS and hold at FF met, both modes | setup -9.9 ps on 4 endpoints at func SS, hold +9.0 ps (-60.6, -11.2) | S13 (X2) |
-| Crosstalk reading, engine with IDENT | setup at SS and hold at FF met, both modes | setup +3.7 ps, hold +8.1 ps (-134.7, -16.5) | S13 (X2) |
-| Crosstalk reading, flat | setup at SS and hold at FF met, both modes, every instance | setup +1.9 ps, hold +3.3 ps (-112.0, -14.7) | S13 (X2) |
-| Top clock tree | planned structure; buffers and skew within 10% across two placements | 703 and 709 buffers on the placements of releases 1.2 and 1.3 (0.9%); port registers spread 17.4 and 16.9 ps at SS (3%), 16.3 and 19.9 ps at FF (22%); clock-tree stage | ctsA, ctsB (crosstalk_closure.rst, Table 2) |
-| Clock nets | routing rules at both levels | coupled share of clock capacitance 24.8% in the tile and 30.8% at the top on sign-off's extraction (26.4%, 33.5%); clock pin slew at most 59.7 and 51.2 ps (64.2, 51.5); mean register arrival 176.8 and 315.0 ps at SS (183.0, 302.1) | S13 (`make clock-nets`) |
-| Port budgets | operand 500, result 380, weight load and register 470, cascade 613 ps | in the SDC, sign-off `sdc` check passes | S13 |
+| Clock | 1.06 GHz (943 ps) at SS 0.63 V 100 C, 35 ps setup uncertainty | setup slack +17.0 ps (tile), +36.5 ps (engine; +35.6) | S16 |
+| Hold | closed at FF, 8 ps hold uncertainty | +12.8 ps (tile), +8.3 ps (engine; +12.9) | S16 |
+| Scan shift at 100 MHz | setup and hold with `scan_en` timed | +5,636.5 / +12.8 ps (tile), +6,535.3 / +8.3 ps (engine; +6,511.4 / +12.9) | S16 |
+| Flat timing, four instances | setup and hold met at SS and FF | setup +42.5 ps, hold +6.8 ps, both modes (+39.2, +12.6) | S16 |
+| One tile constraint set in all four contexts | every port group within its share and minimum delay | every group, 8.9 ps in hand at least (23.2), func and shift | S16 |
+| Crosstalk reading, tile | setup at SS and hold at FF met, both modes | setup -9.9 ps on 4 endpoints at func SS, hold +9.0 ps (1.3: the same; 1.2: -60.6, -11.2) | S16 (S13, X2) |
+| Crosstalk reading, engine with IDENT | setup at SS and hold at FF met, both modes | setup +11.2 ps, hold +5.3 ps (1.3: +3.7, +8.1; 1.2: -134.7, -16.5) | S16 (S13, X2) |
+| Crosstalk reading, flat | setup at SS and hold at FF met, both modes, every instance | setup +7.1 ps, hold +1.6 ps (1.3: +1.9, +3.3; 1.2: -112.0, -14.7) | S16 (S13, X2) |
+| Top clock tree | planned structure; buffers and skew within 10% across two placements | 703 and 709 buffers on the placements of releases 1.2 and 1.3 (0.9%); port registers spread 17.4 and 16.9 ps at SS (3%), 16.3 and 19.9 ps at FF (22%); clock-tree stage, which release 1.4 keeps | ctsA, ctsB (crosstalk_closure.rst, Table 2) |
+| Clock nets | routing rules at both levels | coupled share of clock capacitance 24.8% in the tile and 30.7% at the top on sign-off's extraction (30.8% at the top); clock pin slew at most 59.7 and 50.4 ps (51.2 at the top); mean register arrival 176.8 and 311.1 ps at SS (315.0 at the top) | S16 (`make clock-nets`) |
+| Port budgets | operand 500, result 380, weight load and register 470, cascade 613 ps | in the SDC, sign-off `sdc` check passes | S16 |
 | Row throughput | 128 nonzero MACs per cycle | 128 | bench `workload` |
 | Column throughput | 128 nonzero MACs per cycle | 128; 128 downstream of a second engine | bench `workload`, `chain_pair` |
 | Cascade latency | at most 8 cycles | 7 | bench `chain`, `chain_pair` |
-| Tile outline | at most 16,400 um2 | 16,224 um2 (149.5 x 108.5 um) | S13 |
-| Engine outline | at most 83,200 um2 | 82,334 um2 (360.5 x 228.4 um) | S13 |
-| Tile utilization | 54% | 54.5% placed with scan (57.5% routed; 56.8%) | S13 |
-| Channels between tiles | at most 12 um | 10.1 um west and east | S13 |
-| SLVT share | at most 25% at each level | 0% in both levels | S13 |
-| Static IR drop per rail | at most 3%, both levels summed | VDD 1.061%, VSS 1.356% (1.068%, 1.343%; estimates) | S13 |
-| Size | 26,000 cells a tile, 15,000 at the top | 25,507 a tile, 23,637 at the top (synthesis) | S13 |
-| Cells added by layout | at most 5,969 (tile) and 12,500 (top) | 5,629 (tile; 4,055), 12,884 (top; 8,729): the top misses by 384 | S13 (S10) |
-| Standard-cell area, goals | at most 4,900 um2 (tile), 6,300 um2 (engine) | 4,747.39 um2 (4,638.03), 6,153.36 um2 with IDENT (5,716.21) | S13 (S10) |
-| Scan | full scan, shift at 100 MHz | 20 chains of 1,520 to 2,497 flops at the engine's ports, all shifted | S13 |
-| ECO of IDENT | frozen ports, pins, outline, clock tree, placement; goals of the plan | all held; 45 cells added, 0 moved, 1 resized, 90 nets rerouted (42, 0, 0, 80) | S13 |
-| Standard-cell power (workload, TT) | reported beside releases 1.1 and 1.2 | 16.03 mW a tile (15.94; 16.27 in 1.1), 73.76 mW the engine (72.20; 74.61); estimates | S13 (S10, S4) |
-| Power (workload, TT) | reported | 38.03 mW a tile, 161.76 mW the engine, macros counted once as assumed (37.94, 160.20; estimates; Specification, Table 18) | S13 (S10) |
+| Tile outline | at most 16,400 um2 | 16,224 um2 (149.5 x 108.5 um) | S16 |
+| Engine outline | at most 83,200 um2 | 82,334 um2 (360.5 x 228.4 um) | S16 |
+| Tile utilization | 54% | 54.5% placed with scan (57.5% routed) | S16 |
+| Channels between tiles | at most 12 um | 10.1 um west and east | S16 |
+| SLVT share | at most 25% at each level | 0% in both levels | S16 |
+| Static IR drop per rail | at most 3%, both levels summed | VDD 1.061%, VSS 1.356% (estimates) | S16 |
+| Size | 26,000 cells a tile, 15,000 at the top | 25,507 a tile, 23,637 at the top (synthesis) | S16 |
+| Cells added by layout | at most 5,969 (tile) and 12,500 (top) | 5,629 (tile), 9,930 (top; 12,884) | S16 |
+| Standard-cell area, goals | at most 4,900 um2 (tile), 6,300 um2 (engine) | 4,747.39 um2, 5,935.14 um2 with IDENT (6,153.36) | S16 |
+| Scan | full scan, shift at 100 MHz | 20 chains of 1,520 to 2,497 flops at the engine's ports, all shifted | S16 |
+| ECO of IDENT | frozen ports, pins, outline, clock tree, placement; goals of the plan | all held; 45 cells added, 0 moved, 1 resized, 88 nets rerouted (45, 0, 1, 90) | S16 |
+| Standard-cell power (workload, TT) | reported beside earlier releases | 16.03 mW a tile, 73.52 mW the engine (73.76; 72.20 in 1.2; 74.61 in 1.1); estimates | S16 (S13, S10, S4) |
+| Power (workload, TT) | reported | 38.03 mW a tile, 161.52 mW the engine, macros counted once as assumed (161.76; estimates; Specification, Table 18) | S16 |
 
 ## Building
 
@@ -164,32 +181,32 @@ check and the own checks' failing cases. It closes with a line
   same setting also charges slow edges at output ports, which the reading
   cannot take apart from the coupling. Its plain reading differs from
   sign-off by up to 2.1 ps (`runs/crosstalk_baseline.rst`).
-- The crosstalk reading fails in release 1.3 at the tile alone: setup
-  -9.9 ps on 4 endpoints at func SS (the cascade adders behind `casc_in_`
-  and the `scan_out` and status ports), after the attempts of
-  `runs/crosstalk_closure.rst`, Table 3. So `make own-checks`, and
-  with it `make signoff`, ends with a failure on that check. The engine
-  with IDENT and the four tiles flat meet it.
-- The top adds 12,884 cells against a target of 12,500: hold buffers for
-  crosstalk's early edges (5,891 against 2,753) and the planned clock tree
-  (641 against 375 buffers) take most of it. Hold buffer counts moved by
-  several hundred between trials whose placements differed. Most of the
-  hold buffers pad endpoints that already meet hold: trials after the
-  release with the hold margins at and just under zero (U8a to U9b,
-  `runs/crosstalk_closure.rst`, section 6, Table 5) brought the top to
-  9,918 added cells with setup +11.5 ps and hold 0.0 ps in the ECO
-  stage's own timing with crosstalk (U9a); none is released, and U9a's hold
-  has not been taken through the IDENT ECO, sign-off's extraction or the
-  sign-off command.
+- The crosstalk reading fails in releases 1.3 and 1.4 at the tile alone:
+  setup -9.9 ps on 4 endpoints at func SS (the cascade adders behind
+  `casc_in_` and the `scan_out` and status ports), after the attempts of
+  `runs/crosstalk_closure.rst`, Table 3. So `make own-checks`, and with it
+  `make signoff`, ends with a failure on that check. The engine with IDENT
+  and the four tiles flat meet it, flat with only +1.6 ps of hold at FF
+  (`u_registers.select[0]` and `[2]`, whose address decode loses 22 ps to
+  the crosstalk terms).
+- The top's hold repair of release 1.4 mends misses, not margins, so the
+  engine keeps less hold in hand than in release 1.3: +8.3 ps at sign-off
+  (+12.9 ps) and +6.8 ps flat (+12.6 ps), and the nearest port group lies
+  8.9 ps inside its zero minimum delay (`u_tile_ne`'s `status_`, hold at
+  FF; 23.2 ps), under the 10 ps that the top's repair comment aims at and
+  marked thin by the flat check, which passes. The top adds 9,930 cells
+  (12,884 in release 1.3, target 12,500). The ECO's hold rounds took 11
+  LVT cells (10 gates of that decode and a BUFx3) to RVT where no input
+  kept 60 ps of setup.
 - The top's planned tree holds its buffer count within 1% across the
   placements of releases 1.2 and 1.3, and the spread of its port registers
-  within 3% at SS, but not at FF (22%).
+  within 3% at SS, but not at FF (22%). Release 1.4 keeps that tree.
 - The IDENT ECO's hold mend sizes chains by query and passed on the bases
-  of releases 1.2 and 1.3, but it stopped on one trial engine (U5) before its
-  guard was lowered to 3 ps, and its rerouted nets (90 in the release trial)
-  are close to the goal of 100; the router under the crosstalk terms had
+  of releases 1.2, 1.3 and 1.4, but it stopped on one trial engine (U5)
+  before its guard was lowered to 3 ps, and its rerouted nets (88 in release
+  1.4) are close to the goal of 100; the router under the crosstalk terms had
   moved 21 wires of the start (run S12).
-- The top's setup rebuffers (4,721) stay: they serve slew, load and fanout,
+- The top's setup rebuffers (4,756) stay: they serve slew, load and fanout,
   and placement without them traded them for as many repair buffers and
   lost setup (probe P10).
 - The scan order inside each chain follows the clock tree's leaves since
@@ -204,7 +221,7 @@ check and the own checks' failing cases. It closes with a line
   Specification, section 7). No run at a tester or with patterns from an
   ATPG tool was made.
 - The reference model is that of release 1.0 and reads 0 at 0x0009. The
-  testbench patch expects IDENT there (0x0103 in release 1.3; the patch
+  testbench patch expects IDENT there (0x0104 in release 1.4; the patch
   changed only in that number). The sign-off's random
   mutants drew none inside the IDENT logic; 70 mutants made by hand for it
   were all caught by the `ident` run, outside the sign-off.
