@@ -634,7 +634,7 @@ the reading allows, with clock nets on routing rules and a planned clock tree at
 11. Release 1.4
 ===============
 
-Release 1.4 (the commit that records run S16) is release 1.3 with the top's hold repair
+Release 1.4 (commit 78e1c2c) is release 1.3 with the top's hold repair
 reworked, so that layout adds 9,930 cells to the top instead of 12,884
 (Specification, sections 9.2 and 13.4). For an integrator:
 
@@ -674,7 +674,7 @@ reworked, so that layout adds 9,930 cells to the top instead of 12,884
   release 1.3, since the order is set in the clock-tree stage, which is
   unchanged; hold buffers on the chains differ, so patterns must be made
   from the netlist of release 1.4.
-- The hand-off (section 7) was built on the build of run S16 with ``make
-  handoff`` and checked with ``make handoff-sdc-check`` at every corner;
+- The hand-off (section 7) was built on the builds of runs S16 and R5 with
+  ``make handoff`` and checked with ``make handoff-sdc-check`` at every corner;
   the hand-off SDC matched the source SDC to 0.0000 ps in 48 figures of
   each mode at SS, TT and FF.

@@ -1227,8 +1227,8 @@ For release 1.4 the clean sign-off S16 of commit ba5cb8a passed the
 sign-off command for the three configurations and every project check on
 both engines but the crosstalk reading of the tile alone, as in release
 1.3. The nearest port group lay 8.9 ps inside its minimum delay.
-The release run of the commit that records S16 is in the run record
-*Release 1.4 sign-off*.
+The release run R5 of commit 78e1c2c repeated it with ``--release`` (run
+record *Release 1.4 sign-off*).
 
 
 15. Releases
@@ -1258,8 +1258,7 @@ lists them.
    1.4      1.3 with the top's hold repair mending     reads 0x0104
             misses instead of margins and the
             engine's ECO mending hold on the routed
-            top, the commit that
-            records run S16
+            top, commit 78e1c2c
    =======  =========================================  ==================================
 
 Release 1.1 is made as a functional ECO on the routed engine, so that the

@@ -123,6 +123,7 @@ the last column.
    U12   engine  routed, ECO reading     +11.5     n/a       +3.9       n/a         n/a      n/a         crosstalk_closure.rst
    U13   engine  routed, ECO reading     +11.5     n/a       +8.0       n/a         n/a      n/a         crosstalk_closure.rst
    S16   all     clean make signoff      +36.5     0         +8.3       0           0        5,935       signoff_release_1_4.rst
+   R5    all     release sign-off        +36.5     0         +8.3       0           0        5,935       signoff_release_1_4.rst
    ====  ======  ======================  ========  ========  =========  ==========  =======  ==========  =================================
 
 (1) Standard-cell area of the synthesized tile. The other areas are the
@@ -204,4 +205,5 @@ check not applicable): the tile passed, and the engine and the engine with
 IDENT failed the electrical check on ``test_mode``'s slew (378.5 ps against
 320 ps); its figures are those of the engine with IDENT. S16 is ``make signoff`` of commit ba5cb8a on a clean clone: SIGNOFF
 PASS at all three configurations and every project check but the crosstalk
-reading of the tile, as in S13.
+reading of the tile, as in S13. R5, the release run of commit 78e1c2c with
+``--release``, repeated S16.

@@ -106,4 +106,27 @@ check of ``sparse_engine`` and ``sparse_engine-ident`` on ``test_mode``'s
 slew and the flat crosstalk reading at FF on one endpoint; both are in the
 run record *Crosstalk closure and clock network*, section 7.
 
+Release run
+-----------
 
+Run R5 is ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--release`` on a fresh
+clone of commit 78e1c2c, the release commit, which adds to ba5cb8a only
+documents, run records, the layout pictures and ``runs/signoff.csv`` of run
+S16. It took 49 min 9 s, part of it beside a CI run of the same commit, and
+ended with exit status 2, on the same crosstalk reading of the tile as S16::
+
+   SIGNOFF PASS sparse_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sparse_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS sparse_engine-ident: 31 passed; not applicable: antenna, rebuilt, faults
+   flat timing PASS
+   crosstalk tile func SS: worst -9.9 ps, 4 failing  FAIL
+
+Each configuration ran with ``release: true``, and its record check passed
+all 19 items: no figure missing from ``runs/signoff.csv`` or from the run,
+and each of the 17 recorded figures equal to S16's. The routed DEFs of the
+tile, the engine and the engine with IDENT were the same as S16's, the
+crosstalk reading gave the same twelve sessions, and every other project
+check passed on both engines, as in S16. On R5's build ``make handoff`` and
+``make handoff-sdc-check`` passed again (0.0000 ps in 48 figures of each mode at SS, TT and FF). CI (``.ci/run`` on a clean
+clone of 78e1c2c with an empty HOME, run on this machine beside R5) ended
+with 18 passed, 0 failed in 10 min 58 s.

@@ -19,8 +19,8 @@ timing that judges them, are in `doc/budget_record.rst`.
 
 ## Status
 
-Release 1.4 is the commit that records run S16 in `runs/signoff.csv` and
-changes only documents, run records and the layout pictures after commit
+Release 1.4 is commit 78e1c2c, which records run S16 in `runs/signoff.csv`
+and changes only documents, run records and the layout pictures after commit
 ba5cb8a. Release 1.3 is commit 45579a8, release 1.2 commit 5a4e54b, release
 1.1 commit 25c71fe and release 1.0 commit 233e86d. Releases are named by
 their commit, and the repository carries no tags. IDENT (register 0x0009)
@@ -80,7 +80,11 @@ the tile alone failed at func SS (-9.9 ps on 4 endpoints), so `make signoff`
 ended with exit status 2 (`runs/signoff_release_1_4.rst`). `signoff/pending`
 is empty, so by the project's bar release 1.4 is signed off; the crosstalk
 reading is the project's own stricter check, and its misses are listed
-below. Its release run with `--release` is recorded in the same file once made. Run S15, the same command on commit f1bed4f, failed the
+below. The release run R5, `make signoff` with `signoff run
+--release` on a clean checkout of 78e1c2c (49 min 9 s), gave SIGNOFF PASS
+for all three configurations with the record check equal to S16 in every
+figure, the same routed DEFs and the same own checks, the tile's crosstalk
+reading failing as in S16. Run S15, the same command on commit f1bed4f, failed the
 electrical check of both engine configurations on `test_mode`'s slew, which
 the case analysis had hidden from the ECO's repair.
 
