@@ -2,9 +2,9 @@
 # clock_trunk.tcl   Planned trunk and taps of the top's clock
 # ---------------------------------------------------------------------------
 # The top's clock enters at clk on the north edge of the spine. A root
-# buffer beside the pin drives one trunk net down the middle of the spine.
-# The trunk feeds one tap for each station of the spine and one for each
-# tile's clk pin. Every register and clock gate of a station hangs on its
+# buffer beside the pin drives a trunk of two levels down the middle of the
+# spine (split_trunk), which feeds one tap for each station of the spine
+# and one for each tile's clk pin. Every register and clock gate of a station hangs on its
 # station's tap, and the tree builder clusters the leaves below each tap
 # alone. The structure follows the design's stations, so that the tree's
 # size follows their sinks, not a search over the builder's settings.
@@ -14,11 +14,13 @@
 set trunk_least      40
 set trunk_root_cell  BUFx24_ASAP7_75t_L
 set trunk_tap_cell   BUFx16f_ASAP7_75t_L
+set trunk_segment_cell BUFx16f_ASAP7_75t_L
 set trunk_tile_cell  BUFx12f_ASAP7_75t_L
 set trunk_tiles      {u_tile_nw u_tile_ne u_tile_se u_tile_sw}
 set trunk_delay_limit 12
 set trunk_balance_limit 10.0
-set trunk_trim_cells {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set trunk_trim_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set trunk_tap_cells  {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
 proc trunk_um {value} {
     expr {round($value * $::dbu)}
@@ -143,6 +145,8 @@ proc build_clock_trunk {report} {
         $pin connect $net
     }
 
+    split_trunk $trunk $spine_x
+
     foreach iterm [$clock_net getITerms] {
         if {[[$iterm getInst] getName] ne "clk_trunk_root"} {
             error "clock trunk: [[$iterm getInst] getName] is still on clk"
@@ -167,6 +171,53 @@ proc build_clock_trunk {report} {
     return [lmap net $tap_nets {$net getName}]
 }
 
+# ---------------------------------------------------------------------------
+# Trunk in two levels
+# ---------------------------------------------------------------------------
+# One trunk net from the root to every tap ran 150 um down the spine with
+# 60 fF on it, and its wire gave the southern taps 26 ps more at SS and
+# 24 ps more at FF than the northern ones. The northern stations made that
+# up with buffers, whose delay shrinks to about 0.63 of itself at FF, so
+# stations balanced at SS stood up to 10 ps apart at FF. The root now drives
+# one buffer at the middle of the taps' height, which drives a buffer at the
+# middle of the northern taps and one at the middle of the southern taps;
+# each tap hangs on its half's buffer. Every tap then lies behind the same
+# three cells and about the same length of wire, and the buffers in front
+# of the earlier taps balance cells against cells.
+proc split_trunk {trunk spine_x} {
+    set taps {}
+    foreach iterm [$trunk getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst getName] eq "clk_trunk_root"} continue
+        lappend taps $inst
+    }
+    set heights [lmap inst $taps {lindex [$inst getLocation] 1}]
+    set middle [expr {([tcl::mathfunc::max {*}$heights] + [tcl::mathfunc::min {*}$heights]) / 2}]
+
+    set mid_net [trunk_net clk_trunk_middle]
+    trunk_buffer clk_trunk_middle $::trunk_segment_cell $spine_x $middle $trunk $mid_net
+    foreach half {north south} {
+        set members [lmap inst $taps {
+            set y [lindex [$inst getLocation] 1]
+            if {($half eq "north") == ($y >= $middle)} {set inst} else continue
+        }]
+        if {![llength $members]} {
+            error "clock trunk: no tap in the $half half"
+        }
+        set sum 0.0
+        foreach inst $members {
+            set sum [expr {$sum + [lindex [$inst getLocation] 1]}]
+        }
+        set net [trunk_net clk_trunk_$half]
+        trunk_buffer clk_trunk_$half $::trunk_segment_cell $spine_x [expr {round($sum / [llength $members])}] $mid_net $net
+        foreach inst $members {
+            set input [$inst findITerm A]
+            $input disconnect
+            $input connect $net
+        }
+    }
+}
+
 # Nets behind the top's clock gates, which the tree builder builds only
 # where they are named.
 proc gated_clock_nets {} {
@@ -186,10 +237,19 @@ proc gated_clock_nets {} {
 # ---------------------------------------------------------------------------
 # The builder balances the tree below each tap on its own, and stations
 # with more sinks or clock gates get more levels. Buffers in front of the
-# earlier taps bring each station's mean register arrival at SS to the
-# latest station's, so that paths between stations see no more skew than
-# paths within one. The clock nets carry their routing rules by then, which
-# move the estimated arrivals by up to 45 ps.
+# earlier taps bring each station's mean register arrival to the latest
+# station's, so that paths between stations see no more skew than paths
+# within one. The clock nets carry their routing rules by then, which move
+# the estimated arrivals by up to 45 ps.
+#
+# Both corners are judged. Balanced at SS alone on one trunk net, the north
+# station stood 0.4 ps before the south station at SS and 9.8 ps before it
+# at FF (release 1.4's placement), and the port registers' spread at FF
+# moved by 26% between two placements while at SS it moved by 14%. Whole
+# buffers go in while at least one more fits into what is missing at SS;
+# then the tap buffer and the last two delay buffers, slow cells among
+# them, are sized in turn to what leaves the least distance from the
+# latest station at the worse of SS and FF.
 proc tap_clock_pins {net_name} {
     set pins {}
     set frontier [list [$::block findNet $net_name]]
@@ -214,13 +274,26 @@ proc tap_clock_pins {net_name} {
     return $pins
 }
 
-proc tap_mean_arrival {pins} {
+# Mean late rising arrival of the pins at one corner.
+proc tap_mean_arrival {pins corner} {
     set sum 0.0
     foreach name $pins {
-        lassign [rising_arrival [get_pins $name] ss] early late
+        lassign [rising_arrival [get_pins $name] $corner] early late
         set sum [expr {$sum + $late}]
     }
     expr {$sum / [llength $pins]}
+}
+
+# {SS FF} distance of the pins' mean from the latest station's, in ps;
+# positive when the station is clocked after the latest.
+proc tap_offsets {pins latest} {
+    estimate_parasitics -placement
+    lassign $latest latest_ss latest_ff
+    list [expr {[tap_mean_arrival $pins ss] - $latest_ss}] [expr {[tap_mean_arrival $pins ff] - $latest_ff}]
+}
+
+proc tap_cost {offsets} {
+    tcl::mathfunc::max {*}[lmap value $offsets {expr {abs($value)}}]
 }
 
 proc balance_taps {tap_nets report} {
@@ -231,60 +304,257 @@ proc balance_taps {tap_nets report} {
         if {![llength $pins]} {
             error "clock trunk: no registers below $net"
         }
-        dict set means $net [list $pins [tap_mean_arrival $pins]]
+        dict set means $net [list $pins [tap_mean_arrival $pins ss] [tap_mean_arrival $pins ff]]
     }
-    set latest [tcl::mathfunc::max {*}[lmap net $tap_nets {lindex [dict get $means $net] 1}]]
+    # The station clocked last at SS is the reference and takes no buffer.
+    set reference [lindex $tap_nets 0]
+    foreach net $tap_nets {
+        if {[lindex [dict get $means $net] 1] > [lindex [dict get $means $reference] 1]} {
+            set reference $net
+        }
+    }
+    set latest [lrange [dict get $means $reference] 1 2]
 
     set unbalanced {}
     set channel [open $report a]
     puts $channel ""
-    puts $channel [format "%-32s %8s %10s %8s %10s" tap registers "before" buffers "after"]
+    puts $channel "Reference: [string map {clk_tap_ clk_tap_buffer_} $reference], mean register arrival [format {%.1f ps at SS, %.1f ps at FF} {*}$latest]"
+    puts $channel [format "%-32s %8s %8s %8s %8s %-20s %8s %8s" tap registers "SS bef" "FF bef" buffers "tap cell" "SS aft" "FF aft"]
     foreach net $tap_nets {
-        lassign [dict get $means $net] pins before
+        lassign [dict get $means $net] pins before_ss before_ff
         set tap  [$::block findInst [string map {clk_tap_ clk_tap_buffer_} $net]]
+        set before [list [expr {$before_ss - [lindex $latest 0]}] [expr {$before_ff - [lindex $latest 1]}]]
+        set offsets $before
         set added 0
-        set shortfall [expr {$latest - $before}]
-        while {$shortfall >= 8.0 && $added < $::trunk_delay_limit} {
-            lassign [$tap getLocation] x y
-            insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins [$tap getName]/A] \
-                -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu + 1.0}]] \
-                -buffer_name [$tap getName]_delay -net_name [$tap getName]_delay
-            apply_clock_rules clk $::reports_dir/clock_rules.rpt
-            incr added
-            estimate_parasitics -placement
-            set now [expr {$latest - [tap_mean_arrival $pins]}]
-            if {$now >= $shortfall} {
-                error "clock trunk: a buffer before [$tap getName] added no delay"
+        set last_step ""
+        if {$net ne $reference} {
+            while {$added < $::trunk_delay_limit && -[lindex $offsets 0] >= 8.0
+                   && ($last_step eq "" || -[lindex $offsets 0] >= $last_step)} {
+                lassign [$tap getLocation] x y
+                insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins [$tap getName]/A] \
+                    -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu + 1.0}]] \
+                    -buffer_name [$tap getName]_delay -net_name [$tap getName]_delay
+                apply_clock_rules clk $::reports_dir/clock_rules.rpt
+                incr added
+                set now [tap_offsets $pins $latest]
+                set last_step [expr {[lindex $now 0] - [lindex $offsets 0]}]
+                if {$last_step <= 0.0} {
+                    error "clock trunk: a buffer before [$tap getName] added no delay"
+                }
+                set offsets $now
             }
-            set shortfall $now
-        }
 
-        # The buffer next to the tap is sized last to trim.
-        if {$added} {
-            set last [get_cells [$tap getName]_delay*]
-            set last [lindex [lsort [lmap cell $last {get_full_name $cell}]] end]
-            set best ""
-            foreach master $::trunk_trim_cells {
-                replace_cell [get_cells $last] $master
-                estimate_parasitics -placement
-                set left [expr {abs($latest - [tap_mean_arrival $pins])}]
-                if {$best eq "" || $left < $best} {
-                    set best   $left
-                    set chosen $master
+            # The tap buffer and the last two delay buffers are sized in
+            # turn, twice round, each to the cell that leaves the least
+            # distance at the worse of the two corners.
+            set chain [lsort -dictionary [lmap cell [get_cells -quiet [$tap getName]_delay*] {get_full_name $cell}]]
+            set sized [list [list [$tap getName] $::trunk_tap_cells]]
+            foreach name [lrange $chain end-1 end] {
+                lappend sized [list $name $::trunk_trim_cells]
+            }
+            foreach round {1 2} {
+                foreach item $sized {
+                    lassign $item name masters
+                    set best ""
+                    foreach master $masters {
+                        replace_cell [get_cells $name] $master
+                        set cost [tap_cost [tap_offsets $pins $latest]]
+                        if {$best eq "" || $cost < $best} {
+                            set best $cost
+                            set chosen $master
+                        }
+                    }
+                    replace_cell [get_cells $name] $chosen
                 }
             }
-            replace_cell [get_cells $last] $chosen
-            estimate_parasitics -placement
-            set shortfall [expr {$latest - [tap_mean_arrival $pins]}]
+            set offsets [tap_offsets $pins $latest]
         }
-        puts $channel [format "%-32s %8d %+10.1f %8d %+10.1f" [$tap getName] [llength $pins] \
-            [expr {$before - $latest}] $added [expr {-$shortfall}]]
-        if {abs($shortfall) > $::trunk_balance_limit} {
-            lappend unbalanced "[$tap getName] [format %+.1f [expr {-$shortfall}]] ps"
+        puts $channel [format "%-32s %8d %+8.1f %+8.1f %8d %-20s %+8.1f %+8.1f" [$tap getName] [llength $pins] \
+            {*}$before $added [[$tap getMaster] getName] {*}$offsets]
+        if {[tap_cost $offsets] > $::trunk_balance_limit} {
+            lappend unbalanced "[$tap getName] [format {%+.1f ps at SS, %+.1f ps at FF} {*}$offsets]"
         }
     }
+    puts $channel ""
+    puts $channel "Mean late register arrival below each tap against the reference's, SS and FF, in ps,"
+    puts $channel "before and after its delay buffers; the tap cell is the one chosen in the sizing."
     close $channel
     if {[llength $unbalanced]} {
         error "clock trunk: taps beyond $::trunk_balance_limit ps of the latest: [join $unbalanced {, }]"
     }
+}
+
+# ---------------------------------------------------------------------------
+# Port registers' leaves on the mean
+# ---------------------------------------------------------------------------
+# The port budgets count from the top's mean register arrival, and the
+# builder leaves its leaves within its skew bound of one another, not of the
+# mean. With the trunk in two levels and the stations balanced at both
+# corners, the port registers still stood from -9.8 to +9.6 ps of the mean
+# on two placements, a few leaves at each end, so the port registers'
+# spread followed whichever leaf came out furthest. Every leaf
+# that clocks a port register further than leaf_window from the mean at SS
+# or FF is sized, among the buffers in leaf_cells, to the cell that brings
+# its port registers nearest to the mean at the worse corner; a leaf that
+# sizing leaves outside gets a delay buffer in front, or, if late, is fed
+# one level up (trim_leaf). No register moves from one leaf to another and
+# no leaf leaves its tap's or its clock gate's tree.
+set leaf_window 5.0
+set leaf_cells  {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L
+                 BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+                 BUFx24_ASAP7_75t_L}
+
+# Offsets {SS FF} of the pins' clock arrivals from the means, worst first:
+# the pin furthest from the mean at either corner sets the cost.
+proc leaf_cost {pins means} {
+    set cost 0.0
+    set worst {0.0 0.0}
+    foreach pin $pins {
+        set offsets {}
+        foreach corner {ss ff} {
+            lassign [rising_arrival $pin $corner] early late
+            lappend offsets [expr {($early + $late) / 2.0 - [dict get $means $corner]}]
+        }
+        set here [tap_cost $offsets]
+        if {$here >= $cost} {
+            set cost $here
+            set worst $offsets
+        }
+    }
+    list $cost {*}$worst
+}
+
+proc leaf_best_cell {inst pins means} {
+    set best ""
+    foreach master $::leaf_cells {
+        replace_cell $inst $master
+        set cost [lindex [leaf_cost $pins $means] 0]
+        if {$best eq "" || $cost < $best} {
+            set best $cost
+            set chosen $master
+        }
+    }
+    replace_cell $inst $chosen
+    return $chosen
+}
+
+# A delay buffer in front of a leaf, its input on NET; returns the buffer.
+proc leaf_delay_buffer {name} {
+    lassign [[$::block findInst $name] getLocation] x y
+    set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins $name/A] \
+        -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu + 0.5}]] \
+        -buffer_name ${name}_trim -net_name ${name}_trim]
+    estimate_parasitics -placement
+    return $buffer
+}
+
+# One leaf outside the window: sized; if still early at both corners, a
+# delay buffer in front, and both sized again; if still late at both
+# corners and its parent is a buffer that the builder placed below a tap or
+# a gate, fed from the parent's input through a delay buffer, which is kept
+# only where the leaf then comes nearer the mean.
+proc trim_leaf {name pins means} {
+    set inst [get_cells $name]
+    set cell [leaf_best_cell $inst $pins $means]
+    lassign [leaf_cost $pins $means] after after_ss after_ff
+    set action "sized"
+    if {$after > $::leaf_window && $after_ss < 0.0 && $after_ff < 0.0} {
+        set buffer [leaf_delay_buffer $name]
+        leaf_best_cell $buffer $pins $means
+        set cell [leaf_best_cell $inst $pins $means]
+        set action "delay [get_property $buffer ref_name]"
+    } elseif {$after > $::leaf_window && $after_ss > 0.0 && $after_ff > 0.0} {
+        set input  [[$::block findInst $name] findITerm A]
+        set feed   [$input getNet]
+        set parent [$feed getFirstOutput]
+        if {$parent ne "NULL" && [string match clkbuf_* [[$parent getInst] getName]]
+            && [string match BUF* [[[$parent getInst] getMaster] getName]]} {
+            set upper [[[$parent getInst] findITerm A] getNet]
+            $input disconnect
+            $input connect $upper
+            set buffer [leaf_delay_buffer $name]
+            leaf_best_cell $buffer $pins $means
+            leaf_best_cell $inst $pins $means
+            if {[lindex [leaf_cost $pins $means] 0] < $after} {
+                set cell [get_property $inst ref_name]
+                set action "up, delay [get_property $buffer ref_name]"
+            } else {
+                # Back on its parent, without the delay buffer
+                set odb_buffer [$::block findInst [get_full_name $buffer]]
+                set trim_net [[$odb_buffer findITerm Y] getNet]
+                $input disconnect
+                $input connect $feed
+                odb::dbInst_destroy $odb_buffer
+                odb::dbNet_destroy $trim_net
+                replace_cell $inst $cell
+                estimate_parasitics -placement
+            }
+        }
+    }
+    list $cell $action
+}
+
+proc port_leaves {} {
+    set leaves {}
+    foreach pin [port_register_clock_pins] {
+        set net [[$::block findITerm [get_full_name $pin]] getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        dict lappend leaves [$inst getName] $pin
+    }
+    return $leaves
+}
+
+proc trim_port_leaves {report} {
+    estimate_parasitics -placement
+    set means [dict create ss [mean_clock_arrival clk ss] ff [mean_clock_arrival clk ff]]
+
+    set channel [open $report w]
+    puts $channel [format "Means: %.1f ps at SS, %.1f ps at FF; window %.1f ps" [dict get $means ss] [dict get $means ff] $::leaf_window]
+    puts $channel [format "%-4s %-48s %5s %-20s %8s %8s %-20s %-28s %8s %8s" pass leaf ports "cell before" "SS bef" "FF bef" "cell after" "action" "SS aft" "FF aft"]
+    # A leaf's change moves its siblings and the mean a little, so further
+    # passes, each against the means that then stand, take the leaves that
+    # the one before pushed out, until none is left or four passes ran.
+    set trimmed 0
+    foreach pass {1 2 3 4} {
+        estimate_parasitics -placement
+        set means [dict create ss [mean_clock_arrival clk ss] ff [mean_clock_arrival clk ff]]
+        set leaves [port_leaves]
+        set changed 0
+        foreach name [lsort [dict keys $leaves]] {
+            set pins [dict get $leaves $name]
+            lassign [leaf_cost $pins $means] before before_ss before_ff
+            if {$before <= $::leaf_window} continue
+            set was [get_property [get_cells $name] ref_name]
+            lassign [trim_leaf $name $pins $means] cell action
+            lassign [leaf_cost $pins $means] after after_ss after_ff
+            incr trimmed
+            incr changed
+            puts $channel [format "%-4d %-48s %5d %-20s %+8.1f %+8.1f %-20s %-28s %+8.1f %+8.1f" $pass $name [llength $pins] \
+                $was $before_ss $before_ff $cell $action $after_ss $after_ff]
+        }
+        if {!$changed} break
+    }
+
+    # Every port leaf against the means that now stand
+    estimate_parasitics -placement
+    set means [dict create ss [mean_clock_arrival clk ss] ff [mean_clock_arrival clk ff]]
+    set leaves [port_leaves]
+    set outside {}
+    foreach name [lsort [dict keys $leaves]] {
+        lassign [leaf_cost [dict get $leaves $name] $means] cost cost_ss cost_ff
+        if {$cost > $::leaf_window} {
+            lappend outside [format "%s %+.1f/%+.1f" $name $cost_ss $cost_ff]
+        }
+    }
+    puts $channel ""
+    puts $channel "Changes: $trimmed. Port leaves: [dict size $leaves]; outside the window at the end: [llength $outside]"
+    foreach item $outside {
+        puts $channel "  $item ps (SS/FF)"
+    }
+    puts $channel "Offsets are those of the leaf's port register furthest from the mean at either corner,"
+    puts $channel "(early + late) / 2 - mean, in ps."
+    close $channel
 }

@@ -25,9 +25,9 @@ estimate_parasitics -placement
 # ---------------------------------------------------------------------------
 # Trunk and taps
 # ---------------------------------------------------------------------------
-# A root buffer beside clk on the north edge drives a trunk down the spine,
-# with one tap for each station and one for each tile's clk pin
-# (clock_trunk.tcl). With one tree from the port, the tree builder gave 375
+# A root buffer beside clk on the north edge drives a trunk of two levels
+# down the spine, with one tap for each station and one for each tile's clk
+# pin (clock_trunk.tcl). With one tree from the port, the tree builder gave 375
 # to 642 buffers on the same placement for leaf limits of 24 to 64, with no
 # steady trend (recovery record, section 4), so its size was a setting
 # searched, not a structure.
@@ -153,6 +153,11 @@ close $clock_record
 if {[llength $untrimmed]} {
     error "cts: tiles beyond 10 ps of the top's mean: [join $untrimmed {, }]"
 }
+
+# The leaves of the port registers on the mean at both corners
+# (clock_trunk.tcl).
+apply_clock_rules clk $reports_dir/clock_rules.rpt
+trim_port_leaves $reports_dir/port_leaves.rpt
 
 global_connect
 detailed_placement
