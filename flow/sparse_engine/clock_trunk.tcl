@@ -195,7 +195,7 @@ proc split_trunk {trunk spine_x} {
     set middle [expr {([tcl::mathfunc::max {*}$heights] + [tcl::mathfunc::min {*}$heights]) / 2}]
 
     set mid_net [trunk_net clk_trunk_middle]
-    trunk_buffer clk_trunk_middle $::trunk_segment_cell $spine_x $middle $trunk $mid_net
+    trunk_buffer clk_trunk_buffer_middle $::trunk_segment_cell $spine_x $middle $trunk $mid_net
     foreach half {north south} {
         set members [lmap inst $taps {
             set y [lindex [$inst getLocation] 1]
@@ -209,7 +209,7 @@ proc split_trunk {trunk spine_x} {
             set sum [expr {$sum + [lindex [$inst getLocation] 1]}]
         }
         set net [trunk_net clk_trunk_$half]
-        trunk_buffer clk_trunk_$half $::trunk_segment_cell $spine_x [expr {round($sum / [llength $members])}] $mid_net $net
+        trunk_buffer clk_trunk_buffer_$half $::trunk_segment_cell $spine_x [expr {round($sum / [llength $members])}] $mid_net $net
         foreach inst $members {
             set input [$inst findITerm A]
             $input disconnect
