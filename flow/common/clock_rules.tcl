@@ -6,16 +6,22 @@
 # by the neighbour's timing window, and a clock net's aggressors are every
 # net along it. Two rules:
 #
-#   clock_trunk  double width and double spacing on every layer, for the
-#                nets from the clock port to the last buffer: the root and
-#                every net whose loads include a clock buffer or gate.
-#                Double width halves the wire's resistance, double spacing
-#                roughly halves its coupling to each neighbour.
+#   clock_trunk  double spacing, default width, for the nets from the
+#                clock port to the last buffer: the root and every net whose
+#                loads include a clock buffer or gate.
 #   clock_leaf   double spacing, default width, for the nets from the last
-#                buffer or clock gate to the registers and macros. These
-#                are many and short and reach into the rows, where width
-#                would take pin access; spacing alone keeps the neighbours'
-#                share off them.
+#                buffer or clock gate to the registers and macros.
+#
+# Double spacing roughly halves a clock net's coupling to each neighbour.
+# The trunk had double width as well until release 1.4, but the router
+# keeps no wide rule on M2 to M7 here: the layers' width tables list only
+# the least width and five times it and more (0.12 um on M4 and M5), and
+# the cuts under a wide wire must be as wide as the metal, so it wrote every
+# trunk wire at the least width and without the rule's spacing either (all
+# trunk nets of both levels in releases 1.3 and 1.4, 266 at the top and
+# 127 in the tile of release 1.4).
+# The estimates then priced trunks at half their routed resistance. The two
+# rules stay apart so that the reports count each level.
 #
 # The tree builder's own rule (double spacing on its upper half) is not
 # used: the tree is built with -apply_ndr none and these rules are given
@@ -64,7 +70,7 @@ proc clock_net_levels {port} {
 proc apply_clock_rules {port report} {
     set block [ord::get_db_block]
     if {[$block findNonDefaultRule clock_trunk] eq "NULL"} {
-        create_ndr -name clock_trunk -width *2 -spacing *2
+        create_ndr -name clock_trunk -width *1 -spacing *2
         create_ndr -name clock_leaf  -width *1 -spacing *2
     }
     set counts [dict create trunk 0 leaf 0]
@@ -74,7 +80,7 @@ proc apply_clock_rules {port report} {
         dict incr counts $level
     }
     set channel [open $report w]
-    puts $channel "clock nets with rule clock_trunk (2 x width, 2 x spacing): [dict get $counts trunk]"
+    puts $channel "clock nets with rule clock_trunk (2 x spacing): [dict get $counts trunk]"
     puts $channel "clock nets with rule clock_leaf (2 x spacing): [dict get $counts leaf]"
     close $channel
     if {[dict get $counts trunk] == 0 || [dict get $counts leaf] == 0} {

@@ -167,8 +167,7 @@ global_connect
 # Routing rules of the clock nets
 # ---------------------------------------------------------------------------
 # Every clock net of the top, the nets into the tiles' clk pins among them,
-# gets its rule: double width and spacing to the last buffer, double spacing
-# on the leaves (flow/common/clock_rules.tcl).
+# gets its rule (flow/common/clock_rules.tcl).
 apply_clock_rules clk $reports_dir/clock_rules.rpt
 
 # ---------------------------------------------------------------------------

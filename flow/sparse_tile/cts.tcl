@@ -195,8 +195,8 @@ close $channel
 # ---------------------------------------------------------------------------
 # Routing rules of the clock nets
 # ---------------------------------------------------------------------------
-# The macro buffers' nets and the moved leaves get their rules too:
-# double width and spacing to the last buffer, double spacing on the leaves.
+# The macro buffers' nets and the moved leaves get their rules too
+# (flow/common/clock_rules.tcl).
 apply_clock_rules clk $::env(REPORTS_DIR)/clock_rules.rpt
 
 # ---------------------------------------------------------------------------
