@@ -395,10 +395,11 @@ proc balance_taps {tap_nets report} {
 # spread followed whichever leaf came out furthest. Every leaf
 # that clocks a port register further than leaf_window from the mean at SS
 # or FF is sized, among the buffers in leaf_cells, to the cell that brings
-# its port registers nearest to the mean at the worse corner; a leaf that
-# sizing leaves outside gets a delay buffer in front, or, if late, is fed
-# one level up (trim_leaf). No register moves from one leaf to another and
-# no leaf leaves its tap's or its clock gate's tree.
+# its port registers nearest to the mean at the worse corner, and a leaf
+# that sizing leaves early gets a delay buffer in front, one left late is
+# fed one level up (trim_leaf). No
+# register moves from one leaf to another and no leaf leaves its tap's or
+# its clock gate's tree.
 set leaf_window 5.0
 set leaf_cells  {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L
                  BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
@@ -450,9 +451,7 @@ proc leaf_delay_buffer {name} {
 
 # One leaf outside the window: sized; if still early at both corners, a
 # delay buffer in front, and both sized again; if still late at both
-# corners and its parent is a buffer that the builder placed below a tap or
-# a gate, fed from the parent's input through a delay buffer, which is kept
-# only where the leaf then comes nearer the mean.
+# corners, fed one level up (leaf_up).
 proc trim_leaf {name pins means} {
     set inst [get_cells $name]
     set cell [leaf_best_cell $inst $pins $means]
@@ -464,50 +463,103 @@ proc trim_leaf {name pins means} {
         set cell [leaf_best_cell $inst $pins $means]
         set action "delay [get_property $buffer ref_name]"
     } elseif {$after > $::leaf_window && $after_ss > 0.0 && $after_ff > 0.0} {
-        set input  [[$::block findInst $name] findITerm A]
-        set feed   [$input getNet]
-        set parent [$feed getFirstOutput]
-        if {$parent ne "NULL" && [string match clkbuf_* [[$parent getInst] getName]]
-            && [string match BUF* [[[$parent getInst] getMaster] getName]]} {
-            set upper [[[$parent getInst] findITerm A] getNet]
-            $input disconnect
-            $input connect $upper
-            set buffer [leaf_delay_buffer $name]
-            leaf_best_cell $buffer $pins $means
-            leaf_best_cell $inst $pins $means
-            if {[lindex [leaf_cost $pins $means] 0] < $after} {
-                set cell [get_property $inst ref_name]
-                set action "up, delay [get_property $buffer ref_name]"
-            } else {
-                # Back on its parent, without the delay buffer
-                set odb_buffer [$::block findInst [get_full_name $buffer]]
-                set trim_net [[$odb_buffer findITerm Y] getNet]
-                $input disconnect
-                $input connect $feed
-                odb::dbInst_destroy $odb_buffer
-                odb::dbNet_destroy $trim_net
-                replace_cell $inst $cell
-                estimate_parasitics -placement
-            }
+        lassign [leaf_up $name $pins $means $after] moved delay
+        if {$moved} {
+            set cell [get_property $inst ref_name]
+            set action "up, delay $delay"
         }
     }
     list $cell $action
 }
 
-proc port_leaves {} {
-    set leaves {}
+# A late leaf fed from its parent's input through a delay buffer. The move
+# loads the parent's input net, so it is kept only where the leaf comes
+# nearer the mean and no other port register below that net ends further
+# from it than the window or than it stood.
+proc leaf_up {name pins means cost} {
+    set inst   [$::block findInst $name]
+    set input  [$inst findITerm A]
+    set feed   [$input getNet]
+    set parent [$feed getFirstOutput]
+    if {$parent eq "NULL" || ![string match clkbuf_* [[$parent getInst] getName]]
+        || ![string match BUF* [[[$parent getInst] getMaster] getName]]} {
+        return {0 -}
+    }
+    set upper  [[[$parent getInst] findITerm A] getNet]
+    set others {}
+    foreach pin [tap_clock_pins [$upper getName]] {
+        if {[lsearch -exact $pins [get_pins $pin]] < 0 && [dict exists $::leaf_sample_pins $pin]} {
+            lappend others [get_pins $pin]
+        }
+    }
+    set others_before [expr {[llength $others] ? [lindex [leaf_cost $others $means] 0] : 0.0}]
+    set was [get_property [get_cells $name] ref_name]
+
+    $input disconnect
+    $input connect $upper
+    set buffer [leaf_delay_buffer $name]
+    leaf_best_cell $buffer $pins $means
+    leaf_best_cell [get_cells $name] $pins $means
+    set others_after [expr {[llength $others] ? [lindex [leaf_cost $others $means] 0] : 0.0}]
+    if {[lindex [leaf_cost $pins $means] 0] < $cost && $others_after <= max($::leaf_window, $others_before)} {
+        return [list 1 [get_property $buffer ref_name]]
+    }
+
+    # Back on its parent, without the delay buffer
+    set odb_buffer [$::block findInst [get_full_name $buffer]]
+    set trim_net [[$odb_buffer findITerm Y] getNet]
+    $input disconnect
+    $input connect $feed
+    odb::dbInst_destroy $odb_buffer
+    odb::dbNet_destroy $trim_net
+    replace_cell [get_cells $name] $was
+    estimate_parasitics -placement
+    return {0 -}
+}
+
+# Leaf buffers and the register clock pins that judge each: every port
+# register on the leaf and up to four others, spread over its loads.
+proc register_leaves {} {
+    set ports {}
     foreach pin [port_register_clock_pins] {
-        set net [[$::block findITerm [get_full_name $pin]] getNet]
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} continue
-        set inst [$driver getInst]
+        dict set ports [get_full_name $pin] 1
+    }
+    set leaves {}
+    set ::leaf_sample_pins {}
+    foreach inst [$::block getInsts] {
         if {![string match BUF* [[$inst getMaster] getName]]} continue
-        dict lappend leaves [$inst getName] $pin
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        set port_pins {}
+        set other_pins {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+            set load [$iterm getInst]
+            if {![string match *DF* [[$load getMaster] getName]]} continue
+            set name "[$load getName]/CLK"
+            if {[dict exists $ports $name]} {
+                lappend port_pins $name
+            } else {
+                lappend other_pins $name
+            }
+        }
+        if {![llength $port_pins] && ![llength $other_pins]} continue
+        set other_pins [lsort $other_pins]
+        set count [llength $other_pins]
+        set step [expr {max(1, $count / 4)}]
+        for {set i 0} {$i < $count && $i < 4 * $step} {incr i $step} {
+            lappend port_pins [lindex $other_pins $i]
+        }
+        set pins [lmap name $port_pins {get_pins $name}]
+        foreach name $port_pins {
+            dict set ::leaf_sample_pins $name 1
+        }
+        dict set leaves [$inst getName] $pins
     }
     return $leaves
 }
 
-proc trim_port_leaves {report} {
+proc trim_leaves {report} {
     estimate_parasitics -placement
     set means [dict create ss [mean_clock_arrival clk ss] ff [mean_clock_arrival clk ff]]
 
@@ -521,7 +573,7 @@ proc trim_port_leaves {report} {
     foreach pass {1 2 3 4} {
         estimate_parasitics -placement
         set means [dict create ss [mean_clock_arrival clk ss] ff [mean_clock_arrival clk ff]]
-        set leaves [port_leaves]
+        set leaves [register_leaves]
         set changed 0
         foreach name [lsort [dict keys $leaves]] {
             set pins [dict get $leaves $name]
@@ -541,7 +593,7 @@ proc trim_port_leaves {report} {
     # Every port leaf against the means that now stand
     estimate_parasitics -placement
     set means [dict create ss [mean_clock_arrival clk ss] ff [mean_clock_arrival clk ff]]
-    set leaves [port_leaves]
+    set leaves [register_leaves]
     set outside {}
     foreach name [lsort [dict keys $leaves]] {
         lassign [leaf_cost [dict get $leaves $name] $means] cost cost_ss cost_ff
@@ -550,11 +602,112 @@ proc trim_port_leaves {report} {
         }
     }
     puts $channel ""
-    puts $channel "Changes: $trimmed. Port leaves: [dict size $leaves]; outside the window at the end: [llength $outside]"
+    puts $channel "Changes: $trimmed. Register leaves: [dict size $leaves]; outside the window at the end: [llength $outside]"
     foreach item $outside {
         puts $channel "  $item ps (SS/FF)"
     }
-    puts $channel "Offsets are those of the leaf's port register furthest from the mean at either corner,"
+    puts $channel "Offsets are those of the leaf's judged register furthest from the mean at either corner,"
     puts $channel "(early + late) / 2 - mean, in ps."
+    close $channel
+}
+
+# ---------------------------------------------------------------------------
+# Clock gates against the mean
+# ---------------------------------------------------------------------------
+# The builder balances the tree below a tap with each clock gate as one
+# sink, not knowing the depth of the tree behind the gate. A gate whose
+# registers spread over the south edge took three levels of long wires, and
+# its 384 registers stood 4 to 29 ps after the mean at the clock-tree stage
+# of one placement, where feeding its leaves one level up each, as a first
+# version of the leaf trim did, loaded their common net and left them all
+# 16 to 28 ps late. Each gate whose registers' mean lies more than
+# leaf_window from the top's mean at SS or FF is now moved as a whole: a
+# late gate is fed from the input of the buffer that drives it, an early one
+# keeps its net, and either gets a delay buffer in front of its clock pin,
+# sized to the cell that leaves the least distance at the worse corner. The
+# change is kept only where the gate comes nearer the mean.
+proc gate_offsets {pins means} {
+    set offsets {}
+    foreach corner {ss ff} {
+        set sum 0.0
+        foreach pin $pins {
+            lassign [rising_arrival [get_pins $pin] $corner] early late
+            set sum [expr {$sum + ($early + $late) / 2.0}]
+        }
+        lappend offsets [expr {$sum / [llength $pins] - [dict get $means $corner]}]
+    }
+    return $offsets
+}
+
+proc gate_delay_buffer {gate} {
+    lassign [$gate getLocation] x y
+    set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins [$gate getName]/CLK] \
+        -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu + 0.5}]] \
+        -buffer_name [$gate getName]_clock_trim -net_name [$gate getName]_clock_trim]
+    estimate_parasitics -placement
+    return [$::block findInst [get_full_name $buffer]]
+}
+
+proc balance_gates {report} {
+    estimate_parasitics -placement
+    set means [dict create ss [mean_clock_arrival clk ss] ff [mean_clock_arrival clk ff]]
+    set channel [open $report w]
+    puts $channel [format "Means: %.1f ps at SS, %.1f ps at FF; window %.1f ps" [dict get $means ss] [dict get $means ff] $::leaf_window]
+    puts $channel [format "%-44s %6s %8s %8s %-10s %-20s %8s %8s" gate registers "SS bef" "FF bef" action "delay buffer" "SS aft" "FF aft"]
+    set gates [lsort [lmap inst [$::block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {$inst getName} else continue
+    }]]
+    foreach name $gates {
+        set gate [$::block findInst $name]
+        set output [[$gate findITerm GCLK] getNet]
+        if {$output eq "NULL"} continue
+        set pins [tap_clock_pins [$output getName]]
+        if {![llength $pins]} continue
+        set before [gate_offsets $pins $means]
+        if {[tap_cost $before] <= $::leaf_window} continue
+        lassign $before before_ss before_ff
+        set clock_pin [$gate findITerm CLK]
+        set feed [$clock_pin getNet]
+        set action ""
+        if {$before_ss > 0.0 && $before_ff > 0.0} {
+            set parent [$feed getFirstOutput]
+            if {$parent eq "NULL" || ![string match BUF* [[[$parent getInst] getMaster] getName]]} continue
+            $clock_pin disconnect
+            $clock_pin connect [[[$parent getInst] findITerm A] getNet]
+            set action up
+        } elseif {$before_ss < 0.0 && $before_ff < 0.0} {
+            set action delay
+        } else {
+            continue
+        }
+        set buffer [gate_delay_buffer $gate]
+        set best ""
+        foreach master $::trunk_trim_cells {
+            replace_cell [get_cells [$buffer getName]] $master
+            set cost [tap_cost [gate_offsets $pins $means]]
+            if {$best eq "" || $cost < $best} {
+                set best $cost
+                set chosen $master
+            }
+        }
+        if {$best < [tap_cost $before]} {
+            replace_cell [get_cells [$buffer getName]] $chosen
+        } else {
+            # Back as it was
+            set trim_net [[$buffer findITerm Y] getNet]
+            $clock_pin disconnect
+            $clock_pin connect $feed
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $trim_net
+            set action "kept"
+            set chosen "-"
+        }
+        estimate_parasitics -placement
+        puts $channel [format "%-44s %6d %+8.1f %+8.1f %-10s %-20s %+8.1f %+8.1f" $name [llength $pins] \
+            $before_ss $before_ff $action $chosen {*}[gate_offsets $pins $means]]
+    }
+    puts $channel ""
+    puts $channel "Mean clock arrival, (early + late) / 2, of the registers behind each gate against the"
+    puts $channel "top's mean register arrival, in ps, for gates that stood outside the window."
     close $channel
 }

@@ -83,19 +83,24 @@ foreach item $::env(TILE_CLOCK_OFFSETS) {
     lassign [split $item =] tile offset
     dict set tile_clock_offsets $tile $offset
 }
-set delay_cells {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set chain_cell  BUFx12f_ASAP7_75t_L
 set chain_limit 12
 
-proc tile_clock_shortfall {tile} {
+proc tile_clock_shortfall {tile {corner ss}} {
     estimate_parasitics -placement
     set offset [dict get $::tile_clock_offsets $tile]
-    expr {[mean_clock_arrival clk ss] + $offset - [tile_register_middle $tile ss $::env(TILE_LIB_SS)]}
+    set view [expr {$corner eq "ss" ? $::env(TILE_LIB_SS) : $::env(TILE_LIB_FF)}]
+    expr {[mean_clock_arrival clk $corner] + $offset - [tile_register_middle $tile $corner $view]}
+}
+
+proc tile_clock_cost {tile} {
+    expr {max(abs([tile_clock_shortfall $tile ss]), abs([tile_clock_shortfall $tile ff]))}
 }
 
 set untrimmed {}
 set clock_record [open $reports_dir/tile_clock_delay.rpt w]
-puts $clock_record [format "%-10s %10s %8s %-22s %10s" tile "before" buffers "sized buffer" "after"]
+puts $clock_record [format "%-10s %10s %8s %-44s %10s %10s" tile "before" buffers "sized buffers" "after SS" "after FF"]
 foreach tile {u_tile_nw u_tile_ne u_tile_se u_tile_sw} {
     set before [tile_clock_shortfall $tile]
     set pin    [$block findITerm $tile/clk]
@@ -105,7 +110,11 @@ foreach tile {u_tile_nw u_tile_ne u_tile_se u_tile_sw} {
     set x      [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 
-    # Whole buffers while more than half of the last one is missing.
+    # Whole buffers while a whole one is missing; the last two are then
+    # sized, slow cells among them, to what leaves the tile nearest the
+    # top's mean at the worse of SS and FF. Sized at SS alone, a chain whose
+    # second buffer overshot left u_tile_ne 7.6 ps before the mean on one
+    # placement.
     set chain {}
     set shortfall $before
     while {[llength $chain] < $chain_limit && $shortfall >= 5.0} {
@@ -120,44 +129,48 @@ foreach tile {u_tile_nw u_tile_ne u_tile_se u_tile_sw} {
         if {$added <= 0.0} {
             error "cts: a buffer before $tile/clk added no delay"
         }
-        if {$shortfall < $added / 2.0} break
+        if {$shortfall < $added} break
     }
 
-    # The buffer next to the pin is sized to trim the rest.
-    set first "-"
-    if {[llength $chain]} {
-        set first [lindex $chain end]
-        set best ""
-        foreach cell $delay_cells {
-            replace_cell [get_cells $first] $cell
-            set left [expr {abs([tile_clock_shortfall $tile])}]
-            if {$best eq "" || $left < $best} {
-                set best $left
-                set chosen $cell
+    set sized {}
+    foreach round {1 2} {
+        foreach name [lrange $chain end-1 end] {
+            set best ""
+            foreach cell $delay_cells {
+                replace_cell [get_cells $name] $cell
+                set left [tile_clock_cost $tile]
+                if {$best eq "" || $left < $best} {
+                    set best $left
+                    set chosen $cell
+                }
             }
+            replace_cell [get_cells $name] $chosen
         }
-        replace_cell [get_cells $first] $chosen
-        set first "$chosen"
     }
-    set after [tile_clock_shortfall $tile]
-    puts $clock_record [format "%-10s %+10.1f %8d %-22s %+10.1f" $tile $before [llength $chain] $first $after]
-    if {abs($after) > 10.0} {
-        lappend untrimmed "$tile [format %+.1f $after] ps"
+    set sized [lmap name [lrange $chain end-1 end] {get_property [get_cells $name] ref_name}]
+    set after_ss [tile_clock_shortfall $tile ss]
+    set after_ff [tile_clock_shortfall $tile ff]
+    puts $clock_record [format "%-10s %+10.1f %8d %-44s %+10.1f %+10.1f" $tile $before [llength $chain] \
+        [expr {[llength $sized] ? [join $sized { }] : "-"}] $after_ss $after_ff]
+    if {max(abs($after_ss), abs($after_ff)) > 10.0} {
+        lappend untrimmed "$tile [format {%+.1f ps at SS, %+.1f ps at FF} $after_ss $after_ff]"
     }
 }
 puts $clock_record ""
 puts $clock_record "Shortfall: the top's mean register arrival plus the tile's offset ($tile_clock_offsets),"
 puts $clock_record "less the middle of the tile's register arrival (clk pin plus the view's clock tree"
-puts $clock_record "delay), SS, in ps."
+puts $clock_record "delay), in ps: before the buffers at SS, after them at SS and FF."
 close $clock_record
 if {[llength $untrimmed]} {
     error "cts: tiles beyond 10 ps of the top's mean: [join $untrimmed {, }]"
 }
 
-# The leaves of the port registers on the mean at both corners
-# (clock_trunk.tcl).
+# The clock gates' trees, then the register leaves, on the mean at both
+# corners (clock_trunk.tcl).
 apply_clock_rules clk $reports_dir/clock_rules.rpt
-trim_port_leaves $reports_dir/port_leaves.rpt
+balance_gates $reports_dir/clock_gates.rpt
+apply_clock_rules clk $reports_dir/clock_rules.rpt
+trim_leaves $reports_dir/clock_leaves.rpt
 
 global_connect
 detailed_placement
