@@ -639,11 +639,13 @@ proc gate_offsets {pins means} {
     return $offsets
 }
 
+# The gates' names hold escaped brackets, which a net name in a SPEF may
+# not, so the buffer and its net take plain names.
 proc gate_delay_buffer {gate} {
     lassign [$gate getLocation] x y
     set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins [$gate getName]/CLK] \
         -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu + 0.5}]] \
-        -buffer_name [$gate getName]_clock_trim -net_name [$gate getName]_clock_trim]
+        -buffer_name clk_gate_trim -net_name clk_gate_trim_net]
     estimate_parasitics -placement
     return [$::block findInst [get_full_name $buffer]]
 }

@@ -34,6 +34,11 @@ report_corner_slacks $reports/global_route_timing_before.rpt
 set setup_margin   5
 set hold_margin    20
 
+# Port nets stay as they are. Setup repair here once took out the buffers
+# behind 14 casc_in_data ports and left their logic on the port nets, which
+# sign-off's port_buffers check refuses.
+set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
+
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
