@@ -713,3 +713,41 @@ proc balance_gates {report} {
     puts $channel "top's mean register arrival, in ps, for gates that stood outside the window."
     close $channel
 }
+
+# ---------------------------------------------------------------------------
+# Idle clock buffers
+# ---------------------------------------------------------------------------
+# A gate or leaf fed one level up can leave the buffer that fed it with no
+# load (run S21 kept one such leaf buffer and its empty net). Such buffers
+# and their nets are taken out, and so on up the tree.
+proc drop_idle_clock_buffers {report} {
+    set dropped {}
+    set again 1
+    while {$again} {
+        set again 0
+        foreach inst [$::block getInsts] {
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            set net [[$inst findITerm Y] getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+            set loads 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    incr loads
+                }
+            }
+            if {$loads || [llength [$net getBTerms]]} continue
+            lappend dropped [$inst getName]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            set again 1
+            break
+        }
+    }
+    set channel [open $report w]
+    puts $channel "clock buffers without a load taken out: [llength $dropped]"
+    foreach name $dropped {
+        puts $channel "  $name"
+    }
+    close $channel
+    estimate_parasitics -placement
+}

@@ -171,6 +171,7 @@ apply_clock_rules clk $reports_dir/clock_rules.rpt
 balance_gates $reports_dir/clock_gates.rpt
 apply_clock_rules clk $reports_dir/clock_rules.rpt
 trim_leaves $reports_dir/clock_leaves.rpt
+drop_idle_clock_buffers $reports_dir/clock_idle.rpt
 
 global_connect
 detailed_placement
