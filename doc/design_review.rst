@@ -39,7 +39,17 @@ tree of release 1.2 (5 against 13). The trial routing with the rules ended
 without DRC errors at both levels, with global routing overflow close to that
 of release 1.2. The fixes of G1 and G2 changed the tree to one tap for each
 station, whose figures are in the run record *Crosstalk closure and clock
-network, release 1.3*.
+network*. G5 to G10 come from a review of the top's tree after release 1.4, the
+trunk in two levels with the taps balanced at both corners and the port
+registers' leaves trimmed, worked on the clock-tree stage of both
+placements and on the first routed build (run S17). The tiles' clock pins
+lay within 4.6 ps of the mean at the clock-tree stage and within 2.0 ps
+routed, hold behind ``u_tile_sw`` kept +39.0 ps with crosstalk, the scan
+enable register +14.9 ps, the clock gates' enables +42.4 ps of setup and
++61.9 ps of hold, and no trim took a register or leaf out of its gate's
+tree. The gate balance and the trim of every register leaf came after the
+review, from a failure of the leaf trim found on release 1.3's placement
+(run record, section 8).
 All fixes are part of the Specification. Bench runs are
 named by their ``+test`` argument.
 
@@ -383,4 +393,72 @@ named by their ``+test`` argument.
        with 703 and 709 buffers (0.9%). The FF spread stays outside the 10%
        asked for.
      - clock reports of the clock-tree stage on both placements (run
-       record *Crosstalk closure and clock network, release 1.3*, Table 2)
+       record *Crosstalk closure and clock network*, Table 2)
+   * - G5
+     - Hold at the north station's registers that capture ``casc_in_``. On
+       the first routed build of the tree (run S17) the worst hold of the
+       engine is ``u_north_station.launch_data[292]`` from
+       ``casc_in_data[292]`` at FF, +1.6 ps with the crosstalk terms and
+       +4.1 ps without, against +8.2 and +12.0 ps in release 1.4. The
+       capture clock arrives 31.2 ps after the early clock of the port
+       delays' reference register (16.3 ps in release 1.4). Part of it is
+       intended, since the north station no longer stands 9.8 ps early at
+       FF, and the rest came with routing. The routed ECO stage stopped at
+       +1.6 ps, because these paths keep too little setup for a buffer and
+       their cells are RVT already.
+     - serious
+     - Accepted for now. The paths keep too little setup for a buffer at
+       their inputs, and a capture leaf held before the mean would take the
+       same time from setup, where the engine with IDENT keeps 0.7 ps in the
+       crosstalk reading. The flow after release 1.4 reads +2.3 ps after the
+       routed ECO, sign-off +7.2 ps of hold at the engine (run S21). Listed
+       as open.
+     - the routed ECO report; ``make crosstalk``; sign-off ``slack``
+   * - G6
+     - Every wire of every net with ``clock_trunk`` is written as TAPER in
+       the routed DEF of both levels, in release 1.4 as in S17, so the trunk
+       nets carry neither the rule's width nor its spacing. Their extracted
+       resistance per micron equals that of unruled signal nets on the same
+       layer.
+     - moderate
+     - The router keeps no wide rule on M2 to M7, because the layers' width
+       tables list only the least width and five times it and more, and
+       says so in its log. ``clock_trunk`` now gives twice the spacing at
+       the layer's width, as ``clock_leaf`` does, and the router keeps it
+       away from pins. The trunk's resistance is not halved.
+     - routed DEF and router log of both levels; ``make clock-nets``
+   * - G7
+     - The window of 5 ps around the mean holds at the clock-tree stage
+       only. Routed on the same placement, S17's port registers lie from
+       -5.8 to +6.2 ps at SS and from -7.9 to +6.5 ps at FF, and no stage
+       checks the window after the tree.
+     - moderate
+     - Accepted. Routing changes every clock wire's length and coupling, so
+       the window is a target of the tree, not a limit. The routed spread is
+       given beside the clock-tree figures, and the sign-off ``skew`` check
+       and the flat check judge the routed tree against the limits.
+     - clock report of the routed top; sign-off ``slack`` and ``clocks``
+   * - G8
+     - The port registers' spread is what the leaf trim drives into the
+       window, so its 8.5% difference between the two placements is 0.8 ps,
+       while underneath the tree differs more (5 leaf changes on one
+       placement, 37 on the other).
+     - minor
+     - The record gives the spread of all registers, the clock buffers, the
+       tile offsets and the number of changes for both placements, beside
+       the port registers' spread. The trim now judges every register leaf.
+     - clock reports of the clock-tree stage on both placements
+   * - G9
+     - The tiles' clock chains are sized at SS alone, before the leaf trim,
+       and on release 1.2's placement ``u_tile_ne`` overshoots to +7.3 ps of
+       the mean at SS and +6.9 ps at FF while ``u_tile_nw`` lies at +2.2 and
+       +3.3 ps.
+     - minor
+     - The chain stops before a whole buffer overshoots, and its last two
+       buffers are sized, slow cells among them, at the worse of SS and FF.
+     - tile clock report of the clock-tree stage
+   * - G10
+     - Section 9.1 cites a section of the run record that did not exist.
+     - minor
+     - Written as section 8 of the run record, with the runs that followed.
+     - the run record

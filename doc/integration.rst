@@ -609,7 +609,11 @@ the reading allows, with clock nets on routing rules and a planned clock tree at
   place as before, and the chain contract, the abutment and the register
   map are the same, but IDENT reads 0x0103.
 - Clock. The clock nets inside the tile and at the top are routed on M4 and
-  above with twice the spacing (and twice the width to the last buffer).
+  above. Their leaf nets keep twice the spacing away from pins; the trunk
+  nets, given twice the width and spacing, were routed at the default width
+  and spacing in releases 1.3 and 1.4, since the layers' width tables allow
+  no double width (run record *Crosstalk closure and clock network*,
+  section 8).
   A chip-level tree that feeds the engine's ``clk`` should keep the same
   rule on its last net, since the engine's hold rests on the skew at its
   pin. The tile's mean register arrival with an ideal clock at its pin is 152.2, 115.1 and 94.3 ps at SS, TT and FF (156.9, 118.1 and 96.4 ps in release 1.2), and the engine's 304.4, 240.2 and 205.0 ps (288.1, 218.2 and 179.6 ps), from the views of run S13.

@@ -559,41 +559,68 @@ checked at 100 MHz at SS and for hold at FF.
 9.1 Clock network
 -----------------
 
-Every clock net carries a non-default routing rule. The nets from the clock
-port to the last buffer, including every net that feeds a buffer or a clock
-gate, take ``clock_trunk``, twice the layer's width and twice its spacing.
-The nets from the last buffer or clock gate to the registers, the macros and
-the tiles' ``clk`` pins take ``clock_leaf``, the layer's width and twice its
-spacing. The clock switches every cycle next to every data net, and both
-levels' hold rests on its skew, so the spacing keeps the neighbours' coupling
-off it, and the wider trunk halves its resistance. The leaves keep the
-default width because they are many and short and end on pins in the rows.
+Every clock net carries a non-default routing rule of twice the layer's
+spacing at the layer's width: ``clock_trunk`` on the nets from the clock port
+to the last buffer, including every net that feeds a buffer or a clock gate,
+and ``clock_leaf`` on the nets from the last buffer or clock gate to the
+registers, the macros and the tiles' ``clk`` pins. The clock switches every
+cycle next to every data net, and both levels' hold rests on its skew, so
+the spacing keeps the neighbours' coupling off it. Until release 1.4 the
+trunk rule also doubled the width, but the router kept none of it on M2 to
+M7, whose width tables list only the least width and five times it and
+more, and wrote every trunk wire at the least width and default spacing.
 Clock nets are routed on M4 to M6 in the tile and on M4 to M7 at the top,
 above the rows' pin access. The rules are given once the tree stands, before
 the arrivals that place the macro buffers, the port registers and the taps'
-delay are read, because they move those arrivals by up to 45 ps. On
-sign-off's extraction of run S13 the clock nets' coupled share of their
-capacitance is 24.8% in the tile and 30.8% at the top (26.4% and 33.5% in
-release 1.2), the slowest clock pin edge 59.7 and 51.2 ps (64.2 and
-51.5 ps), and the mean register arrival at SS 176.8 and 315.0 ps (183.0 and
-302.1 ps, ``make clock-nets``). The rules took little of the coupled share
-on sign-off's extraction, while the flow's own extraction of a trial tile
-read 5.9%; the difference between the two extractions was not traced.
+delay are read, because they move those arrivals. On sign-off's extraction
+the tile's clock nets carry 22.7% of their capacitance as coupling, with the
+rule kept (run S21, ``make clock-nets``), against 24.8% with the trunk rule
+dropped in release 1.4; the top's figure of the flow after release 1.4 was
+not read, since that report stopped on an idle clock buffer of run S21.
 
 The top's tree follows the spine. A root buffer (BUFx24) beside ``clk`` on
-the north edge drives one trunk down the middle of the spine. The trunk feeds
-one tap (BUFx16f) for each module of the spine that clocks 40 sinks or more,
-at the height of its sinks, and one tap (BUFx12f) in the spine beside each
-tile's ``clk`` pin. In this design the stations are the north station, the
-south station, the sequencer, the register block and the weight load.
-Registers of the top level and of smaller modules hang on the nearest
-station's tap. The tree builder first builds the tree behind each clock gate
-and then the tree below each station's tap, with at most 40 sinks a leaf and
-25 ps of skew. Buffers in front of the earlier taps then bring each station's
-mean register arrival at SS to the latest station's, and buffers in front of
-each tile's ``clk`` pin put the middle of the tile's register arrival on the
-top's mean, as before. A tree grown from the port alone held 375 to 642
-buffers on one placement for leaf limits of 24 to 64, with no steady trend.
+the north edge drives a trunk of two levels down the middle of the spine: one
+buffer (BUFx16f) at the middle of the taps' height range, which drives one
+buffer (BUFx16f) at the middle height of the northern taps and one at that
+of the southern taps. These feed one tap (BUFx16f) for each module of the
+spine that clocks 40 sinks or more, at the height of its sinks, and one tap
+(BUFx12f) in the spine beside each tile's ``clk`` pin. In this design the
+stations are the north station, the south station, the sequencer, the
+register block and the weight load. Registers of the top level and of
+smaller modules hang on the nearest station's tap. Every tap thus lies
+behind the same three cells and about the same length of trunk wire. The
+tree builder first builds the tree behind each clock gate and then the tree
+below each station's tap, with at most 40 sinks a leaf and 25 ps of skew.
+
+The tree is then brought onto the top's mean register arrival at SS and FF
+together, in four steps. Buffers in front of the earlier taps bring each
+station's mean to the latest station's: whole buffers while at least one
+more fits into what is missing at SS, then the tap buffer and the last two
+delay buffers, slow cells among them, sized in turn to what leaves the least
+distance at the worse corner. Buffers in front of each tile's ``clk`` pin
+put the middle of the tile's register arrival on the top's mean in the same
+way. Each clock gate whose registers' mean lies more than 5 ps from the
+top's mean is fed from the input of the buffer that drives it if late, and
+given a sized delay buffer, where that brings it nearer. Last, each leaf
+buffer whose registers lie more than 5 ps from the mean is sized; a leaf
+still early at both corners gets a delay buffer in front, and one still
+late is fed from its parent's input through a delay buffer where no other
+register below that net moves out of the window. No register changes leaf
+and no leaf leaves its tap's or its clock gate's tree.
+
+Release 1.4 was built with an earlier form of this tree. Its trunk was one
+net from the root to every tap, 150 um long,
+whose wire gave the southern taps about 26 ps more than the northern ones.
+The northern stations made that up with buffers, whose delay at FF is about
+0.63 of that at SS, so stations balanced at SS stood up to 9.8 ps apart at
+FF. Between the placements of releases 1.2 and 1.3 the port registers'
+spread at the clock-tree stage then changed by 14% at SS and 26% at FF. With
+the tree described here it changes by 2.9% and 9.6%, the spread of all registers
+by 15% and 9.6%, and the clock buffers by 1.8% (run record *Crosstalk
+closure and clock network*, section 8, Table 7). The mean register arrival
+at the clock-tree stage rose from 292 to 323 ps at SS. A tree grown from the
+port alone held 375 to 642 buffers on one placement for leaf limits of 24 to
+64, with no steady trend.
 
 In the tile, a register on the ungated tree that launches an output port and
 is clocked more than 10 ps after the mean, or that captures an input port
@@ -1134,7 +1161,7 @@ balance buffers among the other cells). With the station taps, the south
 station needs a delay cell at one of ``u_tile_sw``'s cascade outputs only.
 The tile stays within its target of 5,969 added cells (5,629). The top adds
 12,884 cells, 384 over its target of 12,500, which the record of the run
-lists (run record *Crosstalk closure and clock network, release 1.3*).
+lists (run record *Crosstalk closure and clock network*).
 
 Release 1.4 changes only the top's hold repair (section 9.2). Its repair
 stage keeps 3 ps of hold instead of 8, and its repair on global routes mends
@@ -1298,3 +1325,11 @@ pins, pin order, outlines and grids, the tile and the top's placement and
 clock-tree stage of release 1.3. Only the top's hold repair after the tree changes
 (section 13.4), with the engine's ECO stage, and IDENT reads 0x0104 by the
 same ECO.
+
+The flow after release 1.4 (section 9.1: the trunk in two levels, the tree
+balanced at both corners, the clock rule at the layer's width) has not been
+released. Its clean sign-off, run S21 of commit 02e8599, passed the sign-off
+command for ``sparse_tile`` and ``sparse_engine`` and missed one goal of
+``sparse_engine-ident``, 102 rerouted nets against at most 100 (run record
+*Crosstalk closure and clock network*, section 8). Its patches carry the
+release number 0x0105.

@@ -1,5 +1,5 @@
-Crosstalk closure and clock network, release 1.3
-================================================
+Crosstalk closure and clock network
+===================================
 
 Release 1.2 met sign-off with +6.8 ps of setup and +0.5 ps of hold in the
 tile and +13.5 and +3.0 ps at the engine, without any crosstalk in its
@@ -390,3 +390,188 @@ What stays open after release 1.4:
 * The spread of the port registers at FF across the two placements (22%),
   the clock nets' coupled share (24.8% and 30.7%), glitches on quiet nets,
   coupling across a tile's edge and the TT corner, as in section 5.
+
+8 After release 1.4
+-------------------
+
+This section takes up the top tree's spread across placements, the one part
+of the clock network that release 1.4 left outside its target, and the clock
+routing rule that a review of the new tree found dropped by the router. The
+top's repairs, its ECO stage and the IDENT ECO are those of release 1.4. The
+work is built by commit 02e8599 and its run S21, which missed the IDENT
+ECO's goal of rerouted nets by two, so it has not been released; release
+1.4 stays the release.
+
+Cause. Release 1.4's trunk was one net from the root beside ``clk`` to all
+nine taps, about 150 um long with 60 fF on it. On release 1.4's clock-tree
+stage its wire gave the south station's tap 66.3 ps at SS and 53.9 ps at FF
+from the root's output, while the north station's first delay buffer, near
+the root, saw 40.0 and 29.9 ps. The north station made up the difference
+with three delay buffers, whose delay at FF is about 0.63 of that at SS, so
+stations balanced at SS stood apart at FF. The north station's registers
+were clocked 0.4 ps before the south station's at SS and 9.8 ps before them
+at FF. The port registers' spread then followed whichever station or leaf
+came out furthest, and it changed by 14% at SS and 26% at FF between the
+placements of releases 1.2 and 1.3 (C1 and C2 in Table 7).
+
+Fix. The root now drives one buffer at the middle of the taps' height range,
+which drives one buffer for the northern taps and one for the southern
+(commit 274e5b9), so every tap lies behind the same three cells and about
+the same trunk wire, and the delay buffers in front of the earlier taps
+balance cells against cells. Taps and the tiles' clock chains are balanced
+at SS and FF together, with slow buffers among the sizes. Each clock gate
+whose registers' mean lies more than 5 ps from the top's mean is fed one
+level up if late and given a delay buffer, and each register leaf outside
+that window is sized, given a delay buffer if early, or fed one level up if
+late and no neighbour suffers (commit 9695da0, Specification, section 9.1).
+
+The first version trimmed only the leaves of port registers and fed every
+late leaf one level up. On release 1.3's placement with the tile of commit 9695da0
+this moved all 14 leaves of ``u_leave_gate``'s tree, which stood 4 to 29 ps
+late as a whole, onto their common net, whose load then left them 16 to
+28 ps late. The gate is now moved as a whole before the leaves.
+
+Clock routing rule. A review of the new tree found every wire of every
+``clock_trunk`` net written as TAPER in the routed DEF of both levels, in
+release 1.4 as well, so the trunk nets had neither the rule's double width
+nor its double spacing. The router's log gives the reason: the layers' width
+tables of M2 to M7 list only the least width and five times it and more
+(0.12 um on M4 and M5), and the cuts under a wide wire must be as wide as the
+metal. ``clock_trunk`` now gives double spacing at the layer's width (commit
+890860b). In run S19 the tile's router then wrote 799 um of ruled wire as
+TAPER, near pins, against 3,239 um before, and no longer warned about wide
+rules. The trunk's resistance is not halved, and the estimates, which had
+priced the trunk at double width, now price it as routed.
+
+Table 7 gives the tree at the clock-tree stage on both placements. C1 and C2
+ran release 1.4's flow with its tile, C3 and C4 the flow of commit a359a9e
+with the tile of run S21. C2 is the clock-tree stage of run S16. C1 and C3 ran on release 1.2's
+placement, rebuilt from commit 5a4e54b, and C4 on release 1.3's, which is
+also release 1.4's. C3 takes out eight clock buffers that its trims had left
+without a load; C4 had none. Changes are taken against release 1.2's placement.
+Table 2's second column came from a trial build of release 1.3's placement;
+the released flow on the released placement gives C2.
+
+.. table:: Table 7. Top clock tree on two placements, clock-tree stage
+
+   ====================================  ===========  ===========  ===========  ===========
+   Figure                                C1           C2           C3           C4
+   ====================================  ===========  ===========  ===========  ===========
+   Flow and tile                         1.4          1.4          new          new
+   Placement                             1.2          1.3          1.2          1.3
+   Clock buffers                         703          674 (4.1%)   704          691 (1.8%)
+   Mean register arrival, SS (ps)        289.0        291.8        324.2        328.5
+   Mean register arrival, FF (ps)        185.3        186.7        203.1        205.7
+   Port registers from the mean, SS      -9.6..+7.8   -9.3..+10.5  -5.0..+5.5   -4.9..+5.9
+   Port registers' spread, SS (ps)       17.4         19.8 (14%)   10.5         10.8 (2.9%)
+   Port registers from the mean, FF      -9.2..+7.1   -9.0..+11.5  -4.9..+3.4   -4.5..+4.6
+   Port registers' spread, FF (ps)       16.3         20.5 (26%)   8.3          9.1 (9.6%)
+   All registers' spread, SS (ps)        20.6         20.8 (1.0%)  17.9         15.2 (15%)
+   All registers' spread, FF (ps)        20.4         21.3 (4.4%)  13.5         14.8 (9.6%)
+   Tiles from the mean, SS (ps)          -0.9..+6.7   -2.1..+4.2   -1.9..+0.1   -2.5..+1.2
+   Tiles from the mean, FF (ps)          -1.8..+5.1   -0.7..+2.7   -0.5..+0.7   -1.0..+0.8
+   Gate and leaf changes                 n/a          n/a          10 + 158     10 + 178
+   ====================================  ===========  ===========  ===========  ===========
+
+Spreads run from the earliest to the latest register's (early + late) / 2
+clock arrival. With the new flow the buffer count and the port
+registers' spread hold within 10% at both corners, and so does the spread of
+all registers at FF. The spread of all registers at SS changes by 15%. Its
+late end is a single leaf that the trim leaves outside the window on each
+placement: on release 1.3's a leaf of a result FIFO entry's gated tree at
++9.7 ps at SS and +9.8 ps at FF, which no size brings nearer and whose move
+one level up would push its neighbours out, and on release 1.2's the single
+buffer of a converter lane's gated tree at +11.2 ps at SS and +2.8 ps at FF,
+which no size brings within the window at both corners.
+
+Runs. Each run below is ``make signoff NUM_CORES=8`` on a clean clone of
+its commit beside the locked limits, S19 to S21 with ``SIGNOFF_ARGS=--record``
+(the record written in the clone, not committed).
+
+* S17 (commit 4e2f4d5): the tile passed (29 checks). The three trunk
+  buffers bore the names of the nets they drive, so the sign-off command's
+  netlist reader refused the top's netlist. Stopped; commit c961e15 renamed
+  them.
+* S18 (commit c961e15): stopped during the tile's sign-off when the review
+  found the trunk rule dropped by the router (G6 in the design review).
+* S19 (commit 890860b, the rule at the layer's width): stopped before
+  sign-off once a run of its clock-tree script on release 1.3's placement
+  showed the leaf trim's failure described above.
+* S20 (commit 9695da0): the tile failed the ``port_buffers`` check, since
+  setup repair at global route had taken the buffers behind 14
+  ``casc_in_data`` ports out and left logic on the port nets, and every
+  timing check of both engine configurations stopped on a syntax error in
+  sign-off's extraction, at a net named after a clock gate, whose name
+  holds escaped brackets. Commit 02e8599 keeps the tile's port nets from
+  repair from global route on and gives the gates' delay buffers plain
+  names.
+* S21 (commit 02e8599, 53 min 3 s, exit status 2): SIGNOFF PASS for
+  ``sparse_tile`` (28 checks) and ``sparse_engine`` (29), SIGNOFF FAIL for
+  ``sparse_engine-ident`` on one goal, 102 rerouted nets against at most
+  100; every other check of that configuration passed. After the run,
+  ``make clock-nets`` stopped on the top, on a leaf buffer that a gate's
+  move one level up had left without a load and its empty net. Commit
+  a359a9e takes such buffers out (one on S21's placement, eight on release
+  1.2's); it has had no full run.
+
+The sign-off figures of S21 against release 1.4's run S16::
+
+   SIGNOFF PASS sparse_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS sparse_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF FAIL sparse_engine-ident (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, faults, record
+           fail nets_rerouted: 102 (at most 100)
+   func   SS         41.5     32.2    131.4     27.6  PASS
+   func   FF        155.1      6.2     53.6     17.7  PASS
+   crosstalk tile func SS: worst -13.1 ps, 11 failing  FAIL
+
+.. table:: Table 8. Run S21 against release 1.4 (run S16)
+
+   ========================================  ================  ================
+   Figure                                    S21               S16
+   ========================================  ================  ================
+   Tile setup / hold at sign-off (ps)        +22.5 / +7.0      +17.0 / +12.8
+   Engine setup / hold at sign-off (ps)      +37.9 / +7.2      +39.0 / +8.3
+   Engine with IDENT, setup / hold (ps)      +37.0 / +7.5      +36.5 / +8.3
+   Tile cell area (um2)                      4,785.3           4,747.39
+   Engine cell area (um2)                    5,906.5           5,930.79
+   Flat timing, setup / hold (ps)            +41.5 / +6.2      +42.5 / +6.8
+   Nearest port group (ps)                   17.7              8.9
+   Crosstalk, tile setup (ps)                -13.1, 11 ends    -9.9, 4 ends
+   Crosstalk, engine setup / hold (ps)       +0.7 / +3.1       +11.2 / +5.3
+   Crosstalk, flat setup / hold (ps)         +7.3 / +1.5       +7.1 / +1.6
+   Port registers, routed, SS (ps)           -5.0..+6.0        -14.6..+18.9
+   Port registers, routed, FF (ps)           -6.0..+5.3        -20.0..+20.6
+   Ruled clock wire as TAPER, tile           788 um            all trunk wire
+   Ruled clock wire as TAPER, top            1,334 um          all trunk wire
+   IDENT ECO, nets rerouted                  102               88
+   ========================================  ================  ================
+
+The crosstalk reading is the project's check on sign-off's extraction
+(engine rows for the engine with IDENT, flat rows for the four tiles flat);
+the routed port registers are those of the engine before IDENT
+(``final_clock.rpt``). Every other project check passed on both engines.
+
+The IDENT ECO. It rerouted 35 nets of the start and added 44, as in earlier
+releases, but the router moved 24 more wires of the start beside the new
+cells near the register port's buffers, three of them clock leaves, against
+about 10 in release 1.4. All 24 moved in the ECO's first routing, not in its
+hold round (a trial without the hold round read the same 24). A second
+trial held every other net with the dont_touch flag during that routing and
+moved the same 24, so the flag does not hold wires here. The ECO has not
+been changed, and the goal stays at 100.
+
+What stays open after S21:
+
+* ``sparse_engine-ident`` misses its goal of rerouted nets by two, so the
+  flow after release 1.4 is not released.
+* The tile's crosstalk reading misses setup at func SS by 13.1 ps on 11
+  endpoints (9.9 ps on 4 in release 1.4), with the clock rule that the
+  router now keeps. The engine with IDENT meets it with 0.7 ps of setup.
+* Hold at the north station's ``casc_in_`` capture registers stays thin in
+  the flow's reading with crosstalk (+2.3 ps after the routed ECO; design
+  review G5).
+* The spread of all registers at SS changes by 15% between the two
+  placements (Table 7), and the window of 5 ps holds at the clock-tree stage
+  only (G7).
+* The trunk nets are not wider than the leaves: the kit's width tables do
+  not allow double width.

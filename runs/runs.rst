@@ -124,6 +124,15 @@ the last column.
    U13   engine  routed, ECO reading     +11.5     n/a       +8.0       n/a         n/a      n/a         crosstalk_closure.rst
    S16   all     clean make signoff      +36.5     0         +8.3       0           0        5,935       signoff_release_1_4.rst
    R5    all     release sign-off        +36.5     0         +8.3       0           0        5,935       signoff_release_1_4.rst
+   C1    engine  clock-tree stage        n/a       n/a       n/a        n/a         n/a      n/a         crosstalk_closure.rst
+   C2    engine  clock-tree stage        n/a       n/a       n/a        n/a         n/a      n/a         crosstalk_closure.rst
+   S17   all     make signoff, stopped   n/a       n/a       n/a        n/a         n/a      n/a         crosstalk_closure.rst
+   S18   all     make signoff, stopped   n/a       n/a       n/a        n/a         n/a      n/a         crosstalk_closure.rst
+   S19   all     make signoff, stopped   n/a       n/a       n/a        n/a         n/a      n/a         crosstalk_closure.rst
+   S20   all     make signoff, FAIL      n/a       n/a       n/a        n/a         n/a      n/a         crosstalk_closure.rst
+   C3    engine  clock-tree stage        n/a       n/a       n/a        n/a         n/a      n/a         crosstalk_closure.rst
+   C4    engine  clock-tree stage        n/a       n/a       n/a        n/a         n/a      n/a         crosstalk_closure.rst
+   S21   all     make signoff, FAIL      +37.0     0         +7.5       0           0        5,911       crosstalk_closure.rst
    ====  ======  ======================  ========  ========  =========  ==========  =======  ==========  =================================
 
 (1) Standard-cell area of the synthesized tile. The other areas are the
@@ -207,3 +216,13 @@ IDENT failed the electrical check on ``test_mode``'s slew (378.5 ps against
 PASS at all three configurations and every project check but the crosstalk
 reading of the tile, as in S13. R5, the release run of commit 78e1c2c with
 ``--release``, repeated S16.
+
+C1 to C4 are the top's clock-tree stage on the placements of releases 1.2
+and 1.3 with release 1.4's flow and with the flow after it (run record
+*Crosstalk closure and clock network*, section 8, Table 7). S17 to S21 are
+``make signoff`` of the commits after release 1.4 on clean clones: S17, S18
+and S19 were stopped, S20 failed the tile's ``port_buffers`` check and
+stopped the engine's timing checks on a net name, and S21 (commit 02e8599)
+passed the sign-off command for the tile and the engine and failed the
+IDENT configuration's goal of at most 100 rerouted nets (102). Its figures
+are those of the engine with IDENT.

@@ -100,7 +100,7 @@ guide.
 Runs S11 and S12, the same command on commits 725b326 and be63ba3, failed:
 S11 the electrical check of both levels on one slew each, S12 the IDENT
 ECO's goal of 100 rerouted nets (101). Both are in the run record
-*Crosstalk closure and clock network, release 1.3*.
+*Crosstalk closure and clock network*.
 
 Release run
 -----------

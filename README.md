@@ -52,8 +52,10 @@ sign-off command has no crosstalk in its timing. The project reads it with
 the layout tool's crosstalk terms on sign-off's parasitics (`make
 crosstalk`), and every layout stage from the clock tree on repairs with the
 same terms. The tile has a timing ECO stage after routing, and the engine's
-ECO stage repairs setup on its extraction. Every clock net carries twice the
-spacing of its layer, and twice the width up to the last buffer. The top's
+ECO stage repairs setup on its extraction. Every clock net was given twice
+the spacing of its layer, and twice the width up to the last buffer; the
+router kept the leaves' rule but wrote every trunk wire at the default width
+and spacing, which was found after release 1.4 (see below). The top's
 tree grows from a trunk down the spine with a tap for each station and one
 beside each tile's `clk` pin (`runs/sparse_engine_clock_tree.png`). The IDENT ECO sizes its hold chains by query,
 judges the cell at each register port by its function, and routes without
@@ -92,6 +94,25 @@ Release 1.3 (run S13, release run R4, and S14 on another machine) passed
 the sign-off command at all three configurations with the same tile; its
 top added 12,884 cells.
 
+After release 1.4 the top's clock tree was reworked so that it holds its
+size and skew across placements: the trunk runs in two levels, the stations,
+the tiles' clock pins, the clock gates and every register leaf are brought
+onto the top's mean at SS and FF together, and the clock routing rule gives
+twice the spacing at the layer's width, since the router had kept none of
+the trunk's double-width rule (the kit's width tables list no double width).
+On the placements of releases 1.2 and 1.3 the new tree holds 704 and 691
+clock buffers (1.8%) and the port registers' spread at the clock-tree stage
+changes by 2.9% at SS and 9.6% at FF, against 14% and 26% with release 1.4's
+tree; the spread of all registers changes by 15% at SS and 9.6% at FF. Its
+clean sign-off, run S21 of commit 02e8599 (53 min 3 s), gave SIGNOFF PASS for
+`sparse_tile` and `sparse_engine` and SIGNOFF FAIL for
+`sparse_engine-ident` on one goal of the IDENT ECO, 102 rerouted nets against
+at most 100, so this work is not released and release 1.4 stays the release.
+Commit a359a9e, which takes out a clock buffer that S21's tree left without
+a load, has had no full run. The figures are in
+`runs/crosstalk_closure.rst`, section 8, and the review of the tree in the
+design review (G5 to G10).
+
 ## Targets and results
 
 Each figure below comes from run S16 of commit ba5cb8a, the engine being
@@ -112,7 +133,7 @@ are estimates.
 | Crosstalk reading, tile | setup at SS and hold at FF met, both modes | setup -9.9 ps on 4 endpoints at func SS, hold +9.0 ps (1.3: the same; 1.2: -60.6, -11.2) | S16 (S13, X2) |
 | Crosstalk reading, engine with IDENT | setup at SS and hold at FF met, both modes | setup +11.2 ps, hold +5.3 ps (1.3: +3.7, +8.1; 1.2: -134.7, -16.5) | S16 (S13, X2) |
 | Crosstalk reading, flat | setup at SS and hold at FF met, both modes, every instance | setup +7.1 ps, hold +1.6 ps (1.3: +1.9, +3.3; 1.2: -112.0, -14.7) | S16 (S13, X2) |
-| Top clock tree | planned structure; buffers and skew within 10% across two placements | 703 and 709 buffers on the placements of releases 1.2 and 1.3 (0.9%); port registers spread 17.4 and 16.9 ps at SS (3%), 16.3 and 19.9 ps at FF (22%); clock-tree stage, which release 1.4 keeps | ctsA, ctsB (crosstalk_closure.rst, Table 2) |
+| Top clock tree | planned structure; buffers and skew within 10% across two placements | release 1.4's tree: 703 and 674 buffers on the placements of releases 1.2 and 1.3 (4.1%), port registers spread 17.4 and 19.8 ps at SS (14%), 16.3 and 20.5 ps at FF (26%). The flow after release 1.4 (not released): 704 and 691 buffers (1.8%), port registers 10.5 and 10.8 ps at SS (2.9%), 8.3 and 9.1 ps at FF (9.6%), all registers 17.9 and 15.2 ps at SS (15%), 13.5 and 14.8 ps at FF (9.6%); clock-tree stage | C1 to C4 (crosstalk_closure.rst, Table 7) |
 | Clock nets | routing rules at both levels | coupled share of clock capacitance 24.8% in the tile and 30.7% at the top on sign-off's extraction (30.8% at the top); clock pin slew at most 59.7 and 50.4 ps (51.2 at the top); mean register arrival 176.8 and 311.1 ps at SS (315.0 at the top) | S16 (`make clock-nets`) |
 | Port budgets | operand 500, result 380, weight load and register 470, cascade 613 ps | in the SDC, sign-off `sdc` check passes | S16 |
 | Row throughput | 128 nonzero MACs per cycle | 128 | bench `workload` |
@@ -202,9 +223,24 @@ check and the own checks' failing cases. It closes with a line
   (12,884 in release 1.3, target 12,500). The ECO's hold rounds took 11
   LVT cells (10 gates of that decode and a BUFx3) to RVT where no input
   kept 60 ps of setup.
-- The top's planned tree holds its buffer count within 1% across the
-  placements of releases 1.2 and 1.3, and the spread of its port registers
-  within 3% at SS, but not at FF (22%). Release 1.4 keeps that tree.
+- Release 1.4's top tree changes its port registers' spread by 14% at SS
+  and 26% at FF between the placements of releases 1.2 and 1.3 (C1, C2;
+  the 3% and 22% given before came from a trial build of release 1.3's
+  placement). The flow after release 1.4 holds it within 10% but is not
+  released: its run S21 missed the IDENT ECO's goal of 100 rerouted nets by
+  two, because the router moved 24 wires of the start beside the new cells
+  (about 10 in release 1.4), and neither leaving out the ECO's hold round
+  nor the dont_touch flag on every other net changed that. In that flow the
+  tile's crosstalk reading misses by 13.1 ps on 11 endpoints, the engine
+  with IDENT meets it with 0.7 ps of setup, hold at the north station's
+  `casc_in_` capture registers reads +2.3 ps with crosstalk after the
+  routed ECO, and the spread of all registers changes by 15% at SS.
+- The trunk rule's double width was never routed: in releases 1.3 and 1.4
+  the router wrote every wire of every trunk net at the default width and
+  spacing (the layers' width tables list only the least width and five
+  times it and more), so those trunks have neither the rule's width nor its
+  spacing. The flow after release 1.4 gives the trunks twice the spacing at
+  the layer's width, which the router keeps.
 - The IDENT ECO's hold mend sizes chains by query and passed on the bases
   of releases 1.2, 1.3 and 1.4, but it stopped on one trial engine (U5)
   before its guard was lowered to 3 ps, and its rerouted nets (88 in release
