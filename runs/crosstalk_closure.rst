@@ -557,8 +557,10 @@ cells near the register port's buffers, three of them clock leaves, against
 about 10 in release 1.4. All 24 moved in the ECO's first routing, not in its
 hold round (a trial without the hold round read the same 24). A second
 trial held every other net with the dont_touch flag during that routing and
-moved the same 24, so the flag does not hold wires here. The ECO has not
-been changed, and the goal stays at 100.
+moved the same 24, so the flag does not hold wires here. Routing the ECO's
+own nets first moved 29, and ending the router after one or three
+iterations moved 34, each without violations. The ECO has not been
+changed, and the goal stays at 100.
 
 What stays open after S21:
 
