@@ -28,6 +28,9 @@ run_synthesis = $(SYNTH_EXE) $(SYNTH_SCRIPT) > $(1) 2>&1 \
 # loaders source after reading the database.
 LAYOUT_SETTINGS := tools/layout_settings.tcl
 LAYOUT_SETTINGS_FILES := $(LAYOUT_SETTINGS) tools/crosstalk_terms.tcl
+# ECO_ROUTE_SETTINGS gives the IDENT ECO's detailed routing the layout
+# tool's own options.
+ECO_ROUTE_SETTINGS := tools/eco_route.tcl
 run_layout = LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) $(PNR_EXE) -threads $(NUM_CORES) -no_splash -exit $(1) > $(2) 2>&1 \
              || { tail -20 $(2); exit 1; }
 
