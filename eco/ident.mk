@@ -83,13 +83,14 @@ $(IDENT_BUILD)/cones.tcl: $(ENGINE_BUILD)/synth.v $(IDENT_BUILD)/synth.v eco/ide
 ident_env = $(engine_route_env) $(tree_built) ENGINE_FLOW=$(ENGINE_FLOW) \
             REPORTS_DIR=$(IDENT_REPORTS) RESULTS_DIR=$(IDENT_BUILD)
 
-$(IDENT_BUILD)/eco.sum: $(ENGINE_BUILD)/final.odb $(IDENT_BUILD)/cones.tcl eco/ident_eco.tcl \
+$(IDENT_BUILD)/eco.sum: $(ENGINE_BUILD)/final.odb $(IDENT_BUILD)/cones.tcl eco/ident_eco.tcl $(ECO_ROUTE_SETTINGS) \
                         $$(ENGINE_ROUTE_FILES) $(ENGINE_SDC) $(ENGINE_LAYERS) FORCE | $(IDENT_BUILD)
 	$(call refresh_sum,$(ENGINE_LIBS_SS) $(ENGINE_LIBS_FF) $(IDENT_RELEASE))
 
 $(IDENT_BUILD)/eco.odb: $(IDENT_BUILD)/eco.sum | $(IDENT_REPORTS) $(IDENT_LOGS)
 	rm -f $@
 	$(ident_env) IDENT_CONES=$(IDENT_BUILD)/cones.tcl IDENT_RELEASE=$(IDENT_RELEASE) \
+	ECO_ROUTE_SETTINGS=$(ECO_ROUTE_SETTINGS) \
 	STAGE_IN=$(ENGINE_BUILD)/final.odb STAGE_OUT=$@ \
 	$(call run_layout,eco/ident_eco.tcl,$(IDENT_LOGS)/eco.log)
 	cat $(IDENT_REPORTS)/ident_eco.rpt | head -12

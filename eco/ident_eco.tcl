@@ -4,6 +4,10 @@
 source $::env(ENGINE_FLOW)/load_corners.tcl
 source $::env(ENGINE_FLOW)/routing_layers.tcl
 source $::env(IDENT_CONES)
+# The layout tool's own routing options for the ECO, where it has them.
+if {[info exists ::env(ECO_ROUTE_SETTINGS)] && $::env(ECO_ROUTE_SETTINGS) ne ""} {
+    source $::env(ECO_ROUTE_SETTINGS)
+}
 
 set db [ord::get_db]
 
@@ -162,6 +166,61 @@ proc driver_place {net} {
 proc eco_route_quiet {state} {
     if {![llength [info commands crosstalk_terms]]} return
     crosstalk_terms [expr {$state eq "on" ? "off" : "on"}]
+}
+
+# The ECO's nets are routed first and without timing, so that the router
+# makes way for them but gives them no layers or spacing by slack, which
+# moved 24 wires of the start beside the ECO's cells on run S21's engine
+# (tools/eco_route.tcl). ECO nets are the new nets and the nets of the
+# start that the ECO touched.
+proc eco_route {drc_report} {
+    set options {}
+    if {[llength [info commands eco_route_options]]} {
+        set nets {}
+        foreach net [$::block getNets] {
+            set name [$net getName]
+            if {[string match eco_ident_* $name] || [lsearch -exact $::touched $name] >= 0} {
+                lappend nets $name
+            }
+        }
+        set options [eco_route_options $nets]
+    }
+    eco_route_quiet on
+    detailed_route \
+        -output_drc               $drc_report \
+        -bottom_routing_layer     M2 \
+        -top_routing_layer        M7 \
+        -via_in_pin_bottom_layer  M1 \
+        -via_in_pin_top_layer     M1 \
+        -verbose                  1 \
+        {*}$options
+    eco_route_quiet off
+}
+
+# New cells take the nearest free sites, two sites clear of any other cell
+# on each side, while every other cell is locked. Packed against the cells
+# of the start, their pins left the router no way in but through wires of
+# the start: on run S21's engine the padding took the wires moved beside
+# them from 15 to 9 (with the routing above).
+set eco_padding 2
+proc place_new_cells {names} {
+    set cells [get_cells [lmap name $names {string map {\\ {}} $name}]]
+    if {[llength $cells] != [llength $names]} {
+        error "ident_eco: [llength $names] new cells to place, [llength $cells] found"
+    }
+    set locked {}
+    foreach inst [$::block getInsts] {
+        if {[lsearch -exact $names [$inst getName]] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set_placement_padding -instances $cells -left $::eco_padding -right $::eco_padding
+    detailed_placement
+    set_placement_padding -instances $cells -left 0 -right 0
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
 }
 
 proc touch {net} {
@@ -383,25 +442,16 @@ global_connect
 # ---------------------------------------------------------------------------
 # New cells start where given above and take the nearest free sites while
 # every cell of the start is locked.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[lsearch -exact $added $name] >= 0} {
-        if {[dict exists $start_at $name]} {
-            $inst setLocation {*}[dict get $start_at $name]
-        } else {
-            $inst setLocation $cone_x $cone_y
-        }
-        $inst setPlacementStatus PLACED
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+foreach name $added {
+    set inst [$block findInst $name]
+    if {[dict exists $start_at $name]} {
+        $inst setLocation {*}[dict get $start_at $name]
+    } else {
+        $inst setLocation $cone_x $cone_y
     }
-}
-detailed_placement
-foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+place_new_cells $added
 
 # Nets whose pins moved or changed lose their wires
 foreach name $touched {
@@ -415,15 +465,7 @@ foreach name $touched {
 # Routing
 # ---------------------------------------------------------------------------
 global_route -end_incremental -congestion_report_file $reports_dir/congestion_ident.rpt
-eco_route_quiet on
-detailed_route \
-    -output_drc               $reports_dir/ident_drc.rpt \
-    -bottom_routing_layer     M2 \
-    -top_routing_layer        M7 \
-    -via_in_pin_bottom_layer  M1 \
-    -via_in_pin_top_layer     M1 \
-    -verbose                  1
-eco_route_quiet off
+eco_route $reports_dir/ident_drc.rpt
 
 # ---------------------------------------------------------------------------
 # Hold on the new paths
@@ -630,17 +672,7 @@ while {$round < $hold_rounds} {
               [timing_text $start] ps, estimated [timing_text $estimate] ps"
     }
 
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $round_cells [$inst getName]] < 0} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
+    place_new_cells $round_cells
     foreach name $hold_nets {
         set net [$block findNet $name]
         if {[$net getWire] ne "NULL"} {
@@ -648,15 +680,7 @@ while {$round < $hold_rounds} {
         }
     }
     global_route -end_incremental -congestion_report_file $reports_dir/congestion_ident_hold.rpt
-    eco_route_quiet on
-    detailed_route \
-        -output_drc               $reports_dir/ident_hold_drc.rpt \
-        -bottom_routing_layer     M2 \
-        -top_routing_layer        M7 \
-        -via_in_pin_bottom_layer  M1 \
-        -via_in_pin_top_layer     M1 \
-        -verbose                  1
-    eco_route_quiet off
+    eco_route $reports_dir/ident_hold_drc.rpt
     extract_corners $spef
 }
 
