@@ -272,23 +272,32 @@ def table_6(build, run):
 
 
 # The tree stage sizes the buffers ahead of each tile's clk pin, and the ECO
-# keeps them, so they are read from the engine's own build.
+# keeps them, so they are read from the engine's own build. Each line gives
+# the shortfall before the buffers at SS, their count and cells, and the
+# shortfall after them at SS and at FF.
 def tile_buffers(build, run):
     path = build / "sparse_engine" / "reports" / "tile_clock_delay.rpt"
     text = read_source(path)
-    pattern = re.compile(rf"^(u_tile_\w+)\s+({NUMBER})\s+(\d+)\s+(\S+)\s+({NUMBER})$", re.M)
+    pattern = re.compile(rf"^(u_tile_\w+)\s+({NUMBER})\s+(\d+)\s+(\S+(?:\s+[A-Za-z]\S*)*)\s+"
+                         rf"({NUMBER})\s+({NUMBER})$", re.M)
     found = {instance: rest for instance, *rest in pattern.findall(text)}
     missing = [instance for instance in INSTANCES if instance not in found]
     if missing:
         raise SourceError(f"{path}: no line for {' '.join(missing)}")
+    for instance in INSTANCES:
+        count, names = int(found[instance][1]), found[instance][2].split()
+        if count != len(names):
+            raise SourceError(f"{path}: {instance} counts {count} buffers and names {len(names)}")
     before = [float(found[instance][0]) for instance in INSTANCES]
-    after = [float(found[instance][3]) for instance in INSTANCES]
-    sized = ", ".join(f"{found[instance][1]} ``{found[instance][2]}`` at ``{instance}``"
-                      for instance in INSTANCES)
+    after_ss = [float(found[instance][3]) for instance in INSTANCES]
+    after_ff = [float(found[instance][4]) for instance in INSTANCES]
+    sized = ", ".join(f"{found[instance][1]} (``{'``, ``'.join(found[instance][2].split())}``) "
+                      f"at ``{instance}``" for instance in INSTANCES)
     return paragraph(
-        f"Buffers ahead of the tiles' ``clk`` pins in run {run}: {sized}. On placement estimates at SS "
+        f"Buffers ahead of the tiles' ``clk`` pins in run {run}: {sized}. On placement estimates "
         f"the tiles' registers lie {min(before):+.1f} to {max(before):+.1f} ps before the top's mean "
-        f"register arrival without them and {min(after):+.1f} to {max(after):+.1f} ps with them.")
+        f"register arrival at SS without them, and {min(after_ss):+.1f} to {max(after_ss):+.1f} ps "
+        f"at SS and {min(after_ff):+.1f} to {max(after_ff):+.1f} ps at FF with them.")
 
 
 # ---------------------------------------------------------------------------
