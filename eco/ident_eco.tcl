@@ -52,6 +52,7 @@ set added       {}
 set touched     {}
 set chain_links {}
 set leaf_places {}
+set cone_reads  {}
 
 proc moved_cells {} {
     set moved {}
@@ -268,6 +269,7 @@ foreach entry $ident_connections {
             set net [port_net $where]
             touch $net
             lappend leaf_places [driver_place $net]
+            lappend cone_reads $iterm $net
         }
         register {
             set leaf [$block findInst $where]
@@ -286,6 +288,7 @@ foreach entry $ident_connections {
                 }
                 touch $net
                 lappend leaf_places [$leaf getLocation]
+                lappend cone_reads $iterm $net
             }
         }
         default {
@@ -307,6 +310,66 @@ foreach place $leaf_places {
 }
 set cone_x [expr {$sum_x / [llength $leaf_places]}]
 set cone_y [expr {$sum_y / [llength $leaf_places]}]
+
+# A net of the start whose driver stands more than tap_distance from the
+# cones is read through a tap placed at that driver, so that the net gains a
+# stub and not a branch to the cones: the cone cell itself where it is the
+# net's only reader and has no other input (an inverter), else a buffer of
+# the net's own. The cones' other cells and the registers stay at the mean
+# place. Without taps, the address nets whose port buffers stand 49 to 67 um
+# from their ports (hold buffers of the top's repair) each ran a branch of
+# some 35 um to the cones, beside the other address bits and in their timing
+# window: on run S23's engine the crosstalk reading of the address decode
+# behind reg_addr[2] fell from +12.4 ps before the ECO to -0.1 ps after it,
+# the net behind that port buffer having grown from a stub to 6.4 fF, 4.1 fF
+# of it coupled. With the taps (two inverters of the cones and two buffers)
+# the reading on the same engine was +13.0 ps. Trials that placed every
+# cone cell at the mean of its inputs stretched the cones' own paths and
+# missed setup by 68.7 to 95.8 ps; a buffer on every far net (four) brought
+# the rerouted nets to 100, the goal's limit, and at 10 um all 16 address
+# nets took one (115). 20 um leaves out the port buffers beside the ports,
+# some 13 um from the mean.
+set tap_distance [expr {20 * $dbu}]
+set tap_master   BUFx2_ASAP7_75t_L
+set taps {}
+set tap_at {}
+proc input_count {inst} {
+    set count 0
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        if {[$mterm getIoType] eq "INPUT"} {
+            incr count
+        }
+    }
+    return $count
+}
+set far_reads {}
+foreach {iterm net} $cone_reads {
+    lassign [driver_place $net] x y
+    if {abs($x - $cone_x) + abs($y - $cone_y) <= $tap_distance} continue
+    dict lappend far_reads [$net getName] $iterm
+}
+dict for {name iterms} $far_reads {
+    set net [$block findNet $name]
+    set place [driver_place $net]
+    set reader [[lindex $iterms 0] getInst]
+    if {[llength $iterms] == 1 && [input_count $reader] == 1} {
+        # A cone cell with this one input is itself the tap.
+        dict set tap_at [$reader getName] $place
+        dict set taps $name [$net getName]
+        continue
+    }
+    set tap [add_cell "eco_ident_tap_[dict size $tap_at]" $tap_master]
+    set tap_net [net_named "eco_ident_tap_net_[dict size $tap_at]"]
+    [$tap findITerm A] connect $net
+    [$tap findITerm Y] connect $tap_net
+    dict set taps $name [$tap_net getName]
+    dict set tap_at [$tap getName] $place
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $tap_net
+    }
+}
 set module [lindex [split [lindex $ident_registers 0 0] .] 0]
 set nearest ""
 foreach inst [$block getInsts] {
@@ -446,6 +509,8 @@ foreach name $added {
     set inst [$block findInst $name]
     if {[dict exists $start_at $name]} {
         $inst setLocation {*}[dict get $start_at $name]
+    } elseif {[dict exists $tap_at $name]} {
+        $inst setLocation {*}[dict get $tap_at $name]
     } else {
         $inst setLocation $cone_x $cone_y
     }
@@ -792,7 +857,9 @@ puts $record [format "%-36s %8d" "cells of the start" $start_count]
 puts $record [format "%-36s %8d" "cells added" [llength $added]]
 puts $record [format "%-36s %8d" "  registers" [llength $ident_registers]]
 puts $record [format "%-36s %8d" "  input cone cells" [llength $ident_cells]]
-puts $record [format "%-36s %8d" "  port gates, inverter, ties" [expr {[llength $added] - [llength $ident_registers] - [llength $ident_cells] - $hold_count}]]
+set new_taps [llength [lsearch -all -glob $added eco_ident_tap_*]]
+puts $record [format "%-36s %8d" "  taps on nets of the start" $new_taps]
+puts $record [format "%-36s %8d" "  port gates, inverter, ties" [expr {[llength $added] - [llength $ident_registers] - [llength $ident_cells] - $new_taps - $hold_count}]]
 puts $record [format "%-36s %8d" "  hold cells" $hold_count]
 puts $record [format "%-36s %8d" "cells of the start moved" [llength $moved]]
 puts $record [format "%-36s %8d" "cells taken to LVT for setup" [dict size $setup_swaps]]
@@ -802,6 +869,10 @@ puts $record [format "%-36s %8d" "nets added" $new_nets]
 puts $record [format "%-36s %8s" "release number" [format 0x%04X $release]]
 foreach link $chain_links {
     puts $record "scan: [lindex $link 0] shifts into [lindex $link 1]"
+}
+dict for {name tap} $tap_at {
+    lassign $tap x y
+    puts $record [format "tap: %s at (%.2f, %.2f) um" $name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 puts $record [format "%-36s %8d" "hold rounds" $round]
 puts $record ""
