@@ -39,7 +39,8 @@ tree of release 1.2 (5 against 13). The trial routing with the rules ended
 without DRC errors at both levels, with global routing overflow close to that
 of release 1.2. The fixes of G1 and G2 changed the tree to one tap for each
 station, whose figures are in the run record *Crosstalk closure and clock
-network*. G5 to G10 come from a review of the top's tree after release 1.4, the
+network*. G5 to G10 come from a review of the top's tree after release 1.4
+(released as 1.5), the
 trunk in two levels with the taps balanced at both corners and the port
 registers' leaves trimmed, worked on the clock-tree stage of both
 placements and on the first routed build (run S17). The tiles' clock pins
@@ -409,10 +410,13 @@ named by their ``+test`` argument.
      - serious
      - Accepted for now. The paths keep too little setup for a buffer at
        their inputs, and a capture leaf held before the mean would take the
-       same time from setup, where the engine with IDENT keeps 0.7 ps in the
-       crosstalk reading. The flow after release 1.4 reads +2.3 ps after the
-       routed ECO, sign-off +7.2 ps of hold at the engine (run S21). Listed
-       as open.
+       same time from setup, where the engine with IDENT kept 0.7 ps in the
+       crosstalk reading of run S21. That flow read +2.3 ps after the routed
+       ECO, sign-off +7.2 ps of hold at the engine (run S21). In release 1.5
+       the routed ECO stage reads +3.6 ps of hold, sign-off +7.2 ps at the
+       engine and +6.8 ps with IDENT, and the crosstalk reading of the engine
+       with IDENT +4.2 ps of hold and +13.0 ps of setup (run S24). Listed as
+       open.
      - the routed ECO report; ``make crosstalk``; sign-off ``slack``
    * - G6
      - Every wire of every net with ``clock_trunk`` is written as TAPER in

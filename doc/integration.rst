@@ -154,33 +154,33 @@ change from that time on, so the top's capturing paths must meet hold from
 it.
 
 Table 4 gives the requirement of each group. The two measured columns come
-from the flat timing of the release 1.4 engine with IDENT in run S16 and
+from the flat timing of the release 1.5 engine with IDENT in run S24 and
 give the worst of the four instances in the functional mode. At SS this is the latest arrival over every port of the
 group, or for an output group the earliest required time. At FF it is the
 least margin to the zero minimum delay.
 
-.. table:: Table 4. Tile port budgets and flat figures, run S16
+.. table:: Table 4. Tile port budgets and flat figures, run S24
 
    ==========  ==================================  ====  =====  ======  ====================  =======================  ============
-   Group       Ports                               Dir.  Share  Delay   Top delivers at SS    S16 at SS                S16 hold, FF
+   Group       Ports                               Dir.  Share  Delay   Top delivers at SS    S24 at SS                S24 hold, FF
    ==========  ==================================  ====  =====  ======  ====================  =======================  ============
-   casc_in\_   ``casc_in_valid``,                  in    44%    414 ps  arrival by 414 ps     271.4 ps, ``u_tile_sw``  34.0 ps
+   casc_in\_   ``casc_in_valid``,                  in    44%    414 ps  arrival by 414 ps     268.0 ps, ``u_tile_sw``  34.7 ps
                ``casc_in_slot``, ``casc_in_data``
-   casc_out\_  ``casc_out_valid``,                 out   70%    660 ps  required from 248 ps  359.7 ps, ``u_tile_nw``  9.8 ps
+   casc_out\_  ``casc_out_valid``,                 out   70%    660 ps  required from 248 ps  381.9 ps, ``u_tile_se``  16.6 ps
                ``casc_out_slot``,
                ``casc_out_data``
-   step\_      ``step_*``                          in    52%    490 ps  arrival by 490 ps     311.0 ps, ``u_tile_sw``  25.0 ps
-   wr\_        ``wr_*``                            in    60%    565 ps  arrival by 565 ps     402.2 ps, ``u_tile_ne``  49.6 ps
-   control     ``rst_n``, ``scan_en``,             in    73%    688 ps  arrival by 688 ps     301.7 ps, ``u_tile_nw``  31.1 ps
+   step\_      ``step_*``                          in    52%    490 ps  arrival by 490 ps     327.1 ps, ``u_tile_se``  29.8 ps
+   wr\_        ``wr_*``                            in    60%    565 ps  arrival by 565 ps     400.0 ps, ``u_tile_ne``  45.6 ps
+   control     ``rst_n``, ``scan_en``,             in    73%    688 ps  arrival by 688 ps     282.6 ps, ``u_tile_ne``  33.9 ps
                ``test_mode``, ``scan_in``
-   status\_    ``status_overflow``,                out   73%    688 ps  required from 220 ps  661.2 ps, ``u_tile_nw``  8.9 ps
+   status\_    ``status_overflow``,                out   73%    688 ps  required from 220 ps  641.5 ps, ``u_tile_nw``  27.9 ps
                ``status_nan``
-   scan_out    ``scan_out``                        out   73%    688 ps  required from 220 ps  618.4 ps, ``u_tile_nw``  11.9 ps
+   scan_out    ``scan_out``                        out   73%    688 ps  required from 220 ps  678.5 ps, ``u_tile_nw``  17.2 ps
    ==========  ==================================  ====  =====  ======  ====================  =======================  ============
 
-In run S16 every group of every instance lies within its share and minimum
-delay in both modes at SS and FF, the nearest by 8.9 ps (``u_tile_ne``'s
-``status_`` hold at FF; 23.2 ps in release 1.3), in the engine before and
+In run S24 every group of every instance lies within its share and minimum
+delay in both modes at SS and FF, the nearest by 16.6 ps (``u_tile_sw``'s
+``casc_out_`` hold at FF; 8.9 ps in release 1.4), in the engine before and
 after the IDENT ECO.
 ``make flat-timing`` fails on any group outside them (Tile Port Budget
 Record, section 5). The top keeps these margins by
@@ -190,8 +190,8 @@ engine's own budget at its ports, so no tile pin may face an engine port
 there. The tile's ``scan_in`` and ``scan_out`` pins therefore face the top's
 scan stage registers (section 6), their ``scan_en`` pins face the top's
 scan enable register, and ``test_mode`` is held high in ``shift``, as
-``func`` holds it low. The test groups then lie at least 2,177 ps inside the
-tile's share in ``shift`` (run S16).
+``func`` holds it low. The test groups then lie at least 2,092 ps inside the
+tile's share in ``shift`` (run S24).
 
 No path across a tile edge starts or ends at a weight macro, because the tile
 registers its inputs at the port and drives its outputs from registers. Paths
@@ -204,18 +204,18 @@ through the macros inside the tile rest on their typical-only view with a
 The top's clock tree takes each tile's ``clk`` pin as a sink whose delay is
 the clock tree path of the tile's Liberty view, so that it reaches the tile
 pin that much ahead of the top's own registers. Table 5 gives that path at
-each corner from the views of run S16, for a rising clock with a 20 ps
+each corner from the views of run S24, for a rising clock with a 20 ps
 transition at the pin. The last column is the tile's mean register arrival
 with an ideal clock at its pin.
 
-.. table:: Table 5. Tile clock insertion delay (ps), run S16
+.. table:: Table 5. Tile clock insertion delay (ps), run S24
 
    ======  =============  =============  =====================
    Corner  Min tree path  Max tree path  Mean register arrival
    ======  =============  =============  =====================
-   SS      140.9          180.1          152.2
-   TT      107.7          136.1          115.1
-   FF      88.2           110.4          94.3
+   SS      140.9          180.5          152.0
+   TT      107.8          136.7          115.1
+   FF      88.5           111.1          94.4
    ======  =============  =============  =====================
 
 The tree builder balances a tile's pin against the late end of that path,
@@ -224,27 +224,28 @@ E7. The engine therefore puts buffers in front of each tile's ``clk`` pin,
 sized so that the middle of the tile's register arrival meets the top's mean
 register arrival at SS. An integrator who builds another top must do the
 same, because every share counts from that arrival. Table 6 gives, from the
-routed engine's clock report of run S16, the arrival of the top's tree at
+routed engine's clock report of run S24, the arrival of the top's tree at
 each tile's ``clk`` pin, early to late, and the midpoint of the tile's
-registers against the top's mean register arrival. That mean is 311.9 ps at
-SS and 206.9 ps at FF. The report covers SS and FF only.
+registers against the top's mean register arrival. That mean is 321.0 ps at
+SS and 200.0 ps at FF. The report covers SS and FF only.
 
-.. table:: Table 6. Tile clocks in the engine (ps), run S16
+.. table:: Table 6. Tile clocks in the engine (ps), run S24
 
-   =============  ==============  =========  ==============  =========
-   Instance       Pin at SS       Registers  Pin at FF       Registers
-                                  vs mean                    vs mean
-   =============  ==============  =========  ==============  =========
-   ``u_tile_nw``  135.5 to 157.4  -6.2       91.5 to 105.7   -9.8
-   ``u_tile_ne``  134.2 to 155.8  -7.9       90.5 to 104.4   -11.0
-   ``u_tile_se``  138.9 to 163.1  +0.3       102.9 to 120.2  +4.4
-   ``u_tile_sw``  139.2 to 163.4  +0.6       103.1 to 120.5  +4.7
-   =============  ==============  =========  ==============  =========
+   =============  ==============  =========  =============  =========
+   Instance       Pin at SS       Registers  Pin at FF      Registers
+                                  vs mean                   vs mean
+   =============  ==============  =========  =============  =========
+   ``u_tile_nw``  146.7 to 168.9  +2.5       91.7 to 105.1  +1.1
+   ``u_tile_ne``  151.5 to 174.6  +1.3       95.8 to 109.9  +1.8
+   ``u_tile_se``  146.8 to 169.9  -1.3       92.8 to 106.8  -0.0
+   ``u_tile_sw``  146.9 to 170.1  -1.1       92.9 to 107.0  +0.2
+   =============  ==============  =========  =============  =========
 
-The buffers are sized on placement estimates (3, 3, 1 and 1 in front of
-``u_tile_nw``, ``u_tile_ne``, ``u_tile_se`` and ``u_tile_sw``), and on the
-routed top the tiles' registers lie from 11.0 ps before to 4.7 ps after the
-mean (run S16). Flat
+The buffers are sized on placement estimates at SS and FF together (1, 2,
+1 and 1 in front of ``u_tile_nw``, ``u_tile_ne``, ``u_tile_se`` and
+``u_tile_sw``), and on the routed top the tiles' registers lie from 1.3 ps
+before to 2.5 ps after the mean at SS and up to 1.8 ps after it at FF (run
+S24; from 11.0 ps before to 4.7 ps after in release 1.4). Flat
 timing of the routed engine judges the shares with the tiles where routing
 left them.
 
@@ -425,20 +426,21 @@ port has 3 ns.
 ---------
 
 The engine's clock enters at ``clk`` on the north edge and runs down a trunk
-in the spine, with a tap for each station and one beside each tile's
-``clk`` pin (Specification, section 9.1).
-Table 11 gives its insertion delay from the views of run S16, for a rising
+of two levels in the spine (a middle buffer, and one buffer each for the
+northern and the southern taps), with a tap for each station and one beside
+each tile's ``clk`` pin (Specification, section 9.1).
+Table 11 gives its insertion delay from the views of run S24, for a rising
 clock with a 20 ps transition at the pin, and the engine's mean register
 arrival with an ideal clock at its pin.
 
-.. table:: Table 11. Engine clock insertion delay (ps), run S16
+.. table:: Table 11. Engine clock insertion delay (ps), run S24
 
    ======  =============  =============  =====================
    Corner  Min tree path  Max tree path  Mean register arrival
    ======  =============  =============  =====================
-   SS      276.4          336.1          301.0
-   TT      215.9          270.4          237.1
-   FF      181.2          235.4          202.0
+   SS      292.2          341.1          310.6
+   TT      223.9          259.7          236.7
+   FF      184.8          213.2          195.3
    ======  =============  =============  =====================
 
 
@@ -682,3 +684,66 @@ reworked, so that layout adds 9,930 cells to the top instead of 12,884
   ``make handoff`` and checked with ``make handoff-sdc-check`` at every corner;
   the hand-off SDC matched the source SDC to 0.0000 ps in 48 figures of
   each mode at SS, TT and FF.
+
+
+12. Release 1.5
+===============
+
+Release 1.5 is release 1.4 with the top's clock tree on a trunk of two
+levels, brought onto the top's mean arrival at SS and FF together, the
+clock routing rule at the layer's width, the tile's port nets kept from
+repair after global routing, and the IDENT ECO's placement and routing
+reworked (Specification, sections 9.1 and 15). For an integrator:
+
+- Unchanged: the RTL, the ports and their functions, the constraints and
+  port budgets, the pins, pin order, outlines, keep-outs, routing layers
+  and power grids of both levels. The LEFs of releases 1.1 to 1.4 place as
+  before, and the chain contract, the abutment and the register map are the
+  same, but IDENT reads 0x0105.
+- Clock routing rules: every clock net of both levels has twice the layer's
+  spacing at the layer's width. In releases 1.3 and 1.4 the trunk rule asked
+  for twice the width as well, which the router did not keep, so those
+  trunks were routed at the default width and spacing; the leaf rule is as
+  before. A chip-level net that feeds the engine's ``clk`` should keep the
+  same spacing.
+- New views at both levels. The tile is routed again, so its netlist, GDS,
+  SPEF and Liberty views are new; its mean register arrival with an ideal
+  clock at its pin is 152.0, 115.1 and 94.4 ps at SS, TT and FF (152.2,
+  115.1 and 94.3 ps in releases 1.3 and 1.4). The engine's is 310.6, 236.7
+  and 195.3 ps (301.0, 237.1 and 202.0 ps in release 1.4), from the views
+  of run S24. Tables 4, 5, 6 and 11 give the figures of run S24, made by
+  ``make integration-tables``.
+- Tile clocks in the engine: the tiles' registers lie from 1.3 ps before
+  to 2.5 ps after the top's mean at SS and within 1.8 ps of it at FF on the
+  routed top (11.0 ps before to 4.7 ps after in release 1.4), and the top's
+  port registers from -4.7 to +6.5 ps at SS and -6.1 to +5.7 ps at FF.
+- Hold at the engine's edges: +6.8 ps at FF at sign-off (+8.3 ps in release
+  1.4), and flat timing of the four tiles puts the nearest port group
+  16.6 ps inside its minimum delay (``u_tile_sw``'s ``casc_out_``; 8.9 ps in
+  release 1.4). Port budgets and the zero minimum delays are unchanged.
+- Crosstalk (run S24, ``make crosstalk`` on sign-off's parasitics): the
+  engine with IDENT reads +13.0 ps of setup at SS and +4.2 ps of hold at FF,
+  the four tiles flat +8.2 and +0.8 ps; the tile alone misses setup by
+  13.1 ps on 11 endpoints (9.9 ps on 4 in release 1.4).
+- Flat timing of the release 1.5 engine (run S24): setup +36.2 ps and hold
+  +4.0 ps in both modes, every port group of every tile instance within its
+  share and minimum delay, the nearest by 16.6 ps.
+- Cells: the tile holds 31,306 standard cells (31,136 in release 1.4) and
+  the engine's top 33,351 before the ECO's 62 (33,567); the standard-cell
+  area is 4,785.29 um2 a tile and 5,935.50 um2 at the top, 5,939.92 um2 with
+  IDENT. The engine's standard-cell power at the workload is 73.81 mW
+  (73.52 mW in release 1.4), estimates (Specification, Table 18). Static IR
+  drop at TT summed over the levels is 1.061% on VDD and 1.327% on VSS
+  (estimates).
+- IDENT: the ECO reads the four address bits whose port buffers stand 49 to
+  67 um from their ports through taps at those buffers (two of its own
+  inverters and two buffers), and its release number's tie cells stand as
+  in section 8.
+- Scan: the chains hold the same registers, ends, lengths and inversions
+  as before; the order inside each chain follows the clock tree's leaves,
+  which were not compared with release 1.4's, so patterns must be made from
+  the netlist of release 1.5.
+- The hand-off (section 7) was built on the build of run S24 with ``make
+  handoff`` and checked with ``make handoff-sdc-check`` at every corner; the
+  hand-off SDC matched the source SDC to 0.0000 ps in 48 figures of each
+  mode at SS, TT and FF.

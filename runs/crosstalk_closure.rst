@@ -559,8 +559,7 @@ hold round (a trial without the hold round read the same 24). A second
 trial held every other net with the dont_touch flag during that routing and
 moved the same 24, so the flag does not hold wires here. Routing the ECO's
 own nets first moved 29, and ending the router after one or three
-iterations moved 34, each without violations. The ECO has not been
-changed, and the goal stays at 100.
+iterations moved 34, each without violations. The goal stays at 100.
 
 What stays open after S21:
 
@@ -577,3 +576,164 @@ What stays open after S21:
   only (G7).
 * The trunk nets are not wider than the leaves: the kit's width tables do
   not allow double width.
+
+The ECO's routing after S21. The router loads the wires already in the
+design and moves them only to make way, but with timing on it also gives
+the nets that it routes layers and spacing by slack. Its first iteration
+left 36 violations, and the wires moved lie mostly around the new
+register's cone cells (the cone at (201.5, 14.2) um, among the register
+port's address buffers), which the legalizer had packed against the cells
+of the start; V7's first iteration left 12. Table 9 gives the trials, each
+the ECO and the final stage on S21's engine with four threads, one change at
+a time. The counts are of nets
+whose routing differs between S21's routed DEF of the engine and the
+trial's, by a comparison script of these trials (on S21's own ECO it
+counts 59 changed and 44 new nets, where sign-off counted 102 rerouted in
+all).
+
+.. table:: Table 9. IDENT ECO routing trials on run S21's engine
+
+   =====  ============================================  =======  =======  ===========  ============
+   Trial  ECO routing and placement                     Start    Start    ECO setup    Final stage
+                                                        nets     wires    at SS after  setup / hold
+                                                        changed  moved    (ps)         (ps)
+   =====  ============================================  =======  =======  ===========  ============
+   V1     as in S21 (commit 02e8599)                    59       24       +0.1         +43.5 / +8.1
+   V2     router without timing                         53       18       +0.6         +43.5 / +8.1
+   V3     V2, the ECO's nets routed first               50       15       +7.9         +43.5 / +8.1
+   V4     V2, new cells one site clear on each side     50       15       +9.6         +43.5 / +8.1
+   V5     V3 and V4                                     48       13       +15.6        +43.5 / +8.1
+   V6     V3, new cells two sites clear on each side    44       9        +13.7        +43.5 / +8.1
+   V7     commit e992b0d (V6 as committed)              44       9        +13.7        +43.5 / +8.1
+   V8     V7 without the tools' routing options         47       12       +15.0        +43.5 / +8.1
+   =====  ============================================  =======  =======  ===========  ============
+
+Every trial added 44 nets and two hold cells in one hold round, and left no
+router, antenna or placement violation. "Start wires moved" are the changed
+nets of the start that the ECO did not touch itself (it touches 35). V1
+repeats S21's ECO exactly, so the four threads did not change the route.
+Commit e992b0d takes V6: the ECO places its cells two sites clear of their
+neighbours and routes with its own nets first and without timing (the
+tools' routing options, ``tools/eco_route.tcl``), and times the result on
+its own extraction as before. With 88 nets on S21's engine it leaves 12 of
+the goal's 100; how many it leaves on another engine is for that engine's
+run to show.
+
+Run S22, ``make signoff`` of commit 26210ef (with a359a9e), was stopped at
+the engine's repair stage for S23, which adds e992b0d to it. Run S23,
+``make signoff`` of e992b0d on a clean clone (59 min 9 s on 8 threads, exit
+status 2), gave SIGNOFF PASS for ``sparse_tile`` (28 checks),
+``sparse_engine`` (29) and ``sparse_engine-ident`` (30), with 92 nets
+rerouted (at most 100), 44 cells added, none moved or resized. Its tile is
+S21's, figure for figure. Every project check passed but the crosstalk
+reading, which failed at the tile as in S21 and, for the first time, at the
+engine with IDENT: setup -0.1 ps at func SS at ``u_registers.select[5]``,
+whose address decode from ``reg_addr[2]`` loses 89.6 ps to the crosstalk
+terms, with 89.5 ps of plain slack. The same reading of S23's engine before
+the ECO (sign-off's extraction of ``sparse_engine``, outside the check) met
+setup by +12.4 ps, and no ``select`` register was among its endpoints under
+5 ps, so the ECO made the loss. S21's engine with IDENT had read +0.7 ps at
+the same endpoint, with 90.9 ps lost.
+
+The cause. The top's hold repair put hold buffers as the first cells of
+``reg_addr[0]`` to ``reg_addr[3]``, 49 to 67 um from their ports, beside the
+register block, while the other address bits keep their port buffers at the
+ports. The ECO reads each address bit behind its port's first cell and put
+its cones at the mean place of those cells, 14.1 um above the ports, so each
+of the four nets ran a branch of some 35 um down to the cones, beside the
+other address bits and in their timing window. The net behind
+``reg_addr[2]``'s buffer grew from a stub (0.03 fF) to 6.4 fF, 4.1 fF of it
+coupled to 23 neighbours, and the decode behind it lost 31.2 ps on that net
+and 36.8 ps on the next (its load's slew). The ECO's own timing, on the
+flow's extraction with the same terms, read +10.2 ps at the same endpoint.
+
+Table 10 gives the trials on S23's engine, each the ECO and the final stage
+with four threads from e992b0d, counted as in Table 9; the crosstalk
+reading of W5 ran on sign-off's extraction of the trial's routed DEF (the
+sign-off command's parasitics check alone, in its own output folder).
+
+.. table:: Table 10. IDENT ECO placement trials on run S23's engine
+
+   =====  ============================================  =======  ======  ===========  ==================
+   Trial  Placement of the ECO's cells                  Start    Nets    ECO setup    Crosstalk reading,
+                                                        nets     added   at SS after  engine with IDENT
+                                                        changed          (ps)         setup / hold (ps)
+   =====  ============================================  =======  ======  ===========  ==================
+   S23    as in e992b0d: cones and register at the      48       44      +7.2         -0.1 / +3.9
+          mean of the cones' sources
+   W1     every cone cell and the register at the       41       42      -68.7        not read
+          mean of their inputs' drivers
+   W2     W1, the register at the mean of the cones'    40       43      -95.8        not read
+          sources
+   W3     S23, a buffer at the driver of every net      55       60      +14.7        not read
+          read farther than 10 um from the cones
+   W4     W3 at 20 um (four buffers)                    52       48      +13.0        not read
+   W5     W4, the cone's own inverter as the tap where  49       46      +13.6        +13.0 / +4.2
+          it is the net's only reader (two inverters,
+          two buffers)
+   W6     commit 1127ba1 (W5 as committed)              49       46      +13.6        W5's DEF
+   =====  ============================================  =======  ======  ===========  ==================
+
+W1 and W2 stretched the cones' own paths: the cone from the address to the
+new register, and in W1 the register some 50 um from the read data gates,
+missed setup in the ECO's timing with the crosstalk terms (the final stage's
+plain timing read +37.7 and +27.9 ps; W3 to W6 +40.2 ps, as S23). W3 tapped all 16 address bits, since the
+port buffers at the ports stand some 13 um from the mean, and took the
+rerouted nets to 115; W4 reached 100, the goal's limit. W5 keeps the address
+nets of the start to stubs with two new cells and two new nets, reads the
+crosstalk of the engine with IDENT at +13.0 ps setup and +4.2 ps hold, and
+leaves 95 rerouted nets by the trials' count. Its worst setup endpoints are
+the north station's ``launch_data`` registers behind ``casc_in_data``, as
+before the ECO. Commit 1127ba1 takes W5; W6 repeats it exactly.
+
+9 Release 1.5
+-------------
+
+Run S24, ``make signoff`` of commit 1127ba1 on a clean clone (53 min 42 s on
+8 threads, exit status 2), gave SIGNOFF PASS for ``sparse_tile`` (28
+checks), ``sparse_engine`` (29) and ``sparse_engine-ident`` (30), and every
+project check passed but the crosstalk reading of the tile. Its tile and its
+engine before the IDENT ECO are S23's, with the same routed DEFs, and its
+ECO repeats W6. Release 1.5 is the commit that records S24 (run record
+*Release 1.5 sign-off*). Table 11 sets it beside release 1.4.
+
+.. table:: Table 11. Release 1.5 (run S24) against release 1.4 (run S16)
+
+   ========================================  ================  ================
+   Figure                                    S24               S16
+   ========================================  ================  ================
+   Tile setup / hold at sign-off (ps)        +22.5 / +7.0      +17.0 / +12.8
+   Engine setup / hold at sign-off (ps)      +34.9 / +7.2      +39.0 / +8.3
+   Engine with IDENT, setup / hold (ps)      +35.2 / +6.8      +36.5 / +8.3
+   Tile cell area (um2)                      4,785.29          4,747.39
+   Engine cell area, with IDENT (um2)        5,939.92          5,935.14
+   Cells added by layout, tile / top         5,799 / 9,720     5,629 / 9,930
+   Flat timing, setup / hold (ps)            +36.2 / +4.0      +42.5 / +6.8
+   Nearest port group (ps)                   16.6              8.9
+   Crosstalk, tile setup (ps)                -13.1, 11 ends    -9.9, 4 ends
+   Crosstalk, engine setup / hold (ps)       +13.0 / +4.2      +11.2 / +5.3
+   Crosstalk, flat setup / hold (ps)         +8.2 / +0.8       +7.1 / +1.6
+   Port registers, routed, SS (ps)           -4.7..+6.5        -14.6..+18.9
+   Port registers, routed, FF (ps)           -6.1..+5.7        -20.0..+20.6
+   Clock coupled share, tile / top           22.7% / 27.6%     24.8% / 30.7%
+   IDENT ECO, cells added / nets rerouted    46 / 95           45 / 88
+   ========================================  ================  ================
+
+What stays open after release 1.5:
+
+* The tile's crosstalk reading misses setup at func SS by 13.1 ps on 11
+  endpoints: ``scan_out[3]``, whose launching register, the last of scan
+  chain 3, stands some 56 um east and 41 um north of the port and is clocked
+  33 ps after the port delays' reference register, and ten cascade adders
+  behind ``casc_in_data``. The tile's routed ECO stage stopped at -12.2 ps
+  in its own reading.
+* The four tiles flat meet the crosstalk reading's hold at FF with 0.8 ps.
+* Hold at the top stays thin in the flow's reading with crosstalk (+3.6 ps
+  after the routed ECO stage; design review G5).
+* The spread of all registers at SS changes by 15% between the two
+  placements (Table 7), and the window of 5 ps holds at the clock-tree stage
+  only (G7).
+* The trunk nets are not wider than the leaves: the kit's width tables do
+  not allow double width.
+* The IDENT ECO's rerouted nets (95) stand 5 under the goal of 100.
+

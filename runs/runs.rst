@@ -133,6 +133,23 @@ the last column.
    C3    engine  clock-tree stage        n/a       n/a       n/a        n/a         n/a      n/a         crosstalk_closure.rst
    C4    engine  clock-tree stage        n/a       n/a       n/a        n/a         n/a      n/a         crosstalk_closure.rst
    S21   all     make signoff, FAIL      +37.0     0         +7.5       0           0        5,911       crosstalk_closure.rst
+   V1    ECO     routed, final stage     +43.5     n/a       +8.1       n/a         0        n/a         crosstalk_closure.rst
+   V2    ECO     routed, final stage     +43.5     n/a       +8.1       n/a         0        n/a         crosstalk_closure.rst
+   V3    ECO     routed, final stage     +43.5     n/a       +8.1       n/a         0        n/a         crosstalk_closure.rst
+   V4    ECO     routed, final stage     +43.5     n/a       +8.1       n/a         0        n/a         crosstalk_closure.rst
+   V5    ECO     routed, final stage     +43.5     n/a       +8.1       n/a         0        n/a         crosstalk_closure.rst
+   V6    ECO     routed, final stage     +43.5     n/a       +8.1       n/a         0        n/a         crosstalk_closure.rst
+   V7    ECO     routed, final stage     +43.5     n/a       +8.1       n/a         0        n/a         crosstalk_closure.rst
+   V8    ECO     routed, final stage     +43.5     n/a       +8.1       n/a         0        n/a         crosstalk_closure.rst
+   S22   all     make signoff, stopped   n/a       n/a       n/a        n/a         n/a      n/a         crosstalk_closure.rst
+   S23   all     make signoff            +34.1     0         +6.7       0           0        5,940       crosstalk_closure.rst
+   W1    ECO     routed, final stage     +37.7     n/a       +6.5       n/a         0        n/a         crosstalk_closure.rst
+   W2    ECO     routed, final stage     +27.9     n/a       +6.5       n/a         0        n/a         crosstalk_closure.rst
+   W3    ECO     routed, final stage     +40.2     n/a       +6.5       n/a         0        n/a         crosstalk_closure.rst
+   W4    ECO     routed, final stage     +40.2     n/a       +6.5       n/a         0        n/a         crosstalk_closure.rst
+   W5    ECO     routed, final stage     +40.2     n/a       +6.5       n/a         0        n/a         crosstalk_closure.rst
+   W6    ECO     routed, final stage     +40.2     n/a       +6.5       n/a         0        n/a         crosstalk_closure.rst
+   S24   all     clean make signoff      +35.2     0         +6.8       0           0        5,940       signoff_release_1_5.rst
    ====  ======  ======================  ========  ========  =========  ==========  =======  ==========  =================================
 
 (1) Standard-cell area of the synthesized tile. The other areas are the
@@ -225,4 +242,16 @@ and S19 were stopped, S20 failed the tile's ``port_buffers`` check and
 stopped the engine's timing checks on a net name, and S21 (commit 02e8599)
 passed the sign-off command for the tile and the engine and failed the
 IDENT configuration's goal of at most 100 rerouted nets (102). Its figures
-are those of the engine with IDENT.
+are those of the engine with IDENT. V1 to V8 are trials of the IDENT ECO's
+routing on S21's engine, in a working copy; their figures are the final
+stage's own timing of the engine with IDENT (section 8, Table 9). S22, of
+commit 26210ef, was stopped at the engine's repair stage for S23, which adds
+the ECO's new routing to it. S23 (commit e992b0d) passed the sign-off
+command at all three configurations, and the crosstalk reading failed at
+the tile and, by 0.1 ps, at the engine with IDENT; its figures are those of
+the engine with IDENT. W1 to W6 are trials of the IDENT ECO's placement on
+S23's engine, in a working copy, with the final stage's own plain timing
+(section 8, Table 10). S24 is ``make signoff`` of commit 1127ba1 on a clean
+clone: SIGNOFF PASS at all three configurations and every project check but
+the crosstalk reading of the tile; its figures are those of the engine with
+IDENT.

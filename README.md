@@ -19,139 +19,103 @@ timing that judges them, are in `doc/budget_record.rst`.
 
 ## Status
 
-Release 1.4 is commit 78e1c2c, which records run S16 in `runs/signoff.csv`
-and changes only documents, run records and the layout pictures after commit
-ba5cb8a. Release 1.3 is commit 45579a8, release 1.2 commit 5a4e54b, release
-1.1 commit 25c71fe and release 1.0 commit 233e86d. Releases are named by
-their commit, and the repository carries no tags. IDENT (register 0x0009)
-reads 0x0104 in release 1.4, 0x0103 in release 1.3, 0x0102 in release 1.2,
-0x0101 in release 1.1 and 0 in release 1.0.
+Release 1.5 is the commit that records run S24 in `runs/signoff.csv` and
+changes only documents, run records and the layout pictures after commit
+1127ba1. Release 1.4 is commit 78e1c2c, release 1.3 commit 45579a8,
+release 1.2 commit 5a4e54b, release 1.1 commit 25c71fe and release 1.0
+commit 233e86d. Releases are named by their commit, and the repository
+carries no tags. IDENT (register 0x0009) reads 0x0105 in release 1.5,
+0x0104 in release 1.4, 0x0103 in release 1.3, 0x0102 in release 1.2, 0x0101
+in release 1.1 and 0 in release 1.0.
 
-Release 1.4 is release 1.3 with the top's hold repair reworked. The layout
-tool's repair pads every endpoint that meets hold only narrowly whenever its
-margin is zero or more, while the crosstalk terms already charge the early
-edges that coupling causes. The top's repair stage now keeps 3 ps of hold
-(8 ps before) and its repair on global routes a margin just under zero
-(5 ps), and the engine's routed ECO stage mends what routing leaves under
-8 ps on its own extraction, in up to three rounds, with a buffer where the
-path's setup allows and otherwise by taking an LVT cell on the path to its
-RVT twin. Its design repair now also sees the nets that the case analysis
-holds constant (`test_mode`, the scan enable), which sign-off holds to the
-slew limit. The top's layout-added cells fall from 12,884 to 9,930 (target
-12,500), its hold buffers from 5,891 to 2,907. The RTL, the testbench, the
-constraints, the limits, the tile, the pins, outlines, grids, the top's
-placement and its clock-tree stage are those of release 1.3
-(`runs/crosstalk_closure.rst`, section 7).
+Release 1.5 is release 1.4 with the top's clock tree reworked so that it
+holds its size and skew across placements, the clock rule that the router
+keeps, and the IDENT ECO's placement and routing reworked
+(`runs/crosstalk_closure.rst`, sections 8 and 9). The top's trunk runs in
+two levels, from a root buffer beside `clk` to a middle buffer and on to
+one buffer for the northern taps and one for the southern, and the
+stations, the tiles' clock pins, the clock gates and every register leaf
+are brought onto the top's mean at SS and FF together. Release 1.4's trunk
+was one net to every tap, whose wire the northern stations made up with
+buffers that stood 9.8 ps apart at FF. Every clock net of both levels now
+has twice the layer's spacing at the layer's width; in releases 1.3 and 1.4
+the router had written every trunk wire at the default width and spacing,
+since the kit's width tables list no double width. The tile's port nets are
+kept from repair from global routing on. The IDENT ECO places its cells two
+sites clear of their neighbours, reads an address net whose port buffer
+stands far from its cones through a tap at that buffer, and routes its own
+nets first without the router's timing. The RTL, the testbench (locked),
+the constraints, the limits, the pins, pin order, outlines and power grids
+of both levels are those of release 1.4, so its LEFs place as before.
 
-Release 1.3 is release 1.2 read and repaired for crosstalk, with the clock
-nets on routing rules of their own and a planned clock tree at the top
-(`runs/crosstalk_closure.rst`). The RTL, the testbench (locked), the
-constraints, the limits, the pins, pin order, outlines and power grids of
-both levels are those of release 1.2, so its LEFs place as before. The
-sign-off command has no crosstalk in its timing. The project reads it with
-the layout tool's crosstalk terms on sign-off's parasitics (`make
-crosstalk`), and every layout stage from the clock tree on repairs with the
-same terms. The tile has a timing ECO stage after routing, and the engine's
-ECO stage repairs setup on its extraction. Every clock net was given twice
-the spacing of its layer, and twice the width up to the last buffer; the
-router kept the leaves' rule but wrote every trunk wire at the default width
-and spacing, which was found after release 1.4 (see below). The top's
-tree grows from a trunk down the spine with a tap for each station and one
-beside each tile's `clk` pin (`runs/sparse_engine_clock_tree.png`). The IDENT ECO sizes its hold chains by query,
-judges the cell at each register port by its function, and routes without
-the crosstalk terms so that it moves no wire it does not touch.
-
-Release 1.2 read -60.6 ps of setup with crosstalk in the tile, -134.7 ps at
-the engine with IDENT and -112.0 ps flat (run X2). In release 1.4 the engine
-with IDENT (setup +11.2 ps, hold +5.3 ps) and the four tiles flat (setup
-+7.1 ps, hold +1.6 ps) meet the reading, and the tile alone still misses it
-by 9.9 ps on four endpoints at func SS, as in release 1.3, after the
-attempts listed in the run record. Layout adds 5,629 cells to the tile
-(target 5,969) and 9,930 to the top (12,884 in release 1.3; target 12,500).
-
-A `make signoff` from a clean checkout of ba5cb8a (run S16, 49 min 6 s on
-8 threads, partly beside other runs) rebuilt the tile, the engine and the
-ECO to GDS and gave SIGNOFF PASS for `sparse_tile`, `sparse_engine` and
-`sparse_engine-ident`. Every one of the project's own checks passed on both
-engines but one: floorplan and scan targets, abutment of two engines,
-utilization, channels, SLVT share, summed IR drop, scan shift through all 20
-chains, the four-state reset check, flat timing of the four tile instances
-in both modes at SS and FF judged against the tile's shares, and the
-crosstalk reading of the engine with IDENT and flat. The crosstalk reading of
-the tile alone failed at func SS (-9.9 ps on 4 endpoints), so `make signoff`
-ended with exit status 2 (`runs/signoff_release_1_4.rst`). `signoff/pending`
-is empty, so by the project's bar release 1.4 is signed off; the crosstalk
-reading is the project's own stricter check, and its misses are listed
-below. The release run R5, `make signoff` with `signoff run
---release` on a clean checkout of 78e1c2c (49 min 9 s), gave SIGNOFF PASS
-for all three configurations with the record check equal to S16 in every
-figure, the same routed DEFs and the same own checks, the tile's crosstalk
-reading failing as in S16. Run S15, the same command on commit f1bed4f, failed the
-electrical check of both engine configurations on `test_mode`'s slew, which
-the case analysis had hidden from the ECO's repair.
-
-Release 1.3 (run S13, release run R4, and S14 on another machine) passed
-the sign-off command at all three configurations with the same tile; its
-top added 12,884 cells.
-
-After release 1.4 the top's clock tree was reworked so that it holds its
-size and skew across placements: the trunk runs in two levels, the stations,
-the tiles' clock pins, the clock gates and every register leaf are brought
-onto the top's mean at SS and FF together, and the clock routing rule gives
-twice the spacing at the layer's width, since the router had kept none of
-the trunk's double-width rule (the kit's width tables list no double width).
 On the placements of releases 1.2 and 1.3 the new tree holds 704 and 691
-clock buffers (1.8%) and the port registers' spread at the clock-tree stage
-changes by 2.9% at SS and 9.6% at FF, against 14% and 26% with release 1.4's
-tree; the spread of all registers changes by 15% at SS and 9.6% at FF. Its
-clean sign-off, run S21 of commit 02e8599 (53 min 3 s), gave SIGNOFF PASS for
-`sparse_tile` and `sparse_engine` and SIGNOFF FAIL for
-`sparse_engine-ident` on one goal of the IDENT ECO, 102 rerouted nets against
-at most 100, so this work is not released and release 1.4 stays the release.
-Commit a359a9e, which takes out a clock buffer that S21's tree left without
-a load, has had no full run. The figures are in
-`runs/crosstalk_closure.rst`, section 8, and the review of the tree in the
-design review (G5 to G10).
+clock buffers (1.8%), and the port registers' spread at the clock-tree stage
+changes by 2.9% at SS and 9.6% at FF, against 14% and 26% with release
+1.4's tree; the spread of all registers changes by 15% at SS and 9.6% at FF
+(runs C1 to C4). Layout adds 5,799 cells to the tile (target 5,969) and
+9,720 to the top (target 12,500).
+
+A `make signoff` from a clean checkout of 1127ba1 (run S24, 53 min 42 s on
+8 threads) rebuilt the tile, the engine and the ECO to GDS and gave SIGNOFF
+PASS for `sparse_tile`, `sparse_engine` and `sparse_engine-ident`. Every one
+of the project's own checks passed on both engines but one: floorplan and
+scan targets, abutment of two engines, utilization, channels, SLVT share,
+summed IR drop, scan shift through all 20 chains, the four-state reset
+check, flat timing of the four tile instances in both modes at SS and FF
+judged against the tile's shares, and the crosstalk reading of the engine
+with IDENT and flat. The crosstalk reading of the tile alone failed at func
+SS (-13.1 ps on 11 endpoints; -9.9 ps on 4 in release 1.4), so `make
+signoff` ended with exit status 2 (`runs/signoff_release_1_5.rst`).
+`signoff/pending` is empty, so by the project's bar release 1.5 is signed
+off; the crosstalk reading is the project's own stricter check, and its
+misses are listed below.
+
+Run S23, the same command on commit e992b0d, passed the sign-off command at
+all three configurations, and its crosstalk reading of the engine with IDENT
+missed setup by 0.1 ps, at an address decode that the ECO had loaded with a
+branch of some 35 um; commit 1127ba1 adds the ECO's taps. Run S21, on commit
+02e8599, missed the ECO's goal of at most 100 rerouted nets (102), before the
+ECO's routing changed. Release 1.4 (run S16, release run R5) passed the
+sign-off command at all three configurations with release 1.3's tile.
 
 ## Targets and results
 
-Each figure below comes from run S16 of commit ba5cb8a, the engine being
-that of release 1.4 with IDENT, unless another source is named; release
-1.3's figures (run S13) stand in brackets where they changed, and for the
-crosstalk reading release 1.2's too (run X2). The tile of release 1.4 is
-release 1.3's. Runs are listed in `runs/runs.rst`. Figures that rest on the
-abstract SRAM model (typical view only, 3.5 mW and 2 mW per macro assumed)
-are estimates.
+Each figure below comes from run S24 of commit 1127ba1, the engine being
+that of release 1.5 with IDENT, unless another source is named; release
+1.4's figures (run S16) stand in brackets where they changed, and for the
+crosstalk reading release 1.2's too (run X2). Runs are listed in
+`runs/runs.rst`. Figures that rest on the abstract SRAM model (typical view
+only, 3.5 mW and 2 mW per macro assumed) are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.06 GHz (943 ps) at SS 0.63 V 100 C, 35 ps setup uncertainty | setup slack +17.0 ps (tile), +36.5 ps (engine; +35.6) | S16 |
-| Hold | closed at FF, 8 ps hold uncertainty | +12.8 ps (tile), +8.3 ps (engine; +12.9) | S16 |
-| Scan shift at 100 MHz | setup and hold with `scan_en` timed | +5,636.5 / +12.8 ps (tile), +6,535.3 / +8.3 ps (engine; +6,511.4 / +12.9) | S16 |
-| Flat timing, four instances | setup and hold met at SS and FF | setup +42.5 ps, hold +6.8 ps, both modes (+39.2, +12.6) | S16 |
-| One tile constraint set in all four contexts | every port group within its share and minimum delay | every group, 8.9 ps in hand at least (23.2), func and shift | S16 |
-| Crosstalk reading, tile | setup at SS and hold at FF met, both modes | setup -9.9 ps on 4 endpoints at func SS, hold +9.0 ps (1.3: the same; 1.2: -60.6, -11.2) | S16 (S13, X2) |
-| Crosstalk reading, engine with IDENT | setup at SS and hold at FF met, both modes | setup +11.2 ps, hold +5.3 ps (1.3: +3.7, +8.1; 1.2: -134.7, -16.5) | S16 (S13, X2) |
-| Crosstalk reading, flat | setup at SS and hold at FF met, both modes, every instance | setup +7.1 ps, hold +1.6 ps (1.3: +1.9, +3.3; 1.2: -112.0, -14.7) | S16 (S13, X2) |
-| Top clock tree | planned structure; buffers and skew within 10% across two placements | release 1.4's tree: 703 and 674 buffers on the placements of releases 1.2 and 1.3 (4.1%), port registers spread 17.4 and 19.8 ps at SS (14%), 16.3 and 20.5 ps at FF (26%). The flow after release 1.4 (not released): 704 and 691 buffers (1.8%), port registers 10.5 and 10.8 ps at SS (2.9%), 8.3 and 9.1 ps at FF (9.6%), all registers 17.9 and 15.2 ps at SS (15%), 13.5 and 14.8 ps at FF (9.6%); clock-tree stage | C1 to C4 (crosstalk_closure.rst, Table 7) |
-| Clock nets | routing rules at both levels | coupled share of clock capacitance 24.8% in the tile and 30.7% at the top on sign-off's extraction (30.8% at the top); clock pin slew at most 59.7 and 50.4 ps (51.2 at the top); mean register arrival 176.8 and 311.1 ps at SS (315.0 at the top) | S16 (`make clock-nets`) |
-| Port budgets | operand 500, result 380, weight load and register 470, cascade 613 ps | in the SDC, sign-off `sdc` check passes | S16 |
+| Clock | 1.06 GHz (943 ps) at SS 0.63 V 100 C, 35 ps setup uncertainty | setup slack +22.5 ps (tile; +17.0), +35.2 ps (engine; +36.5) | S24 |
+| Hold | closed at FF, 8 ps hold uncertainty | +7.0 ps (tile; +12.8), +6.8 ps (engine; +8.3) | S24 |
+| Scan shift at 100 MHz | setup and hold with `scan_en` timed | +5,751.5 / +7.0 ps (tile; +5,636.5 / +12.8), +6,554.8 / +6.8 ps (engine; +6,535.3 / +8.3) | S24 |
+| Flat timing, four instances | setup and hold met at SS and FF | setup +36.2 ps, hold +4.0 ps, both modes (+42.5, +6.8) | S24 |
+| One tile constraint set in all four contexts | every port group within its share and minimum delay | every group, 16.6 ps in hand at least (8.9), func and shift | S24 |
+| Crosstalk reading, tile | setup at SS and hold at FF met, both modes | setup -13.1 ps on 11 endpoints at func SS, hold +3.8 ps (1.4: -9.9 on 4, +9.0; 1.2: -60.6, -11.2) | S24 (S16, X2) |
+| Crosstalk reading, engine with IDENT | setup at SS and hold at FF met, both modes | setup +13.0 ps, hold +4.2 ps (1.4: +11.2, +5.3; 1.2: -134.7, -16.5) | S24 (S16, X2) |
+| Crosstalk reading, flat | setup at SS and hold at FF met, both modes, every instance | setup +8.2 ps, hold +0.8 ps (1.4: +7.1, +1.6; 1.2: -112.0, -14.7) | S24 (S16, X2) |
+| Top clock tree | planned structure; buffers and skew within 10% across two placements | release 1.5's tree at the clock-tree stage on the placements of releases 1.2 and 1.3: 704 and 691 buffers (1.8%), port registers spread 10.5 and 10.8 ps at SS (2.9%), 8.3 and 9.1 ps at FF (9.6%), all registers 17.9 and 15.2 ps at SS (15%), 13.5 and 14.8 ps at FF (9.6%); release 1.4's tree: 703 and 674 buffers (4.1%), port registers 17.4 and 19.8 ps at SS (14%), 16.3 and 20.5 ps at FF (26%). Routed in S24, port registers -4.7 to +6.5 ps at SS and -6.1 to +5.7 ps at FF of the mean (-14.6 to +18.9, -20.0 to +20.6) | C1 to C4 (crosstalk_closure.rst, Table 7), S24 |
+| Clock nets | routing rules at both levels | coupled share of clock capacitance 22.7% in the tile and 27.6% at the top on sign-off's extraction (24.8%, 30.7%); clock pin slew at most 60.2 and 42.1 ps (59.7, 50.4); mean register arrival 177.8 and 321.2 ps at SS (176.8, 311.1) | S24 (`make clock-nets`) |
+| Port budgets | operand 500, result 380, weight load and register 470, cascade 613 ps | in the SDC, sign-off `sdc` check passes | S24 |
 | Row throughput | 128 nonzero MACs per cycle | 128 | bench `workload` |
 | Column throughput | 128 nonzero MACs per cycle | 128; 128 downstream of a second engine | bench `workload`, `chain_pair` |
 | Cascade latency | at most 8 cycles | 7 | bench `chain`, `chain_pair` |
-| Tile outline | at most 16,400 um2 | 16,224 um2 (149.5 x 108.5 um) | S16 |
-| Engine outline | at most 83,200 um2 | 82,334 um2 (360.5 x 228.4 um) | S16 |
-| Tile utilization | 54% | 54.5% placed with scan (57.5% routed) | S16 |
-| Channels between tiles | at most 12 um | 10.1 um west and east | S16 |
-| SLVT share | at most 25% at each level | 0% in both levels | S16 |
-| Static IR drop per rail | at most 3%, both levels summed | VDD 1.061%, VSS 1.356% (estimates) | S16 |
-| Size | 26,000 cells a tile, 15,000 at the top | 25,507 a tile, 23,637 at the top (synthesis) | S16 |
-| Cells added by layout | at most 5,969 (tile) and 12,500 (top) | 5,629 (tile), 9,930 (top; 12,884) | S16 |
-| Standard-cell area, goals | at most 4,900 um2 (tile), 6,300 um2 (engine) | 4,747.39 um2, 5,935.14 um2 with IDENT (6,153.36) | S16 |
-| Scan | full scan, shift at 100 MHz | 20 chains of 1,520 to 2,497 flops at the engine's ports, all shifted | S16 |
-| ECO of IDENT | frozen ports, pins, outline, clock tree, placement; goals of the plan | all held; 45 cells added, 0 moved, 1 resized, 88 nets rerouted (45, 0, 1, 90) | S16 |
-| Standard-cell power (workload, TT) | reported beside earlier releases | 16.03 mW a tile, 73.52 mW the engine (73.76; 72.20 in 1.2; 74.61 in 1.1); estimates | S16 (S13, S10, S4) |
-| Power (workload, TT) | reported | 38.03 mW a tile, 161.52 mW the engine, macros counted once as assumed (161.76; estimates; Specification, Table 18) | S16 |
+| Tile outline | at most 16,400 um2 | 16,224 um2 (149.5 x 108.5 um) | S24 |
+| Engine outline | at most 83,200 um2 | 82,334 um2 (360.5 x 228.4 um) | S24 |
+| Tile utilization | 54% | 54.5% placed with scan (57.7% routed) | S24 |
+| Channels between tiles | at most 12 um | 10.1 um west and east | S24 |
+| SLVT share | at most 25% at each level | 0% in both levels | S24 |
+| Static IR drop per rail | at most 3%, both levels summed | VDD 1.061%, VSS 1.327% (1.356%; estimates) | S24 |
+| Size | 26,000 cells a tile, 15,000 at the top | 25,507 a tile, 23,631 at the top (23,637; synthesis) | S24 |
+| Cells added by layout | at most 5,969 (tile) and 12,500 (top) | 5,799 (tile; 5,629), 9,720 (top; 9,930) | S24 |
+| Standard-cell area, goals | at most 4,900 um2 (tile), 6,300 um2 (engine) | 4,785.29 um2 (4,747.39), 5,939.92 um2 with IDENT (5,935.14) | S24 |
+| Scan | full scan, shift at 100 MHz | 20 chains of 1,520 to 2,497 flops at the engine's ports, all shifted | S24 |
+| ECO of IDENT | frozen ports, pins, outline, clock tree, placement; goals of the plan | all held; 46 cells added, 0 moved, 0 resized, 95 nets rerouted (45, 0, 1, 88) | S24 |
+| Standard-cell power (workload, TT) | reported beside earlier releases | 16.09 mW a tile, 73.81 mW the engine (73.52; 73.76 in 1.3; 72.20 in 1.2; 74.61 in 1.1); estimates | S24 (S16, S13, S10, S4) |
+| Power (workload, TT) | reported | 38.09 mW a tile, 161.81 mW the engine, macros counted once as assumed (161.52; estimates; Specification, Table 18) | S24 |
 
 ## Building
 
@@ -206,47 +170,51 @@ check and the own checks' failing cases. It closes with a line
   same setting also charges slow edges at output ports, which the reading
   cannot take apart from the coupling. Its plain reading differs from
   sign-off by up to 2.1 ps (`runs/crosstalk_baseline.rst`).
-- The crosstalk reading fails in releases 1.3 and 1.4 at the tile alone:
-  setup -9.9 ps on 4 endpoints at func SS (the cascade adders behind
-  `casc_in_` and the `scan_out` and status ports), after the attempts of
+- The crosstalk reading fails in releases 1.3 to 1.5 at the tile alone: in
+  release 1.5 setup -13.1 ps on 11 endpoints at func SS (-9.9 ps on 4 in
+  releases 1.3 and 1.4): `scan_out[3]`, whose launching register, the last
+  of scan chain 3, stands some 56 um east and 41 um north of the port and is
+  clocked 33 ps after the register that the port delays refer to, and ten
+  cascade adders behind `casc_in_data`, after the attempts of
   `runs/crosstalk_closure.rst`, Table 3. So `make own-checks`, and with it
   `make signoff`, ends with a failure on that check. The engine with IDENT
-  and the four tiles flat meet it, flat with only +1.6 ps of hold at FF
-  (`u_registers.select[0]` and `[2]`, whose address decode loses 22 ps to
-  the crosstalk terms).
-- The top's hold repair of release 1.4 mends misses, not margins, so the
-  engine keeps less hold in hand than in release 1.3: +8.3 ps at sign-off
-  (+12.9 ps) and +6.8 ps flat (+12.6 ps), and the nearest port group lies
-  8.9 ps inside its zero minimum delay (`u_tile_ne`'s `status_`, hold at
-  FF; 23.2 ps), under the 10 ps that the top's repair comment aims at and
-  marked thin by the flat check, which passes. The top adds 9,930 cells
-  (12,884 in release 1.3, target 12,500). The ECO's hold rounds took 11
-  LVT cells (10 gates of that decode and a BUFx3) to RVT where no input
-  kept 60 ps of setup.
-- Release 1.4's top tree changes its port registers' spread by 14% at SS
-  and 26% at FF between the placements of releases 1.2 and 1.3 (C1, C2;
-  the 3% and 22% given before came from a trial build of release 1.3's
-  placement). The flow after release 1.4 holds it within 10% but is not
-  released: its run S21 missed the IDENT ECO's goal of 100 rerouted nets by
-  two, because the router moved 24 wires of the start beside the new cells
-  (about 10 in release 1.4), and neither leaving out the ECO's hold round
-  nor the dont_touch flag on every other net changed that. In that flow the
-  tile's crosstalk reading misses by 13.1 ps on 11 endpoints, the engine
-  with IDENT meets it with 0.7 ps of setup, hold at the north station's
-  `casc_in_` capture registers reads +2.3 ps with crosstalk after the
-  routed ECO, and the spread of all registers changes by 15% at SS.
-- The trunk rule's double width was never routed: in releases 1.3 and 1.4
+  and the four tiles flat meet it, flat with only +0.8 ps of hold at FF
+  (+1.6 ps in release 1.4).
+- The top's hold repair mends misses, not margins (since release 1.4), so
+  the engine keeps less hold in hand than in release 1.3: +6.8 ps at
+  sign-off in release 1.5 (+8.3 ps in release 1.4, +12.9 ps in 1.3) and
+  +4.0 ps flat (+6.8, +12.6 ps); the nearest port group lies 16.6 ps inside
+  its zero minimum delay (`u_tile_sw`'s `casc_out_`, hold at FF; 8.9 ps in
+  release 1.4). The top adds 9,720 cells (target 12,500).
+- Hold at the top is thin in the flow's reading with crosstalk after the
+  routed ECO stage: +3.6 ps in run S24, and +2.3 ps in run S21 at the north
+  station's `casc_in_` capture registers, whose capture clock arrives after
+  the port delays' reference register (design review, G5). The crosstalk
+  reading of the engine with IDENT reads +4.2 ps of hold at FF in release
+  1.5.
+- Release 1.5's tree holds its clock buffers and its port registers' spread
+  within 10% between the placements of releases 1.2 and 1.3 at the
+  clock-tree stage, but the spread of all registers changes by 15% at SS
+  (9.6% at FF), and the window of 5 ps around the mean holds at the
+  clock-tree stage only: routed in run S24, the port registers lie from
+  -4.7 to +6.5 ps at SS and -6.1 to +5.7 ps at FF (design review, G7).
+  Release 1.4's tree changed its port registers' spread by 14% at SS and
+  26% at FF (C1, C2).
+- The trunk nets are not wider than the leaves. In releases 1.3 and 1.4
   the router wrote every wire of every trunk net at the default width and
   spacing (the layers' width tables list only the least width and five
-  times it and more), so those trunks have neither the rule's width nor its
-  spacing. The flow after release 1.4 gives the trunks twice the spacing at
-  the layer's width, which the router keeps.
-- The IDENT ECO's hold mend sizes chains by query and passed on the bases
-  of releases 1.2, 1.3 and 1.4, but it stopped on one trial engine (U5)
-  before its guard was lowered to 3 ps, and its rerouted nets (88 in release
-  1.4) are close to the goal of 100; the router under the crosstalk terms had
-  moved 21 wires of the start (run S12).
-- The top's setup rebuffers (4,756) stay: they serve slew, load and fanout,
+  times it and more), so those trunks had neither the rule's width nor its
+  spacing. Release 1.5 gives the trunks twice the spacing at the layer's
+  width, which the router keeps; their resistance is not halved.
+- The IDENT ECO's rerouted nets are close to the goal of 100: 95 in release
+  1.5 (88 in 1.4). Before its routing changed, the router moved 24 wires of
+  the start beside its cells (run S21, 102 nets); with its own nets first,
+  no timing in the routing call and its cells two sites clear, 9 on the same
+  engine, and with the taps that keep the address nets to stubs, 14 on
+  release 1.5's engine (runs V1 to V8, W1 to W6). The hold mend sizes
+  chains by query and passed on the bases of releases 1.2 to 1.5, but it
+  stopped on one trial engine (U5) before its guard was lowered to 3 ps.
+- The top's setup rebuffers (4,577) stay: they serve slew, load and fanout,
   and placement without them traded them for as many repair buffers and
   lost setup (probe P10).
 - The scan order inside each chain follows the clock tree's leaves since
@@ -261,7 +229,7 @@ check and the own checks' failing cases. It closes with a line
   Specification, section 7). No run at a tester or with patterns from an
   ATPG tool was made.
 - The reference model is that of release 1.0 and reads 0 at 0x0009. The
-  testbench patch expects IDENT there (0x0104 in release 1.4; the patch
+  testbench patch expects IDENT there (0x0105 in release 1.5; the patch
   changed only in that number). The sign-off's random
   mutants drew none inside the IDENT logic; 70 mutants made by hand for it
   were all caught by the `ident` run, outside the sign-off.
@@ -269,7 +237,8 @@ check and the own checks' failing cases. It closes with a line
   the register block (82 um in release 1.1), and its gates beside the read
   data port buffers,
   since the read data and the address have no time for the way there and
-  back. The metal-only change of the release number is described but not
+  back. Since release 1.5 an address net whose port buffer stands more than
+  20 um from the ECO's cones is read through a tap at that buffer. The metal-only change of the release number is described but not
   made.
 - A mutant in the top's `scan_out` stage changes only `scan_out`, which the
   testbench cannot check, since the same runs read the stitched chains on the
