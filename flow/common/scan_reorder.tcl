@@ -202,7 +202,7 @@ proc remove_idle_buffers {net_names} {
 proc reorder_scan_chains {report {skip_pattern ""}} {
     set block [ord::get_db_block]
     set channel [open $report w]
-    puts $channel [format "%-14s %8s %8s %12s %12s" chain flops leaves "joins before" "joins after"]
+    puts $channel [format "%-14s %8s %8s %12s %12s  %s" chain flops leaves "joins before" "joins after" "first register, um from scan_in; last register, um from the scan_out buffer"]
     set ::scan_reorder_removed 0
     set chain_index 0
     while {1} {
@@ -252,10 +252,58 @@ proc reorder_scan_chains {report {skip_pattern ""}} {
             }
             set previous $clock_net
         }
+        # The chain ends at its register nearest the scan_out port's
+        # buffer, with that register's leaf last. The last register launches
+        # scan_out in func mode as well. Left where the leaves' order ended
+        # it, in the tile of release 1.5 the last register of chain 3 stood
+        # some 90 um from that buffer, and scan_out[3] read +10.3 ps of
+        # setup and -13.1 ps with the crosstalk terms (trial Y1: 2.1 um,
+        # and the tile's worst setup with crosstalk +2.1 ps).
+        lassign [$out_driver getLocation] port_x port_y
+        set tail ""
+        foreach inst $chain {
+            lassign [$inst getLocation] x y
+            set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+            if {$tail eq "" || $distance < $tail_distance} {
+                set tail $inst
+                set tail_distance $distance
+            }
+        }
+        set tail_leaf [[[$tail findITerm CLK] getNet] getName]
+        set leaves [concat [lsearch -all -inline -not -exact $leaves $tail_leaf] [list $tail_leaf]]
+        dict set members $tail_leaf [concat [lsearch -all -inline -not -exact [dict get $members $tail_leaf] $tail] [list $tail]]
+
+        # Likewise the chain starts at its register nearest the scan_in
+        # port, with that register's leaf first, where that is another leaf
+        # than the last one. The first register's SI is timed from the port
+        # in both modes: 57 um of wire from the port, chain 0's first
+        # register lost 8.3 ps of hold at FF to the crosstalk terms in
+        # trial Y1 and missed by 0.1 ps (trial Y2: 37.2 um, +8.5 ps).
+        set box [$input getBBox]
+        set in_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set in_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set head ""
+        foreach inst $chain {
+            if {$inst eq $tail} continue
+            lassign [$inst getLocation] x y
+            set distance [expr {abs($x - $in_x) + abs($y - $in_y)}]
+            if {$head eq "" || $distance < $head_distance} {
+                set head $inst
+                set head_distance $distance
+            }
+        }
+        set head_leaf [[[$head findITerm CLK] getNet] getName]
+        if {$head_leaf ne $tail_leaf} {
+            set leaves [concat [list $head_leaf] [lsearch -all -inline -not -exact $leaves $head_leaf]]
+        }
+        dict set members $head_leaf [concat [list $head] [lsearch -all -inline -not -exact [dict get $members $head_leaf] $head]]
         set order {}
         foreach leaf $leaves {
             lappend order {*}[dict get $members $leaf]
         }
+        set order_head [lindex $order 0]
+        lassign [$order_head getLocation] x y
+        set head_distance [expr {abs($x - $in_x) + abs($y - $in_y)}]
         if {[llength $order] != [llength $chain]} {
             error "scan_reorder: chain $chain_index lost registers"
         }
@@ -290,8 +338,11 @@ proc reorder_scan_chains {report {skip_pattern ""}} {
         if {[llength $check] != [llength $chain]} {
             error "scan_reorder: chain $chain_index has [llength $check] registers after the reorder, [llength $chain] before"
         }
-        puts $channel [format "%-14s %8d %8d %12d %12d" "scan_in\[$chain_index\]" [llength $chain] \
-            [llength $leaves] $before [expr {[llength $leaves] - 1}]]
+        set microns [$block getDbUnitsPerMicron]
+        puts $channel [format "%-14s %8d %8d %12d %12d  %s %.1f; %s %.1f" "scan_in\[$chain_index\]" [llength $chain] \
+            [llength $leaves] $before [expr {[llength $leaves] - 1}] \
+            [$order_head getName] [expr {double($head_distance) / $microns}] \
+            [$tail getName] [expr {double($tail_distance) / $microns}]]
         incr chain_index
     }
     puts $channel ""

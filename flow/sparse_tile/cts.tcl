@@ -119,6 +119,15 @@ detailed_placement
 global_connect
 
 # ---------------------------------------------------------------------------
+# Scan order
+# ---------------------------------------------------------------------------
+# The chains follow the leaves of the tree that now stands. The order comes
+# before the port registers are judged, since each chain's last register
+# launches its scan_out port.
+source $::env(FLOW_COMMON)/scan_reorder.tcl
+reorder_scan_chains $::env(REPORTS_DIR)/scan_reorder.rpt
+
+# ---------------------------------------------------------------------------
 # Port registers on the mean
 # ---------------------------------------------------------------------------
 # The port shares count from the registers' mean arrival, and the tree
@@ -205,13 +214,6 @@ apply_clock_rules clk $::env(REPORTS_DIR)/clock_rules.rpt
 set ::clock_tree_built 1
 read_sdc_strict $::env(SDC_FILE)
 estimate_parasitics -placement
-
-# ---------------------------------------------------------------------------
-# Scan order
-# ---------------------------------------------------------------------------
-# The chains follow the leaves of the tree that now stands.
-source $::env(FLOW_COMMON)/scan_reorder.tcl
-reorder_scan_chains $::env(REPORTS_DIR)/scan_reorder.rpt
 
 # ---------------------------------------------------------------------------
 # Record
