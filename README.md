@@ -70,6 +70,14 @@ signoff` ended with exit status 2 (`runs/signoff_release_1_5.rst`).
 off; the crosstalk reading is the project's own stricter check, and its
 misses are listed below.
 
+After release 1.5, commit 53f7ecf ends each scan chain at its register
+nearest the scan_out port's buffer and starts it at its register nearest the
+scan_in port, since the last register of the tile's chain 3 stood some 90 um
+from its port and made the tile's worst crosstalk endpoint. In trials from
+run S24's tile placement the tile's crosstalk reading then read +2.1 ps
+and -1.2 ps of setup at func SS (runs Y1, Y2; `runs/crosstalk_closure.rst`,
+section 10); the commit has had no full run and is not released.
+
 Run S23, the same command on commit e992b0d, passed the sign-off command at
 all three configurations, and its crosstalk reading of the engine with IDENT
 missed setup by 0.1 ps, at an address decode that the ECO had loaded with a
