@@ -689,7 +689,7 @@ reworked, so that layout adds 9,930 cells to the top instead of 12,884
 12. Release 1.5
 ===============
 
-Release 1.5 is release 1.4 with the top's clock tree on a trunk of two
+Release 1.5 (commit e91b6f0) is release 1.4 with the top's clock tree on a trunk of two
 levels, brought onto the top's mean arrival at SS and FF together, the
 clock routing rule at the layer's width, the tile's port nets kept from
 repair after global routing, and the IDENT ECO's placement and routing
@@ -743,7 +743,7 @@ reworked (Specification, sections 9.1 and 15). For an integrator:
   as before; the order inside each chain follows the clock tree's leaves,
   which were not compared with release 1.4's, so patterns must be made from
   the netlist of release 1.5.
-- The hand-off (section 7) was built on the build of run S24 with ``make
+- The hand-off (section 7) was built on the builds of runs S24 and R6 with ``make
   handoff`` and checked with ``make handoff-sdc-check`` at every corner; the
   hand-off SDC matched the source SDC to 0.0000 ps in 48 figures of each
   mode at SS, TT and FF.

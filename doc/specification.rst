@@ -1279,7 +1279,8 @@ For release 1.5 the clean sign-off S24 of commit 1127ba1 passed the
 sign-off command for the three configurations and every project check on
 both engines but the crosstalk reading of the tile alone, which missed
 setup at func SS by 13.1 ps on 11 endpoints. The nearest port group lay
-16.6 ps inside its minimum delay (run record *Release 1.5 sign-off*).
+16.6 ps inside its minimum delay. The release run R6 of commit e91b6f0
+repeated it with ``--release`` (run record *Release 1.5 sign-off*).
 
 
 15. Releases
@@ -1316,8 +1317,7 @@ lists them.
             layer's width, the tile's port nets kept
             from repair after global routing, and
             the IDENT ECO's placement and routing
-            reworked, the commit that records run
-            S24
+            reworked, commit e91b6f0
    =======  =========================================  ==================================
 
 Release 1.1 is made as a functional ECO on the routed engine, so that the

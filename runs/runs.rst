@@ -150,6 +150,7 @@ the last column.
    W5    ECO     routed, final stage     +40.2     n/a       +6.5       n/a         0        n/a         crosstalk_closure.rst
    W6    ECO     routed, final stage     +40.2     n/a       +6.5       n/a         0        n/a         crosstalk_closure.rst
    S24   all     clean make signoff      +35.2     0         +6.8       0           0        5,940       signoff_release_1_5.rst
+   R6    all     release sign-off        +35.2     0         +6.8       0           0        5,940       signoff_release_1_5.rst
    Y1    tile    routed, crosstalk       +2.1      n/a       -0.1       n/a         n/a      n/a         crosstalk_closure.rst
    Y2    tile    routed, crosstalk       -1.2      n/a       +0.7       n/a         n/a      n/a         crosstalk_closure.rst
    Y3    tile    routed, crosstalk       -1.2      n/a       +0.7       n/a         n/a      n/a         crosstalk_closure.rst
@@ -257,7 +258,8 @@ S23's engine, in a working copy, with the final stage's own plain timing
 (section 8, Table 10). S24 is ``make signoff`` of commit 1127ba1 on a clean
 clone: SIGNOFF PASS at all three configurations and every project check but
 the crosstalk reading of the tile; its figures are those of the engine with
-IDENT. Y1 to Y3 are trials of the tile's scan order after release 1.5, in
+IDENT. R6, the release run of commit e91b6f0 with ``--release``, repeated
+S24. Y1 to Y3 are trials of the tile's scan order after release 1.5, in
 working copies from S24's tile placement; their rows give the crosstalk
 reading's worst setup and hold on sign-off's extraction (section 10,
 Table 12).

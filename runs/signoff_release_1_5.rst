@@ -114,3 +114,30 @@ the run record *Crosstalk closure and clock network*, section 8: S21 missed
 the IDENT ECO's goal of rerouted nets (102), and S23 passed the sign-off
 command at all three configurations and missed the crosstalk reading of the
 engine with IDENT by 0.1 ps.
+
+Release run
+-----------
+
+Run R6 is ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--release`` on a fresh
+clone of commit e91b6f0, the release commit, which adds to 1127ba1 only
+documents, run records, the layout pictures and ``runs/signoff.csv`` of run
+S24. It took 54 min 55 s, part of it beside a CI run of the same commit, and
+ended with exit status 2, on the same crosstalk reading of the tile as S24::
+
+   SIGNOFF PASS sparse_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sparse_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS sparse_engine-ident: 31 passed; not applicable: antenna, rebuilt, faults
+   flat timing PASS
+   crosstalk tile func SS: worst -13.1 ps, 11 failing  FAIL
+
+Each configuration ran with ``release: true``, and its record check passed
+all 19 items: no figure missing from ``runs/signoff.csv`` or from the run,
+and each recorded figure equal to S24's. The routed DEFs of the tile, the
+engine and the engine with IDENT were the same as S24's, the crosstalk
+reading gave the same twelve sessions, and every other project check passed
+on both engines, as in S24. On R6's build ``make handoff`` and ``make
+handoff-sdc-check`` passed again (0.0000 ps in 48 figures of each mode at
+SS, TT and FF). CI (``.ci/run`` on a clean clone of e91b6f0 with an empty
+HOME, run on this machine beside R6) ended with 18 passed, 0 failed in
+10 min 37 s.
+

@@ -19,8 +19,8 @@ timing that judges them, are in `doc/budget_record.rst`.
 
 ## Status
 
-Release 1.5 is the commit that records run S24 in `runs/signoff.csv` and
-changes only documents, run records and the layout pictures after commit
+Release 1.5 is commit e91b6f0, which records run S24 in `runs/signoff.csv`
+and changes only documents, run records and the layout pictures after commit
 1127ba1. Release 1.4 is commit 78e1c2c, release 1.3 commit 45579a8,
 release 1.2 commit 5a4e54b, release 1.1 commit 25c71fe and release 1.0
 commit 233e86d. Releases are named by their commit, and the repository
@@ -68,7 +68,11 @@ SS (-13.1 ps on 11 endpoints; -9.9 ps on 4 in release 1.4), so `make
 signoff` ended with exit status 2 (`runs/signoff_release_1_5.rst`).
 `signoff/pending` is empty, so by the project's bar release 1.5 is signed
 off; the crosstalk reading is the project's own stricter check, and its
-misses are listed below.
+misses are listed below. The release run R6, `make signoff` with `signoff
+run --release` on a clean checkout of e91b6f0 (54 min 55 s), gave SIGNOFF
+PASS for all three configurations with the record check equal to S24 in
+every figure, the same routed DEFs and the same own checks, the tile's
+crosstalk reading failing as in S24.
 
 After release 1.5, commit 53f7ecf ends each scan chain at its register
 nearest the scan_out port's buffer and starts it at its register nearest the
