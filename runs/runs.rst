@@ -154,6 +154,7 @@ the last column.
    Y1    tile    routed, crosstalk       +2.1      n/a       -0.1       n/a         n/a      n/a         crosstalk_closure.rst
    Y2    tile    routed, crosstalk       -1.2      n/a       +0.7       n/a         n/a      n/a         crosstalk_closure.rst
    Y3    tile    routed, crosstalk       -1.2      n/a       +0.7       n/a         n/a      n/a         crosstalk_closure.rst
+   S25   all     make signoff            +33.8     0         +5.0       0           0        5,896       crosstalk_closure.rst
    ====  ======  ======================  ========  ========  =========  ==========  =======  ==========  =================================
 
 (1) Standard-cell area of the synthesized tile. The other areas are the
@@ -262,4 +263,7 @@ IDENT. R6, the release run of commit e91b6f0 with ``--release``, repeated
 S24. Y1 to Y3 are trials of the tile's scan order after release 1.5, in
 working copies from S24's tile placement; their rows give the crosstalk
 reading's worst setup and hold on sign-off's extraction (section 10,
-Table 12).
+Table 12). S25 is ``make signoff`` of commit f7edd0b (the scan order change)
+on a clean clone: SIGNOFF PASS at all three configurations, the crosstalk
+reading failing at the tile by 1.2 ps and flat by 0.8 ps of hold; its
+figures are those of the engine with IDENT.

@@ -80,7 +80,11 @@ scan_in port, since the last register of the tile's chain 3 stood some 90 um
 from its port and made the tile's worst crosstalk endpoint. In trials from
 run S24's tile placement the tile's crosstalk reading then read +2.1 ps
 and -1.2 ps of setup at func SS (runs Y1, Y2; `runs/crosstalk_closure.rst`,
-section 10); the commit has had no full run and is not released.
+section 10). Its clean run S25 (commit f7edd0b) passed the sign-off command
+at all three configurations, with the tile's crosstalk reading at -1.2 ps on
+three cascade adders and the four tiles flat missing the reading's hold at
+FF by 0.8 ps at a north station register behind `casc_in_data[116]`; it is
+not released.
 
 Run S23, the same command on commit e992b0d, passed the sign-off command at
 all three configurations, and its crosstalk reading of the engine with IDENT
