@@ -143,14 +143,19 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 set mean_arrival [mean_clock_arrival clk ss]
 
-proc late_arrival {pin_name} {
+# A register clock pin's arrival at SS, midway between its early and late
+# arrival, as the tile's mean and the port delays' reference take it. From
+# release 1.3 to 1.5 the late arrival was set against that mean, which put
+# a register at the mean some 10 ps late and left early capture registers
+# alone down to 20 ps before it.
+proc mid_arrival {pin_name} {
     with_output_to_variable text {
         report_arrival -scene ss -digits 2 [get_pins $pin_name]
     }
     if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
         error "no rising clk arrival at $pin_name"
     }
-    return $late
+    expr {($early + $late) / 2.0}
 }
 
 set leaf_arrivals {}
@@ -158,7 +163,7 @@ foreach leaf $leaf_buffers {
     set net [[$leaf findITerm Y] getNet]
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-            dict set leaf_arrivals [$net getName] [list [late_arrival "[[$iterm getInst] getName]/CLK"] [$leaf getLocation]]
+            dict set leaf_arrivals [$net getName] [list [mid_arrival "[[$iterm getInst] getName]/CLK"] [$leaf getLocation]]
             break
         }
     }
@@ -200,6 +205,111 @@ dict for {name entry} $moved {
     puts $channel [format "  %-60s %+6.1f ps  %s -> %s" $name $offset $from $to]
 }
 close $channel
+
+# ---------------------------------------------------------------------------
+# Cascade lanes after the mean
+# ---------------------------------------------------------------------------
+# The cascade lanes' registers capture casc_in through the 48-bit add, the
+# tile's longest input paths (the inside part of casc_in's share), and
+# launch casc_out, whose inside part is a register and the port's wires.
+# In run S25 the adders met the sign-off setup with 16.5 ps and lost 17 to
+# 20 ps of it to the crosstalk terms, a little on every stage of the add,
+# while casc_out kept 34 ps with them, the lanes' registers stood 0 to 3 ps
+# after the tile's mean, and the routed ECO found no cell change on the
+# adders that gained time, even at a higher price of area for time or at
+# high effort (trials Z1, Z2). Each lane's clock gate and the leaf buffers
+# below it are therefore sized so that the lane's registers stand nearest
+# cascade_offset after the tile's mean at SS: the adders gain that much and
+# casc_out spends it, and the hold repair pads the short paths from casc_in
+# to the sum bits that the later clock leaves short. Trials from run S25's
+# placement: a delay buffer in front of each gate added 15 to 17 ps at the
+# least (Z4); sized for 8 ps, the adders kept +2.6 ps with the crosstalk
+# terms but the layout added 6,312 cells, over the tile's 5,969 (Z7); for
+# 5 ps, +9.9 ps, hold +3.7 ps at FF and 5,902 cells (Z8).
+set cascade_offset 5.0
+set cascade_gate_cells {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L
+                        ICGx5_ASAP7_75t_L}
+set cascade_leaf_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+                        BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+                        BUFx12f_ASAP7_75t_L}
+
+# Buffers on a clock gate's output net and the clock pins of the registers
+# below them; the gate drives its registers through one level of buffers.
+proc lane_tree {gate} {
+    set buffers {}
+    set pins    {}
+    set net [[[$::block findInst $gate] findITerm GCLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            error "cts: $gate drives [$inst getName] without a buffer"
+        }
+        lappend buffers [$inst getName]
+        foreach load [[[$inst findITerm Y] getNet] getITerms] {
+            if {![$load isInputSignal]} continue
+            if {[[$load getMTerm] getName] ne "CLK"} {
+                error "cts: [$inst getName] drives [[$load getInst] getName] below $gate"
+            }
+            lappend pins "[[$load getInst] getName]/CLK"
+        }
+    }
+    if {![llength $pins]} {
+        error "cts: no register below $gate"
+    }
+    list $buffers $pins
+}
+
+# Mean arrival of the pins at SS (mid_arrival).
+proc lane_mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [mid_arrival $pin]}]
+    }
+    expr {$sum / [llength $pins]}
+}
+
+estimate_parasitics -placement
+set cascade_mean   [mean_clock_arrival clk ss]
+set cascade_target [expr {$cascade_mean + $cascade_offset}]
+set cascade_gates  [lsort [lmap cell [get_cells -hierarchical u_cascade.g_sum*.u_output_gate.u_icg] {get_full_name $cell}]]
+if {[llength $cascade_gates] != 8} {
+    error "cts: expected 8 cascade lane clock gates, found [llength $cascade_gates]"
+}
+set channel [open $::env(REPORTS_DIR)/cascade_lanes.rpt w]
+puts $channel [format "Cascade lanes: tile mean %.1f ps at SS, target %+.1f ps from it" $cascade_mean $cascade_offset]
+puts $channel [format "%-40s %5s %8s %-34s %-34s %8s" gate regs before "cells before" "cells after" after]
+foreach gate $cascade_gates {
+    lassign [lane_tree $gate] buffers pins
+    set before [lane_mean_arrival $pins]
+    set was "[get_property [get_cells $gate] ref_name] [get_property [get_cells [lindex $buffers 0]] ref_name]"
+    set best ""
+    foreach gate_cell $cascade_gate_cells {
+        replace_cell [get_cells $gate] $gate_cell
+        foreach leaf_cell $cascade_leaf_cells {
+            foreach buffer $buffers {
+                replace_cell [get_cells $buffer] $leaf_cell
+            }
+            set gap [expr {abs([lane_mean_arrival $pins] - $cascade_target)}]
+            if {$best eq "" || $gap < $best} {
+                set best   $gap
+                set chosen [list $gate_cell $leaf_cell]
+            }
+        }
+    }
+    lassign $chosen gate_cell leaf_cell
+    replace_cell [get_cells $gate] $gate_cell
+    foreach buffer $buffers {
+        replace_cell [get_cells $buffer] $leaf_cell
+    }
+    puts $channel [format "%-40s %5d %+8.1f %-34s %-34s %+8.1f" $gate [llength $pins] [expr {$before - $cascade_mean}] \
+        $was "$gate_cell $leaf_cell" [expr {[lane_mean_arrival $pins] - $cascade_mean}]]
+}
+puts $channel "Arrivals are the lane registers' mean arrival at SS (midway between early and late), in ps from the tile's mean."
+close $channel
+global_connect
+detailed_placement
+global_connect
 
 # ---------------------------------------------------------------------------
 # Routing rules of the clock nets
