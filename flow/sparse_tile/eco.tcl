@@ -110,6 +110,37 @@ proc slow_path_cells {margin} {
     return [dict keys $cells]
 }
 
+# Register inputs that hold repair leaves under zero. In trial Z5 the path
+# from scan_in[3] to its chain's first register, behind a port buffer that
+# drives 8.7 fF of wire, lost 12.6 ps of hold to the crosstalk terms and
+# stayed at -4.9 ps through all three rounds of this stage, with 36 ps of
+# setup at the register. Such an input gets a plain buffer in front, where
+# its worst setup path at SS keeps hold_setup_floor.
+set hold_buffer      BUFx2_ASAP7_75t_R
+set hold_setup_floor 30
+# The buffer goes beside the register. Where the net that it cuts spans more
+# than long_net, a weak buffer driving it takes long_net_driver: with the
+# port buffer (BUFx2) driving 9.6 fF to the new buffer, that wire lost
+# 33.9 ps of setup to the crosstalk terms at SS in trial Z6b, and a buffer
+# halfway along it left the path at -1.3 ps (Z6c).
+set long_net        30.0
+set weak_drivers    {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_R}
+set long_net_driver BUFx6f_ASAP7_75t_L
+set hold_pins        {}
+set hold_drivers     {}
+proc hold_short_pins {} {
+    set pins {}
+    foreach end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+        set pin [get_property $end endpoint]
+        if {[get_property $pin is_port]} continue
+        if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+        set setup_paths [find_timing_paths -to $pin -path_delay max -scenes ss]
+        if {![llength $setup_paths] || [get_property [lindex $setup_paths 0] slack] < $::hold_setup_floor} continue
+        lappend pins [get_full_name $pin]
+    }
+    return $pins
+}
+
 proc cell_masters {} {
     set masters {}
     foreach inst [$::block getInsts] {
@@ -154,6 +185,18 @@ for {set round 1} {$round <= $rounds} {incr round} {
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
+    foreach pin [hold_short_pins] {
+        set net    [[$block findITerm $pin] getNet]
+        set driver [$net getFirstOutput]
+        insert_buffer -buffer_cell $hold_buffer -load_pins [get_pins $pin] \
+            -buffer_name eco_hold -net_name eco_hold_net
+        lappend hold_pins $pin
+        if {$driver eq "NULL" || [net_span $net] < $long_net} continue
+        set cell [$driver getInst]
+        if {[lsearch -exact $weak_drivers [[$cell getMaster] getName]] < 0} continue
+        replace_cell [get_cells [$cell getName]] $long_net_driver
+        lappend hold_drivers [format "%s (%.0f um net to %s)" [$cell getName] [net_span $net] $pin]
+    }
 
     # Only new and resized cells move.
     set changed {}
@@ -206,6 +249,15 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }]]}]
     puts $record [format "%-8s %10.1f %10.1f %8d %8d %8d" $round $setup $hold $added \
         [expr {[llength $changed] - $added}] [llength $spaced_now]]
+}
+puts $record ""
+puts $record "Register inputs given a hold buffer after hold repair ([llength $hold_pins]):"
+foreach pin $hold_pins {
+    puts $record "  $pin"
+}
+puts $record "and drivers of the long nets that they cut taken to $long_net_driver ([llength $hold_drivers]):"
+foreach driver $hold_drivers {
+    puts $record "  $driver"
 }
 puts $record ""
 puts $record "Worst setup slack at SS and hold slack over both corners on the extracted tile,"
