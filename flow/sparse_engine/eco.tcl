@@ -348,36 +348,111 @@ proc hold_buffer_pin {end} {
     return ""
 }
 #
-# Where no input on the path keeps setup_floor, the latest LVT cell on the
-# hold path whose worst setup path at SS keeps swap_floor takes the RVT cell
-# of the same size and footprint, which leaves every wire as it is and
-# slows both edges (one cell a path in a round). In run S15 every input of
-# that decode had less than 60 ps of setup.
-set swap_floor 30
-set slowed     {}
+# Where no input on the path keeps setup_floor, an LVT cell on the hold path
+# takes the RVT cell of the same size and footprint, which leaves every wire
+# as it is and slows both edges (one cell a path in a round). Each LVT cell
+# on the path is tried by query: swapped, the endpoint's hold and the worst
+# setup path through the cell at SS read, and swapped back. The cell that
+# gains the most hold while the setup through it keeps swap_keep takes the
+# RVT cell. A buffer behind a port may be taken, since it stays a buffer
+# (the IDENT ECO takes the first cell behind each register port as its port
+# buffer); other cells on a port's net stay. In run S15 every input of the
+# address decode had less than 60 ps of setup. In run S25 the engine's
+# cascade inputs from casc_in_data to u_north_station.launch_data kept 27
+# to 35 ps of setup and 1.6 to 4 ps of hold in this stage's reading, and
+# the four tiles flat read launch_data[116] at -0.8 ps with the crosstalk
+# terms; a floor of 30 ps on the setup before the swap, as before, took
+# none of them, and the latest cell alone, a NAND2, gained 0.8 ps there
+# (trial E1), where the port buffer loses 6.8 ps to the crosstalk terms.
+set swap_keep 15
+set slowed    {}
 proc hold_slow_cell {end} {
-    set points [get_property $end points]
-    set start  [get_full_name [get_property $end startpoint]]
+    set points   [get_property $end points]
+    set start    [get_full_name [get_property $end startpoint]]
+    set endpoint [get_property $end endpoint]
+    set before   [get_property $end slack]
+    set best     ""
+    set best_gain 0.0
     for {set i [expr {[llength $points] - 1}]} {$i >= 0} {incr i -1} {
         set pin [get_property [lindex $points $i] pin]
         if {[get_full_name $pin] eq $start} break
         if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
         set cell [get_cells -of_objects $pin]
-        if {![regsub {_ASAP7_75t_L$} [get_property $cell ref_name] {_ASAP7_75t_R} slower]} continue
+        set faster [get_property $cell ref_name]
+        if {![regsub {_ASAP7_75t_L$} $faster {_ASAP7_75t_R} slower]} continue
         if {![llength [get_lib_cells -quiet */$slower]]} continue
         set inputs [get_pins -of_objects $cell -filter "direction == input"]
-        if {[llength [get_ports -quiet -of_objects [get_nets -of_objects $inputs]]]} continue
+        if {[llength [get_ports -quiet -of_objects [get_nets -of_objects $inputs]]] && ![string match BUF* $faster]} continue
+        replace_cell $cell $slower
         set setup_paths [find_timing_paths -through $pin -path_delay max -scenes ss]
-        if {![llength $setup_paths]} continue
-        if {[get_property [lindex $setup_paths 0] slack] >= $::swap_floor} {
-            return [list [get_full_name $cell] $slower]
+        set hold_paths  [find_timing_paths -to $endpoint -path_delay min]
+        if {[llength $setup_paths] && [get_property [lindex $setup_paths 0] slack] >= $::swap_keep
+            && [llength $hold_paths]} {
+            set gain [expr {[get_property [lindex $hold_paths 0] slack] - $before}]
+            if {$gain > $best_gain} {
+                set best_gain $gain
+                set best [list [get_full_name $cell] $slower]
+            }
         }
+        replace_cell $cell $faster
     }
-    return ""
+    if {[llength $best]} {
+        replace_cell [get_cells [lindex $best 0]] [lindex $best 1]
+    }
+    return $best
+}
+#
+# Where no input on the path keeps setup_floor, the long nets on the hold
+# path are given double spacing first (rule signal_spaced), since the early
+# edge loses what the coupled wire gives it: on the cascade inputs of run
+# S25 the net behind the casc_in_data[116] port buffer (7.4 fF to the north
+# station) lost 6.8 ps of hold at FF to the crosstalk terms, and the same
+# wires lose 25 to 30 ps of setup at SS, where an RVT cell on that path
+# cost 15 to 18 ps of setup for 2 to 2.5 ps of hold (trial E2). Nets whose
+# pins span more than spaced_length take the rule; a path with none of them
+# takes an RVT cell as above.
+set spaced_length 15.0
+set spaced_nets   {}
+if {[$block findNonDefaultRule signal_spaced] eq "NULL"} {
+    create_ndr -name signal_spaced -width *1 -spacing *2
+}
+
+# Half perimeter of a net's pins, in um.
+proc net_span {net} {
+    set xs {}
+    set ys {}
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+        set box [$term getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+    }
+    if {![llength $xs]} {
+        return 0.0
+    }
+    expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / [$::block getDbUnitsPerMicron]}
+}
+
+# Nets of a path longer than spaced_length without a rule of their own.
+proc hold_path_nets {end} {
+    set nets {}
+    foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} continue
+        if {[get_property $pin direction] ne "input"} continue
+        set iterm [$::block findITerm [get_full_name $pin]]
+        if {$iterm eq "NULL"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"} continue
+        if {[net_span $net] < $::spaced_length} continue
+        lappend nets [$net getName]
+    }
+    return $nets
 }
 for {set round 1} {$round <= $hold_rounds} {incr round} {
     set round_pins {}
     set round_swaps {}
+    set round_nets {}
     foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_target] {
         set pin [get_property $end endpoint]
         if {[get_property $pin is_port]} continue
@@ -389,24 +464,34 @@ for {set round 1} {$round <= $hold_rounds} {incr round} {
             }
             continue
         }
+        set nets [hold_path_nets $end]
+        if {[llength $nets]} {
+            foreach net $nets {
+                dict set round_nets $net 1
+            }
+            continue
+        }
         set swap [hold_slow_cell $end]
         if {[llength $swap]} {
             dict set round_swaps {*}$swap
         }
     }
-    if {![llength $round_pins] && ![dict size $round_swaps]} break
+    if {![llength $round_pins] && ![dict size $round_swaps] && ![dict size $round_nets]} break
     dict for {name slower} $round_swaps {
-        replace_cell [get_cells $name] $slower
         lappend slowed "$name $slower"
     }
-    if {![llength $round_pins]} {
+    if {![llength $round_pins] && ![dict size $round_nets]} {
         lassign [worst_slacks] setup hold
-        puts $record [format "%-8s %10.1f %10.1f %8d %8d %8d  to RVT %d" hold$round $setup $hold 0 0 0 [dict size $round_swaps]]
+        puts $record [format "%-8s %10.1f %10.1f %8d %8d %8d  to RVT %d, spaced 0" hold$round $setup $hold 0 0 0 [dict size $round_swaps]]
         continue
     }
 
     global_route -start_incremental
-    set touched {}
+    set touched [dict keys $round_nets]
+    foreach name $touched {
+        [$block findNet $name] setNonDefaultRule [$block findNonDefaultRule signal_spaced]
+    }
+    lappend spaced_nets {*}$touched
     set added {}
     foreach name $round_pins {
         set pin [get_pins $name]
@@ -444,7 +529,7 @@ for {set round 1} {$round <= $hold_rounds} {incr round} {
         -verbose                  1
     extract_corners $spef
     lassign [worst_slacks] setup hold
-    puts $record [format "%-8s %10.1f %10.1f %8d %8d %8d  to RVT %d" hold$round $setup $hold 0 0 [llength $round_pins] [dict size $round_swaps]]
+    puts $record [format "%-8s %10.1f %10.1f %8d %8d %8d  to RVT %d, spaced %d" hold$round $setup $hold 0 0 [llength $round_pins] [dict size $round_swaps] [dict size $round_nets]]
     lappend short_pins {*}$round_pins
 }
 
@@ -454,6 +539,10 @@ puts $record "cells taken to LVT ($swapped in all), hold buffers taken off ($rem
 puts $record "rows setup1 and setup2 count the cells that setup repair on the extracted top added"
 puts $record "or resized, and hold buffers were added where routing left hold under $hold_target ps ([llength $short_pins]):"
 foreach name $short_pins {
+    puts $record "  $name"
+}
+puts $record "nets on hold paths given double spacing ([llength $spaced_nets]):"
+foreach name $spaced_nets {
     puts $record "  $name"
 }
 puts $record "and LVT cells on hold paths taken to RVT ([llength $slowed]):"
