@@ -631,7 +631,16 @@ In the tile, a register on the ungated tree that launches an output port and
 is clocked more than 10 ps after the mean, or that captures an input port
 and is clocked more than 10 ps before it, moves to the nearest leaf within
 25 um whose arrival lies nearer the mean, since the port shares count from
-the mean arrival.
+the mean arrival. Each arrival is taken midway between its early and late
+arrival, as the mean is; releases 1.3 to 1.5 set the late arrival against
+the mean, which shifted that window by about 10 ps. The eight cascade
+lanes' clock gates and the leaf buffers below them are then sized so that
+each lane's registers stand 5 ps after the mean at SS. Those registers
+capture ``casc_in`` through the 48-bit add, the tile's longest input paths,
+which lost 17 to 20 ps of their time to the crosstalk terms in run S25,
+and launch ``casc_out``, whose paths kept 34 ps with the terms: the later
+clock moves 5 ps from ``casc_out`` to the add (run record *Crosstalk
+closure and clock network*, section 11).
 
 9.2 Crosstalk
 -------------

@@ -155,6 +155,21 @@ the last column.
    Y2    tile    routed, crosstalk       -1.2      n/a       +0.7       n/a         n/a      n/a         crosstalk_closure.rst
    Y3    tile    routed, crosstalk       -1.2      n/a       +0.7       n/a         n/a      n/a         crosstalk_closure.rst
    S25   all     make signoff            +33.8     0         +5.0       0           0        5,896       crosstalk_closure.rst
+   Z1    tile    routed, ECO reading     -6.9      n/a       +1.3       n/a         n/a      n/a         crosstalk_closure.rst
+   Z2    tile    routed, ECO reading     -7.0      n/a       +1.3       n/a         n/a      n/a         crosstalk_closure.rst
+   Z3    tile    routed, ECO failed      n/a       n/a       n/a        n/a         n/a      n/a         crosstalk_closure.rst
+   Z4    tile    routed, crosstalk       +6.9      n/a       +5.9       n/a         n/a      n/a         crosstalk_closure.rst
+   Z5    tile    routed, crosstalk       +2.6      n/a       -4.0       n/a         n/a      n/a         crosstalk_closure.rst
+   Z6    tile    routed, crosstalk       +2.6      n/a       -4.0       n/a         n/a      n/a         crosstalk_closure.rst
+   Z6b   tile    routed, crosstalk       -1.1      n/a       +3.1       n/a         n/a      n/a         crosstalk_closure.rst
+   Z6c   tile    routed, crosstalk       -1.3      n/a       +3.1       n/a         n/a      n/a         crosstalk_closure.rst
+   Z6d   tile    routed, crosstalk       +2.6      n/a       +3.1       n/a         n/a      n/a         crosstalk_closure.rst
+   Z7    tile    routed, crosstalk       +2.6      n/a       +3.1       n/a         n/a      n/a         crosstalk_closure.rst
+   Z8    tile    routed, crosstalk       +9.9      n/a       +3.7       n/a         n/a      n/a         crosstalk_closure.rst
+   H1    flat    routed, crosstalk       +6.8      n/a       +0.0       n/a         n/a      n/a         crosstalk_closure.rst
+   H2    flat    routed, crosstalk       +6.8      n/a       +0.0       n/a         n/a      n/a         crosstalk_closure.rst
+   H3    flat    routed, crosstalk       +7.7      n/a       +0.6       n/a         n/a      n/a         crosstalk_closure.rst
+   S26   all     make signoff, stopped   n/a       n/a       n/a        n/a         n/a      n/a         crosstalk_closure.rst
    ====  ======  ======================  ========  ========  =========  ==========  =======  ==========  =================================
 
 (1) Standard-cell area of the synthesized tile. The other areas are the
@@ -266,4 +281,12 @@ reading's worst setup and hold on sign-off's extraction (section 10,
 Table 12). S25 is ``make signoff`` of commit f7edd0b (the scan order change)
 on a clean clone: SIGNOFF PASS at all three configurations, the crosstalk
 reading failing at the tile by 1.2 ps and flat by 0.8 ps of hold; its
-figures are those of the engine with IDENT.
+figures are those of the engine with IDENT. Z1 to Z8 are trials of the
+tile's clock tree and routed ECO after S25, each from S25's tile placement
+in a working copy; Z1 and Z2 give the ECO stage's own reading, Z3 stopped
+in the ECO stage's extraction, and the others give the crosstalk reading on
+sign-off's extraction (section 11, Table 13). H1 to H3 are trials of the
+top's routed ECO on S25's engine with S25's tile, read flat with the
+crosstalk terms on sign-off's extraction (section 11, Table 14). S26, of
+commit 647677f, was stopped in the tile's layout when the release number
+moved to 0x0106 for S27.
