@@ -415,8 +415,14 @@ named by their ``+test`` argument.
        ECO, sign-off +7.2 ps of hold at the engine (run S21). In release 1.5
        the routed ECO stage reads +3.6 ps of hold, sign-off +7.2 ps at the
        engine and +6.8 ps with IDENT, and the crosstalk reading of the engine
-       with IDENT +4.2 ps of hold and +13.0 ps of setup (run S24). Listed as
-       open.
+       with IDENT +4.2 ps of hold and +13.0 ps of setup (run S24). Since
+       release 1.6 the routed ECO's hold rounds give the long nets of such
+       paths double spacing and take to RVT the cell that gains most while
+       its setup keeps 15 ps (commit 647677f); in run S27 the crosstalk
+       reading of the engine with IDENT reads +3.9 ps of hold and +4.5 ps of
+       setup on these registers, flat +3.2 and +10.4 ps, and sign-off +9.1
+       ps of hold with IDENT. The window stays narrow on both sides, and the
+       row stays open.
      - the routed ECO report; ``make crosstalk``; sign-off ``slack``
    * - G6
      - Every wire of every net with ``clock_trunk`` is written as TAPER in

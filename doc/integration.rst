@@ -154,34 +154,34 @@ change from that time on, so the top's capturing paths must meet hold from
 it.
 
 Table 4 gives the requirement of each group. The two measured columns come
-from the flat timing of the release 1.5 engine with IDENT in run S24 and
+from the flat timing of the release 1.6 engine with IDENT in run S27 and
 give the worst of the four instances in the functional mode. At SS this is the latest arrival over every port of the
 group, or for an output group the earliest required time. At FF it is the
 least margin to the zero minimum delay.
 
-.. table:: Table 4. Tile port budgets and flat figures, run S24
+.. table:: Table 4. Tile port budgets and flat figures, run S27
 
    ==========  ==================================  ====  =====  ======  ====================  =======================  ============
-   Group       Ports                               Dir.  Share  Delay   Top delivers at SS    S24 at SS                S24 hold, FF
+   Group       Ports                               Dir.  Share  Delay   Top delivers at SS    S27 at SS                S27 hold, FF
    ==========  ==================================  ====  =====  ======  ====================  =======================  ============
-   casc_in\_   ``casc_in_valid``,                  in    44%    414 ps  arrival by 414 ps     268.0 ps, ``u_tile_sw``  34.7 ps
+   casc_in\_   ``casc_in_valid``,                  in    44%    414 ps  arrival by 414 ps     251.0 ps, ``u_tile_nw``  30.6 ps
                ``casc_in_slot``, ``casc_in_data``
-   casc_out\_  ``casc_out_valid``,                 out   70%    660 ps  required from 248 ps  381.9 ps, ``u_tile_se``  16.6 ps
+   casc_out\_  ``casc_out_valid``,                 out   70%    660 ps  required from 248 ps  429.3 ps, ``u_tile_se``  16.4 ps
                ``casc_out_slot``,
                ``casc_out_data``
-   step\_      ``step_*``                          in    52%    490 ps  arrival by 490 ps     327.1 ps, ``u_tile_se``  29.8 ps
-   wr\_        ``wr_*``                            in    60%    565 ps  arrival by 565 ps     400.0 ps, ``u_tile_ne``  45.6 ps
-   control     ``rst_n``, ``scan_en``,             in    73%    688 ps  arrival by 688 ps     282.6 ps, ``u_tile_ne``  33.9 ps
+   step\_      ``step_*``                          in    52%    490 ps  arrival by 490 ps     312.4 ps, ``u_tile_se``  28.9 ps
+   wr\_        ``wr_*``                            in    60%    565 ps  arrival by 565 ps     385.7 ps, ``u_tile_se``  47.7 ps
+   control     ``rst_n``, ``scan_en``,             in    73%    688 ps  arrival by 688 ps     340.2 ps, ``u_tile_sw``  29.4 ps
                ``test_mode``, ``scan_in``
-   status\_    ``status_overflow``,                out   73%    688 ps  required from 220 ps  641.5 ps, ``u_tile_nw``  27.9 ps
+   status\_    ``status_overflow``,                out   73%    688 ps  required from 220 ps  658.0 ps, ``u_tile_nw``  32.5 ps
                ``status_nan``
-   scan_out    ``scan_out``                        out   73%    688 ps  required from 220 ps  678.5 ps, ``u_tile_nw``  17.2 ps
+   scan_out    ``scan_out``                        out   73%    688 ps  required from 220 ps  660.1 ps, ``u_tile_nw``  18.2 ps
    ==========  ==================================  ====  =====  ======  ====================  =======================  ============
 
-In run S24 every group of every instance lies within its share and minimum
-delay in both modes at SS and FF, the nearest by 16.6 ps (``u_tile_sw``'s
-``casc_out_`` hold at FF; 8.9 ps in release 1.4), in the engine before and
-after the IDENT ECO.
+In run S27 every group of every instance lies within its share and minimum
+delay in both modes at SS and FF, the nearest by 16.4 ps (``u_tile_sw``'s
+``casc_out_`` hold at FF; 16.6 ps in release 1.5, 8.9 ps in release 1.4),
+in the engine before and after the IDENT ECO.
 ``make flat-timing`` fails on any group outside them (Tile Port Budget
 Record, section 5). The top keeps these margins by
 repairing to the shares as well as to the views (Specification, section
@@ -190,8 +190,8 @@ engine's own budget at its ports, so no tile pin may face an engine port
 there. The tile's ``scan_in`` and ``scan_out`` pins therefore face the top's
 scan stage registers (section 6), their ``scan_en`` pins face the top's
 scan enable register, and ``test_mode`` is held high in ``shift``, as
-``func`` holds it low. The test groups then lie at least 2,092 ps inside the
-tile's share in ``shift`` (run S24).
+``func`` holds it low. The test groups then lie at least 2,260 ps inside the
+tile's share in ``shift`` (run S27).
 
 No path across a tile edge starts or ends at a weight macro, because the tile
 registers its inputs at the port and drives its outputs from registers. Paths
@@ -204,18 +204,18 @@ through the macros inside the tile rest on their typical-only view with a
 The top's clock tree takes each tile's ``clk`` pin as a sink whose delay is
 the clock tree path of the tile's Liberty view, so that it reaches the tile
 pin that much ahead of the top's own registers. Table 5 gives that path at
-each corner from the views of run S24, for a rising clock with a 20 ps
+each corner from the views of run S27, for a rising clock with a 20 ps
 transition at the pin. The last column is the tile's mean register arrival
 with an ideal clock at its pin.
 
-.. table:: Table 5. Tile clock insertion delay (ps), run S24
+.. table:: Table 5. Tile clock insertion delay (ps), run S27
 
    ======  =============  =============  =====================
    Corner  Min tree path  Max tree path  Mean register arrival
    ======  =============  =============  =====================
-   SS      140.9          180.5          152.0
-   TT      107.8          136.7          115.1
-   FF      88.5           111.1          94.4
+   SS      140.8          179.2          152.1
+   TT      107.6          135.7          115.1
+   FF      88.2           110.3          94.3
    ======  =============  =============  =====================
 
 The tree builder balances a tile's pin against the late end of that path,
@@ -224,28 +224,28 @@ E7. The engine therefore puts buffers in front of each tile's ``clk`` pin,
 sized so that the middle of the tile's register arrival meets the top's mean
 register arrival at SS. An integrator who builds another top must do the
 same, because every share counts from that arrival. Table 6 gives, from the
-routed engine's clock report of run S24, the arrival of the top's tree at
+routed engine's clock report of run S27, the arrival of the top's tree at
 each tile's ``clk`` pin, early to late, and the midpoint of the tile's
-registers against the top's mean register arrival. That mean is 321.0 ps at
-SS and 200.0 ps at FF. The report covers SS and FF only.
+registers against the top's mean register arrival. That mean is 330.7 ps at
+SS and 205.7 ps at FF. The report covers SS and FF only.
 
-.. table:: Table 6. Tile clocks in the engine (ps), run S24
+.. table:: Table 6. Tile clocks in the engine (ps), run S27
 
-   =============  ==============  =========  =============  =========
-   Instance       Pin at SS       Registers  Pin at FF      Registers
-                                  vs mean                   vs mean
-   =============  ==============  =========  =============  =========
-   ``u_tile_nw``  146.7 to 168.9  +2.5       91.7 to 105.1  +1.1
-   ``u_tile_ne``  151.5 to 174.6  +1.3       95.8 to 109.9  +1.8
-   ``u_tile_se``  146.8 to 169.9  -1.3       92.8 to 106.8  -0.0
-   ``u_tile_sw``  146.9 to 170.1  -1.1       92.9 to 107.0  +0.2
-   =============  ==============  =========  =============  =========
+   =============  ==============  =========  ==============  =========
+   Instance       Pin at SS       Registers  Pin at FF       Registers
+                                  vs mean                    vs mean
+   =============  ==============  =========  ==============  =========
+   ``u_tile_nw``  160.1 to 184.0  +0.2       101.2 to 115.8  +1.3
+   ``u_tile_ne``  162.4 to 187.1  +2.6       102.1 to 117.0  +2.2
+   ``u_tile_se``  162.0 to 187.7  +2.8       102.4 to 117.9  +2.8
+   ``u_tile_sw``  159.9 to 185.2  +0.6       101.3 to 116.5  +1.6
+   =============  ==============  =========  ==============  =========
 
-The buffers are sized on placement estimates at SS and FF together (1, 2,
-1 and 1 in front of ``u_tile_nw``, ``u_tile_ne``, ``u_tile_se`` and
-``u_tile_sw``), and on the routed top the tiles' registers lie from 1.3 ps
-before to 2.5 ps after the mean at SS and up to 1.8 ps after it at FF (run
-S24; from 11.0 ps before to 4.7 ps after in release 1.4). Flat
+The buffers are sized on placement estimates at SS and FF together (two in
+front of each tile's pin), and on the routed top the tiles' registers lie
+from 0.2 to 2.8 ps after the mean at SS and from 1.3 to 2.8 ps after it at
+FF (run S27; from 1.3 ps before to 2.5 ps after at SS in release 1.5, from
+11.0 ps before to 4.7 ps after in release 1.4). Flat
 timing of the routed engine judges the shares with the tiles where routing
 left them.
 
@@ -429,18 +429,18 @@ The engine's clock enters at ``clk`` on the north edge and runs down a trunk
 of two levels in the spine (a middle buffer, and one buffer each for the
 northern and the southern taps), with a tap for each station and one beside
 each tile's ``clk`` pin (Specification, section 9.1).
-Table 11 gives its insertion delay from the views of run S24, for a rising
+Table 11 gives its insertion delay from the views of run S27, for a rising
 clock with a 20 ps transition at the pin, and the engine's mean register
 arrival with an ideal clock at its pin.
 
-.. table:: Table 11. Engine clock insertion delay (ps), run S24
+.. table:: Table 11. Engine clock insertion delay (ps), run S27
 
    ======  =============  =============  =====================
    Corner  Min tree path  Max tree path  Mean register arrival
    ======  =============  =============  =====================
-   SS      292.2          341.1          310.6
-   TT      223.9          259.7          236.7
-   FF      184.8          213.2          195.3
+   SS      303.8          351.1          320.0
+   TT      233.3          267.9          243.6
+   FF      192.7          220.5          200.9
    ======  =============  =============  =====================
 
 
@@ -744,6 +744,68 @@ reworked (Specification, sections 9.1 and 15). For an integrator:
   which were not compared with release 1.4's, so patterns must be made from
   the netlist of release 1.5.
 - The hand-off (section 7) was built on the builds of runs S24 and R6 with ``make
+  handoff`` and checked with ``make handoff-sdc-check`` at every corner; the
+  hand-off SDC matched the source SDC to 0.0000 ps in 48 figures of each
+  mode at SS, TT and FF.
+
+
+13. Release 1.6
+===============
+
+Release 1.6 is release 1.5 with the tile's cascade lanes clocked 5 ps after
+the tile's mean, the tile's port registers judged at the middle of their
+clock arrival, and the routed ECOs of both levels mending hold where their
+earlier steps could not (Specification, sections 9.1 and 15; run record
+*Crosstalk closure and clock network*, section 11). For an integrator:
+
+- Unchanged: the RTL, the ports and their functions, the constraints and
+  port budgets, the pins, pin order, outlines, keep-outs, routing layers
+  and power grids of both levels, and the clock routing rules. The LEFs of
+  releases 1.1 to 1.5 place as before, and the chain contract, the abutment
+  and the register map are the same, but IDENT reads 0x0106.
+- The tile's cascade lanes: each lane's registers, which capture
+  ``casc_in`` through the 48-bit add and launch ``casc_out``, stand 5 ps
+  after the tile's mean register arrival at SS, so the tile's Liberty views
+  give ``casc_out`` a later clock-to-output and ``casc_in`` a smaller
+  setup requirement than a register at the mean would. The shares and
+  minimum delays of Table 4 are unchanged, and flat timing judges them in
+  every instance.
+- New views at both levels. The tile's mean register arrival with an ideal
+  clock at its pin is 152.1, 115.1 and 94.3 ps at SS, TT and FF (152.0,
+  115.1 and 94.4 ps in release 1.5), the engine's 320.0, 243.6 and
+  200.9 ps (310.6, 236.7 and 195.3 ps), from the views of run S27. Tables 4,
+  5, 6 and 11 give the figures of run S27, made by ``make
+  integration-tables``.
+- Tile clocks in the engine: the tiles' registers lie from 0.2 to 2.8 ps
+  after the top's mean at SS and from 1.3 to 2.8 ps after it at FF on the
+  routed top; the top's port registers lie from -7.5 to +13.4 ps at SS and
+  -5.7 to +9.4 ps at FF (-4.7 to +6.5 and -6.1 to +5.7 ps in release 1.5).
+- Hold at the engine's edges: +9.1 ps at FF at sign-off with IDENT (+6.8 ps
+  in release 1.5), and flat timing of the four tiles puts the nearest port
+  group 16.4 ps inside its minimum delay (``u_tile_sw``'s ``casc_out_``;
+  16.6 ps in release 1.5). Port budgets and the zero minimum delays are
+  unchanged.
+- Crosstalk (run S27, ``make crosstalk`` on sign-off's parasitics): every
+  session meets setup at SS and hold at FF: the tile +9.9 and +3.7 ps
+  (-13.1 ps setup on 11 endpoints in release 1.5), the engine with IDENT
+  +4.5 and +3.9 ps (+13.0, +4.2), the four tiles flat +10.4 and +3.2 ps
+  (+8.2, +0.8). The nearest endpoints of the engine at both corners are the
+  north station's ``launch_data`` registers behind ``casc_in_data``.
+- Flat timing of the release 1.6 engine (run S27): setup +29.8 ps and hold
+  +9.1 ps in both modes, every port group of every tile instance within its
+  share and minimum delay, the nearest by 16.4 ps.
+- Cells: the tile holds 31,196 standard cells (31,306 in release 1.5) and
+  the engine's top 33,130 before the ECO's 63 (33,351); the standard-cell
+  area is 4,783.46 um2 a tile and 5,892.17 um2 at the top, 5,896.66 um2 with
+  IDENT. The engine's standard-cell power at the workload is 73.80 mW
+  (73.81 mW in release 1.5), estimates (Specification, Table 18). Static IR drop at TT
+  summed over the levels is 1.061% on VDD and 1.330% on VSS (estimates).
+- Scan: the chains hold the same registers, lengths and inversions as
+  before; since commit 53f7ecf each chain starts at its register nearest
+  the ``scan_in`` port and ends at its register nearest the ``scan_out``
+  port's buffer, and the order between follows the clock tree's leaves, so
+  patterns must be made from the netlist of release 1.6.
+- The hand-off (section 7) was built on the build of run S27 with ``make
   handoff`` and checked with ``make handoff-sdc-check`` at every corner; the
   hand-off SDC matched the source SDC to 0.0000 ps in 48 figures of each
   mode at SS, TT and FF.

@@ -573,10 +573,10 @@ Clock nets are routed on M4 to M6 in the tile and on M4 to M7 at the top,
 above the rows' pin access. The rules are given once the tree stands, before
 the arrivals that place the macro buffers, the port registers and the taps'
 delay are read, because they move those arrivals. On sign-off's extraction
-the clock nets carry 22.7% of their capacitance as coupling in the tile and
-27.6% at the top in release 1.5, with the rule kept (run S24, ``make
-clock-nets``), against 24.8% and 30.7% with the trunk rule dropped in
-release 1.4.
+the clock nets carry 23.2% of their capacitance as coupling in the tile and
+27.9% at the top in release 1.6 (run S27, ``make clock-nets``), and 22.7%
+and 27.6% in release 1.5 with the rule kept (run S24), against 24.8% and
+30.7% with the trunk rule dropped in release 1.4.
 
 The top's tree follows the spine. A root buffer (BUFx24) beside ``clk`` on
 the north edge drives a trunk of two levels down the middle of the spine: one
@@ -608,10 +608,11 @@ late is fed from its parent's input through a delay buffer where no other
 register below that net moves out of the window. No register changes leaf
 and no leaf leaves its tap's or its clock gate's tree. A clock buffer that
 these moves leave without a load is taken out with its net. Routed, the
-port registers of release 1.5 lie from -4.7 to +6.5 ps of the mean at SS
-and from -6.1 to +5.7 ps at FF (run S24), against -14.6 to +18.9 ps and
--20.0 to +20.6 ps in release 1.4; the window of 5 ps is the tree's target,
-not a limit after routing.
+port registers of release 1.6 lie from -7.5 to +13.4 ps of the mean at SS
+and from -5.7 to +9.4 ps at FF (run S27; release 1.5 -4.7 to +6.5 and -6.1
+to +5.7 ps, run S24), against -14.6 to +18.9 ps and -20.0 to +20.6 ps in
+release 1.4; the window of 5 ps is the tree's target, not a limit after
+routing.
 
 Releases 1.3 and 1.4 were built with an earlier form of this tree. Its trunk was one
 net from the root to every tap, 150 um long,
@@ -949,8 +950,8 @@ The sign-off command analysed power at TT with the extracted TT parasitics
 of the routed layout, the standard cells' typical Liberty files and the
 macros' one typical view, in run S4 (release 1.1, commit b26d1cb), run
 S10 (release 1.2, commit 56d52fa), run S13 (release 1.3, commit
-b5e740b), run S16 (release 1.4, commit ba5cb8a) and run S24 (release 1.5,
-commit 1127ba1). The activity is that of the ``workload``
+b5e740b), run S16 (release 1.4, commit ba5cb8a), run S24 (release 1.5,
+commit 1127ba1) and run S27 (release 1.6, commit 8e11171). The activity is that of the ``workload``
 run between 2,908 ns and 3,987 ns, which covers its row and column passes,
 with ``clk`` at 0.944 ns. It comes from a simulation without cell delays, so
 glitch power is left out. Every pin of both levels was annotated. The run's
@@ -979,21 +980,21 @@ cells. The standard cells are the part that the design can change. Their
 split for the engine is its top's own groups plus four times the tile's.
 All figures are estimates.
 
-.. table:: Table 18. Power at TT with the workload's activity, runs S4 (release 1.1), S10 (release 1.2), S13 (release 1.3), S16 (release 1.4) and S24 (release 1.5), estimates
+.. table:: Table 18. Power at TT with the workload's activity, runs S4 (release 1.1), S10 (release 1.2), S13 (release 1.3), S16 (release 1.4), S24 (release 1.5) and S27 (release 1.6), estimates
 
-   ==================================  ========  ========  ========  ========  =========  =========  =========  =========  =========
-   Part                                Tile      Tile      Tile      Tile      Engine     Engine     Engine     Engine     Engine
-                                       1.1       1.2       1.3       1.5       1.1        1.2        1.3        1.4        1.5
-   ==================================  ========  ========  ========  ========  =========  =========  =========  =========  =========
-   Sequential cells (mW)               7.97      8.02      8.00      7.99      35.67      35.97      35.87      35.87      35.83
-   Combinational cells (mW)            5.19      4.92      4.96      5.04      24.56      22.28      23.02      22.78      23.09
-   Clock tree (mW)                     3.10      3.00      3.07      3.06      14.39      13.95      14.88      14.87      14.89
-   Standard cells (mW)                 16.27     15.94     16.03     16.09     74.61      72.20      73.76      73.52      73.81
-   Weight macros, Liberty view (mW)    24.02     24.02     24.01     24.02     96.07      96.07      96.06      96.06      96.07
-   Weight macros, assumed (mW)         22.00     22.00     22.00     22.00     88.00      88.00      88.00      88.00      88.00
-   Total, macros from the view (mW)    40.29     39.96     40.05     40.11     170.69     168.27     169.82     169.58     169.88
-   Total, macros as assumed (mW)       38.27     37.94     38.03     38.09     162.61     160.20     161.76     161.52     161.81
-   ==================================  ========  ========  ========  ========  =========  =========  =========  =========  =========
+   ==================================  ========  ========  ========  ========  ========  =========  =========  =========  =========  =========  =========
+   Part                                Tile      Tile      Tile      Tile      Tile      Engine     Engine     Engine     Engine     Engine     Engine
+                                       1.1       1.2       1.3       1.5       1.6       1.1        1.2        1.3        1.4        1.5        1.6
+   ==================================  ========  ========  ========  ========  ========  =========  =========  =========  =========  =========  =========
+   Sequential cells (mW)               7.97      8.02      8.00      7.99      7.99      35.67      35.97      35.87      35.87      35.83      35.86
+   Combinational cells (mW)            5.19      4.92      4.96      5.04      5.01      24.56      22.28      23.02      22.78      23.09      23.03
+   Clock tree (mW)                     3.10      3.00      3.07      3.06      3.06      14.39      13.95      14.88      14.87      14.89      14.91
+   Standard cells (mW)                 16.27     15.94     16.03     16.09     16.07     74.61      72.20      73.76      73.52      73.81      73.80
+   Weight macros, Liberty view (mW)    24.02     24.02     24.01     24.02     24.01     96.07      96.07      96.06      96.06      96.07      96.05
+   Weight macros, assumed (mW)         22.00     22.00     22.00     22.00     22.00     88.00      88.00      88.00      88.00      88.00      88.00
+   Total, macros from the view (mW)    40.29     39.96     40.05     40.11     40.08     170.69     168.27     169.82     169.58     169.88     169.86
+   Total, macros as assumed (mW)       38.27     37.94     38.03     38.09     38.07     162.61     160.20     161.76     161.52     161.81     161.80
+   ==================================  ========  ========  ========  ========  ========  =========  =========  =========  =========  =========  =========
 
 The standard cells are the sum of the three rows above them, the macros'
 view row the macro group less the assumed power, and the assumed row
@@ -1012,7 +1013,9 @@ four tiles 0.36 mW. Release 1.4, whose tile is release 1.3's, takes
 draws 0.06 mW more (0.08 mW combinational, 0.01 mW less sequential and
 clock tree), and the top's own cells draw 9.45 mW (3.88, 2.92 and 2.65 mW),
 0.06 mW more in its clock tree, which holds 687 buffers in the tree's own
-stages (641). The command's own figures remain the values that the sign-off
+stages (641). Release 1.6 takes 0.01 mW off: its tile draws 0.02 mW less
+(0.03 mW less combinational), and the top's own cells draw 9.52 mW (3.89,
+2.98 and 2.66 mW). The command's own figures remain the values that the sign-off
 record compares between runs, and must not be read as the power of the
 design. Run S3 of release 1.0 gave the figures of release 1.1 to within
 0.2 mW in every row.
@@ -1113,39 +1116,40 @@ channels of 10.1 um between the north and south tiles.
 Table 21 gives the standard cells of each routed level against its
 synthesized netlist, for release 1.1 (run S4, commit b26d1cb), release 1.2
 (run S10, commit 56d52fa), release 1.3 (run S13, commit b5e740b) and the
-top of release 1.4 (run S16, commit ba5cb8a; its tile is release 1.3's) and
-release 1.5 (run S24, commit 1127ba1), sorted
+top of release 1.4 (run S16, commit ba5cb8a; its tile is release 1.3's),
+release 1.5 (run S24, commit 1127ba1) and release 1.6 (run S27, commit
+8e11171), sorted
 by the names and masters that the flow
 gives them (``make cell-breakdown``, ``flow/common/cell_breakdown.py``). The
 tap and end cap cells (1,459 in the tile, 2,734 at the top) and the fill
 cells are not counted. The top's figures are those of the engine before the
 IDENT ECO, which adds 59 cells in releases 1.1 and 1.2, 61 in
-releases 1.3 and 1.4 and 62 in release 1.5. The top of each release is synthesized against the tile of
+releases 1.3 and 1.4, 62 in release 1.5 and 63 in release 1.6. The top of each release is synthesized against the tile of
 that release, whose view differs, so the synthesized counts differ a
 little.
 
-.. table:: Table 21. Cells of the routed levels, releases 1.1 (run S4), 1.2 (run S10), 1.3 (run S13), 1.4 (run S16) and 1.5 (run S24)
+.. table:: Table 21. Cells of the routed levels, releases 1.1 (run S4), 1.2 (run S10), 1.3 (run S13), 1.4 (run S16), 1.5 (run S24) and 1.6 (run S27)
 
-   ==================================  ======  ======  ======  ======  ======  ======  ======  ======  ======
-   Cells                               Tile    Tile    Tile    Tile    Top     Top     Top     Top     Top
-                                       1.1     1.2     1.3     1.5     1.1     1.2     1.3     1.4     1.5
-   ==================================  ======  ======  ======  ======  ======  ======  ======  ======  ======
-   Synthesized                         25,507  25,507  25,507  25,507  23,633  23,646  23,637  23,637  23,631
-   Taken out by repair                 -380    -121    -106    -106    -66     -106    -95     -100    -85
-   Hold buffers, repair and ECO        3,597   1,693   2,506   2,889   7,122   2,753   5,891   2,907   2,796
-   Delay cells at ``u_tile_sw``'s      0       0       0       0       0       386     1       1       1
+   ==================================  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+   Cells                               Tile    Tile    Tile    Tile    Tile    Top     Top     Top     Top     Top     Top
+                                       1.1     1.2     1.3     1.5     1.6     1.1     1.2     1.3     1.4     1.5     1.6
+   ==================================  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+   Synthesized                         25,507  25,507  25,507  25,507  25,507  23,633  23,646  23,637  23,637  23,631  23,632
+   Taken out by repair                 -380    -121    -106    -106    -213    -66     -106    -95     -100    -85     -152
+   Hold buffers, repair and ECO        3,597   1,693   2,506   2,889   3,047   7,122   2,753   5,891   2,907   2,796   3,575
+   Delay cells at ``u_tile_sw``'s      0       0       0       0       0       0       386     1       1       1       1
    cascade outputs
-   Slew and load buffers               2       386     388     390     6,530   11      96      96      59
-   Setup rebuffers                     1,343   392     1,097   889     3,277   3,735   4,721   4,756   4,577
-   Input port buffers                  860     860     859     848     786     778     796     796     791
-   Output port buffers                 392     392     392     392     681     681     681     681     681
-   Clock tree buffers                  272     255     268     268     359     375     641     641     687
-   Gates rebuilt by setup repair       536     188     215     219     74      106     103     103     116
-   Other (macro, tile and tap clock    10      10      10      10      15      10      49      49      97
+   Slew and load buffers               2       386     388     390     387     6,530   11      96      96      59      11
+   Setup rebuffers                     1,343   392     1,097   889     524     3,277   3,735   4,721   4,756   4,577   3,709
+   Input port buffers                  860     860     859     848     860     786     778     796     796     791     783
+   Output port buffers                 392     392     392     392     392     681     681     681     681     681     681
+   Clock tree buffers                  272     255     268     268     268     359     375     641     641     687     615
+   Gates rebuilt by setup repair       536     188     215     219     414     74      106     103     103     116     233
+   Other (macro, tile and tap clock    10      10      10      10      10      15      10      49      49      97      42
    buffers, long wires, ``scan_en``)
-   Routed                              32,139  29,562  31,136  31,306  42,411  32,375  36,521  33,567  33,351
-   Added by layout                     6,632   4,055   5,629   5,799   18,778  8,729   12,884  9,930   9,720
-   ==================================  ======  ======  ======  ======  ======  ======  ======  ======  ======
+   Routed                              32,139  29,562  31,136  31,306  31,196  42,411  32,375  36,521  33,567  33,351  33,130
+   Added by layout                     6,632   4,055   5,629   5,799   5,902   18,778  8,729   12,884  9,930   9,720   9,650
+   ==================================  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
 
 In release 1.1 the top's hold buffers had three main causes (``make
 buffer-sources``): QN to SI connections of the scan chains (2,600), the
@@ -1291,6 +1295,14 @@ setup at func SS by 13.1 ps on 11 endpoints. The nearest port group lay
 16.6 ps inside its minimum delay. The release run R6 of commit e91b6f0
 repeated it with ``--release`` (run record *Release 1.5 sign-off*).
 
+For release 1.6 the clean sign-off S27 of commit 8e11171 passed the
+sign-off command for the three configurations and every project check on
+both engines, the crosstalk reading of the tile, the engine with IDENT and
+the four tiles flat included, and ended with exit status 0. The nearest
+port group lay 16.4 ps inside its minimum delay. The release run R7 of the
+release commit repeated it with ``--release`` (run record *Release 1.6
+sign-off*).
+
 
 15. Releases
 ============
@@ -1327,6 +1339,14 @@ lists them.
             from repair after global routing, and
             the IDENT ECO's placement and routing
             reworked, commit e91b6f0
+   1.6      1.5 with the scan chains' ends at their    reads 0x0106
+            ports, the tile's cascade lanes clocked
+            5 ps after its mean, and hold mended by
+            both levels' routed ECOs where their
+            repairs left it short; the crosstalk
+            reading met at every level, release
+            commit recorded in run record *Release
+            1.6 sign-off*
    =======  =========================================  ==================================
 
 Release 1.1 is made as a functional ECO on the routed engine, so that the
@@ -1378,3 +1398,16 @@ of their neighbours, reads a net of the start whose driver stands far from
 its cones through a tap at that driver, and routes its own nets first
 without the router's timing, and IDENT reads 0x0105 (run record
 *Crosstalk closure and clock network*, sections 8 and 9).
+
+Release 1.6 keeps the RTL, the testbench, the constraints, the limits, the
+pins, pin order, outlines, grids and clock rules of release 1.5. Both levels
+are built again. Each scan chain starts at its register nearest its
+``scan_in`` port and ends at its register nearest its ``scan_out`` port's
+buffer. The tile judges its port registers at the middle of their clock
+arrival and clocks its cascade lanes 5 ps after its mean (section 9.1). The
+tile's routed ECO gives a register input that hold repair leaves under zero
+a buffer beside it and a stronger driver to the long net that it cuts, and
+the top's routed ECO gives the long nets of short paths double spacing and
+takes to RVT the cell that gains most hold, tried by query. IDENT reads
+0x0106 by the same ECO (run record *Crosstalk closure and clock network*,
+sections 10 and 11).

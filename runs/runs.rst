@@ -170,6 +170,9 @@ the last column.
    H2    flat    routed, crosstalk       +6.8      n/a       +0.0       n/a         n/a      n/a         crosstalk_closure.rst
    H3    flat    routed, crosstalk       +7.7      n/a       +0.6       n/a         n/a      n/a         crosstalk_closure.rst
    S26   all     make signoff, stopped   n/a       n/a       n/a        n/a         n/a      n/a         crosstalk_closure.rst
+   K1    engine  clock-tree stage        n/a       n/a       n/a        n/a         n/a      n/a         crosstalk_closure.rst
+   K2    engine  clock-tree stage        n/a       n/a       n/a        n/a         n/a      n/a         crosstalk_closure.rst
+   S27   all     clean make signoff      +32.4     0         +9.1       0           0        5,897       signoff_release_1_6.rst
    ====  ======  ======================  ========  ========  =========  ==========  =======  ==========  =================================
 
 (1) Standard-cell area of the synthesized tile. The other areas are the
@@ -289,4 +292,9 @@ sign-off's extraction (section 11, Table 13). H1 to H3 are trials of the
 top's routed ECO on S25's engine with S25's tile, read flat with the
 crosstalk terms on sign-off's extraction (section 11, Table 14). S26, of
 commit 647677f, was stopped in the tile's layout when the release number
-moved to 0x0106 for S27.
+moved to 0x0106 for S27. K1 and K2 are the top's clock-tree stage with the
+flow of commit 8e11171 and S27's tile on the placements of releases 1.2
+and 1.3 (section 11). S27 is ``make signoff`` of commit 8e11171 on a clean
+clone: SIGNOFF PASS at all three configurations and every project check,
+the crosstalk reading included; its figures are those of the engine with
+IDENT.

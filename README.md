@@ -19,119 +19,108 @@ timing that judges them, are in `doc/budget_record.rst`.
 
 ## Status
 
-Release 1.5 is commit e91b6f0, which records run S24 in `runs/signoff.csv`
-and changes only documents, run records and the layout pictures after commit
-1127ba1. Release 1.4 is commit 78e1c2c, release 1.3 commit 45579a8,
-release 1.2 commit 5a4e54b, release 1.1 commit 25c71fe and release 1.0
-commit 233e86d. Releases are named by their commit, and the repository
-carries no tags. IDENT (register 0x0009) reads 0x0105 in release 1.5,
-0x0104 in release 1.4, 0x0103 in release 1.3, 0x0102 in release 1.2, 0x0101
-in release 1.1 and 0 in release 1.0.
+Release 1.6 is the commit that records run S27 in `runs/signoff.csv` and
+changes only documents, run records and the layout pictures after commit
+8e11171. Release 1.5 is commit e91b6f0, release 1.4
+commit 78e1c2c, release 1.3 commit 45579a8, release 1.2 commit 5a4e54b,
+release 1.1 commit 25c71fe and release 1.0 commit 233e86d. Releases are
+named by their commit, and the repository carries no tags. IDENT (register
+0x0009) reads 0x0106 in release 1.6, 0x0105 in release 1.5, 0x0104 in
+release 1.4, 0x0103 in release 1.3, 0x0102 in release 1.2, 0x0101 in release
+1.1 and 0 in release 1.0.
 
-Release 1.5 is release 1.4 with the top's clock tree reworked so that it
-holds its size and skew across placements, the clock rule that the router
-keeps, and the IDENT ECO's placement and routing reworked
-(`runs/crosstalk_closure.rst`, sections 8 and 9). The top's trunk runs in
-two levels, from a root buffer beside `clk` to a middle buffer and on to
-one buffer for the northern taps and one for the southern, and the
-stations, the tiles' clock pins, the clock gates and every register leaf
-are brought onto the top's mean at SS and FF together. Release 1.4's trunk
-was one net to every tap, whose wire the northern stations made up with
-buffers that stood 9.8 ps apart at FF. Every clock net of both levels now
-has twice the layer's spacing at the layer's width; in releases 1.3 and 1.4
-the router had written every trunk wire at the default width and spacing,
-since the kit's width tables list no double width. The tile's port nets are
-kept from repair from global routing on. The IDENT ECO places its cells two
-sites clear of their neighbours, reads an address net whose port buffer
-stands far from its cones through a tap at that buffer, and routes its own
-nets first without the router's timing. The RTL, the testbench (locked),
-the constraints, the limits, the pins, pin order, outlines and power grids
-of both levels are those of release 1.4, so its LEFs place as before.
+Release 1.6 is release 1.5 with the crosstalk reading met at every level
+(`runs/crosstalk_closure.rst`, sections 10 and 11):
 
-On the placements of releases 1.2 and 1.3 the new tree holds 704 and 691
-clock buffers (1.8%), and the port registers' spread at the clock-tree stage
-changes by 2.9% at SS and 9.6% at FF, against 14% and 26% with release
-1.4's tree; the spread of all registers changes by 15% at SS and 9.6% at FF
-(runs C1 to C4). Layout adds 5,799 cells to the tile (target 5,969) and
-9,720 to the top (target 12,500).
+- Each scan chain starts at its register nearest the `scan_in` port and ends
+  at its register nearest the `scan_out` port's buffer (commit 53f7ecf);
+  release 1.5's worst crosstalk endpoint was `scan_out[3]`, launched some
+  90 um from its port.
+- The tile's eight cascade lanes, whose registers capture `casc_in` through
+  the 48-bit add and launch `casc_out`, are clocked 5 ps after the tile's
+  mean at SS by sizing each lane's clock gate and leaf buffers; the adders
+  lost 17 to 20 ps to the crosstalk terms while `casc_out` kept 34 ps, and
+  no cell change on the add gained time. The tile's port registers are
+  judged at the middle of their clock arrival, as the mean is (commit
+  772d7f6).
+- The tile's routed ECO gives a register input that hold repair leaves
+  under zero a buffer beside it, and a stronger driver to the long net that
+  it cuts (commit 72df8e6).
+- The top's routed ECO gives the long nets of hold paths without setup for
+  a buffer double spacing and takes to RVT, by query, the cell that gains
+  most hold while its setup keeps 15 ps (commit 647677f); the four tiles
+  flat had missed hold at FF by 0.8 ps after the scan order change.
 
-A `make signoff` from a clean checkout of 1127ba1 (run S24, 53 min 42 s on
-8 threads) rebuilt the tile, the engine and the ECO to GDS and gave SIGNOFF
-PASS for `sparse_tile`, `sparse_engine` and `sparse_engine-ident`. Every one
-of the project's own checks passed on both engines but one: floorplan and
+The RTL, the testbench (locked), the constraints, the limits, the pins, pin
+order, outlines, power grids and clock routing rules of both levels are
+those of release 1.5, so its LEFs place as before.
+
+A `make signoff` from a clean checkout of 8e11171 (run S27, 54 min 51 s on
+7 threads) rebuilt the tile, the engine and the ECO to GDS, gave SIGNOFF
+PASS for `sparse_tile`, `sparse_engine` and `sparse_engine-ident`, and
+every one of the project's own checks passed on both engines: floorplan and
 scan targets, abutment of two engines, utilization, channels, SLVT share,
 summed IR drop, scan shift through all 20 chains, the four-state reset
 check, flat timing of the four tile instances in both modes at SS and FF
-judged against the tile's shares, and the crosstalk reading of the engine
-with IDENT and flat. The crosstalk reading of the tile alone failed at func
-SS (-13.1 ps on 11 endpoints; -9.9 ps on 4 in release 1.4), so `make
-signoff` ended with exit status 2 (`runs/signoff_release_1_5.rst`).
-`signoff/pending` is empty, so by the project's bar release 1.5 is signed
-off; the crosstalk reading is the project's own stricter check, and its
-misses are listed below. The release run R6, `make signoff` with `signoff
-run --release` on a clean checkout of e91b6f0 (54 min 55 s), gave SIGNOFF
-PASS for all three configurations with the record check equal to S24 in
-every figure, the same routed DEFs and the same own checks, the tile's
-crosstalk reading failing as in S24.
+judged against the tile's shares, and the crosstalk reading of the tile,
+the engine with IDENT and the four tiles flat in both modes, setup at SS
+and hold at FF. It ended with exit status 0 (`runs/signoff_release_1_6.rst`),
+the first run of the project to do so. `signoff/pending` is empty.
+The release run R7, `make signoff` with `signoff run --release` on a clean
+checkout of the release commit, is recorded in the same record.
 
-After release 1.5, commit 53f7ecf ends each scan chain at its register
-nearest the scan_out port's buffer and starts it at its register nearest the
-scan_in port, since the last register of the tile's chain 3 stood some 90 um
-from its port and made the tile's worst crosstalk endpoint. In trials from
-run S24's tile placement the tile's crosstalk reading then read +2.1 ps
-and -1.2 ps of setup at func SS (runs Y1, Y2; `runs/crosstalk_closure.rst`,
-section 10). Its clean run S25 (commit f7edd0b) passed the sign-off command
-at all three configurations, with the tile's crosstalk reading at -1.2 ps on
-three cascade adders and the four tiles flat missing the reading's hold at
-FF by 0.8 ps at a north station register behind `casc_in_data[116]`; it is
-not released.
+Layout adds 5,902 cells to the tile (target 5,969) and 9,650 to the top
+(target 12,500). On the placements of releases 1.2 and 1.3 the top's tree
+holds 704 and 691 clock buffers (1.8%), and the port registers' spread at
+the clock-tree stage changes by 2.9% at SS and 9.6% at FF; the spread of
+all registers changes by 15% at SS and 9.6% at FF (runs C3, C4, K1, K2), so
+the tree's skew does not yet hold within 10% at SS.
 
-Run S23, the same command on commit e992b0d, passed the sign-off command at
-all three configurations, and its crosstalk reading of the engine with IDENT
-missed setup by 0.1 ps, at an address decode that the ECO had loaded with a
-branch of some 35 um; commit 1127ba1 adds the ECO's taps. Run S21, on commit
-02e8599, missed the ECO's goal of at most 100 rerouted nets (102), before the
-ECO's routing changed. Release 1.4 (run S16, release run R5) passed the
-sign-off command at all three configurations with release 1.3's tile.
+Run S25 (commit f7edd0b, the scan order change alone) passed the sign-off
+command at all three configurations with the tile's crosstalk reading at
+-1.2 ps on three cascade adders and the four tiles flat at -0.8 ps of hold;
+it was not released. Release 1.5 (run S24, release run R6) passed the
+sign-off command at all three configurations with the tile's crosstalk
+reading at -13.1 ps.
 
 ## Targets and results
 
-Each figure below comes from run S24 of commit 1127ba1, the engine being
-that of release 1.5 with IDENT, unless another source is named; release
-1.4's figures (run S16) stand in brackets where they changed, and for the
-crosstalk reading release 1.2's too (run X2). Runs are listed in
-`runs/runs.rst`. Figures that rest on the abstract SRAM model (typical view
-only, 3.5 mW and 2 mW per macro assumed) are estimates.
+Each figure below comes from run S27 of commit 8e11171, the engine being
+that of release 1.6 with IDENT, unless another source is named; release
+1.5's figures (run S24) stand in brackets where they changed, and for the
+crosstalk reading releases 1.4's (run S16) and 1.2's (run X2) too. Runs are
+listed in `runs/runs.rst`. Figures that rest on the abstract SRAM model
+(typical view only, 3.5 mW and 2 mW per macro assumed) are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.06 GHz (943 ps) at SS 0.63 V 100 C, 35 ps setup uncertainty | setup slack +22.5 ps (tile; +17.0), +35.2 ps (engine; +36.5) | S24 |
-| Hold | closed at FF, 8 ps hold uncertainty | +7.0 ps (tile; +12.8), +6.8 ps (engine; +8.3) | S24 |
-| Scan shift at 100 MHz | setup and hold with `scan_en` timed | +5,751.5 / +7.0 ps (tile; +5,636.5 / +12.8), +6,554.8 / +6.8 ps (engine; +6,535.3 / +8.3) | S24 |
-| Flat timing, four instances | setup and hold met at SS and FF | setup +36.2 ps, hold +4.0 ps, both modes (+42.5, +6.8) | S24 |
-| One tile constraint set in all four contexts | every port group within its share and minimum delay | every group, 16.6 ps in hand at least (8.9), func and shift | S24 |
-| Crosstalk reading, tile | setup at SS and hold at FF met, both modes | setup -13.1 ps on 11 endpoints at func SS, hold +3.8 ps (1.4: -9.9 on 4, +9.0; 1.2: -60.6, -11.2) | S24 (S16, X2) |
-| Crosstalk reading, engine with IDENT | setup at SS and hold at FF met, both modes | setup +13.0 ps, hold +4.2 ps (1.4: +11.2, +5.3; 1.2: -134.7, -16.5) | S24 (S16, X2) |
-| Crosstalk reading, flat | setup at SS and hold at FF met, both modes, every instance | setup +8.2 ps, hold +0.8 ps (1.4: +7.1, +1.6; 1.2: -112.0, -14.7) | S24 (S16, X2) |
-| Top clock tree | planned structure; buffers and skew within 10% across two placements | release 1.5's tree at the clock-tree stage on the placements of releases 1.2 and 1.3: 704 and 691 buffers (1.8%), port registers spread 10.5 and 10.8 ps at SS (2.9%), 8.3 and 9.1 ps at FF (9.6%), all registers 17.9 and 15.2 ps at SS (15%), 13.5 and 14.8 ps at FF (9.6%); release 1.4's tree: 703 and 674 buffers (4.1%), port registers 17.4 and 19.8 ps at SS (14%), 16.3 and 20.5 ps at FF (26%). Routed in S24, port registers -4.7 to +6.5 ps at SS and -6.1 to +5.7 ps at FF of the mean (-14.6 to +18.9, -20.0 to +20.6) | C1 to C4 (crosstalk_closure.rst, Table 7), S24 |
-| Clock nets | routing rules at both levels | coupled share of clock capacitance 22.7% in the tile and 27.6% at the top on sign-off's extraction (24.8%, 30.7%); clock pin slew at most 60.2 and 42.1 ps (59.7, 50.4); mean register arrival 177.8 and 321.2 ps at SS (176.8, 311.1) | S24 (`make clock-nets`) |
-| Port budgets | operand 500, result 380, weight load and register 470, cascade 613 ps | in the SDC, sign-off `sdc` check passes | S24 |
+| Clock | 1.06 GHz (943 ps) at SS 0.63 V 100 C, 35 ps setup uncertainty | setup slack +29.0 ps (tile; +22.5), +32.4 ps (engine; +35.2) | S27 |
+| Hold | closed at FF, 8 ps hold uncertainty | +4.9 ps (tile; +7.0), +9.1 ps (engine; +6.8) | S27 |
+| Scan shift at 100 MHz | setup and hold with `scan_en` timed | +5,747.3 / +4.9 ps (tile; +5,751.5 / +7.0), +6,533.1 / +9.1 ps (engine; +6,554.8 / +6.8) | S27 |
+| Flat timing, four instances | setup and hold met at SS and FF | setup +29.8 ps, hold +9.1 ps, both modes (+36.2, +4.0) | S27 |
+| One tile constraint set in all four contexts | every port group within its share and minimum delay | every group, 16.4 ps in hand at least (16.6), func and shift | S27 |
+| Crosstalk reading, tile | setup at SS and hold at FF met, both modes | setup +9.9 ps, hold +3.7 ps (1.5: -13.1 on 11 endpoints, +3.8; 1.4: -9.9 on 4, +9.0; 1.2: -60.6, -11.2) | S27 (S24, S16, X2) |
+| Crosstalk reading, engine with IDENT | setup at SS and hold at FF met, both modes | setup +4.5 ps, hold +3.9 ps (1.5: +13.0, +4.2; 1.4: +11.2, +5.3; 1.2: -134.7, -16.5) | S27 (S24, S16, X2) |
+| Crosstalk reading, flat | setup at SS and hold at FF met, both modes, every instance | setup +10.4 ps, hold +3.2 ps (1.5: +8.2, +0.8; 1.4: +7.1, +1.6; 1.2: -112.0, -14.7) | S27 (S24, S16, X2) |
+| Top clock tree | planned structure; buffers and skew within 10% across two placements | release 1.6's tree (as 1.5's) at the clock-tree stage on the placements of releases 1.2 and 1.3: 704 and 691 buffers (1.8%), port registers spread 10.5 and 10.8 ps at SS (2.9%), 8.3 and 9.1 ps at FF (9.6%), all registers 17.9 and 15.2 ps at SS (15%, not met), 13.5 and 14.8 ps at FF (9.6%); release 1.4's tree: 703 and 674 buffers (4.1%), port registers 17.4 and 19.8 ps at SS (14%), 16.3 and 20.5 ps at FF (26%). Routed in S27, port registers -7.5 to +13.4 ps at SS and -5.7 to +9.4 ps at FF of the mean (-4.7 to +6.5, -6.1 to +5.7) | C1 to C4 (crosstalk_closure.rst, Table 7), K1, K2, S27 |
+| Clock nets | routing rules at both levels | coupled share of clock capacitance 23.2% in the tile and 27.9% at the top on sign-off's extraction (22.7%, 27.6%); clock pin slew at most 63.7 and 57.5 ps (60.2, 42.1); mean register arrival 178.3 and 332.5 ps at SS (177.8, 321.2) | S27 (`make clock-nets`) |
+| Port budgets | operand 500, result 380, weight load and register 470, cascade 613 ps | in the SDC, sign-off `sdc` check passes | S27 |
 | Row throughput | 128 nonzero MACs per cycle | 128 | bench `workload` |
 | Column throughput | 128 nonzero MACs per cycle | 128; 128 downstream of a second engine | bench `workload`, `chain_pair` |
 | Cascade latency | at most 8 cycles | 7 | bench `chain`, `chain_pair` |
-| Tile outline | at most 16,400 um2 | 16,224 um2 (149.5 x 108.5 um) | S24 |
-| Engine outline | at most 83,200 um2 | 82,334 um2 (360.5 x 228.4 um) | S24 |
-| Tile utilization | 54% | 54.5% placed with scan (57.7% routed) | S24 |
-| Channels between tiles | at most 12 um | 10.1 um west and east | S24 |
-| SLVT share | at most 25% at each level | 0% in both levels | S24 |
-| Static IR drop per rail | at most 3%, both levels summed | VDD 1.061%, VSS 1.327% (1.356%; estimates) | S24 |
-| Size | 26,000 cells a tile, 15,000 at the top | 25,507 a tile, 23,631 at the top (23,637; synthesis) | S24 |
-| Cells added by layout | at most 5,969 (tile) and 12,500 (top) | 5,799 (tile; 5,629), 9,720 (top; 9,930) | S24 |
-| Standard-cell area, goals | at most 4,900 um2 (tile), 6,300 um2 (engine) | 4,785.29 um2 (4,747.39), 5,939.92 um2 with IDENT (5,935.14) | S24 |
-| Scan | full scan, shift at 100 MHz | 20 chains of 1,520 to 2,497 flops at the engine's ports, all shifted | S24 |
-| ECO of IDENT | frozen ports, pins, outline, clock tree, placement; goals of the plan | all held; 46 cells added, 0 moved, 0 resized, 95 nets rerouted (45, 0, 1, 88) | S24 |
-| Standard-cell power (workload, TT) | reported beside earlier releases | 16.09 mW a tile, 73.81 mW the engine (73.52; 73.76 in 1.3; 72.20 in 1.2; 74.61 in 1.1); estimates | S24 (S16, S13, S10, S4) |
-| Power (workload, TT) | reported | 38.09 mW a tile, 161.81 mW the engine, macros counted once as assumed (161.52; estimates; Specification, Table 18) | S24 |
+| Tile outline | at most 16,400 um2 | 16,224 um2 (149.5 x 108.5 um) | S27 |
+| Engine outline | at most 83,200 um2 | 82,334 um2 (360.5 x 228.4 um) | S27 |
+| Tile utilization | 54% | 54.5% placed with scan | S27 |
+| Channels between tiles | at most 12 um | 10.1 um west and east | S27 |
+| SLVT share | at most 25% at each level | 0% in both levels | S27 |
+| Static IR drop per rail | at most 3%, both levels summed | VDD 1.061%, VSS 1.330% (1.327%; estimates) | S27 |
+| Size | 26,000 cells a tile, 15,000 at the top | 25,507 a tile, 23,632 at the top (23,631; synthesis) | S27 |
+| Cells added by layout | at most 5,969 (tile) and 12,500 (top) | 5,902 (tile; 5,799), 9,650 (top; 9,720) | S27 |
+| Standard-cell area, goals | at most 4,900 um2 (tile), 6,300 um2 (engine) | 4,783.46 um2 (4,785.29), 5,896.66 um2 with IDENT (5,939.92) | S27 |
+| Scan | full scan, shift at 100 MHz | 20 chains of 1,520 to 2,497 flops at the engine's ports, all shifted | S27 |
+| ECO of IDENT | frozen ports, pins, outline, clock tree, placement; goals of the plan | all held; 47 cells added, 0 moved, 88 nets rerouted (46, 0, 95) | S27 |
+| Standard-cell power (workload, TT) | reported beside earlier releases | 16.07 mW a tile, 73.80 mW the engine (73.81; 73.52 in 1.4; 73.76 in 1.3; 72.20 in 1.2; 74.61 in 1.1); estimates | S27 (S24, S16, S13, S10, S4) |
+| Power (workload, TT) | reported | 38.07 mW a tile, 161.80 mW the engine, macros counted once as assumed (161.81; estimates; Specification, Table 18) | S27 |
 
 ## Building
 
@@ -186,44 +175,43 @@ check and the own checks' failing cases. It closes with a line
   same setting also charges slow edges at output ports, which the reading
   cannot take apart from the coupling. Its plain reading differs from
   sign-off by up to 2.1 ps (`runs/crosstalk_baseline.rst`).
-- The crosstalk reading fails in releases 1.3 to 1.5 at the tile alone: in
-  release 1.5 setup -13.1 ps on 11 endpoints at func SS (-9.9 ps on 4 in
-  releases 1.3 and 1.4): `scan_out[3]`, whose launching register, the last
-  of scan chain 3, stands some 56 um east and 41 um north of the port and is
-  clocked 33 ps after the register that the port delays refer to, and ten
-  cascade adders behind `casc_in_data`, after the attempts of
-  `runs/crosstalk_closure.rst`, Table 3. So `make own-checks`, and with it
-  `make signoff`, ends with a failure on that check. The engine with IDENT
-  and the four tiles flat meet it, flat with only +0.8 ps of hold at FF
-  (+1.6 ps in release 1.4).
-- The top's hold repair mends misses, not margins (since release 1.4), so
-  the engine keeps less hold in hand than in release 1.3: +6.8 ps at
-  sign-off in release 1.5 (+8.3 ps in release 1.4, +12.9 ps in 1.3) and
-  +4.0 ps flat (+6.8, +12.6 ps); the nearest port group lies 16.6 ps inside
-  its zero minimum delay (`u_tile_sw`'s `casc_out_`, hold at FF; 8.9 ps in
-  release 1.4). The top adds 9,720 cells (target 12,500).
-- Hold at the top is thin in the flow's reading with crosstalk after the
-  routed ECO stage: +3.6 ps in run S24, and +2.3 ps in run S21 at the north
-  station's `casc_in_` capture registers, whose capture clock arrives after
-  the port delays' reference register (design review, G5). The crosstalk
-  reading of the engine with IDENT reads +4.2 ps of hold at FF in release
-  1.5.
-- Release 1.5's tree holds its clock buffers and its port registers' spread
-  within 10% between the placements of releases 1.2 and 1.3 at the
-  clock-tree stage, but the spread of all registers changes by 15% at SS
-  (9.6% at FF), and the window of 5 ps around the mean holds at the
-  clock-tree stage only: routed in run S24, the port registers lie from
-  -4.7 to +6.5 ps at SS and -6.1 to +5.7 ps at FF (design review, G7).
-  Release 1.4's tree changed its port registers' spread by 14% at SS and
-  26% at FF (C1, C2).
+- The crosstalk reading is met in release 1.6 at every level, but thinly:
+  the engine with IDENT keeps +4.5 ps of setup at SS and +3.9 ps of hold
+  at FF, the four tiles flat +3.2 ps of hold and the tile +3.7 ps, all at
+  the north station's `launch_data` registers behind `casc_in_data` or the
+  tile's cascade lane registers (run S27). The engine's setup in the
+  reading fell from +13.0 ps in release 1.5; those paths lose 27.6 ps to
+  the crosstalk terms, and an RVT cell there costs 15 to 18 ps of setup for
+  2 to 2.5 ps of hold, so their window is narrow on both sides (design
+  review, G5). Releases 1.3 to 1.5 missed the reading at the tile alone
+  (-13.1 ps on 11 endpoints in release 1.5).
+- The top's hold repair mends misses, not margins (since release 1.4): the
+  engine keeps +9.1 ps of hold at sign-off with IDENT (+6.8 ps in release
+  1.5), +9.1 ps flat, and the nearest port group lies 16.4 ps inside its
+  zero minimum delay (`u_tile_sw`'s `casc_out_`, hold at FF). The top adds
+  9,650 cells (target 12,500), the tile 5,902 (target 5,969, 67 in hand).
+- The tree holds its clock buffers and its port registers' spread within
+  10% between the placements of releases 1.2 and 1.3 at the clock-tree
+  stage, but the spread of all registers changes by 15% at SS (9.6% at FF):
+  its late end is one gate's or one leaf's registers on each placement
+  that no size brings within the window at both corners, since the gate
+  and its buffer are slower at SS against FF than the tree at large (runs
+  K1, K2; `runs/crosstalk_closure.rst`, section 11). The window of 5 ps
+  around the mean holds at the clock-tree stage only: routed in run S27 the
+  port registers lie from -7.5 to +13.4 ps at SS and -5.7 to +9.4 ps at FF
+  (design review, G7).
+- The tile's cascade lanes are clocked 5 ps after the tile's mean, which
+  `casc_out` pays for (34 ps in hand with the crosstalk terms before the
+  change). An offset of 8 ps took the tile's layout-added cells over their
+  target (trial Z7).
 - The trunk nets are not wider than the leaves. In releases 1.3 and 1.4
   the router wrote every wire of every trunk net at the default width and
   spacing (the layers' width tables list only the least width and five
   times it and more), so those trunks had neither the rule's width nor its
   spacing. Release 1.5 gives the trunks twice the spacing at the layer's
   width, which the router keeps; their resistance is not halved.
-- The IDENT ECO's rerouted nets are close to the goal of 100: 95 in release
-  1.5 (88 in 1.4). Before its routing changed, the router moved 24 wires of
+- The IDENT ECO's rerouted nets stand under the goal of 100: 88 in release
+  1.6 (95 in 1.5, 88 in 1.4). Before its routing changed, the router moved 24 wires of
   the start beside its cells (run S21, 102 nets); with its own nets first,
   no timing in the routing call and its cells two sites clear, 9 on the same
   engine, and with the taps that keep the address nets to stubs, 14 on
@@ -245,7 +233,7 @@ check and the own checks' failing cases. It closes with a line
   Specification, section 7). No run at a tester or with patterns from an
   ATPG tool was made.
 - The reference model is that of release 1.0 and reads 0 at 0x0009. The
-  testbench patch expects IDENT there (0x0105 in release 1.5; the patch
+  testbench patch expects IDENT there (0x0106 in release 1.6; the patch
   changed only in that number). The sign-off's random
   mutants drew none inside the IDENT logic; 70 mutants made by hand for it
   were all caught by the `ident` run, outside the sign-off.
