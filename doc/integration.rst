@@ -752,7 +752,7 @@ reworked (Specification, sections 9.1 and 15). For an integrator:
 13. Release 1.6
 ===============
 
-Release 1.6 is release 1.5 with the tile's cascade lanes clocked 5 ps after
+Release 1.6 (commit 280812c) is release 1.5 with the tile's cascade lanes clocked 5 ps after
 the tile's mean, the tile's port registers judged at the middle of their
 clock arrival, and the routed ECOs of both levels mending hold where their
 earlier steps could not (Specification, sections 9.1 and 15; run record
@@ -805,7 +805,7 @@ earlier steps could not (Specification, sections 9.1 and 15; run record
   the ``scan_in`` port and ends at its register nearest the ``scan_out``
   port's buffer, and the order between follows the clock tree's leaves, so
   patterns must be made from the netlist of release 1.6.
-- The hand-off (section 7) was built on the build of run S27 with ``make
-  handoff`` and checked with ``make handoff-sdc-check`` at every corner; the
+- The hand-off (section 7) was built on the builds of runs S27 and R7 with
+  ``make handoff`` and checked with ``make handoff-sdc-check`` at every corner; the
   hand-off SDC matched the source SDC to 0.0000 ps in 48 figures of each
   mode at SS, TT and FF.

@@ -1299,8 +1299,8 @@ For release 1.6 the clean sign-off S27 of commit 8e11171 passed the
 sign-off command for the three configurations and every project check on
 both engines, the crosstalk reading of the tile, the engine with IDENT and
 the four tiles flat included, and ended with exit status 0. The nearest
-port group lay 16.4 ps inside its minimum delay. The release run R7 of the
-release commit repeated it with ``--release`` (run record *Release 1.6
+port group lay 16.4 ps inside its minimum delay. The release run R7 of
+commit 280812c repeated it with ``--release`` (run record *Release 1.6
 sign-off*).
 
 
@@ -1344,9 +1344,8 @@ lists them.
             5 ps after its mean, and hold mended by
             both levels' routed ECOs where their
             repairs left it short; the crosstalk
-            reading met at every level, release
-            commit recorded in run record *Release
-            1.6 sign-off*
+            reading met at every level, commit
+            280812c
    =======  =========================================  ==================================
 
 Release 1.1 is made as a functional ECO on the routed engine, so that the

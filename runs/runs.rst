@@ -173,6 +173,9 @@ the last column.
    K1    engine  clock-tree stage        n/a       n/a       n/a        n/a         n/a      n/a         crosstalk_closure.rst
    K2    engine  clock-tree stage        n/a       n/a       n/a        n/a         n/a      n/a         crosstalk_closure.rst
    S27   all     clean make signoff      +32.4     0         +9.1       0           0        5,897       signoff_release_1_6.rst
+   R7    all     release sign-off        +32.4     0         +9.1       0           0        5,897       signoff_release_1_6.rst
+   K3    engine  clock-tree stage        n/a       n/a       n/a        n/a         n/a      n/a         crosstalk_closure.rst
+   K4    engine  clock-tree stage        n/a       n/a       n/a        n/a         n/a      n/a         crosstalk_closure.rst
    ====  ======  ======================  ========  ========  =========  ==========  =======  ==========  =================================
 
 (1) Standard-cell area of the synthesized tile. The other areas are the
@@ -297,4 +300,6 @@ flow of commit 8e11171 and S27's tile on the placements of releases 1.2
 and 1.3 (section 11). S27 is ``make signoff`` of commit 8e11171 on a clean
 clone: SIGNOFF PASS at all three configurations and every project check,
 the crosstalk reading included; its figures are those of the engine with
-IDENT.
+IDENT. R7, the release run of commit 280812c with ``--release``, repeated
+S27. K3 and K4 repeat K1 and K2 with a trial change of the gate balancing
+that was not kept (section 11).

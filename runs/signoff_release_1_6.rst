@@ -120,3 +120,24 @@ moved to 0x0106, was stopped in the tile's layout.
 Release run
 -----------
 
+Run R7 is ``make signoff NUM_CORES=7 SIGNOFF_ARGS=--release`` on a fresh
+clone of commit 280812c, the release commit, which adds to 8e11171 only
+documents, run records, the layout pictures and ``runs/signoff.csv`` of run
+S27. It took 50 min 0 s and ended with exit status 0::
+
+   SIGNOFF PASS sparse_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sparse_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS sparse_engine-ident: 31 passed; not applicable: antenna, rebuilt, faults
+   flat timing PASS
+   crosstalk: every session passes
+
+Each configuration ran with ``release: true``, and its record check passed
+all 19 items: no figure missing from ``runs/signoff.csv`` or from the run,
+and each recorded figure equal to S27's. The routed DEFs of the tile, the
+engine and the engine with IDENT were the same as S27's, the crosstalk
+reading gave the same twelve sessions, and every other project check passed
+on both engines, as in S27. On R7's build ``make handoff`` and ``make
+handoff-sdc-check`` passed again (0.0000 ps in 48 figures of each mode at
+SS, TT and FF). CI (``.ci/run`` on a clean clone of 280812c with an empty
+HOME, run on this machine beside R7) ended with 18 passed, 0 failed in
+9 min 7 s.

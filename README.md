@@ -19,9 +19,9 @@ timing that judges them, are in `doc/budget_record.rst`.
 
 ## Status
 
-Release 1.6 is the commit that records run S27 in `runs/signoff.csv` and
-changes only documents, run records and the layout pictures after commit
-8e11171. Release 1.5 is commit e91b6f0, release 1.4
+Release 1.6 is commit 280812c, which records run S27 in `runs/signoff.csv`
+and changes only documents, run records and the layout pictures after
+commit 8e11171. Release 1.5 is commit e91b6f0, release 1.4
 commit 78e1c2c, release 1.3 commit 45579a8, release 1.2 commit 5a4e54b,
 release 1.1 commit 25c71fe and release 1.0 commit 233e86d. Releases are
 named by their commit, and the repository carries no tags. IDENT (register
@@ -67,7 +67,9 @@ the engine with IDENT and the four tiles flat in both modes, setup at SS
 and hold at FF. It ended with exit status 0 (`runs/signoff_release_1_6.rst`),
 the first run of the project to do so. `signoff/pending` is empty.
 The release run R7, `make signoff` with `signoff run --release` on a clean
-checkout of the release commit, is recorded in the same record.
+checkout of 280812c (50 min 0 s), gave SIGNOFF PASS for all three
+configurations with the record check equal to S27 in every figure, the same
+routed DEFs, the same crosstalk reading and own checks, and exit status 0.
 
 Layout adds 5,902 cells to the tile (target 5,969) and 9,650 to the top
 (target 12,500). On the placements of releases 1.2 and 1.3 the top's tree
