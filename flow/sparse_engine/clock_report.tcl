@@ -164,3 +164,80 @@ proc report_level_clocks {report libs {limit 30.0}} {
     puts [read $channel]
     close $channel
 }
+
+# ---------------------------------------------------------------------------
+# Tree size and the spread of all registers
+# ---------------------------------------------------------------------------
+# The tree's size is its clock buffers and inverters; the spread of all
+# registers runs from the earliest to the latest register clock pin of the
+# top, (early + late) / 2, at each corner. Clock gates are no registers
+# here. The latest and earliest registers are listed with the clock cell
+# that drives each, so that an outlier's branch can be read.
+proc clock_cell_of {pin} {
+    set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+        return "-"
+    }
+    return "[[$driver getInst] getName] [[[$driver getInst] getMaster] getName]"
+}
+
+proc report_register_spread {report corners {listed 8}} {
+    set block [ord::get_db_block]
+    set buffers 0
+    set gates 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            incr gates
+            continue
+        }
+        if {![string match BUF* $master] && ![string match INV* $master]} continue
+        set output [$inst findITerm Y]
+        if {$output eq "NULL"} continue
+        set net [$output getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            incr buffers
+        }
+    }
+    set pins {}
+    foreach pin [all_registers -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[string match ICG* [get_property $cell ref_name]]} continue
+        if {[[[$block findInst [get_full_name $cell]] getMaster] isBlock]} continue
+        lappend pins $pin
+    }
+    if {![llength $pins]} {
+        error "report_register_spread: no register clock pins"
+    }
+    set channel [open $report w]
+    puts $channel [format "clock buffers and inverters: %d; clock gates: %d; registers: %d" $buffers $gates [llength $pins]]
+    foreach corner $corners {
+        set arrivals {}
+        set sum 0.0
+        foreach pin $pins {
+            lassign [rising_arrival $pin $corner] early late
+            set middle [expr {($early + $late) / 2.0}]
+            lappend arrivals [list $middle [get_full_name $pin] $pin]
+            set sum [expr {$sum + $middle}]
+        }
+        set mean [expr {$sum / [llength $pins]}]
+        set arrivals [lsort -real -index 0 $arrivals]
+        set first [lindex $arrivals 0 0]
+        set last  [lindex $arrivals end 0]
+        puts $channel ""
+        puts $channel [format "%s: mean %.1f ps, from the mean %+.1f..%+.1f ps, spread %.1f ps" \
+            $corner $mean [expr {$first - $mean}] [expr {$last - $mean}] [expr {$last - $first}]]
+        puts $channel "  latest:"
+        foreach item [lrange [lreverse $arrivals] 0 [expr {$listed - 1}]] {
+            lassign $item middle name pin
+            puts $channel [format "    %+7.1f  %-56s %s" [expr {$middle - $mean}] $name [clock_cell_of $pin]]
+        }
+        puts $channel "  earliest:"
+        foreach item [lrange $arrivals 0 [expr {$listed - 1}]] {
+            lassign $item middle name pin
+            puts $channel [format "    %+7.1f  %-56s %s" [expr {$middle - $mean}] $name [clock_cell_of $pin]]
+        }
+    }
+    close $channel
+}

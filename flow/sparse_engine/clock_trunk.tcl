@@ -439,9 +439,10 @@ proc leaf_best_cell {inst pins means} {
     return $chosen
 }
 
-# A delay buffer in front of a leaf, its input on NET; returns the buffer.
-proc leaf_delay_buffer {name} {
-    lassign [[$::block findInst $name] getLocation] x y
+# A delay buffer in front of a leaf; returns the buffer. It stands beside
+# the leaf, or beside the instance AT where one is named.
+proc leaf_delay_buffer {name {at ""}} {
+    lassign [[$::block findInst [expr {$at eq "" ? $name : $at}]] getLocation] x y
     set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins $name/A] \
         -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu + 0.5}]] \
         -buffer_name ${name}_trim -net_name ${name}_trim]
@@ -474,17 +475,35 @@ proc trim_leaf {name pins means} {
 
 # A late leaf fed from its parent's input through a delay buffer. The move
 # loads the parent's input net, so it is kept only where the leaf comes
-# nearer the mean and no other port register below that net ends further
-# from it than the window or than it stood.
-proc leaf_up {name pins means cost} {
+# nearer the mean and no other judged register below that net ends later
+# than the window or than it stood. Registers that the move leaves earlier
+# are the next pass's, which gives early leaves a delay buffer. The delay buffer is tried
+# beside the leaf and beside the parent, and the better place is kept: a
+# leaf at the far end of its parent's net (on release 1.3's placement, one
+# 45 um from a parent whose net spans 80 um and 16 leaves, 9.7 ps late at
+# SS and 9.9 ps at FF, which is wire, not cells) gains from a buffer beside
+# the parent that drives its wire alone, where a buffer beside the leaf
+# lengthens the parent's input net by that wire.
+# The latest offset, at SS or FF, among the pins, in ps from the means.
+proc leaf_latest {pins means} {
+    set latest ""
+    foreach pin $pins {
+        foreach corner {ss ff} {
+            lassign [rising_arrival $pin $corner] early late
+            set offset [expr {($early + $late) / 2.0 - [dict get $means $corner]}]
+            if {$latest eq "" || $offset > $latest} {
+                set latest $offset
+            }
+        }
+    }
+    expr {$latest eq "" ? 0.0 : $latest}
+}
+
+proc leaf_up_try {name pins means cost place} {
     set inst   [$::block findInst $name]
     set input  [$inst findITerm A]
     set feed   [$input getNet]
     set parent [$feed getFirstOutput]
-    if {$parent eq "NULL" || ![string match clkbuf_* [[$parent getInst] getName]]
-        || ![string match BUF* [[[$parent getInst] getMaster] getName]]} {
-        return {0 -}
-    }
     set upper  [[[$parent getInst] findITerm A] getNet]
     set others {}
     foreach pin [tap_clock_pins [$upper getName]] {
@@ -492,20 +511,21 @@ proc leaf_up {name pins means cost} {
             lappend others [get_pins $pin]
         }
     }
-    set others_before [expr {[llength $others] ? [lindex [leaf_cost $others $means] 0] : 0.0}]
-    set was [get_property [get_cells $name] ref_name]
+    set others_before [leaf_latest $others $means]
 
     $input disconnect
     $input connect $upper
-    set buffer [leaf_delay_buffer $name]
+    set buffer [leaf_delay_buffer $name [expr {$place eq "parent" ? [[$parent getInst] getName] : ""}]]
     leaf_best_cell $buffer $pins $means
     leaf_best_cell [get_cells $name] $pins $means
-    set others_after [expr {[llength $others] ? [lindex [leaf_cost $others $means] 0] : 0.0}]
-    if {[lindex [leaf_cost $pins $means] 0] < $cost && $others_after <= max($::leaf_window, $others_before)} {
-        return [list 1 [get_property $buffer ref_name]]
-    }
+    set others_after [leaf_latest $others $means]
+    set after [lindex [leaf_cost $pins $means] 0]
+    set taken [expr {$after < $cost && $others_after <= max($::leaf_window, $others_before)}]
+    list $taken $after $buffer $feed
+}
 
-    # Back on its parent, without the delay buffer
+proc leaf_up_undo {name buffer feed was} {
+    set input [[$::block findInst $name] findITerm A]
     set odb_buffer [$::block findInst [get_full_name $buffer]]
     set trim_net [[$odb_buffer findITerm Y] getNet]
     $input disconnect
@@ -514,6 +534,28 @@ proc leaf_up {name pins means cost} {
     odb::dbNet_destroy $trim_net
     replace_cell [get_cells $name] $was
     estimate_parasitics -placement
+}
+
+proc leaf_up {name pins means cost} {
+    set inst   [$::block findInst $name]
+    set feed   [[$inst findITerm A] getNet]
+    set parent [$feed getFirstOutput]
+    if {$parent eq "NULL" || ![string match clkbuf_* [[$parent getInst] getName]]
+        || ![string match BUF* [[[$parent getInst] getMaster] getName]]} {
+        return {0 -}
+    }
+    set was [get_property [get_cells $name] ref_name]
+    lassign [leaf_up_try $name $pins $means $cost parent] taken_parent after_parent buffer feed
+    leaf_up_undo $name $buffer $feed $was
+    lassign [leaf_up_try $name $pins $means $cost leaf] taken_leaf after_leaf buffer feed
+    if {$taken_leaf && (!$taken_parent || $after_leaf <= $after_parent)} {
+        return [list 1 "[get_property $buffer ref_name] at leaf"]
+    }
+    leaf_up_undo $name $buffer $feed $was
+    if {$taken_parent} {
+        lassign [leaf_up_try $name $pins $means $cost parent] taken after buffer feed
+        return [list 1 "[get_property $buffer ref_name] at parent"]
+    }
     return {0 -}
 }
 
@@ -621,11 +663,19 @@ proc trim_leaves {report} {
 # of one placement, where feeding its leaves one level up each, as a first
 # version of the leaf trim did, loaded their common net and left them all
 # 16 to 28 ps late. Each gate whose registers' mean lies more than
-# leaf_window from the top's mean at SS or FF is now moved as a whole: a
-# late gate is fed from the input of the buffer that drives it, an early one
-# keeps its net, and either gets a delay buffer in front of its clock pin,
-# sized to the cell that leaves the least distance at the worse corner. The
-# change is kept only where the gate comes nearer the mean.
+# leaf_window from the top's mean at SS or FF is now moved as a whole, in
+# three steps, each kept only where the gate comes nearer the mean:
+#  - the gate and the buffers that it drives directly are sized;
+#  - a gate still late at both corners is fed from the input of the buffer
+#    that drives it, sized again there, and tried both bare and behind a
+#    delay buffer of each size;
+#  - a gate still early at both corners gets a delay buffer, sized.
+# On release 1.2's placement, converter lane 0's finish gate stood 10.8 ps
+# late at SS and 2.3 ps at FF behind one leaf buffer that drove nothing
+# else. Fed one level up behind the least delay buffer it stood 13.8 ps
+# late, since that buffer's delay is more than the leaf's, and the move was
+# refused; fed there bare it stood 2.3 ps early at SS and 5.4 ps at FF, and
+# sized there, within the window.
 proc gate_offsets {pins means} {
     set offsets {}
     foreach corner {ss ff} {
@@ -650,6 +700,82 @@ proc gate_delay_buffer {gate} {
     return [$::block findInst [get_full_name $buffer]]
 }
 
+# Cells of a gate and of the buffers that it drives directly. A gate's
+# registers stand behind the gate and at least one level of buffers, whose
+# delays scale alike between SS and FF, so a late or early gate can often
+# be brought to the mean by its own size and that of its first level. The
+# sizes are judged on up to gate_sample registers spread over the gate's
+# tree, and kept only where the gate comes nearer the mean.
+set gate_cells  {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+                 ICGx8DC_ASAP7_75t_L}
+set gate_sample 24
+
+proc gate_first_buffers {gate} {
+    set buffers {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            lappend buffers [$inst getName]
+        }
+    }
+    return $buffers
+}
+
+proc gate_sample_pins {pins} {
+    set pins [lsort $pins]
+    set count [llength $pins]
+    if {$count <= $::gate_sample} {
+        return $pins
+    }
+    set sample {}
+    for {set i 0} {$i < $::gate_sample} {incr i} {
+        lappend sample [lindex $pins [expr {$i * $count / $::gate_sample}]]
+    }
+    return $sample
+}
+
+# Sizes the gate and its first buffers, all buffers alike, to the pair that
+# leaves the sampled registers' mean nearest the top's mean at the worse of
+# SS and FF. Returns {gate cell, buffer cell} or "-" where nothing gained.
+proc size_gate {gate pins means} {
+    set sample  [gate_sample_pins $pins]
+    set buffers [gate_first_buffers $gate]
+    set name    [$gate getName]
+    set was_gate [get_property [get_cells $name] ref_name]
+    set was_buffers [lmap buffer $buffers {get_property [get_cells $buffer] ref_name}]
+    set before  [tap_cost [gate_offsets $sample $means]]
+    set best    $before
+    set chosen  ""
+    set buffer_cells [expr {[llength $buffers] ? $::leaf_cells : {-}}]
+    foreach gate_cell $::gate_cells {
+        replace_cell [get_cells $name] $gate_cell
+        foreach buffer_cell $buffer_cells {
+            foreach buffer $buffers {
+                replace_cell [get_cells $buffer] $buffer_cell
+            }
+            set cost [tap_cost [gate_offsets $sample $means]]
+            if {$cost < $best - 0.05} {
+                set best $cost
+                set chosen [list $gate_cell $buffer_cell]
+            }
+        }
+    }
+    if {$chosen eq ""} {
+        replace_cell [get_cells $name] $was_gate
+        foreach buffer $buffers cell $was_buffers {
+            replace_cell [get_cells $buffer] $cell
+        }
+        return "-"
+    }
+    lassign $chosen gate_cell buffer_cell
+    replace_cell [get_cells $name] $gate_cell
+    foreach buffer $buffers {
+        replace_cell [get_cells $buffer] $buffer_cell
+    }
+    return $chosen
+}
+
 proc balance_gates {report} {
     estimate_parasitics -placement
     set means [dict create ss [mean_clock_arrival clk ss] ff [mean_clock_arrival clk ff]]
@@ -668,43 +794,108 @@ proc balance_gates {report} {
         set before [gate_offsets $pins $means]
         if {[tap_cost $before] <= $::leaf_window} continue
         lassign $before before_ss before_ff
-        set clock_pin [$gate findITerm CLK]
-        set feed [$clock_pin getNet]
-        set action ""
-        if {$before_ss > 0.0 && $before_ff > 0.0} {
-            set parent [$feed getFirstOutput]
-            if {$parent eq "NULL" || ![string match BUF* [[[$parent getInst] getMaster] getName]]} continue
-            $clock_pin disconnect
-            $clock_pin connect [[[$parent getInst] findITerm A] getNet]
-            set action up
-        } elseif {$before_ss < 0.0 && $before_ff < 0.0} {
-            set action delay
-        } else {
+
+        # Sizes first; the moves below only where the sizes leave the gate
+        # outside the window, and judged against what the sizes left.
+        set sized [size_gate $gate $pins $means]
+        estimate_parasitics -placement
+        set now [gate_offsets $pins $means]
+        if {[tap_cost $now] <= $::leaf_window} {
+            puts $channel [format "%-44s %6d %+8.1f %+8.1f %-10s %-20s %+8.1f %+8.1f" $name [llength $pins] \
+                $before_ss $before_ff sized [join $sized /] {*}$now]
             continue
         }
-        set buffer [gate_delay_buffer $gate]
-        set best ""
-        foreach master $::trunk_trim_cells {
-            replace_cell [get_cells [$buffer getName]] $master
-            set cost [tap_cost [gate_offsets $pins $means]]
-            if {$best eq "" || $cost < $best} {
-                set best $cost
-                set chosen $master
+        set before $now
+        lassign $before now_ss now_ff
+        set clock_pin [$gate findITerm CLK]
+        set feed [$clock_pin getNet]
+        set prefix [expr {$sized eq "-" ? "" : "sized [join $sized /], "}]
+        set move ""
+        set chosen "-"
+        set was_gate [get_property [get_cells $name] ref_name]
+        set buffers [gate_first_buffers $gate]
+        set was_buffers [lmap buffer $buffers {get_property [get_cells $buffer] ref_name}]
+        set upper ""
+        if {$now_ss > 0.0 && $now_ff > 0.0} {
+            set parent [$feed getFirstOutput]
+            if {$parent ne "NULL" && [string match BUF* [[[$parent getInst] getMaster] getName]]} {
+                set upper [[[$parent getInst] findITerm A] getNet]
             }
         }
-        if {$best < [tap_cost $before]} {
-            replace_cell [get_cells [$buffer getName]] $chosen
-        } else {
-            # Back as it was
-            set trim_net [[$buffer findITerm Y] getNet]
+        if {$upper ne ""} {
+            # Up, bare: the gate on its parent's input net, sized again
             $clock_pin disconnect
-            $clock_pin connect $feed
-            odb::dbInst_destroy $buffer
-            odb::dbNet_destroy $trim_net
-            set action "kept"
-            set chosen "-"
+            $clock_pin connect $upper
+            estimate_parasitics -placement
+            set resized [size_gate $gate $pins $means]
+            estimate_parasitics -placement
+            set bare_cost [tap_cost [gate_offsets $pins $means]]
+            # Up, through a delay buffer of each size
+            set buffer [gate_delay_buffer $gate]
+            set best ""
+            foreach master $::trunk_trim_cells {
+                replace_cell [get_cells [$buffer getName]] $master
+                set cost [tap_cost [gate_offsets $pins $means]]
+                if {$best eq "" || $cost < $best} {
+                    set best $cost
+                    set chosen $master
+                }
+            }
+            set trim_net [[$buffer findITerm Y] getNet]
+            if {$bare_cost <= $best} {
+                $clock_pin disconnect
+                $clock_pin connect $upper
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $trim_net
+                set chosen "-"
+                set best $bare_cost
+                set move [expr {$resized eq "-" ? "up" : "up, sized [join $resized /]"}]
+            } else {
+                replace_cell [get_cells [$buffer getName]] $chosen
+                set move [expr {$resized eq "-" ? "up" : "up, sized [join $resized /]"}]
+            }
+            if {$best >= [tap_cost $before]} {
+                # Back as the first sizes left it
+                if {$chosen ne "-"} {
+                    odb::dbInst_destroy $buffer
+                    odb::dbNet_destroy $trim_net
+                }
+                $clock_pin disconnect
+                $clock_pin connect $feed
+                replace_cell [get_cells $name] $was_gate
+                foreach buffer $buffers cell $was_buffers {
+                    replace_cell [get_cells $buffer] $cell
+                }
+                set move ""
+                set chosen "-"
+            }
+            estimate_parasitics -placement
+        } elseif {$now_ss < 0.0 && $now_ff < 0.0} {
+            set move delay
+            set buffer [gate_delay_buffer $gate]
+            set best ""
+            foreach master $::trunk_trim_cells {
+                replace_cell [get_cells [$buffer getName]] $master
+                set cost [tap_cost [gate_offsets $pins $means]]
+                if {$best eq "" || $cost < $best} {
+                    set best $cost
+                    set chosen $master
+                }
+            }
+            if {$best < [tap_cost $before]} {
+                replace_cell [get_cells [$buffer getName]] $chosen
+            } else {
+                set trim_net [[$buffer findITerm Y] getNet]
+                $clock_pin disconnect
+                $clock_pin connect $feed
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $trim_net
+                set move ""
+                set chosen "-"
+            }
+            estimate_parasitics -placement
         }
-        estimate_parasitics -placement
+        set action [expr {$move eq "" ? "${prefix}kept" : "$prefix$move"}]
         puts $channel [format "%-44s %6d %+8.1f %+8.1f %-10s %-20s %+8.1f %+8.1f" $name [llength $pins] \
             $before_ss $before_ff $action $chosen {*}[gate_offsets $pins $means]]
     }

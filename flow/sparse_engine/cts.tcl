@@ -207,6 +207,7 @@ report_level_clocks $reports_dir/clock_tree.rpt \
 report_clock_skew -digits 1 >> $reports_dir/clock_tree.rpt
 report_clock_skew -hold -digits 1 >> $reports_dir/clock_tree.rpt
 report_cts -out_file $reports_dir/clock_tree_cells.rpt
+report_register_spread $reports_dir/clock_spread.rpt {ss ff}
 
 check_placement -verbose -report_file_name $reports_dir/cts_placement.rpt
 check_constrained $reports_dir/cts_constrained.rpt
