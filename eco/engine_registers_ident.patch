@@ -7,7 +7,7 @@
 +  localparam int IDENT         = 9;
 +
 +  // Release number read at IDENT, [15:8] major and [7:0] minor
-+  localparam logic [15:0] RELEASE = 16'h0106;
++  localparam logic [15:0] RELEASE = 16'h0107;
  
    // -------------------------------------------------------------------------
    // Port registers

@@ -5,7 +5,7 @@
    localparam int TEST_RESET_EDGES = 3;
  
 +  localparam logic [15:0] IDENT_ADDRESS = 16'h0009;
-+  localparam logic [31:0] IDENT_VALUE   = 32'h0000_0106;
++  localparam logic [31:0] IDENT_VALUE   = 32'h0000_0107;
 +
    // -------------------------------------------------------------------------
    // Design under test
