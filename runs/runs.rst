@@ -176,6 +176,18 @@ the last column.
    R7    all     release sign-off        +32.4     0         +9.1       0           0        5,897       signoff_release_1_6.rst
    K3    engine  clock-tree stage        n/a       n/a       n/a        n/a         n/a      n/a         crosstalk_closure.rst
    K4    engine  clock-tree stage        n/a       n/a       n/a        n/a         n/a      n/a         crosstalk_closure.rst
+   K5    engine  clock-tree stage        n/a       n/a       n/a        n/a         n/a      n/a         crosstalk_closure.rst
+   K6    engine  clock-tree stage        n/a       n/a       n/a        n/a         n/a      n/a         crosstalk_closure.rst
+   K7    engine  clock-tree stage        n/a       n/a       n/a        n/a         n/a      n/a         crosstalk_closure.rst
+   K8    engine  clock-tree stage        n/a       n/a       n/a        n/a         n/a      n/a         crosstalk_closure.rst
+   K9    engine  clock-tree stage        n/a       n/a       n/a        n/a         n/a      n/a         crosstalk_closure.rst
+   K10   engine  clock-tree stage        n/a       n/a       n/a        n/a         n/a      n/a         crosstalk_closure.rst
+   K11   engine  clock-tree stage        n/a       n/a       n/a        n/a         n/a      n/a         crosstalk_closure.rst
+   K12   engine  clock-tree stage        n/a       n/a       n/a        n/a         n/a      n/a         crosstalk_closure.rst
+   K13   engine  clock-tree stage        n/a       n/a       n/a        n/a         n/a      n/a         crosstalk_closure.rst
+   K14   engine  clock-tree stage        n/a       n/a       n/a        n/a         n/a      n/a         crosstalk_closure.rst
+   S28   all     clean make signoff      +32.4     0         +9.1       0           0        5,897       crosstalk_closure.rst
+   K15   engine  clock-tree stage        n/a       n/a       n/a        n/a         n/a      n/a         crosstalk_closure.rst
    ====  ======  ======================  ========  ========  =========  ==========  =======  ==========  =================================
 
 (1) Standard-cell area of the synthesized tile. The other areas are the
@@ -302,4 +314,10 @@ clone: SIGNOFF PASS at all three configurations and every project check,
 the crosstalk reading included; its figures are those of the engine with
 IDENT. R7, the release run of commit 280812c with ``--release``, repeated
 S27. K3 and K4 repeat K1 and K2 with a trial change of the gate balancing
-that was not kept (section 11).
+that was not kept (section 11). K5 to K14 are the top's clock-tree stage on the
+placements of releases 1.2 and 1.3 on a new machine, with S28's tile and
+the gate balancing and leaf trim of each trial; K15 is K13's flow on
+release 1.6's placement (section 12). S28 is ``make signoff`` of commit
+ee613d6, the code of release 1.6, on a clean clone on that machine: the
+same record as S27, byte for byte; its figures are those of the engine
+with IDENT.
