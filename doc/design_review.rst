@@ -421,8 +421,10 @@ named by their ``+test`` argument.
        its setup keeps 15 ps (commit 647677f); in run S27 the crosstalk
        reading of the engine with IDENT reads +3.9 ps of hold and +4.5 ps of
        setup on these registers, flat +3.2 and +10.4 ps, and sign-off +9.1
-       ps of hold with IDENT. The window stays narrow on both sides, and the
-       row stays open.
+       ps of hold with IDENT. In run S29 (release 1.7, whose top tree
+       changed) the reading gives +3.3 ps of hold and +14.7 ps of setup with
+       IDENT, flat +2.0 and +14.3 ps, and sign-off +6.9 ps of hold. The
+       window stays narrow, and the row stays open.
      - the routed ECO report; ``make crosstalk``; sign-off ``slack``
    * - G6
      - Every wire of every net with ``clock_trunk`` is written as TAPER in
@@ -457,7 +459,11 @@ named by their ``+test`` argument.
      - The record gives the spread of all registers, the clock buffers, the
        tile offsets and the number of changes for both placements, beside
        the port registers' spread. The trim now judges every register leaf.
+       With release 1.7's gate and leaf steps the spread of all registers
+       holds within 10% (8.9% at SS, 6.4% at FF), and the port registers'
+       spread is 8.5 and 9.6 ps at FF, 13% or 1.1 ps apart (runs K13, K14).
      - clock reports of the clock-tree stage on both placements
+       (``clock_spread.rpt``, ``clock_tree.rpt``)
    * - G9
      - The tiles' clock chains are sized at SS alone, before the leaf trim,
        and on release 1.2's placement ``u_tile_ne`` overshoots to +7.3 ps of

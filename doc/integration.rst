@@ -154,33 +154,34 @@ change from that time on, so the top's capturing paths must meet hold from
 it.
 
 Table 4 gives the requirement of each group. The two measured columns come
-from the flat timing of the release 1.6 engine with IDENT in run S27 and
+from the flat timing of the release 1.7 engine with IDENT in run S29 and
 give the worst of the four instances in the functional mode. At SS this is the latest arrival over every port of the
 group, or for an output group the earliest required time. At FF it is the
 least margin to the zero minimum delay.
 
-.. table:: Table 4. Tile port budgets and flat figures, run S27
+.. table:: Table 4. Tile port budgets and flat figures, run S29
 
    ==========  ==================================  ====  =====  ======  ====================  =======================  ============
-   Group       Ports                               Dir.  Share  Delay   Top delivers at SS    S27 at SS                S27 hold, FF
+   Group       Ports                               Dir.  Share  Delay   Top delivers at SS    S29 at SS                S29 hold, FF
    ==========  ==================================  ====  =====  ======  ====================  =======================  ============
-   casc_in\_   ``casc_in_valid``,                  in    44%    414 ps  arrival by 414 ps     251.0 ps, ``u_tile_nw``  30.6 ps
+   casc_in\_   ``casc_in_valid``,                  in    44%    414 ps  arrival by 414 ps     259.1 ps, ``u_tile_nw``  29.1 ps
                ``casc_in_slot``, ``casc_in_data``
-   casc_out\_  ``casc_out_valid``,                 out   70%    660 ps  required from 248 ps  429.3 ps, ``u_tile_se``  16.4 ps
+   casc_out\_  ``casc_out_valid``,                 out   70%    660 ps  required from 248 ps  432.0 ps, ``u_tile_se``  16.8 ps
                ``casc_out_slot``,
                ``casc_out_data``
-   step\_      ``step_*``                          in    52%    490 ps  arrival by 490 ps     312.4 ps, ``u_tile_se``  28.9 ps
-   wr\_        ``wr_*``                            in    60%    565 ps  arrival by 565 ps     385.7 ps, ``u_tile_se``  47.7 ps
-   control     ``rst_n``, ``scan_en``,             in    73%    688 ps  arrival by 688 ps     340.2 ps, ``u_tile_sw``  29.4 ps
+   step\_      ``step_*``                          in    52%    490 ps  arrival by 490 ps     314.9 ps, ``u_tile_nw``  28.6 ps
+   wr\_        ``wr_*``                            in    60%    565 ps  arrival by 565 ps     381.0 ps, ``u_tile_se``  45.8 ps
+   control     ``rst_n``, ``scan_en``,             in    73%    688 ps  arrival by 688 ps     320.0 ps, ``u_tile_nw``  29.6 ps
                ``test_mode``, ``scan_in``
-   status\_    ``status_overflow``,                out   73%    688 ps  required from 220 ps  658.0 ps, ``u_tile_nw``  32.5 ps
+   status\_    ``status_overflow``,                out   73%    688 ps  required from 220 ps  639.1 ps, ``u_tile_nw``  29.8 ps
                ``status_nan``
-   scan_out    ``scan_out``                        out   73%    688 ps  required from 220 ps  660.1 ps, ``u_tile_nw``  18.2 ps
+   scan_out    ``scan_out``                        out   73%    688 ps  required from 220 ps  698.7 ps, ``u_tile_nw``  21.5 ps
    ==========  ==================================  ====  =====  ======  ====================  =======================  ============
 
-In run S27 every group of every instance lies within its share and minimum
-delay in both modes at SS and FF, the nearest by 16.4 ps (``u_tile_sw``'s
-``casc_out_`` hold at FF; 16.6 ps in release 1.5, 8.9 ps in release 1.4),
+In run S29 every group of every instance lies within its share and minimum
+delay in both modes at SS and FF, the nearest by 16.8 ps (``u_tile_sw``'s
+``casc_out_`` hold at FF; 16.4 ps in release 1.6, 16.6 ps in release 1.5,
+8.9 ps in release 1.4),
 in the engine before and after the IDENT ECO.
 ``make flat-timing`` fails on any group outside them (Tile Port Budget
 Record, section 5). The top keeps these margins by
@@ -190,8 +191,8 @@ engine's own budget at its ports, so no tile pin may face an engine port
 there. The tile's ``scan_in`` and ``scan_out`` pins therefore face the top's
 scan stage registers (section 6), their ``scan_en`` pins face the top's
 scan enable register, and ``test_mode`` is held high in ``shift``, as
-``func`` holds it low. The test groups then lie at least 2,260 ps inside the
-tile's share in ``shift`` (run S27).
+``func`` holds it low. The test groups then lie at least 2,267 ps inside the
+tile's share in ``shift`` (run S29).
 
 No path across a tile edge starts or ends at a weight macro, because the tile
 registers its inputs at the port and drives its outputs from registers. Paths
@@ -204,11 +205,11 @@ through the macros inside the tile rest on their typical-only view with a
 The top's clock tree takes each tile's ``clk`` pin as a sink whose delay is
 the clock tree path of the tile's Liberty view, so that it reaches the tile
 pin that much ahead of the top's own registers. Table 5 gives that path at
-each corner from the views of run S27, for a rising clock with a 20 ps
+each corner from the views of run S29, for a rising clock with a 20 ps
 transition at the pin. The last column is the tile's mean register arrival
 with an ideal clock at its pin.
 
-.. table:: Table 5. Tile clock insertion delay (ps), run S27
+.. table:: Table 5. Tile clock insertion delay (ps), run S29
 
    ======  =============  =============  =====================
    Corner  Min tree path  Max tree path  Mean register arrival
@@ -224,28 +225,29 @@ E7. The engine therefore puts buffers in front of each tile's ``clk`` pin,
 sized so that the middle of the tile's register arrival meets the top's mean
 register arrival at SS. An integrator who builds another top must do the
 same, because every share counts from that arrival. Table 6 gives, from the
-routed engine's clock report of run S27, the arrival of the top's tree at
+routed engine's clock report of run S29, the arrival of the top's tree at
 each tile's ``clk`` pin, early to late, and the midpoint of the tile's
-registers against the top's mean register arrival. That mean is 330.7 ps at
-SS and 205.7 ps at FF. The report covers SS and FF only.
+registers against the top's mean register arrival. That mean is 331.0 ps at
+SS and 206.2 ps at FF. The report covers SS and FF only.
 
-.. table:: Table 6. Tile clocks in the engine (ps), run S27
+.. table:: Table 6. Tile clocks in the engine (ps), run S29
 
    =============  ==============  =========  ==============  =========
    Instance       Pin at SS       Registers  Pin at FF       Registers
                                   vs mean                    vs mean
    =============  ==============  =========  ==============  =========
-   ``u_tile_nw``  160.1 to 184.0  +0.2       101.2 to 115.8  +1.3
-   ``u_tile_ne``  162.4 to 187.1  +2.6       102.1 to 117.0  +2.2
-   ``u_tile_se``  162.0 to 187.7  +2.8       102.4 to 117.9  +2.8
-   ``u_tile_sw``  159.9 to 185.2  +0.6       101.3 to 116.5  +1.6
+   ``u_tile_nw``  160.7 to 184.6  +0.4       101.8 to 116.4  +1.4
+   ``u_tile_ne``  162.9 to 187.7  +2.8       102.6 to 117.6  +2.3
+   ``u_tile_se``  161.6 to 187.3  +2.1       102.1 to 117.5  +2.0
+   ``u_tile_sw``  159.6 to 184.8  -0.1       101.1 to 116.2  +0.9
    =============  ==============  =========  ==============  =========
 
 The buffers are sized on placement estimates at SS and FF together (two in
 front of each tile's pin), and on the routed top the tiles' registers lie
-from 0.2 to 2.8 ps after the mean at SS and from 1.3 to 2.8 ps after it at
-FF (run S27; from 1.3 ps before to 2.5 ps after at SS in release 1.5, from
-11.0 ps before to 4.7 ps after in release 1.4). Flat
+from 0.1 ps before to 2.8 ps after the mean at SS and from 0.9 to 2.3 ps
+after it at FF (run S29; from 0.2 to 2.8 ps after at SS in release 1.6,
+from 1.3 ps before to 2.5 ps after in release 1.5, from 11.0 ps before to
+4.7 ps after in release 1.4). Flat
 timing of the routed engine judges the shares with the tiles where routing
 left them.
 
@@ -429,18 +431,18 @@ The engine's clock enters at ``clk`` on the north edge and runs down a trunk
 of two levels in the spine (a middle buffer, and one buffer each for the
 northern and the southern taps), with a tap for each station and one beside
 each tile's ``clk`` pin (Specification, section 9.1).
-Table 11 gives its insertion delay from the views of run S27, for a rising
+Table 11 gives its insertion delay from the views of run S29, for a rising
 clock with a 20 ps transition at the pin, and the engine's mean register
 arrival with an ideal clock at its pin.
 
-.. table:: Table 11. Engine clock insertion delay (ps), run S27
+.. table:: Table 11. Engine clock insertion delay (ps), run S29
 
    ======  =============  =============  =====================
    Corner  Min tree path  Max tree path  Mean register arrival
    ======  =============  =============  =====================
-   SS      303.8          351.1          320.0
-   TT      233.3          267.9          243.6
-   FF      192.7          220.5          200.9
+   SS      303.8          351.3          320.7
+   TT      233.2          268.1          244.3
+   FF      192.7          220.4          201.5
    ======  =============  =============  =====================
 
 
@@ -774,7 +776,7 @@ earlier steps could not (Specification, sections 9.1 and 15; run record
   clock at its pin is 152.1, 115.1 and 94.3 ps at SS, TT and FF (152.0,
   115.1 and 94.4 ps in release 1.5), the engine's 320.0, 243.6 and
   200.9 ps (310.6, 236.7 and 195.3 ps), from the views of run S27. Tables 4,
-  5, 6 and 11 give the figures of run S27, made by ``make
+  5, 6 and 11 gave the figures of run S27 in release 1.6, made by ``make
   integration-tables``.
 - Tile clocks in the engine: the tiles' registers lie from 0.2 to 2.8 ps
   after the top's mean at SS and from 1.3 to 2.8 ps after it at FF on the
@@ -807,5 +809,59 @@ earlier steps could not (Specification, sections 9.1 and 15; run record
   patterns must be made from the netlist of release 1.6.
 - The hand-off (section 7) was built on the builds of runs S27 and R7 with
   ``make handoff`` and checked with ``make handoff-sdc-check`` at every corner; the
+  hand-off SDC matched the source SDC to 0.0000 ps in 48 figures of each
+  mode at SS, TT and FF.
+
+
+14. Release 1.7
+===============
+
+Release 1.7 (the commit that records run S29) is release 1.6 with the top's clock tree
+built again: each clock gate outside the tree's 5 ps window is sized with
+the buffers that it drives and, where still late, fed one level up bare or
+behind a delay buffer, and a late leaf fed one level up gets its delay
+buffer beside its parent where that leaves it nearer (Specification,
+sections 9.1 and 15; run record *Crosstalk closure and clock network*,
+section 12). For an integrator:
+
+- Unchanged: the RTL, the ports and their functions, the constraints and
+  port budgets, the tile (its layout, LEF and views are release 1.6's), the
+  pins, pin order, outline, keep-outs, routing layers, power grid and clock
+  routing rules of the engine. The LEFs of releases 1.1 to 1.6 place as
+  before, and the chain contract, the abutment and the register map are the
+  same, but IDENT reads 0x0107.
+- The engine's views are new. The engine's mean register arrival with an
+  ideal clock at its pin is 320.7, 244.3 and 201.5 ps at SS, TT and FF
+  (320.0, 243.6 and 200.9 ps in release 1.6), from the views of run S29.
+  Tables 4, 5, 6 and 11 give the figures of run S29, made by ``make
+  integration-tables``.
+- Tile clocks in the engine: on the routed top the tiles' registers lie
+  from 0.1 ps before to 2.8 ps after the top's mean at SS and from 0.9 to
+  2.3 ps after it at FF; the top's port registers lie from -6.8 to
+  +12.2 ps at SS and -4.1 to +8.2 ps at FF (-7.5 to +13.4 and -5.7 to
+  +9.4 ps in release 1.6).
+- Hold at the engine's edges: +6.9 ps at FF at sign-off with IDENT
+  (+9.1 ps in release 1.6), and flat timing of the four tiles puts the
+  nearest port group 16.8 ps inside its minimum delay (``u_tile_sw``'s
+  ``casc_out_``; 16.4 ps in release 1.6). Setup at SS: +38.1 ps with IDENT
+  (+32.4 ps).
+- Crosstalk (run S29, ``make crosstalk`` on sign-off's parasitics): every
+  session meets setup at SS and hold at FF: the tile +9.9 and +3.7 ps (as
+  in release 1.6), the engine with IDENT +14.7 and +3.3 ps (+4.5, +3.9),
+  the four tiles flat +14.3 and +2.0 ps (+10.4, +3.2).
+- Flat timing of the release 1.7 engine (run S29): setup +39.5 ps and hold
+  +5.8 ps in both modes, every port group of every tile instance within its
+  share and minimum delay, the nearest by 16.8 ps.
+- Cells: the engine's top holds 32,591 standard cells before the ECO's 63
+  (33,130 in release 1.6); the standard-cell area is 5,837.29 um2 at the top
+  and 5,841.78 um2 with IDENT (5,892.17 and 5,896.66 um2). The engine's
+  standard-cell power at the workload is 73.51 mW (73.80 mW), estimates
+  (Specification, Table 18). Static IR drop at TT summed over the levels is
+  1.061% on VDD and 1.330% on VSS (estimates), as in release 1.6.
+- Scan: the chains hold the same registers, lengths and inversions as
+  before; the order inside the top's chains follows the clock tree's
+  leaves, so patterns must be made from the netlist of release 1.7.
+- The hand-off (section 7) was built on the build of run S29 with ``make
+  handoff`` and checked with ``make handoff-sdc-check`` at every corner; the
   hand-off SDC matched the source SDC to 0.0000 ps in 48 figures of each
   mode at SS, TT and FF.

@@ -137,7 +137,7 @@ values are 0, reserved bits read 0 and ignore writes, and addresses 0x000A to
    0x0007  BASE_STEP          RW      0       [7:0] address step between passes
    0x0008  WEIGHT_TARGET      RW      0       [7:0] address, [9:8] tile (0 ``u_tile_nw``,
                                               1 ``u_tile_ne``, 2 ``u_tile_se``, 3 ``u_tile_sw``)
-   0x0009  IDENT              RO      0x0106  [7:0] minor release, [15:8] major release
+   0x0009  IDENT              RO      0x0107  [7:0] minor release, [15:8] major release
    ======  =================  ======  ======  ======================================================
 
 A run copies MODE, BASE, STRIDE, STEPS, PASSES and BASE_STEP at START, and
@@ -146,8 +146,8 @@ START and clears when the run's last beat group has left the south station.
 WEIGHT_TARGET advances by one after each super-tile is written: the address
 counts up and carries into the tile, and 0x3FF wraps to 0.
 
-IDENT gives the release of the engine and reads 0x0106 in release 1.6,
-0x0105 in release 1.5,
+IDENT gives the release of the engine and reads 0x0107 in release 1.7,
+0x0106 in release 1.6, 0x0105 in release 1.5,
 0x0104 in release 1.4, 0x0103 in release 1.3, 0x0102 in release 1.2 and 0x0101 in release 1.1,
 from the first transfer after reset on. Writes to it
 are acknowledged like any other write and change nothing. Release 1.0 has

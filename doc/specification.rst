@@ -574,7 +574,8 @@ above the rows' pin access. The rules are given once the tree stands, before
 the arrivals that place the macro buffers, the port registers and the taps'
 delay are read, because they move those arrivals. On sign-off's extraction
 the clock nets carry 23.2% of their capacitance as coupling in the tile and
-27.9% at the top in release 1.6 (run S27, ``make clock-nets``), and 22.7%
+27.7% at the top in release 1.7 (run S29, ``make clock-nets``), 23.2% and
+27.9% in release 1.6 (run S27), and 22.7%
 and 27.6% in release 1.5 with the rule kept (run S24), against 24.8% and
 30.7% with the trunk rule dropped in release 1.4.
 
@@ -600,17 +601,23 @@ delay buffers, slow cells among them, sized in turn to what leaves the least
 distance at the worse corner. Buffers in front of each tile's ``clk`` pin
 put the middle of the tile's register arrival on the top's mean in the same
 way. Each clock gate whose registers' mean lies more than 5 ps from the
-top's mean is fed from the input of the buffer that drives it if late, and
-given a sized delay buffer, where that brings it nearer. Last, each leaf
-buffer whose registers lie more than 5 ps from the mean is sized; a leaf
-still early at both corners gets a delay buffer in front, and one still
-late is fed from its parent's input through a delay buffer where no other
-register below that net moves out of the window. No register changes leaf
+top's mean is sized together with the buffers that it drives directly; one
+still late at both corners is fed from the input of the buffer that drives
+it, sized again there, bare or behind a sized delay buffer, whichever
+leaves it nearer; one still early gets a sized delay buffer. Each step is
+kept only where it brings the gate nearer. Last, each leaf buffer whose
+registers lie more than 5 ps from the mean is sized; a leaf still early at
+both corners gets a delay buffer in front, and one still late is fed from
+its parent's input through a delay buffer, beside the parent or beside the
+leaf, whichever leaves it nearer, where no other register below that net
+ends later than the window or than it stood (the registers that the move
+makes earlier are trimmed in the next pass). No register changes leaf
 and no leaf leaves its tap's or its clock gate's tree. A clock buffer that
 these moves leave without a load is taken out with its net. Routed, the
-port registers of release 1.6 lie from -7.5 to +13.4 ps of the mean at SS
-and from -5.7 to +9.4 ps at FF (run S27; release 1.5 -4.7 to +6.5 and -6.1
-to +5.7 ps, run S24), against -14.6 to +18.9 ps and -20.0 to +20.6 ps in
+port registers of release 1.7 lie from -6.8 to +12.2 ps of the mean at SS
+and from -4.1 to +8.2 ps at FF (run S29; release 1.6 -7.5 to +13.4 and
+-5.7 to +9.4 ps, run S27; release 1.5 -4.7 to +6.5 and -6.1 to +5.7 ps,
+run S24), against -14.6 to +18.9 ps and -20.0 to +20.6 ps in
 release 1.4; the window of 5 ps is the tree's target, not a limit after
 routing.
 
@@ -620,10 +627,19 @@ whose wire gave the southern taps about 26 ps more than the northern ones.
 The northern stations made that up with buffers, whose delay at FF is about
 0.63 of that at SS, so stations balanced at SS stood up to 9.8 ps apart at
 FF. Between the placements of releases 1.2 and 1.3 the port registers'
-spread at the clock-tree stage then changed by 14% at SS and 26% at FF. With
-the tree described here it changes by 2.9% and 9.6%, the spread of all registers
-by 15% and 9.6%, and the clock buffers by 1.8% (run record *Crosstalk
-closure and clock network*, section 8, Table 7). The mean register arrival
+spread at the clock-tree stage then changed by 14% at SS and 26% at FF.
+With the tree of releases 1.5 and 1.6 it changed by 2.9% and 9.6%, the
+spread of all registers by 15% and 9.6%, and the clock buffers by 1.8%
+(run record *Crosstalk closure and clock network*, section 8, Table 7).
+With the gate and leaf steps of release 1.7 described above, the spread of
+all registers, from the earliest to the latest register of the top, is
+14.6 and 15.9 ps at SS (8.9%) and 14.0 and 13.1 ps at FF (6.4%), with 696
+and 681 clock buffers (2.2%); the port registers' spread is 10.4 and 9.7 ps
+at SS (6.7%) and 8.5 and 9.6 ps at FF (13%) (runs K13 and K14, section
+12, Table 16). On release 1.7's own placement, which is release 1.6's, the spread of all registers
+is 11.2 ps at SS and 9.3 ps at FF with 656 clock buffers (run K15, and
+the clock-tree stage of run S29 figure for figure; 12.5 and 10.5 ps with
+652 buffers in release 1.6, run S28). The mean register arrival
 at the clock-tree stage rose from 292 to 323 ps at SS. A tree grown from the
 port alone held 375 to 642 buffers on one placement for leaf limits of 24 to
 64, with no steady trend.
@@ -951,7 +967,8 @@ of the routed layout, the standard cells' typical Liberty files and the
 macros' one typical view, in run S4 (release 1.1, commit b26d1cb), run
 S10 (release 1.2, commit 56d52fa), run S13 (release 1.3, commit
 b5e740b), run S16 (release 1.4, commit ba5cb8a), run S24 (release 1.5,
-commit 1127ba1) and run S27 (release 1.6, commit 8e11171). The activity is that of the ``workload``
+commit 1127ba1), run S27 (release 1.6, commit 8e11171) and run S29 (release 1.7,
+commit 4eb231f). The activity is that of the ``workload``
 run between 2,908 ns and 3,987 ns, which covers its row and column passes,
 with ``clk`` at 0.944 ns. It comes from a simulation without cell delays, so
 glitch power is left out. Every pin of both levels was annotated. The run's
@@ -980,21 +997,21 @@ cells. The standard cells are the part that the design can change. Their
 split for the engine is its top's own groups plus four times the tile's.
 All figures are estimates.
 
-.. table:: Table 18. Power at TT with the workload's activity, runs S4 (release 1.1), S10 (release 1.2), S13 (release 1.3), S16 (release 1.4), S24 (release 1.5) and S27 (release 1.6), estimates
+.. table:: Table 18. Power at TT with the workload's activity, runs S4 (release 1.1), S10 (release 1.2), S13 (release 1.3), S16 (release 1.4), S24 (release 1.5), S27 (release 1.6) and S29 (release 1.7, whose tile is release 1.6's), estimates
 
-   ==================================  ========  ========  ========  ========  ========  =========  =========  =========  =========  =========  =========
-   Part                                Tile      Tile      Tile      Tile      Tile      Engine     Engine     Engine     Engine     Engine     Engine
-                                       1.1       1.2       1.3       1.5       1.6       1.1        1.2        1.3        1.4        1.5        1.6
-   ==================================  ========  ========  ========  ========  ========  =========  =========  =========  =========  =========  =========
-   Sequential cells (mW)               7.97      8.02      8.00      7.99      7.99      35.67      35.97      35.87      35.87      35.83      35.86
-   Combinational cells (mW)            5.19      4.92      4.96      5.04      5.01      24.56      22.28      23.02      22.78      23.09      23.03
-   Clock tree (mW)                     3.10      3.00      3.07      3.06      3.06      14.39      13.95      14.88      14.87      14.89      14.91
-   Standard cells (mW)                 16.27     15.94     16.03     16.09     16.07     74.61      72.20      73.76      73.52      73.81      73.80
-   Weight macros, Liberty view (mW)    24.02     24.02     24.01     24.02     24.01     96.07      96.07      96.06      96.06      96.07      96.05
-   Weight macros, assumed (mW)         22.00     22.00     22.00     22.00     22.00     88.00      88.00      88.00      88.00      88.00      88.00
-   Total, macros from the view (mW)    40.29     39.96     40.05     40.11     40.08     170.69     168.27     169.82     169.58     169.88     169.86
-   Total, macros as assumed (mW)       38.27     37.94     38.03     38.09     38.07     162.61     160.20     161.76     161.52     161.81     161.80
-   ==================================  ========  ========  ========  ========  ========  =========  =========  =========  =========  =========  =========
+   ==================================  ========  ========  ========  ========  ========  =========  =========  =========  =========  =========  =========  =========
+   Part                                Tile      Tile      Tile      Tile      Tile      Engine     Engine     Engine     Engine     Engine     Engine     Engine
+                                       1.1       1.2       1.3       1.5       1.6       1.1        1.2        1.3        1.4        1.5        1.6        1.7
+   ==================================  ========  ========  ========  ========  ========  =========  =========  =========  =========  =========  =========  =========
+   Sequential cells (mW)               7.97      8.02      8.00      7.99      7.99      35.67      35.97      35.87      35.87      35.83      35.86      35.86
+   Combinational cells (mW)            5.19      4.92      4.96      5.04      5.01      24.56      22.28      23.02      22.78      23.09      23.03      22.75
+   Clock tree (mW)                     3.10      3.00      3.07      3.06      3.06      14.39      13.95      14.88      14.87      14.89      14.91      14.90
+   Standard cells (mW)                 16.27     15.94     16.03     16.09     16.07     74.61      72.20      73.76      73.52      73.81      73.80      73.51
+   Weight macros, Liberty view (mW)    24.02     24.02     24.01     24.02     24.01     96.07      96.07      96.06      96.06      96.07      96.05      96.05
+   Weight macros, assumed (mW)         22.00     22.00     22.00     22.00     22.00     88.00      88.00      88.00      88.00      88.00      88.00      88.00
+   Total, macros from the view (mW)    40.29     39.96     40.05     40.11     40.08     170.69     168.27     169.82     169.58     169.88     169.86     169.56
+   Total, macros as assumed (mW)       38.27     37.94     38.03     38.09     38.07     162.61     160.20     161.76     161.52     161.81     161.80     161.51
+   ==================================  ========  ========  ========  ========  ========  =========  =========  =========  =========  =========  =========  =========
 
 The standard cells are the sum of the three rows above them, the macros'
 view row the macro group less the assumed power, and the assumed row
@@ -1015,7 +1032,10 @@ clock tree), and the top's own cells draw 9.45 mW (3.88, 2.92 and 2.65 mW),
 0.06 mW more in its clock tree, which holds 687 buffers in the tree's own
 stages (641). Release 1.6 takes 0.01 mW off: its tile draws 0.02 mW less
 (0.03 mW less combinational), and the top's own cells draw 9.52 mW (3.89,
-2.98 and 2.66 mW). The command's own figures remain the values that the sign-off
+2.98 and 2.66 mW). Release 1.7 takes 0.29 mW off the engine with the
+same tile: the top's own cells draw 9.23 mW (3.88, 2.70 and 2.65 mW), with
+600 hold buffers and 69 gates rebuilt by setup repair fewer than in
+release 1.6. The command's own figures remain the values that the sign-off
 record compares between runs, and must not be read as the power of the
 design. Run S3 of release 1.0 gave the figures of release 1.1 to within
 0.2 mW in every row.
@@ -1117,8 +1137,9 @@ Table 21 gives the standard cells of each routed level against its
 synthesized netlist, for release 1.1 (run S4, commit b26d1cb), release 1.2
 (run S10, commit 56d52fa), release 1.3 (run S13, commit b5e740b) and the
 top of release 1.4 (run S16, commit ba5cb8a; its tile is release 1.3's),
-release 1.5 (run S24, commit 1127ba1) and release 1.6 (run S27, commit
-8e11171), sorted
+release 1.5 (run S24, commit 1127ba1), release 1.6 (run S27, commit
+8e11171) and the top of release 1.7 (run S29, commit 4eb231f; its tile is
+release 1.6's), sorted
 by the names and masters that the flow
 gives them (``make cell-breakdown``, ``flow/common/cell_breakdown.py``). The
 tap and end cap cells (1,459 in the tile, 2,734 at the top) and the fill
@@ -1128,28 +1149,28 @@ releases 1.3 and 1.4, 62 in release 1.5 and 63 in release 1.6. The top of each r
 that release, whose view differs, so the synthesized counts differ a
 little.
 
-.. table:: Table 21. Cells of the routed levels, releases 1.1 (run S4), 1.2 (run S10), 1.3 (run S13), 1.4 (run S16), 1.5 (run S24) and 1.6 (run S27)
+.. table:: Table 21. Cells of the routed levels, releases 1.1 (run S4), 1.2 (run S10), 1.3 (run S13), 1.4 (run S16), 1.5 (run S24), 1.6 (run S27) and 1.7 (run S29; its tile is release 1.6's)
 
-   ==================================  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
-   Cells                               Tile    Tile    Tile    Tile    Tile    Top     Top     Top     Top     Top     Top
-                                       1.1     1.2     1.3     1.5     1.6     1.1     1.2     1.3     1.4     1.5     1.6
-   ==================================  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
-   Synthesized                         25,507  25,507  25,507  25,507  25,507  23,633  23,646  23,637  23,637  23,631  23,632
-   Taken out by repair                 -380    -121    -106    -106    -213    -66     -106    -95     -100    -85     -152
-   Hold buffers, repair and ECO        3,597   1,693   2,506   2,889   3,047   7,122   2,753   5,891   2,907   2,796   3,575
-   Delay cells at ``u_tile_sw``'s      0       0       0       0       0       0       386     1       1       1       1
+   ==================================  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+   Cells                               Tile    Tile    Tile    Tile    Tile    Top     Top     Top     Top     Top     Top     Top
+                                       1.1     1.2     1.3     1.5     1.6     1.1     1.2     1.3     1.4     1.5     1.6     1.7
+   ==================================  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+   Synthesized                         25,507  25,507  25,507  25,507  25,507  23,633  23,646  23,637  23,637  23,631  23,632  23,632
+   Taken out by repair                 -380    -121    -106    -106    -213    -66     -106    -95     -100    -85     -152    -113
+   Hold buffers, repair and ECO        3,597   1,693   2,506   2,889   3,047   7,122   2,753   5,891   2,907   2,796   3,575   2,975
+   Delay cells at ``u_tile_sw``'s      0       0       0       0       0       0       386     1       1       1       1       1
    cascade outputs
-   Slew and load buffers               2       386     388     390     387     6,530   11      96      96      59      11
-   Setup rebuffers                     1,343   392     1,097   889     524     3,277   3,735   4,721   4,756   4,577   3,709
-   Input port buffers                  860     860     859     848     860     786     778     796     796     791     783
-   Output port buffers                 392     392     392     392     392     681     681     681     681     681     681
-   Clock tree buffers                  272     255     268     268     268     359     375     641     641     687     615
-   Gates rebuilt by setup repair       536     188     215     219     414     74      106     103     103     116     233
-   Other (macro, tile and tap clock    10      10      10      10      10      15      10      49      49      97      42
+   Slew and load buffers               2       386     388     390     387     6,530   11      96      96      59      11      13
+   Setup rebuffers                     1,343   392     1,097   889     524     3,277   3,735   4,721   4,756   4,577   3,709   3,796
+   Input port buffers                  860     860     859     848     860     786     778     796     796     791     783     781
+   Output port buffers                 392     392     392     392     392     681     681     681     681     681     681     681
+   Clock tree buffers                  272     255     268     268     268     359     375     641     641     687     615     619
+   Gates rebuilt by setup repair       536     188     215     219     414     74      106     103     103     116     233     164
+   Other (macro, tile and tap clock    10      10      10      10      10      15      10      49      49      97      42      42
    buffers, long wires, ``scan_en``)
-   Routed                              32,139  29,562  31,136  31,306  31,196  42,411  32,375  36,521  33,567  33,351  33,130
-   Added by layout                     6,632   4,055   5,629   5,799   5,902   18,778  8,729   12,884  9,930   9,720   9,650
-   ==================================  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+   Routed                              32,139  29,562  31,136  31,306  31,196  42,411  32,375  36,521  33,567  33,351  33,130  32,591
+   Added by layout                     6,632   4,055   5,629   5,799   5,902   18,778  8,729   12,884  9,930   9,720   9,650   9,072
+   ==================================  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
 
 In release 1.1 the top's hold buffers had three main causes (``make
 buffer-sources``): QN to SI connections of the scan chains (2,600), the
@@ -1303,6 +1324,13 @@ port group lay 16.4 ps inside its minimum delay. The release run R7 of
 commit 280812c repeated it with ``--release`` (run record *Release 1.6
 sign-off*).
 
+For release 1.7 the clean sign-off S29 of commit 4eb231f passed the
+sign-off command for the three configurations and every project check on
+both engines, the crosstalk reading included, and ended with exit status 0
+(run record *Release 1.7 sign-off*). The nearest port group lay 16.8 ps
+inside its minimum delay. The release run with
+``--release`` of the release commit has not been made yet.
+
 
 15. Releases
 ============
@@ -1346,6 +1374,13 @@ lists them.
             repairs left it short; the crosstalk
             reading met at every level, commit
             280812c
+   1.7      1.6 with the top's clock gates sized       reads 0x0107
+            and fed one level up bare where that
+            brings them nearer the mean, and late
+            leaves fed one level up from beside
+            their parent; the tree's buffers and
+            skew within 10% across two placements,
+            the commit that records run S29
    =======  =========================================  ==================================
 
 Release 1.1 is made as a functional ECO on the routed engine, so that the
@@ -1410,3 +1445,12 @@ the top's routed ECO gives the long nets of short paths double spacing and
 takes to RVT the cell that gains most hold, tried by query. IDENT reads
 0x0106 by the same ECO (run record *Crosstalk closure and clock network*,
 sections 10 and 11).
+
+Release 1.7 keeps the RTL, the testbench, the constraints, the limits, the
+pins, pin order, outlines, grids and clock rules and the tile of release
+1.6. The top is built again: its clock-tree stage sizes each clock gate
+outside the window with the buffers it drives, feeds a late gate one level
+up bare or behind a delay buffer, whichever leaves it nearer, and places
+the delay buffer of a late leaf fed one level up beside its parent or
+beside the leaf (section 9.1). IDENT reads 0x0107 by the same ECO (run
+record *Crosstalk closure and clock network*, section 12).

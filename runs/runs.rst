@@ -188,6 +188,7 @@ the last column.
    K14   engine  clock-tree stage        n/a       n/a       n/a        n/a         n/a      n/a         crosstalk_closure.rst
    S28   all     clean make signoff      +32.4     0         +9.1       0           0        5,897       crosstalk_closure.rst
    K15   engine  clock-tree stage        n/a       n/a       n/a        n/a         n/a      n/a         crosstalk_closure.rst
+   S29   all     clean make signoff      +38.1     0         +6.9       0           0        5,842       signoff_release_1_7.rst
    ====  ======  ======================  ========  ========  =========  ==========  =======  ==========  =================================
 
 (1) Standard-cell area of the synthesized tile. The other areas are the
@@ -320,4 +321,7 @@ the gate balancing and leaf trim of each trial; K15 is K13's flow on
 release 1.6's placement (section 12). S28 is ``make signoff`` of commit
 ee613d6, the code of release 1.6, on a clean clone on that machine: the
 same record as S27, byte for byte; its figures are those of the engine
-with IDENT.
+with IDENT. S29 is ``make signoff`` of commit 4eb231f (release 1.7's code)
+on a clean clone: SIGNOFF PASS at all three configurations and every
+project check, the crosstalk reading included; its figures are those of the
+engine with IDENT.
