@@ -816,7 +816,7 @@ earlier steps could not (Specification, sections 9.1 and 15; run record
 14. Release 1.7
 ===============
 
-Release 1.7 (the commit that records run S29) is release 1.6 with the top's clock tree
+Release 1.7 (commit 48feef4) is release 1.6 with the top's clock tree
 built again: each clock gate outside the tree's 5 ps window is sized with
 the buffers that it drives and, where still late, fed one level up bare or
 behind a delay buffer, and a late leaf fed one level up gets its delay

@@ -1380,7 +1380,7 @@ lists them.
             leaves fed one level up from beside
             their parent; the tree's buffers and
             skew within 10% across two placements,
-            the commit that records run S29
+            commit 48feef4
    =======  =========================================  ==================================
 
 Release 1.1 is made as a functional ECO on the routed engine, so that the

@@ -19,7 +19,7 @@ timing that judges them, are in `doc/budget_record.rst`.
 
 ## Status
 
-Release 1.7 is the commit that records run S29 in `runs/signoff.csv`
+Release 1.7 is commit 48feef4, which records run S29 in `runs/signoff.csv`
 and changes only documents, run records and the layout pictures after
 commit 4eb231f. Release 1.6 is commit 280812c, release 1.5 commit e91b6f0,
 release 1.4 commit 78e1c2c, release 1.3 commit 45579a8, release 1.2 commit
