@@ -366,17 +366,19 @@ before that engine is ready to launch its pass. The engine loads it straight
 from the pins, and the chain runs at full rate. The four-beat cascade-in FIFO
 absorbs small departures from the contract. A beat outside an armed run, or
 beyond a full FIFO, is dropped and sets CASCADE_DROP. A chain is reset
-together, engine e taking the reset of engine 0 delayed by 7·e cycles.
+together, engine e taking the reset of engine 0 delayed by 7·e cycles, and
+each operand sender withdraws at its engine's reset a beat not yet taken (the
+Specification, section 5).
 
 5.4 Weight load after reset
 ---------------------------
 
-The sender holds no weight-load credit after reset. Let E be the first edge
-that samples ``rst_n`` high. The engine holds ``wl_credit`` high in cycles
-E+1 to E+8, which returns its eight credits, and the sender counts the first
-at edge E+2. A beat sampled before edge E+3 is a violation. After that the
-engine returns one credit for each beat that leaves its eight-entry beat
-FIFO. Three beats make a super-tile, and the sender must not leave a
+The sender holds no weight-load credit after reset. The engine returns its
+eight credits in the cycles that the Interface Specification, section 6,
+gives for the length of the reset, and the sender counts each credit as it
+arrives and sends a beat only on a credit it holds (section 4.3 there). After
+that the engine returns one credit for each beat that leaves its eight-entry
+beat FIFO. Three beats make a super-tile, and the sender must not leave a
 super-tile partly sent unless a reset follows. After a reset the sender sends
 again each super-tile whose write it has not seen, since reset discards a
 partial super-tile and clears WEIGHT_TARGET (the Interface Specification,

@@ -143,8 +143,14 @@ values are 0, reserved bits read 0 and ignore writes, and addresses 0x000A to
 A run copies MODE, BASE, STRIDE, STEPS, PASSES and BASE_STEP at START, and
 takes CHAIN_IN and CHAIN_OUT from the same write as START. BUSY is set at
 START and clears when the run's last beat group has left the south station.
+BUSY reads 0 from the second cycle after ``casc_out_valid`` shows the run's
+last beat, and for a run to the result FIFO from the cycle after ``res_data``
+first shows its last beat, or sooner while results wait in the FIFO.
 WEIGHT_TARGET advances by one after each super-tile is written: the address
-counts up and carries into the tile, and 0x3FF wraps to 0.
+counts up and carries into the tile, and 0x3FF wraps to 0. When the third
+beat of a super-tile is sampled at edge n, WEIGHT_TARGET advances at edge n+2,
+so a read whose data are taken at edge n+3 shows the new value and one taken
+at edge n+2 does not.
 
 IDENT gives the release of the engine and reads 0x0107 in release 1.7,
 0x0106 in release 1.6, 0x0105 in release 1.5,
@@ -164,12 +170,12 @@ without new base layers.
 
 ``op_`` and ``res_`` are valid/ready. A transfer completes at an edge that
 samples valid and ready high. Once valid is high it stays high, with the data
-unchanged, until the transfer completes. ``op_ready`` and ``res_valid`` are
-driven from registers. The operand skid buffer holds two beats and accepts
-beats whether or not a run is active. Beats are used strictly in order. A
-beat sent before START, or beyond what a run takes, is used by the next run.
-The sender must send exactly the beats that each run takes (Specification,
-sections 3.4 and 3.5).
+unchanged, until the transfer completes or reset arrives (section 6, Table 4).
+``op_ready`` and ``res_valid`` are driven from registers. The operand skid
+buffer holds two beats and accepts beats whether or not a run is active. Beats
+are used strictly in order. A beat sent before START, or beyond what a run
+takes, is used by the next run. The sender must send exactly the beats that
+each run takes (Specification, sections 3.4 and 3.5).
 
 4.2 Register request/acknowledge
 --------------------------------
@@ -195,8 +201,10 @@ credit at each edge that samples ``wl_credit`` high, may send a beat
 (``wl_valid`` high for one cycle with ``wl_data``) in any later cycle, and
 spends one credit per beat. The sender holds no credit after reset. The engine
 owes eight credits when its logic leaves reset and one more for each beat it
-takes out of its beat FIFO. A beat sent without a credit is a protocol
-violation with an undefined outcome. Three beats make a super-tile
+takes out of its beat FIFO, and returns owed credits one per cycle. A beat
+sampled at edge n is owed a credit from edge n+2, so with no credit owed
+before it ``wl_credit`` is high in cycle n+3. A beat sent without a credit is
+a protocol violation with an undefined outcome. Three beats make a super-tile
 (Specification Table 5). The engine counts beats from reset, and the sender
 must not leave a super-tile partly sent unless a reset follows.
 
@@ -209,10 +217,12 @@ CHAIN_OUT = 1, one beat per pass in pass order. The cascade-in FIFO holds four
 beats and accepts beats only while a chained column run is armed. A run is
 armed if START is written with CHAIN_IN = 1 while MODE = 1. It is armed from
 the edge at which START is stored until its last pass has taken its cascade
-beat, and the FIFO is cleared at that same edge. A beat sampled at any other
-edge, or arriving when the FIFO is full and no beat leaves it in that cycle, is
-dropped and sets CASCADE_DROP. Chained engines must keep the contract of the
-Specification, section 5.
+beat, and the FIFO is cleared at that same edge. A beat sampled at the edge at
+which the last pass takes its beat still finds the run armed. It is taken if
+the FIFO has room, and is discarded at the next START. A beat sampled at any
+other edge, or one for which the FIFO has no room (section 5.5), is dropped and
+sets CASCADE_DROP. Chained engines must keep the contract of the Specification,
+section 5.
 
 
 5. Requests That Meet
@@ -247,7 +257,8 @@ still stores CHAIN_IN and CHAIN_OUT, which read back, but the running run keeps
 those of the START that began it. A run started later takes the chain bits
 written with its START. START is ignored whenever BUSY is set in the cycle
 before the edge that stores it, even if BUSY clears at that edge. A new run
-should be started only after a read of STATUS has shown BUSY = 0.
+should be started only after a read of STATUS has shown BUSY = 0. In a chain
+that read may be any engine's (Specification, section 5).
 
 5.4 CONTROL or WEIGHT_TARGET write after the last beat of a super-tile
 ----------------------------------------------------------------------
@@ -270,14 +281,17 @@ target at that time.
 A beat sampled before the edge that stores the START of a chained column run,
 during a row run, during a column run with CHAIN_IN = 0, while idle, or after
 the run's last pass has taken its beat, is dropped and sets CASCADE_DROP. So is
-a beat that arrives while the FIFO holds four beats, even in a cycle in which
-its head leaves, because a leaving beat still counts for one more cycle. A
-beat that is launched straight from the pins never enters the FIFO and is
-never dropped for room. A dropped beat changes nothing else. The run then waits for the
-beats it still needs, and later results of the run may take later beats in
-place of the lost one. Beats left in the FIFO when a run ends are discarded at
-the next START. Beats sampled while the engine is in reset are ignored without
-setting a status bit (section 6).
+a beat sampled at edge m while the FIFO holds four beats after edge m, counting
+a beat that left it at edge m. When a launch takes the head of a full FIFO at
+edge L, a beat sampled at edge L is therefore dropped and one sampled at edge
+L+1 is taken. A beat sampled at edge m and dropped sets CASCADE_DROP at edge
+m+2, so a read of STATUS whose data are taken at edge m+3 shows it and one
+taken at edge m+2 does not. A beat that is launched straight from the pins
+never enters the FIFO and is never dropped for room. A dropped beat changes
+nothing else. The run then waits for the beats it still needs, and later
+results of the run may take later beats in place of the lost one. Beats left in
+the FIFO when a run ends are discarded at the next START. Beats sampled while
+the engine is in reset are ignored without setting a status bit (section 6).
 
 5.6 Status clear and a new event
 --------------------------------
@@ -344,7 +358,10 @@ edges A+1 through E+2. A reset of two edges or more is unchanged.
    Port           Transfer at edge A                  After reset
    =============  ==================================  ================================================
    ``op_``        completes, the beat is discarded    ``op_ready`` rises in cycle E+1, so the first
-                                                      beat is taken at edge E+2
+                                                      beat is taken at edge E+2. A beat not yet taken
+                                                      may be withdrawn from cycle A on. One that is
+                                                      still offered is taken at edge E+2 as the first
+                                                      beat of the next run
    ``res_``       completes, the beat is delivered    ``res_valid`` stays low until a run gives a
                                                       result
    ``reg_``       completes, a write stored one       a request held through reset or first sampled

@@ -316,7 +316,8 @@ is pushed twelve cycles after the launch at the earliest.
 Results leave in pass order. A row pass gives beats t = 0 to 3, and a column
 pass gives one beat. A run ends (BUSY clears) when its last beat group has
 left the south station, written to the result FIFO or sent on ``casc_out``.
-Results may still wait in the result FIFO after BUSY has cleared.
+Results may still wait in the result FIFO after BUSY has cleared. The
+Interface Specification, section 3, gives the cycle from which BUSY reads 0.
 
 
 4. Throughput
@@ -402,7 +403,9 @@ requests, operand beats, weight beats and ``res_ready``. Only the CHAIN_IN and
 CHAIN_OUT bits written with START differ. The head has CHAIN_IN = 0 and the
 others CHAIN_IN = 1. All engines but the last have CHAIN_OUT = 1. The
 last engine has CHAIN_OUT = 0 and must hold ``res_ready`` high from START
-until the run's last result.
+until the run's last result. Software may decide on any engine's STATUS read,
+the head's included. Under the contract, a START written after one engine has
+read BUSY = 0 finds BUSY clear at every engine.
 
 Under this contract the cascade beat of pass k reaches the ``casc_in`` pins of
 engine e one cycle before engine e is ready to launch pass k, because a beat
@@ -413,7 +416,11 @@ departures from the contract. Beats outside an armed run, or beyond a full
 FIFO, are dropped and set CASCADE_DROP, as the Interface Specification
 describes.
 
-A chain is reset together. Resetting one engine alone breaks the lockstep.
+A chain is reset together. Each engine's operand sender withdraws any beat
+not yet taken at its engine's edge A (Interface Specification, section 6),
+because in the seven cycles before its reset an engine behind the head
+receives no cascade beats and can take fewer beats than the head. Resetting
+one engine alone breaks the lockstep.
 
 
 6. Weight Load

@@ -108,8 +108,8 @@ listed in `runs/runs.rst`. Figures that rest on the abstract SRAM model
 | Top clock tree | planned structure; buffers and skew within 10% across two placements | release 1.7's tree at the clock-tree stage on the placements of releases 1.2 and 1.3: 696 and 681 buffers (2.2%), spread of all registers 14.6 and 15.9 ps at SS (8.9%), 14.0 and 13.1 ps at FF (6.4%); port registers 10.4 and 9.7 ps at SS (6.7%), 8.5 and 9.6 ps at FF (13%, 1.1 ps). Release 1.6's tree: 704 and 691 buffers (1.8%), all registers 17.9 and 15.2 ps at SS (15%), 13.5 and 14.8 ps at FF (9.6%); release 1.4's: 703 and 674 buffers, port registers 17.4 and 19.8 ps at SS (14%), 16.3 and 20.5 ps at FF (26%). On its own placement: 656 buffers, all registers 11.2 ps at SS and 9.3 ps at FF (652, 12.5, 10.5). Routed in S29, port registers -6.8 to +12.2 ps at SS and -4.1 to +8.2 ps at FF of the mean (-7.5 to +13.4, -5.7 to +9.4) | K13, K14, K15 (crosstalk_closure.rst, Table 16), K1, K2, K5, K6, C1, C2, S28, S29 |
 | Clock nets | routing rules at both levels | coupled share of clock capacitance 23.2% in the tile and 27.7% at the top on sign-off's extraction (27.9% at the top in 1.6); clock pin slew at most 63.7 and 46.8 ps (57.5 at the top); mean register arrival 178.3 and 330.7 ps at SS (332.5 at the top) | S29 (`make clock-nets`) |
 | Port budgets | operand 500, result 380, weight load and register 470, cascade 613 ps | in the SDC, sign-off `sdc` check passes | S29 |
-| Row throughput | 128 nonzero MACs per cycle | 128 | bench `workload` |
-| Column throughput | 128 nonzero MACs per cycle | 128; 128 downstream of a second engine | bench `workload`, `chain_pair` |
+| Row throughput | 128 nonzero MACs per cycle at row passes of 6 steps or more (Specification, Table 9) | 128 | bench `workload`, `back_to_back` |
+| Column throughput | 128 nonzero MACs per cycle at column passes of 4 steps or more (Specification, Table 9) | 128; 128 downstream of a second engine | bench `workload`, `back_to_back`, `chain_pair` |
 | Cascade latency | at most 8 cycles | 7 | bench `chain`, `chain_pair` |
 | Tile outline | at most 16,400 um2 | 16,224 um2 (149.5 x 108.5 um) | S29 |
 | Engine outline | at most 83,200 um2 | 82,334 um2 (360.5 x 228.4 um) | S29 |
