@@ -78,7 +78,9 @@ set_input_delay  {*}$outside -max [expr {$wr_share * $period}] $wr
 set_input_delay  {*}$outside -min 0 $wr
 
 # Reset, test and status ports. They run register to register between the
-# top's stations and the tile like the step stream, so they take its share.
+# top's stations and the tile. They take the widest share because in flat
+# timing the top's scan paths arrive at scan_in latest and leave scan_out
+# with the longest path outside.
 # scan_en and test_mode are held by the mode above and scan_in and scan_out
 # carry only shift paths here, so their delays matter in the shift mode.
 set control_in [get_ports {rst_n scan_en test_mode scan_in[*]}]

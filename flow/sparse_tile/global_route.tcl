@@ -29,8 +29,8 @@ report_corner_slacks $reports/global_route_timing_before.rpt
 # 1.1's routed tile (make hold-movement), FF hold slack moved from this
 # estimate to the routed, extracted tile by +0.3 ps at the median, -9.1 ps at
 # the 1st percentile and -14.7 ps at the 0.1st; and hold inside a tile reads
-# 4 to 6 ps worse in flat timing than alone. 15 + 5 gives the 20. The tile
-# has no routed hold pass to catch what moves further.
+# 4 to 6 ps worse in flat timing than alone. 15 + 5 gives the 20. What
+# moves further is repaired on the routed, extracted tile by eco.tcl.
 set setup_margin   5
 set hold_margin    20
 

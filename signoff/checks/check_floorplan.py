@@ -13,11 +13,12 @@ from layout_views import (Box, CannotRun, Layout, configuration, kit_library, kn
 # ---------------------------------------------------------------------------
 # Targets
 # ---------------------------------------------------------------------------
-# The specification's 54% holds for the routed tile. The clock tree, hold
-# buffers and timing repair add 8 to 24% to the standard-cell area after
-# global placement, which is 2 to 6 points of this core, so a globally placed
-# tile may sit up to 6 points under the target. One point over it is allowed
-# for rounding of the core to whole rows and tracks.
+# The specification's 54% holds for the placed tile with its scan flops,
+# before the clock tree, which is the layout this check reads. Up to 6 points
+# under it are allowed, the room that the clock tree, hold buffers and timing
+# repair take later (8 to 24% more standard-cell area, 2 to 6 points of this
+# core). One point over it is allowed for rounding of the core to whole rows
+# and tracks.
 UTILIZATION_TARGET_PCT = 54.0
 UTILIZATION_BELOW_PCT  = 6.0
 UTILIZATION_ABOVE_PCT  = 1.0
