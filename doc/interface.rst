@@ -55,40 +55,41 @@ their valid or acknowledge is low, and may be unknown after reset.
 =============
 
 The tile has the ports in Table 2, all on its west edge in its own frame,
-which faces the spine in all four instances. The budget is the share of the
-period outside the tile. The tile registers all ``step_``, ``wr_`` and
-``rst_n`` input at the port.
+which faces the spine in all four instances. The tile registers all
+``step_``, ``wr_`` and ``rst_n`` input at the port. Each port group's budget,
+the share of the period outside the tile, is given in one place, the
+Integration Guide, Table 4, which the tile was closed to.
 
 .. table:: Table 2. Tile ports
 
-   ======================  =====  =====  ======  ===============================================
-   Port                    Width  Dir.   Budget  Function
-   ======================  =====  =====  ======  ===============================================
-   ``step_valid``          1      in     35%     a step in this cycle
-   ``step_mode``           1      in     35%     0 row, 1 column
-   ``step_first``          1      in     35%     first step of a pass, overwrites the accumulators
-   ``step_last``           1      in     35%     last step of a pass, pushes the drain queue
-   ``step_addr``           8      in     35%     super-tile address
-   ``step_data``           64     in     35%     byte i at [8i+7:8i]: x of column i (row mode)
-                                                 or g of row i (column mode)
-   ``wr_valid``            1      in     35%     super-tile write
-   ``wr_addr``             8      in     35%     write address
-   ``wr_data``             384    in     35%     super-tile, Specification Table 5
-   ``casc_in_valid``       1      in     40%     cascade beat in
-   ``casc_in_slot``        1      in     40%     1 marks an empty row slot
-   ``casc_in_data``        384    in     40%     eight 48-bit lanes
-   ``casc_out_valid``      1      out    70%     cascade beat out
-   ``casc_out_slot``       1      out    70%     1 marks an empty row slot
-   ``casc_out_data``       384    out    70%     eight 48-bit lanes
-   ``status_overflow``     1      out    35%     overflow event, one cycle
-   ``status_nan``          1      out    35%     NaN event, one cycle
-   ``clk``                 1      in     none    clock
-   ``rst_n``               1      in     35%     reset, registered at the port
-   ``scan_en``             1      in     35%     scan shift enable
-   ``test_mode``           1      in     35%     holds the macro chip enables low
-   ``scan_in``             4      in     35%     scan chains
-   ``scan_out``            4      out    35%     scan chains
-   ======================  =====  =====  ======  ===============================================
+   ======================  =====  =====  ===============================================
+   Port                    Width  Dir.   Function
+   ======================  =====  =====  ===============================================
+   ``step_valid``          1      in     a step in this cycle
+   ``step_mode``           1      in     0 row, 1 column
+   ``step_first``          1      in     first step of a pass, overwrites the accumulators
+   ``step_last``           1      in     last step of a pass, pushes the drain queue
+   ``step_addr``           8      in     super-tile address
+   ``step_data``           64     in     byte i at [8i+7:8i]: x of column i (row mode)
+                                         or g of row i (column mode)
+   ``wr_valid``            1      in     super-tile write
+   ``wr_addr``             8      in     write address
+   ``wr_data``             384    in     super-tile, Specification Table 5
+   ``casc_in_valid``       1      in     cascade beat in
+   ``casc_in_slot``        1      in     1 marks an empty row slot
+   ``casc_in_data``        384    in     eight 48-bit lanes
+   ``casc_out_valid``      1      out    cascade beat out
+   ``casc_out_slot``       1      out    1 marks an empty row slot
+   ``casc_out_data``       384    out    eight 48-bit lanes
+   ``status_overflow``     1      out    overflow event, one cycle
+   ``status_nan``          1      out    NaN event, one cycle
+   ``clk``                 1      in     clock
+   ``rst_n``               1      in     reset, registered at the port
+   ``scan_en``             1      in     scan shift enable
+   ``test_mode``           1      in     holds the macro chip enables low
+   ``scan_in``             4      in     scan chains
+   ``scan_out``            4      out    scan chains
+   ======================  =====  =====  ===============================================
 
 A step and a write never arrive in the same cycle. The tile pushes a pass's
 sums into its drain queue exactly ``TILE_PUSH_LATENCY`` (8) edges after the

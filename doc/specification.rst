@@ -794,7 +794,8 @@ as ``cascade_latency_cycles``.
 
 One tile constraint set holds in all four instances and both orientations. A
 port budget is the share of the 943 ps period that lies outside the tile, and
-it is applied as the port's input or output delay. Table 14 gives the budgets.
+it is applied as the port's input or output delay. Table 14 gives the first
+budgets, and section 11.4 those in force.
 
 .. table:: Table 14. Tile port budgets
 
